@@ -1,0 +1,371 @@
+Firebrick-CCR interface
+=======================
+
+Firebrick-CCR takes 128 event channels from the TDC front end, accepts the events that
+coincide with their neighbours, histograms the accepted arrival times in 16 zones and
+streams the histograms out at the end of each frame. This note gives what is seen at the
+ports and registers, fully enough to verify the block from. The structure behind it is in
+the implementation plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - use
+   * - clk_core
+     - 133.33 MHz (7.5 ns)
+     - events, histograms, frame sequencer, dump engine, FIFO write side
+   * - hclk
+     - 50 MHz (20 ns), asynchronous
+     - AHB-Lite slave and its registers
+   * - clk_rd
+     - 100 MHz (10 ns), asynchronous
+     - readout stream, FIFO read side
+   * - por_n
+     - asynchronous, active low
+     - power-on reset of every domain
+   * - hresetn
+     - active low, asserted asynchronously, released on an hclk edge as AHB-Lite prescribes
+     - bus reset of the slave, its software-visible registers and irq
+
+Each of the seven clock domains (clk_core, the four quadrant clocks, hclk, clk_rd) releases
+por_n through a reset synchronizer of its own, two flops deep. por_n must be held low for
+at least 60 ns (three hclk cycles) with every clock running; a shorter pulse clears the
+flops but is not guaranteed to restart every handshake. hresetn must be held low for at
+least two hclk cycles.
+
+In shift mode (scan_mode = 1) clk_core runs at 25 MHz, every quadrant clock is forced on,
+every reset synchronizer output is held deasserted, and clk_core also clocks the hclk and
+clk_rd registers, so that every scan chain shifts on the clk_core pin.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ev_valid
+     - in
+     - 128
+     - clk_core
+     - event valid, one bit a channel
+   * - ev_time
+     - in
+     - 1536
+     - clk_core
+     - arrival time of channel c at [12c+11:12c], 62.5 ps a count, from the last code start
+   * - ev_code_start
+     - in
+     - 1
+     - clk_core
+     - the cycle that carries it starts a code period
+   * - hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - hreadyout, hrdata[31:0], hresp
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - irq
+     - out
+     - 1
+     - hclk
+     - interrupt, active high, level
+   * - rdo_data
+     - out
+     - 64
+     - clk_rd
+     - stream data
+   * - rdo_valid, rdo_last
+     - out
+     - 1
+     - clk_rd
+     - stream valid and last beat of a dump
+   * - rdo_ready
+     - in
+     - 1
+     - clk_rd
+     - stream ready
+   * - scan_en, scan_mode
+     - in
+     - 1
+     - clk_core
+     - scan shift enable and test mode; both 0 in function
+   * - scan_in, scan_out
+     - in, out
+     - 20
+     - clk_core
+     - scan chains; scan_out is 0 in function
+
+Channel c belongs to quadrant c/32 and zone c/8 (zone z of the block is zone z%4 of
+quadrant z/4), and is SPAD s = c%8 of its zone, at row s/4 and column s%4 of the zone's
+2 x 4 array.
+
+Event acceptance
+----------------
+
+An event is at the pins in cycle t when ev_valid[c] is 1 at the clk_core edge that ends
+cycle t. For SPAD s of a zone with window W and threshold k, the neighbour count of its
+event in cycle t is
+
+* one for each neighbour n whose event of cycle t is valid with \|T(s,t) - T(n,t)\| <= W,
+* plus one for each neighbour n whose event of cycle t-1 is valid with
+  \|T(s,t) - T(n,t-1)\| <= W, except in a cycle that carries ev_code_start.
+
+The event itself is not counted. The event is accepted when it is valid, its count is at
+least k, the frame is accumulating in cycle t and the event's quadrant is in RUN in
+cycle t. Times are compared as unsigned 12-bit numbers.
+
+The neighbours of a SPAD are given by the first NEIGHBOR_PAIRS entries (a build parameter,
+6 to 16, set to 10) of this list of SPAD pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - pairs
+   * - 1 to 6 (rows)
+     - 0-1, 1-2, 2-3, 4-5, 5-6, 6-7
+   * - 7 to 10 (columns, end columns first)
+     - 0-4, 3-7, 1-5, 2-6
+   * - 11 to 16 (diagonals)
+     - 0-5, 1-4, 1-6, 2-5, 2-7, 3-6
+
+From 8 pairs up every SPAD has at least two neighbours, so a count of 4 can be reached. With
+6 or 7 pairs an end SPAD (0, 3, 4 or 7) has one neighbour and reaches at most 2, and the
+rate table must then not use k above 2.
+
+Histograms
+----------
+
+Every zone has a histogram of 512 bins of 16 bits. An accepted event with time T goes to
+bin (T >> BIN_SHIFT) mod 512. Bins saturate at 0xFFFF. Each zone takes the accepted events
+of a cycle into a queue of four entries, after that cycle's update has left it, in SPAD
+order while there is room; the rest are counted as drops. The queue issues one update a
+cycle, so the occupancy after cycle t is min(4, max(0, occ(t-1) - 1) + accepted(t)) and
+the drops of cycle t are the excess over 4. Every entry in the queue is counted, also when
+the frame ends before it leaves. Updates to one bin, back to back or in any other pattern,
+all count; the order of updates is free, since the result does not depend on it.
+
+Each zone also counts, over the accumulating cycles of a frame, its singles (valid events,
+accepted or not) and its drops, in 32-bit counters that wrap. They are cleared when a frame
+starts.
+
+Frames
+------
+
+With ENABLE set, the frame sequencer waits for a code start, and frame 0 begins in that
+cycle. A frame accumulates for FRAME_CODES code periods: the cycle that carries the
+FRAME_CODES-th code start after the frame's first is the first cycle of the readout gap and
+is not accumulated. The gap lasts GAP_CODES code periods, and the next frame begins in the
+cycle that carries its last code start, if the dump of the frame before is complete. If it
+is not (the stream stalled), the next frame begins at the first code start after the dump
+completes, and OVERRUN is set. With ENABLE cleared, the frame in progress finishes, its dump
+runs, and no new frame begins.
+
+At the end of each frame the background-rate estimator reads each zone's singles and drops
+and, with EST_EN set, chooses the W and k of that zone for the next frame: level L is the
+number of the three thresholds RATE_THR0 to RATE_THR2 that the singles count exceeds, and
+is 3 whenever the drops exceed DROP_THR; the zone then takes the W and k of RATE_LVL[L].
+A zone whose quadrant was outside RUN in any cycle from the frame's start to the end of
+the status read keeps its W and k, and its counts are not used.
+
+Readout stream
+--------------
+
+The dump of a frame starts at the frame's end. It reads and clears every histogram and
+sends 2,049 beats: 2,048 data beats and one status beat with rdo_last set. The data beats
+go in the order quadrant 0 to 3, then zone pair (zones 0 and 1 of the quadrant, then 2 and
+3), then word 0 to 255. A beat holds word w of both zones of the pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - [15:0]
+     - bin 2w of the even zone
+   * - [31:16]
+     - bin 2w+1 of the even zone
+   * - [47:32]
+     - bin 2w of the odd zone
+   * - [63:48]
+     - bin 2w+1 of the odd zone
+
+The status beat holds the frame number in [15:0], a flag for each quadrant whose data was
+not read in [19:16] (quadrant q at bit 16+q), this dump's overrun in [20] and zeros above.
+A quadrant that is not in RUN when its 512-beat slot starts, or that leaves RUN during the
+slot, sends zero data for the rest of the slot and has its flag set. The length of a dump
+is always 2,049 beats. Each histogram word is cleared once it has been read, so the next
+frame starts from zero.
+
+The stream follows the valid/ready rule: a beat moves on a clk_rd edge where rdo_valid and
+rdo_ready are both 1, and rdo_data and rdo_last hold while rdo_valid is 1 and rdo_ready is
+0. With rdo_ready held at 1 the stream moves a beat every clk_rd cycle, and the last beat of
+a dump is accepted within 2,100 clk_rd cycles of the frame's end. rdo_valid is 0 while the
+clk_rd domain is in reset.
+
+Quadrant control
+----------------
+
+Each quadrant is in one of four states: RUN, STOP (clock off), RESET and CLEAR. After
+power-on reset every quadrant goes through RESET and CLEAR to RUN. A STOP command takes the
+quadrant from any state to STOP. A RESTART command takes it from any state through STOP,
+RESET and CLEAR to RUN, and a quadrant in RUN accepts events again within 270 clk_core
+cycles of the end of the AHB write that requested it. CLEAR zeroes the quadrant's four
+histograms. A stopped quadrant ignores events and is not read. A RESTART that arrives
+while an earlier restart of the same quadrant is still in STOP, RESET or CLEAR is merged
+with it and does not extend it, since the clear that follows serves both.
+
+Registers
+---------
+
+All registers are 32 bits wide, at word addresses. Transfers of another size get an ERROR
+response. Reads of unmapped addresses return 0 and writes to them or to read-only
+registers are ignored, both with OKAY. Fields marked "committed" are held in shadow
+registers and reach the clk_core side only when COMMIT is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x0CC2_0001
+   * - 0x004
+     - CTRL
+     - RW, committed
+     - [0] ENABLE, [1] EST_EN, reset 0
+   * - 0x008
+     - FRAME
+     - RW, committed
+     - [15:0] FRAME_CODES (0 counts as 1), [23:16] GAP_CODES (0 counts as 1); reset 16 and 4
+   * - 0x00C
+     - HIST
+     - RW, committed
+     - [1:0] BIN_SHIFT, reset 0
+   * - 0x010
+     - COMMIT
+     - WO
+     - [0] 1 sends every committed field to the clk_core side
+   * - 0x014
+     - QCMD
+     - WO
+     - two bits for quadrant q at [2q+1:2q]: bit 2q STOP, bit 2q+1 RESTART
+   * - 0x018
+     - STATUS
+     - RO
+     - [4q+1:4q] state of quadrant q (0 RUN, 1 STOP, 2 RESET, 3 CLEAR), [16] frame accumulating, [17] OVERRUN (sticky)
+   * - 0x01C
+     - FRAME_NUM
+     - RO
+     - [15:0] number of dumps completed since power-on reset
+   * - 0x020
+     - IRQ_STATUS
+     - RW1C
+     - [0] FRAME_DONE, [1] OVERRUN; writing 1 clears the bit and, for [1], STATUS.OVERRUN
+   * - 0x024
+     - IRQ_ENABLE
+     - RW
+     - [0] FRAME_DONE, [1] OVERRUN; irq is the OR of the enabled status bits
+   * - 0x040 + 4z
+     - ZONE_CFG[z], z = 0 to 15
+     - RW, committed
+     - [5:0] W (0 counts as 1), [9:8] k - 2 (3 counts as k = 4); reset W = 8, k = 2
+   * - 0x080 + 4l
+     - RATE_LVL[l], l = 0 to 3
+     - RW, committed
+     - [5:0] W, [9:8] k - 2, as ZONE_CFG; reset W = 8, k = 2
+   * - 0x090 + 4i
+     - RATE_THR[i], i = 0 to 2
+     - RW, committed
+     - [31:0] singles threshold of level i + 1; reset 0xFFFF_FFFF
+   * - 0x09C
+     - DROP_THR
+     - RW, committed
+     - [31:0] drops threshold for level 3; reset 0xFFFF_FFFF
+   * - 0x0C0 + 4z
+     - ZONE_ACT[z]
+     - RO
+     - W and k in use in zone z, laid out as ZONE_CFG
+
+STATUS, FRAME_NUM and ZONE_ACT are copied from the clk_core side continuously, so they lag
+it by up to about 12 hclk cycles. FRAME_DONE is set when FRAME_NUM changes. The fields are
+read back as written, and the clamping (W = 0 as 1, k code 3 as 4) applies where they are
+used.
+
+Commands and commits
+--------------------
+
+A write of QCMD or COMMIT is captured at the end of its data phase, crosses to clk_core
+as one coded command with held data, and is acknowledged back. A second write of the same
+register while the first is not yet acknowledged gets wait states until it is, so commands
+to the quadrants take effect one at a time and in the order written, and the latest command
+wins. A QCMD write with both bits of a quadrant set is a RESTART. A committed configuration
+takes effect at the next frame start, or at once while no frame is running (ENABLE clear,
+or before frame 0). At a frame start that has both a committed configuration and the
+estimator's choice, the committed ZONE_CFG values are used for every zone, and the
+estimator chooses again at the end of that frame.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - updates to one word or one bin in consecutive cycles, or two cycles apart
+     - every update counts
+   * - STOP and RESTART for one quadrant in one write
+     - RESTART
+   * - STOP, then RESTART of one quadrant in consecutive writes
+     - the second write waits for the first's acknowledge; the quadrant restarts
+   * - RESTART while the quadrant's dump slot is running
+     - the rest of the slot is zero and the quadrant's flag is set; the restart does not wait
+   * - RESTART in the readout gap
+     - served at once; the quadrant is in RUN before the gap ends when the request comes at least 200 cycles before that
+   * - COMMIT during a frame
+     - takes effect at the next frame start
+   * - ZONE_CFG committed while EST_EN is set
+     - the committed values are used for the next frame; the estimator sets the one after
+   * - a quadrant stopped or restarted in a frame
+     - its zones keep W and k for the next frame
+   * - the dump not finished when the gap ends
+     - the next frame waits for it; OVERRUN and the status beat's overrun bit are set
+   * - a transfer while power-on reset holds the registers (por_n low, or its hclk synchronizer not yet released)
+     - ERROR response in two cycles; a write has no effect
+   * - a transfer in the first hclk cycles after hresetn rises, while the registers' synchronized reset is still on
+     - wait states until it ends, then the transfer completes normally
+   * - hresetn low
+     - hreadyout is 1; no transfer is taken
+
+Resets alone
+------------
+
+* por_n resets every domain. All quadrants then go through RESET and CLEAR to RUN, every
+  register returns to its reset value, and no frame runs until ENABLE is committed.
+* hresetn alone resets the slave's bus state, the software-visible registers (to their
+  reset values) and irq. It does not reset the hclk ends of the crossings, so it makes no
+  command or commit on the clk_core side, and it leaves the frame sequencer, the quadrants
+  and the stream running with the configuration last committed. A command or commit
+  captured in the data phase is sent only if hresetn stays high for the three hclk cycles
+  after it, so an hresetn assertion that cuts into a write never makes a command.
+* A quadrant reset (the RESET state of a restart) resets only that quadrant. The other
+  quadrants' histograms and counts are unchanged.

@@ -173,7 +173,9 @@ is not accumulated. The gap lasts GAP_CODES code periods, and the next frame beg
 cycle that carries its last code start, if the dump of the frame before is complete. If it
 is not (the stream stalled), the next frame begins at the first code start after the dump
 completes, and OVERRUN is set. With ENABLE cleared, the frame in progress finishes, its dump
-runs, and no new frame begins.
+runs, and no new frame begins. When ENABLE is committed again, the next frame begins at the
+first code start after any dump still running has completed, and frame numbers go on
+counting from where they stopped.
 
 At the end of each frame the background-rate estimator reads each zone's singles and drops
 and, with EST_EN set, chooses the W and k of that zone for the next frame: level L is the
@@ -303,7 +305,7 @@ registers and reach the clk_core side only when COMMIT is written.
    * - 0x0C0 + 4z
      - ZONE_ACT[z]
      - RO
-     - W and k in use in zone z, laid out as ZONE_CFG
+     - W and k in use in zone z, laid out as ZONE_CFG, after the substitutions (W = 0 reads 1, k code 3 reads 2)
 
 STATUS, FRAME_NUM and ZONE_ACT are copied from the clk_core side continuously, so they lag
 it by up to about 12 hclk cycles. FRAME_DONE is set when FRAME_NUM changes. The fields are

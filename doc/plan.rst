@@ -1,6 +1,198 @@
 Firebrick-CCR implementation plan
 =================================
 
+Firebrick-CCR histograms photon coincidences for a 16-zone SPAD ranging sensor in IHP
+SG13G2 at 133 MHz. Four identical quadrant partitions of four zones each take the 128
+event channels of the TDC front end on the north edge. A strip of shared logic along the
+south edge sets each frame's coincidence window, dumps the histograms to the readout
+neighbour and holds the AHB-Lite registers. The block has about 81,000 cells and 18
+two-port 256x32 SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um each).
+What is seen at the ports and registers is specified in the interface note (Firebrick-CCR
+interface); this note gives the structure, the budgets and the floorplan behind it.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - SRAMs
+   * - partition
+     - ccr_quadrant
+     - u_quad0 to u_quad3
+     - 17,000 each
+     - 4, one a zone
+   * - top
+     - ccr_top
+     - one
+     - 13,000 of its own
+     - 2, the readout FIFO
+
+The quadrant holds four zones (ccr_zone, u_zone0 to u_zone3) and ccr_quad_dump, which reads
+two zones side by side for the dump and serves the serial status bus. A zone holds:
+
+* ccr_coinc, the coincidence unit, which compares each event with its neighbours' events of
+  the same and the previous cycle, three comparisons a pair;
+* ccr_upd_queue, the four-entry update queue with its drop count;
+* ccr_hist, the read-modify-write pipeline on the zone's SRAM, with the clear and dump port;
+* ccr_zone_stats, the singles and drop counters.
+
+The top holds ccr_ahb_slave (hclk), ccr_ctrl (quadrant controller and frame sequencer),
+ccr_rate_est (background-rate estimator) and ccr_readout (dump sequencer on clk_core,
+dual-clock FIFO on two SRAMs, stream on clk_rd). SRAMs, clock gates, clock muxes and
+synchronizers sit behind the wrappers ccr_sram_2p, ccr_clk_gate, ccr_clk_mux, ccr_sync and
+ccr_rst_sync.
+
+The sizing parameter is NEIGHBOR_PAIRS (6 to 16). The requirements plan 10 pairs, which
+gives each end SPAD two neighbours and each inner SPAD three. The count of an event is
+taken over its neighbours' events only, so the highest count is twice the number of
+neighbours. From 8 pairs up the pairs form a ring and k = 4 is reachable for every SPAD.
+
+Histogram pipeline
+------------------
+
+The SRAM's clock-to-output is about 5.3 ns at the slow corner, so the read data of port A
+is registered next to the macro pins. The increment stage then runs from that register
+through the saturating 16-bit incrementer and the forwarding mux to the data pins of
+port B in one cycle, so that an update never waits. The write of the cycle before and the
+write two cycles before are held in a two-entry shift of (word, data). A read whose word
+matches one of them takes the newer forwarded data instead of the SRAM's, which covers
+back-to-back and one-apart hits and the undefined read of a word that port B writes in the
+same cycle. Clears from CLEAR and from the dump enter the same shift with zero data, so no
+stale word survives a frame's readout gap.
+
+Frames, dump and restart budgets
+--------------------------------
+
+The dump starts 16 clk_core cycles after the frame's end, once every queue and pipeline
+has drained. Its first beat reaches the stream about 20 clk_rd cycles after the frame's
+end (16 clk_core cycles, three cycles of quadrant read latency, the FIFO write, two
+synchronizer stages of the Gray pointer, the SRAM read and the output register). The
+write side delivers up to 1.33 beats per clk_rd cycle, so the FIFO does not run dry and the
+2,049 beats follow one a cycle. The last beat is therefore accepted about 2,070 clk_rd
+cycles after the frame's end, against the specification's 2,100.
+
+A restart is counted from the end of the AHB write that requests it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clk_core cycles
+   * - staging in hclk (three hclk cycles, so that an hresetn assertion can cancel it)
+     - 8
+   * - toggle synchronizer and decode
+     - 4
+   * - STOP (root gate off)
+     - 2
+   * - RESET (reset asserted, gate on)
+     - 4
+   * - release through the gclk_q synchronizer and distribution
+     - 3
+   * - CLEAR, two ports, 256 words
+     - 128
+   * - entry into RUN
+     - 2
+   * - total
+     - about 151, against 270
+
+A single-port clear would take 256 cycles and miss the target alone, so CLEAR writes even
+words through port A and odd words through port B.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - insertion
+     - skew
+   * - clk_core
+     - port clk_core
+     - 7.5 ns
+     - 0.2 / 0.05 ns
+     - at most 5.1 ns to every sink
+     - 0.7 ns over clk_core and every gclk_q
+   * - gclk_q0 to gclk_q3
+     - generated at each root gate output, divide by 1
+     - 7.5 ns
+     - 0.2 / 0.05 ns
+     - included above
+     - included above
+   * - hclk
+     - port hclk, through the test clock mux
+     - 20 ns
+     - 0.5 / 0.05 ns
+     - none stated
+     - 0.6 ns
+   * - clk_rd
+     - port clk_rd, through the test clock mux
+     - 10 ns
+     - 0.3 / 0.05 ns
+     - at most 2.7 ns
+     - 0.6 ns
+
+The clk_core insertion budget is 0.7 ns shared ahead of the first split, 1.0 ns of trunk
+and root gate, and 2.2 ns inside a quadrant, about 3.9 ns nominal and 4.1 ns with the 5%
+late derate, against 5.1 ns. Skew is measured at the slow corner with the 5% derates and
+common-path credit. Two sinks share only the first 0.7 ns, so about 3.2 ns of their
+latency is unshared, and the derates add 0.05 x 3.2 ns on each side, about 0.32 ns. The
+nominal spread must therefore stay within 0.35 ns, of which 0.2 ns is inside a quadrant and
+0.15 ns between the quadrant pins and the south-strip sinks. The fanout limit of 8 of the
+cell library applies to clock nets too.
+
+The four gclk_q reset synchronizers sit beside their root gates and are clocked by gclk_q.
+The top's tree balances them to the quadrant's leaf latency, so the removal check on the
+quadrant's flops sees only the skew, and recovery sees one cycle less the distribution
+delay of rst_n to about 4,000 flops.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner
+   * - event pin to quadrant input register
+     - 7.5 - 3.4 - 0.2 = 3.9 ns after a launch at 5.1 ns of insertion, of which at most 0.4 ns of top wiring
+   * - SRAM clock to read data register
+     - about 5.3 ns of 7.3 ns
+   * - read data register through increment and forwarding to port B
+     - one cycle
+   * - quadrant rst_n from the top synchronizer to its flops
+     - one gclk cycle (recovery), at least the skew plus removal (removal)
+   * - rdo_ready to its register
+     - 10 - 4.0 - 0.3 = 5.7 ns, against the neighbour's launch at 2.7 ns of insertion
+   * - AHB input to register, and register to hrdata
+     - 20 - 10 - 0.5 = 9.5 ns
+
+The front end launches events at 5.1 ns of clock insertion, and our event registers sit
+nearer 4 ns. The event input delay is therefore written as 3.4 ns plus the difference
+between 5.1 ns and the mean clk_core arrival at the registers, which keeps the capture
+window right wherever the tree lands. The 0.4 ns minimum stays as stated.
+
+The readout neighbour clocks its side with 2.7 ns of insertion and our clk_rd tree has
+at most that, usually less. The neighbour therefore captures rdo_* later than our own
+edge, which helps setup and hurts hold, and launches rdo_ready later, which shortens our
+capture window. The constraints write the rdo_* output minimum delay as the mean clk_rd
+arrival less 2.7 ns, so that hold is checked against the neighbour's capture, and the
+rdo_ready maximum input delay as 4.0 ns plus 2.7 ns less the mean arrival. The output
+maximum delay stays at 4.0 ns.
+
+Crossings are the configuration commit and the quadrant commands (hclk to clk_core, held
+data with a toggle and an acknowledge), the status snapshot (clk_core to hclk, the same
+scheme), the FIFO's Gray pointers (clk_core and clk_rd) and the resets. Every crossing has a
+set_max_delay of at most 7.5 ns.
+
 Quadrant ports
 --------------
 
@@ -101,3 +293,66 @@ Alignment at the quadrant pins:
   writes zeros to every word of its four SRAMs, even words through port A and odd words
   through port B, in 128 cycles, and raises ctl_clear_done. The controller then enters RUN
   and drops ctl_clear, and ctl_clear_done falls in the next cycle.
+
+Floorplan
+---------
+
+The quadrant is about 1,520 x 975 um, close to 3:2. Its core holds 4 x 96,267 = 385,066 um2
+of SRAM. At the specification's 52% utilization (standard cells without fill and decap,
+plus macros, over the core) the standard cells may take 0.52 x 1,482,000 - 385,066 =
+385,574 um2, about 22.7 um2 a cell at 17,000 cells. The outline is fixed from the routed
+cell area at RTL freeze.
+
+* The four SRAMs form two rows of two in the south part. The upper row is in R0 with its
+  pins facing down and the lower row is mirrored (MX) with its pins facing up, so that the
+  pins of all four face a central channel of about 100 um that holds the four histogram
+  pipelines.
+* The SRAMs obstruct Metal1 to Metal4 and Metal5 runs horizontally, so north-south wires
+  cross a row only in its gaps, on Metal2 and Metal4. Two macros in a 1,520 um row leave
+  1,520 - 2 x 702.83 = 114.3 um, split as 30 um at each side and 54 um in the middle.
+* The coincidence logic and queues of zones 0 to 3 lie west to east in the north part,
+  under their event pins. Updates reach the channel through the upper row's gaps (about 15
+  signals a zone). The dump data (75 signals), the configuration (35) and the serial status
+  bus (35) cross the lower row's middle gap to the south edge.
+* gclk, rst_n, ev_code_start and the events are on the north edge, the events in channel
+  order above their zones. Every other pin is on the south edge.
+
+The top is a long rectangle, about 6,200 x 1,270 um before freeze. The four quadrants sit
+side by side under a north band about 30 um deep, with channels of about 30 um between
+them (40 um at most): 4 x 1,520 + 3 x 30 = 6,170 um plus the edge margins. The south strip,
+about 230 um deep, holds the shared logic and the two FIFO SRAMs side by side near the
+centre, pins facing north to the readout logic. AHB-Lite, readout, clk_rd, hclk, por_n,
+hresetn, irq and the scan pins are on the south edge. Event pins are on the north edge
+above the channels they feed, in channel order, and clk_core enters at the north edge
+centre.
+
+Clock tree
+----------
+
+From the clk_core pin a shared driver stage feeds a trunk that runs east and west on Metal5
+along the north band to the four root gates (ccr_clk_gate), each placed above its
+quadrant's gclk pin at the middle of the north edge. A second branch runs down the channel
+between u_quad1 and u_quad2 to the south-strip sinks: the FIFO write port, the controller,
+the estimator, the dump sequencer and the clk_core synchronizers. The top's tree balances
+the south sinks and the gclk_q synchronizers against the quadrants' internal latency, read
+from their timing views. hclk and clk_rd are small trees in the south strip, each behind
+its test clock mux.
+
+Power grid
+----------
+
+The quadrant has Metal1 rails, Metal5 horizontal straps, which also cross the SRAMs'
+Metal4 supply pins, and TopMetal1 vertical straps, with its supply pins on TopMetal1. The
+top carries the chip supply on TopMetal2 horizontal straps and joins the quadrants' TopMetal1
+pins by vias only. Wide TopMetal2 lines keep 5 um apart where they run side by side for over
+50 um (the kit's TM2.bR). The specification's static IR drop of 2.5% is shared as 1.5% inside
+the quadrant and 1.0% at the top, since the drops of the two levels add.
+
+Scan
+----
+
+Each quadrant has four chains on gclk. The top adds two on clk_core, one on the hclk tree
+and one on the clk_rd tree, 20 in all. In shift mode scan_mode forces the root gates on,
+holds the reset synchronizer outputs released and selects clk_core into the hclk and clk_rd
+trees, so every chain shifts on the clk_core pin and no chain mixes clock trees. No chain
+ends on a synchronizer's first stage.

@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it. Each
+finding below gives the failing case, its severity, the fix that the plan and the interface
+note now carry, and the testbench run or flow run that covers it. Testbench runs are named
+by their plusargs (see the testbench section of the README).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - u_quad2 is stopped mid-frame, so gclk_q2 is off. At frame end the dump reaches its
+       slot and either waits for a quadrant with no clock (deadlock) or streams 512 copies of a
+       frozen register.
+     - serious
+     - The dump reads a quadrant only while it is in RUN. A quadrant not in RUN when its
+       slot starts, or leaving RUN during it, gives zero beats for the rest of the slot and
+       sets its flag in the status beat.
+     - +test=review: stop u_quad2, cross a frame end, restart in the gap; stream length,
+       zero beats and flags
+   * - DR-2
+     - A restart of u_quad0 requested 17 cycles before frame end is in CLEAR on both SRAM
+       ports when the dump wants them. Waiting would delay the last beat to about 2,154
+       clk_rd cycles.
+     - serious
+     - As DR-1. The dump never touches a quadrant that is not in RUN.
+     - +test=review: restarts of u_quad0 over the last 150 cycles of a frame,
+       dump_rd_cycles at most 2,100; assertion in ccr_hist that no SRAM port has two users
+   * - DR-3
+     - After one commit and one restart both hclk toggles are 1. hresetn alone returns them
+       to 0, and clk_core sees a restart and a commit of default values.
+     - serious
+     - The hclk ends of every crossing are reset by por_n alone. hresetn resets only the
+       bus state, the software-visible registers and irq.
+     - +test=resets: hresetn alone after odd and even request counts and in each cycle of a
+       commit in flight, running quadrants bit-exact
+   * - DR-4
+     - por_n is asserted while hresetn is high. A write to a restart register completes with
+       OKAY and is lost.
+     - serious
+     - The response logic is reset by hresetn alone. While power-on reset holds the register
+       file, a selected transfer gets the two-cycle ERROR response.
+     - +test=ahb: reads and writes during por_n alone and in the first hclk cycle after its
+       release
+   * - DR-5
+     - Measured to the first accepted event, a restart requested 100 cycles before frame
+       end or in the gap takes about 2,700 cycles.
+     - serious
+     - restart_cycles runs from the request to RUN. Requests in the gap are served at once.
+     - +test=workload: requests mid-frame, near frame end and in the gap; worst case printed
+       as restart_cycles
+   * - DR-6
+     - A south-strip register and a quadrant register share only the pin buffer, about
+       4.3 ns unshared. The 5% derates add 0.43 ns to a nominal 0.6 ns.
+     - serious
+     - Skew is measured at the slow corner with derates and common-path credit. The plan
+       keeps the unshared latency near 3.2 ns and the nominal spread within 0.35 ns.
+     - the project's skew script on the routed top and the flat timing run (not yet run)
+   * - DR-7
+     - A gclk_q synchronizer clocked at the root gate output (about 2.0 ns) releases rst_n
+       into flops clocked at about 4.5 ns. Removal would need 2.9 ns of distribution delay.
+     - serious
+     - The synchronizers are sinks of gclk_q that the top's tree balances to the
+       quadrant's leaf latency, so removal needs only the skew.
+     - recovery and removal slack on every quadrant reset pin at both corners, at sign-off
+       and in flat timing (not yet run)
+   * - DR-8
+     - With 6 row pairs an end SPAD has one neighbour and cannot reach k = 4.
+     - minor
+     - The column pairs are listed with the end columns first, so 8 pairs form a ring.
+       Below 8 pairs the rate table must not use k above 2.
+     - +test=limits: k = 4 that needs an end SPAD's acceptance at NEIGHBOR_PAIRS = 10
+   * - DR-9
+     - Two toggles flipped by one write resolve in either order.
+     - minor
+     - One coded command per write crosses with held data, and RESTART wins.
+     - +test=review: STOP and RESTART in one write, expecting a restart
+   * - DR-10
+     - Frame N's last update writes word 0x40. Frame N+1's first update hits the same word,
+       matches a stale forwarding entry and writes the old count plus one.
+     - minor
+     - Forwarding holds only the writes of one and two cycles before, and clears enter it.
+     - +test=review: last update of one frame and first of the next on one word
+   * - DR-11
+     - A quadrant restarted mid-frame reports partial singles, and the next frame's W and k
+       differ from the model.
+     - minor
+     - Zones of a quadrant that was outside RUN in the frame keep their W and k.
+     - +test=workload: the restarted quadrant checked bit-exact from the next frame on
+   * - DR-12
+     - The front end launches at 5.1 ns of insertion. With event registers at about 4 ns
+       the capture window is up to 1 ns shorter than 3.9 ns.
+     - minor
+     - The event input delay is 3.4 ns plus 5.1 ns less the mean clk_core arrival.
+     - the constraints and their derivation; setup slack on the event registers at sign-off
+   * - DR-13
+     - Two macros in a 1,490 um quadrant leave 84 um of gaps, about 351 tracks on Metal2 and
+       Metal4, against at least 248 signals crossing the lower row.
+     - minor
+     - A serial status bus and a 1,520 um quadrant with about 114 um of gaps.
+     - the quadrant's global-route congestion map and overflow at the first placed run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - clk_rd has only a latency ceiling. If our tree lands at 1.5 ns, rdo_data changes
+       about 2.0 ns after the edge while the neighbour captures at 2.7 ns, a hold miss that a
+       minimum output delay of 0 does not show. rdo_ready loses the same difference.
+     - serious
+     - The rdo_* output minimum delay is the mean clk_rd arrival less 2.7 ns, and the
+       rdo_ready maximum input delay is 4.0 ns plus 2.7 ns less the mean arrival, as for the
+       events.
+     - the constraints; output hold and rdo_ready setup at sign-off
+   * - R2-2
+     - The plan counted the event itself. With k = 2 and W = 20, two lone events at 100 and
+       110 would each count 2 and be accepted, although each has one neighbour event.
+     - serious
+     - The count is taken over neighbours' events only, in the RTL, the model and the
+       interface note. With 6 or 7 pairs an end SPAD reaches at most 2.
+     - model self-test; +test=limits (two lone events rejected at k = 2, accepted with a
+       third in the window)
+   * - R2-3
+     - hresetn rises just after an hclk edge and a NONSEQ write is sampled at the next edge
+       while the bus state is still in reset. hreadyout is 1, so the write ends OKAY and is
+       lost.
+     - serious
+     - The response logic is reset by hresetn directly, released on an hclk edge. While the
+       synchronized register reset is still on, a selected transfer gets wait states until
+       it ends.
+     - +test=ahb: a write in the first hclk cycles after hresetn rises
+   * - R2-4
+     - An asynchronous hresetn assertion clears the address flops unevenly, so the decode can
+       briefly match the command register and a toggle captures a false command.
+     - serious
+     - A captured command or commit is staged in por_n-only flops and sent only if a
+       synchronized copy of hresetn stays high for the next three hclk cycles.
+     - +test=resets: hresetn asserted in each cycle of a QCMD write (zero-delay simulation
+       cannot show the glitch itself, which rests on the staging rule)
+   * - R2-5
+     - STOP then RESTART in consecutive hclk cycles change the held command while it is
+       being sampled, and a queued second RESTART would reach RUN after about 279 cycles.
+     - serious
+     - A second write of QCMD or COMMIT waits (wait states) for the first's acknowledge, so
+       the latest command wins. STOP goes to STOP from any state. A RESTART during a
+       restart is merged with it.
+     - +test=ahb: STOP then RESTART back to back; +test=workload: restart_cycles
+   * - R2-6
+     - A quadrant stopped across a frame end returns frozen counters, and the estimator sets
+       W and k from them. The keep rule then preserves the wrong values for one more frame.
+     - serious
+     - Every zone whose quadrant was outside RUN at any time from the frame's start to the
+       end of the status read keeps its W and k, and its counts are ignored.
+     - +test=review: u_quad1 stopped in frame N and restarted in N+1, W and k checked

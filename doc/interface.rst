@@ -172,7 +172,9 @@ FRAME_CODES-th code start after the frame's first is the first cycle of the read
 is not accumulated. The gap lasts GAP_CODES code periods, and the next frame begins in the
 cycle that carries its last code start, if the dump of the frame before is complete. If it
 is not (the stream stalled), the next frame begins at the first code start after the dump
-completes, and OVERRUN is set. With ENABLE cleared, the frame in progress finishes, its dump
+completes, and OVERRUN is set. An overrun is raised only when a next frame is due, so not
+after ENABLE has been cleared, and a commit that arrives during the wait takes effect at the
+delayed frame start. With ENABLE cleared, the frame in progress finishes, its dump
 runs, and no new frame begins. When ENABLE is committed again, the next frame begins at the
 first code start after any dump still running has completed, and frame numbers go on
 counting from where they stopped.
@@ -182,12 +184,17 @@ and, with EST_EN set, chooses the W and k of that zone for the next frame: level
 number of the three thresholds RATE_THR0 to RATE_THR2 that the singles count exceeds, and
 is 3 whenever the drops exceed DROP_THR; the zone then takes the W and k of RATE_LVL[L].
 A zone whose quadrant was outside RUN in any cycle from the frame's start to the end of
-the status read keeps its W and k, and its counts are not used.
+the status read keeps its W and k, and its counts are not used. The status read starts
+with the dump, 16 cycles after the frame's end, and ends about 54 cycles after it. The
+estimator reads the zones' counters in turn over each quadrant's serial status bus.
 
 Readout stream
 --------------
 
-The dump of a frame starts at the frame's end. It reads and clears every histogram and
+The dump of a frame starts 16 clk_core cycles after the frame's end, once the queues have
+drained, and is complete when its status beat has been written into the readout FIFO.
+FRAME_NUM then counts up, and the next frame may begin while up to 256 beats are still in
+the FIFO. The status beat carries the number of its own frame. It reads and clears every histogram and
 sends 2,049 beats: 2,048 data beats and one status beat with rdo_last set. The data beats
 go in the order quadrant 0 to 3, then zone pair (zones 0 and 1 of the quadrant, then 2 and
 3), then word 0 to 255. A beat holds word w of both zones of the pair:
@@ -224,7 +231,8 @@ Quadrant control
 
 Each quadrant is in one of four states: RUN, STOP (clock off), RESET and CLEAR. After
 power-on reset every quadrant goes through RESET and CLEAR to RUN. A STOP command takes the
-quadrant from any state to STOP. A RESTART command takes it from any state through STOP,
+quadrant from any state to STOP, and it stays there until a RESTART, also when the STOP
+arrives during the RESET or CLEAR that follows power-on reset. A RESTART command takes it from any state through STOP,
 RESET and CLEAR to RUN, and a quadrant in RUN accepts events again within 270 clk_core
 cycles of the end of the AHB write that requested it. CLEAR zeroes the quadrant's four
 histograms. A stopped quadrant ignores events and is not read. A RESTART that arrives
@@ -305,12 +313,16 @@ registers and reach the clk_core side only when COMMIT is written.
    * - 0x0C0 + 4z
      - ZONE_ACT[z]
      - RO
-     - W and k in use in zone z, laid out as ZONE_CFG, after the substitutions (W = 0 reads 1, k code 3 reads 2)
+     - W and k in use in zone z, laid out as ZONE_CFG; a W of 0 reads as 1, and a k code of 3 reads as 3 and counts as k = 4
 
 STATUS, FRAME_NUM and ZONE_ACT are copied from the clk_core side continuously, so they lag
-it by up to about 12 hclk cycles. FRAME_DONE is set when FRAME_NUM changes. The fields are
-read back as written, and the clamping (W = 0 as 1, k code 3 as 4) applies where they are
-used.
+it by up to about 12 hclk cycles. During a restart STATUS shows STOP for two cycles and
+RESET for seven (four with the reset asserted and three for its release). FRAME_DONE is set
+when FRAME_NUM changes, and OVERRUN when the clk_core side reports an overrun. When a
+hardware set and a write of 1 to clear meet in one cycle, the set wins. irq is driven from
+a register one hclk cycle after IRQ_STATUS. STATUS.OVERRUN is software-visible state and is
+reset by hresetn as well as por_n. The committed fields are read back as written, and the
+substitutions (W = 0 as 1, k code 3 as 4) apply where they are used.
 
 Commands and commits
 --------------------
@@ -357,6 +369,10 @@ Where requests meet
      - wait states until it ends, then the transfer completes normally
    * - hresetn low
      - hreadyout is 1; no transfer is taken
+   * - por_n asserted while a transfer is in wait states
+     - the transfer ends with ERROR and has no effect
+   * - a QCMD write of all zeros, or a COMMIT write with bit 0 clear
+     - the QCMD write crosses and changes nothing, and a COMMIT with bit 0 clear does nothing; both wait while an earlier one is in flight
 
 Resets alone
 ------------

@@ -1,0 +1,60 @@
+# CLOCK
+create_clock -name gclk -period 7.5 [get_ports gclk]
+set_clock_uncertainty -setup 0.2 [get_clocks gclk]
+set_clock_uncertainty -hold 0.05 [get_clocks gclk]
+
+# TEST CONTROLS
+# scan_mode is low outside test, as the top drives it
+set_case_analysis 0 [get_ports scan_mode]
+
+# The flow leaves scan_en free so that shift paths get hold repair; sign-off's modes set SCAN_EN
+if {[info exists ::SCAN_EN]} {
+    set_case_analysis $::SCAN_EN [get_ports scan_en] ;# scan_en is held by sign-off's mode
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports gclk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n ev_* cfg_* ctl_clear dmp_rd dmp_pair dmp_addr* st_sel* scan_en scan_mode scan_in*}]
+set_load 0.010 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+# With several corners loaded, the flow names the one that the budgets follow
+if {![info exists ::budget_corner]} {
+    set ::budget_corner ""
+}
+set gclk_mean [mean_clock_arrival gclk $::budget_corner]
+
+# Events reach the pins 3.8 ns after a launch at 5.1 ns of insertion (3.4 ns outside,
+# 0.4 ns of top wiring). The top tree is planned at 1.7 ns up to the gclk pin, so the
+# quadrant's own registers are expected at 3.4 ns.
+set top_insertion 1.7
+set events [get_ports {ev_valid* ev_time* ev_code_start}]
+set_input_delay {*}[at_mean_arrival gclk] -max [expr {3.8 + 5.1 - $top_insertion - $gclk_mean}] $events
+set_input_delay {*}[at_mean_arrival gclk] -min 0.4 $events
+
+# Reset from the top's gclk_q synchronizer, which sits beside the root gate and is
+# balanced to this tree. The rest of the cycle goes to the distribution tree.
+set_input_delay {*}[at_mean_arrival gclk] -max 1.5 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival gclk] -min 0.0 [get_ports rst_n]
+
+# South edge, register to register with the top, half the period each side
+set south_inputs [get_ports {cfg_* ctl_clear dmp_rd dmp_pair dmp_addr* st_sel*}]
+set south_outputs [get_ports {ctl_clear_done dmp_data* st_data*}]
+set_input_delay {*}[at_mean_arrival gclk] -max 3.75 $south_inputs
+set_input_delay {*}[at_mean_arrival gclk] -min 0.0 $south_inputs
+set_output_delay {*}[at_mean_arrival gclk] -max 3.75 $south_outputs
+set_output_delay {*}[at_mean_arrival gclk] -min 0.0 $south_outputs
+
+# Scan, idle in this mode
+set_input_delay {*}[at_mean_arrival gclk] -max 3.75 [get_ports {scan_en scan_in*}]
+set_input_delay {*}[at_mean_arrival gclk] -min 0.0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}[at_mean_arrival gclk] -max 3.75 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival gclk] -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,39 @@
+# CLOCK
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# TEST CONTROLS
+# Scan mode forces the root gates on, holds every reset synchronizer released and
+# switches the hclk and clk_rd trees to clk_core, so every chain shifts on clk_core
+set_case_analysis 1 [get_ports scan_mode]
+
+# The flow leaves scan_en free so that shift paths get hold repair; sign-off's modes set SCAN_EN
+if {[info exists ::SCAN_EN]} {
+    set_case_analysis $::SCAN_EN [get_ports scan_en] ;# scan_en is held by sign-off's mode
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core hclk clk_rd}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {ev_* hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn rdo_ready por_n scan_en scan_mode scan_in*}]
+set_load 0.010 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+set inputs [get_ports {ev_* hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn rdo_ready scan_en scan_in*}]
+set_input_delay {*}[at_mean_arrival clk_core] -max 10.0 $inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $inputs
+set_output_delay {*}[at_mean_arrival clk_core] -max 10.0 [all_outputs]
+set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 [all_outputs]
+
+# ASYNCHRONOUS INPUTS
+# por_n stays asynchronous in shift and keeps the functional bound
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports por_n]
+set_false_path -hold -from [get_ports por_n] ;# no clock launches por_n

@@ -1,0 +1,29 @@
+NUM_CORES ?= 8
+
+# SYNTHESIS
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR_RUN = laypnr -threads $(NUM_CORES) -no_init -no_splash -exit
+
+# EQUIVALENCE
+EQ_TOOL_FILES = tools/eqcheck.yaml.in
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES),'$(lib)'))
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# path of its folder with the inputs one level below.
+define equiv_run
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	@gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES),--lib $(lib)) \
+	  --remove-port $(SCAN_OUT_PORT) --findings $(EQ_DIR)/in/ref.findings \
+	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+	@$(PYTHON) flow/scripts/remove_port.py --port $(SCAN_OUT_PORT) $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@sed -e 's|@TOP@|$(DESIGN_NAME)|g' -e "s|@LIBS@|$(EQ_LIB_LIST)|" \
+	  -e 's|@CLOCKS@|$(EQ_CLOCKS)|' -e 's|@SCAN_ENABLE@|$(SCAN_ENABLE_PORT)|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	  -e 's|@WALL@|$(EQ_WALL_S)|' tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	@cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -n 20 eqcheck.log; exit 1; }
+	@grep -h "Verdict" $(EQ_DIR)/eqcheck.log | cut -c1-120
+endef

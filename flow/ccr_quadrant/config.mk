@@ -1,0 +1,61 @@
+# DESIGN
+export DESIGN_NAME = ccr_quadrant
+export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE ?= constraints/ccr_quadrant.sdc
+export CLOCK_PORT = gclk
+
+# SYNTHESIS
+# Synthesis maps to plain flops only, and the scan stage swaps them.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sg13g2_sdf*
+
+# FLOORPLAN
+export MACRO_PLACE_TCL = flow/ccr_quadrant/macros.tcl
+# The die is 3,167 sites by 258 rows, and the core keeps one row and six sites clear of each edge.
+export DIE_AREA = 0 0 1520.16 975.24
+export CORE_AREA = 2.88 3.78 1517.28 971.46
+# Least gaps beside and between the SRAMs, rows under the lower SRAM row for the south pins'
+# wiring, and the least channel between the two rows.
+export SRAM_SIDE_GAP = 30
+export SRAM_MIDDLE_GAP = 50
+export SRAM_GAP_TOTAL = 114
+export SRAM_SOUTH_ROWS = 9
+export SRAM_CHANNEL = 100
+export SRAM_HALO = 10
+export NORTH_PORTS = gclk rst_n ev_code_start ev_valid ev_time
+export PIN_LAYERS_NORTH = Metal2 Metal4
+export PIN_LAYERS_SOUTH = Metal2 Metal4
+export SOUTH_PIN_SPAN = 200
+export TIE_SEPARATION = 2
+
+# POWER GRID
+export PDN_TCL = flow/ccr_quadrant/pdn.tcl
+export SUPPLY_PIN_LAYER = TopMetal1
+export RAIL_WIDTH = 0.44
+export M5_STRAP_WIDTH = 2.2
+export M5_STRAP_PITCH = 37.8
+export M5_STRAP_OFFSET = 4
+export TM1_STRAP_WIDTH = 4.0
+export TM1_STRAP_PITCH = 76.8
+export TM1_STRAP_OFFSET = 20
+
+# SCAN
+export SCAN_CHAINS = 4
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_ENABLE_PORT = scan_en
+export SYNC_FIRST_STAGE = *.meta*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SETUP_SLACK_MARGIN = 0.0
+
+# UTILIZATION
+# The routed target is 52% (50 to 54) of standard cells, fill and decap excluded, and macros
+# over the core. Repair adds about 1.6 points after global placement, and the clock tree with
+# hold repair about 1.1 after detailed placement, so the earlier stages get earlier windows.
+export UTILIZATION_GPLACE = 47 51
+export UTILIZATION_PLACE = 48.5 52.5
+export UTILIZATION_ROUTED = 50 54

@@ -1,0 +1,21 @@
+source flow/common/open.tcl
+source $::env(FLOORPLAN_PLAN)
+
+# DIE AND ROWS
+initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
+source flow/common/tracks.tcl
+
+# MACROS AND ROOT GATES
+source flow/ccr_top/macros.tcl
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+source $::env(PIN_PLACE_TCL)
+
+# BUFFERS AND TIE CELLS
+# The synthesis buffers go, so that repair buffers the nets once the cells have places.
+remove_buffers
+repair_tie_fanout -separation $::env(TIE_SEPARATION)
+
+report_design_area
+source flow/common/save.tcl

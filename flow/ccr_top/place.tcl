@@ -1,0 +1,40 @@
+source flow/common/open.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/ccr_top/route_adjust.tcl
+set reports $::env(REPORTS_DIR)
+
+# ELECTRICAL REPAIR
+# scan_mode is held by case analysis in both modes, but it still runs from the south edge to
+# the root gates in the north band, so its net is buffered too.
+estimate_parasitics -placement
+repair_design -case_ports
+report_net -connections $::env(SCAN_ENABLE_PORT) > $reports/scan_enable.rpt
+
+# TIMING REPAIR
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+source flow/common/check_supply.tcl
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $reports/setup.rpt
+report_tns -max -digits 3 >> $reports/setup.rpt
+report_worst_slack -min -digits 3 > $reports/hold.rpt
+report_tns -min -digits 3 >> $reports/hold.rpt
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 20 -format end > $reports/setup_ends_$scene.rpt
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt
+report_cell_usage > $reports/cells.rpt
+
+# CONGESTION
+global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
+
+source flow/common/save.tcl

@@ -1,0 +1,6 @@
+# Metal2 is left most of its room for pin access, and Metal5 carries the straps over the SRAMs.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+

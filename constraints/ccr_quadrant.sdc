@@ -30,7 +30,13 @@ source /opt/signoff/sdc.tcl
 if {![info exists ::budget_corner]} {
     set ::budget_corner ""
 }
-set gclk_mean [mean_clock_arrival gclk $::budget_corner]
+# Before the tree is built the clock is ideal, so the budgets count from the planned mean
+# arrival of 2.2 ns inside the quadrant.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set gclk_mean [mean_clock_arrival gclk $::budget_corner]
+} else {
+    set gclk_mean 2.2
+}
 
 # Events reach the pins 3.8 ns after a launch at 5.1 ns of insertion (3.4 ns outside,
 # 0.4 ns of top wiring). The top tree is planned at 1.7 ns up to the gclk pin, so the

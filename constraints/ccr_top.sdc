@@ -41,8 +41,16 @@ source /opt/signoff/sdc.tcl
 if {![info exists ::budget_corner]} {
     set ::budget_corner ""
 }
-set core_mean [mean_clock_arrival clk_core $::budget_corner]
-set rd_mean [mean_clock_arrival clk_rd $::budget_corner]
+# Before the tree is built the clocks are ideal, so the budgets count from the planned mean
+# arrivals (3.9 ns on clk_core, 2.0 ns on clk_rd) and not from zero, which would move the
+# whole launch into the capture cycle.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set core_mean [mean_clock_arrival clk_core $::budget_corner]
+    set rd_mean [mean_clock_arrival clk_rd $::budget_corner]
+} else {
+    set core_mean 3.9
+    set rd_mean 2.0
+}
 
 # Events, launched by the front end at 5.1 ns of its own insertion
 set events [get_ports {ev_valid* ev_time* ev_code_start}]

@@ -17,7 +17,7 @@ apart at the centre. The global route overflowed by 23,332 tracks:
    [INFO GRT-9011] Tightest area (3153.6, 115.2) (3182.4, 144.0) um: 182% of what detailed
    routing can fill; 4.2% of the die is above 100%.
 
-The congestion report names the wide buses of the shared logic: the held data of the
+The congestion report names the wide buses of the south strip: the held data of the
 configuration commit and of the status snapshot, the zone configuration and the rate
 estimator's zone registers. These buses join the AHB slave, the controller, the estimator
 and the readout, which all gather round the FIFO SRAMs in the middle of the strip. The

@@ -32,7 +32,8 @@ export PIN_LAYERS_SOUTH = Metal2 Metal4
 export TIE_SEPARATION = 2
 
 # POWER GRID
-# The TopMetal2 straps are wider than 5 um, so every TopMetal2 gap is at least 5 um (TM2.bR).
+# The TopMetal2 straps are wider than 5 um, so they keep 6 um to each other and to the ring
+# (TM2.bR). The ring's lines are 5 um wide, which the rule does not count as wide.
 export PDN_TCL = flow/ccr_top/pdn.tcl
 export RAIL_WIDTH = 0.44
 export RING_WIDTH = 5.0

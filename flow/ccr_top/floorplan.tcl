@@ -5,6 +5,11 @@ source $::env(FLOORPLAN_PLAN)
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
 source flow/common/tracks.tcl
 
+# SYNTHESIS BUFFERS
+# They go before the root gates are traced from the quadrant clock pins, and repair buffers
+# the nets again once the cells have places.
+remove_buffers
+
 # MACROS AND ROOT GATES
 source flow/ccr_top/macros.tcl
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -12,9 +17,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # PINS
 source $::env(PIN_PLACE_TCL)
 
-# BUFFERS AND TIE CELLS
-# The synthesis buffers go, so that repair buffers the nets once the cells have places.
-remove_buffers
+# TIE CELLS
 repair_tie_fanout -separation $::env(TIE_SEPARATION)
 
 report_design_area

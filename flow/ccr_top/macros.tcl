@@ -73,7 +73,7 @@ foreach name [array names root_gate_site] {
 
   set gate [driver_of [$quadrant findITerm gclk]]
   set release [driver_of [$quadrant findITerm rst_n]]
-  if {$gate eq "" || $release eq ""} {
+  if {$gate eq "" || [$gate findITerm GCLK] eq "NULL" || $release eq ""} {
     error "no root gate or reset synchronizer drives $name"
   }
   set sync $release

@@ -7,29 +7,31 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# STRAP POSITIONS
+# QUADRANTS
 # TopMetal1 over a quadrant is its own supply, so a blockage keeps the top's straps and
 # wires off it.
-# TopMetal1 pairs repeat a whole number of times in the quadrant pitch, so that one pair runs
-# down the middle of every channel and feeds the rows there. One TopMetal2 pair lies over the
-# north band, where TopMetal1 is only as long as the band is deep, and the others repeat from it.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_x [ord::dbu_to_microns [$core xMin]]
-set core_y [ord::dbu_to_microns [$core yMin]]
-set quadrants {}
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set quadrants {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ccr_quadrant"} {
     set box [$inst getBBox]
-    lappend quadrants [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
     odb::dbObstruction_create $block $tm1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    lappend quadrants [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
   }
 }
 set quadrants [lsort -real -index 0 $quadrants]
 if {[llength $quadrants] != 4} {
   error "found [llength $quadrants] quadrants"
 }
+
+# STRAP POSITIONS
+# TopMetal1 pairs repeat a whole number of times in the quadrant pitch, so that one pair runs
+# down the middle of every channel and feeds the rows there. One TopMetal2 pair lies over the
+# north band, where TopMetal1 is only as long as the band is deep, and the others repeat from it.
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
 set quad_pitch [expr {[lindex $quadrants 1 0] - [lindex $quadrants 0 0]}]
 set channel_middle [expr {([lindex $quadrants 0 2] + [lindex $quadrants 1 0]) / 2}]
 
@@ -62,12 +64,12 @@ add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -spacing $tm2_spacin
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-# QUADRANTS
+# QUADRANT GRID
 # Their supply pins are TopMetal1 straps, joined to the TopMetal2 straps above by vias alone.
 define_pdn_grid -name quadrant -macro -cells ccr_quadrant -voltage_domains CORE
 add_pdn_connect -grid quadrant -layers {TopMetal1 TopMetal2}
 
-# FIFO SRAMS
+# FIFO SRAM GRID
 # The SRAM's supply pins stand upright on Metal4. Metal5 straps cross them and reach the
 # TopMetal1 straps that pass over the macro.
 define_pdn_grid -name fifo -macro -cells $::env(SRAM_MACRO) -voltage_domains CORE

@@ -1,10 +1,6 @@
 set block [ord::get_db_block]
 set scan_masters [dict values [dict create {*}$::env(SCAN_FLOP_MAP)]]
 
-proc microns {dbu} {
-  ord::dbu_to_microns $dbu
-}
-
 # The port at the root of a flop's clock: up through drivers by their clock, functional mux
 # or buffer input, so a flop behind a local gate or a test clock mux finds its own port.
 proc clock_root {iterm} {
@@ -44,10 +40,12 @@ proc clock_root {iterm} {
 # that no chain ends on it and its output reaches no other flop.
 set by_root {}
 set first_stage {}
+set scan_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} {
     continue
   }
+  incr scan_flops
   if {[string match $::env(SYNC_FIRST_STAGE) [$inst getName]]} {
     set next {}
     foreach load [[[$inst findITerm Q] getNet] getITerms] {
@@ -66,11 +64,11 @@ foreach inst [$block getInsts] {
     error "no clock port found behind [$inst getName]"
   }
   lassign [$inst getLocation] x y
-  dict lappend by_root $root [list [microns $x] [microns $y] $inst]
+  dict lappend by_root $root [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $inst]
 }
 
 # CHAINS
-# A clock with two chains is split at the x of their ports. Each chain leaves its scan_in
+# A clock with two chains is split in x into halves of equal count. Each chain leaves its scan_in
 # along the north half of its flops and comes back along the south half, in columns that
 # alternate direction, so both ends lie near its ports on the south edge.
 set column 20.0
@@ -92,7 +90,7 @@ dict for {root numbers} $chains {
     dict set chain_root $chain $root
     set group [lrange $flops [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
     set port [[$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"] getBBox]
-    set port_x [microns [expr {([$port xMin] + [$port xMax]) / 2}]]
+    set port_x [ord::dbu_to_microns [expr {([$port xMin] + [$port xMax]) / 2}]]
     set middle [lindex [lsort -real [lmap item $group {lindex $item 1}]] [expr {[llength $group] / 2}]]
     set lanes {{} {}}
     foreach item $group {
@@ -115,6 +113,10 @@ dict for {root numbers} $chains {
     }
     dict set order $chain $sequence
   }
+}
+set stitched [tcl::mathop::+ {*}[lmap {chain sequence} $order {llength $sequence}]]
+if {$stitched != $scan_flops} {
+  error "the chains hold $stitched of $scan_flops scan flops"
 }
 
 # STITCH

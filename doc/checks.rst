@@ -1,0 +1,199 @@
+Firebrick-CCR own sign-off checks
+=================================
+
+The sign-off command judges the quadrant and the top each on its own, and reads the top's
+quadrants through their timing views. Timing across the partition boundary, the clock tree as
+a whole and the scan chains are therefore not judged there, and neither is a simulation in four
+states. We cover these with short scripts of our own, which ``make own-checks`` runs after
+sign-off. It fails when any of them fails, and a check that cannot run (a missing file, an
+unreadable line, a crash) fails too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - target
+     - what is measured
+     - limit
+     - scripts
+   * - check-flat-timing
+     - setup, hold, recovery and removal slack of the whole block, and of the paths into and out
+       of the quadrants and the rst_n release, in both modes at both corners
+     - no negative slack
+     - flat_timing.tcl, check_flat_timing.py
+   * - check-clock-tree
+     - clock insertion from the block pin to every register and SRAM clock pin, and skew with
+       common-path credit, func mode at the slow corner
+     - clk_core 5.1 ns and 0.7 ns, clk_rd 2.7 ns and 0.6 ns, hclk skew 0.6 ns
+     - clock_tree.tcl, check_clock_tree.py
+   * - check-clock-slew
+     - slew at every pin of every clock tree, in each mode and corner, where the constraints set
+       a maximum transition on clock paths
+     - the constraints' value
+     - clock_tree.tcl, check_clock_slew.py
+   * - check-scan-shift
+     - a random pattern shifted through each of the 20 chains comes out after exactly the
+       chain's length
+     - every bit of 64 a chain
+     - scan_chains.py, tests/ccr_shift_tb.sv
+   * - check-reset-x
+     - hreadyout, hresp, irq, rdo_valid, rdo_last and each quadrant's ctl_clear_done are never
+       X or Z once reset has acted
+     - none unknown
+     - tests/ccr_xcheck_tb.sv
+   * - check-tm2
+     - TopMetal2 lines wider than 5 um that run side by side for over 50 um (TM2.bR)
+     - 5 um apart
+     - check_tm2.py (top flow)
+   * - check-channels
+     - width of the channels between neighbouring quadrants
+     - 40 um
+     - check_channels.py (top flow)
+
+The limits are the specification's (Targets). The clock limits are typed once, in the
+``CLOCK_INSERTION`` and ``CLOCK_SKEW`` variables of signoff.mk.
+
+Running
+-------
+
+``CHECK_LAYOUT`` chooses the layouts that the checks read:
+
+* ``final`` reads each level's netlist and its slow and fast parasitics as the sign-off command
+  extracted them, so a whole sign-off run of both levels must come first. This is the setting for
+  sign-off.
+* ``routed`` reads the flow's final databases with the flow's own extraction, the same for both
+  corners.
+* ``placed`` (the default until both levels are routed) reads the placed databases. Their wires are
+  estimated from placement by the router's timer, the same for both corners, and the clock trees
+  are not built yet.
+
+Each variable that names an input (``QUADRANT_NETLIST``, ``QUADRANT_SPEF_slow``, ``TOP_SPEF_fast``,
+``PLACED_DB_ccr_top`` and so on) can be set on the command line, so that one level can be taken
+from another stage. Outputs go to build/checks. The timer and the simulator take
+``CHECK_THREADS`` threads (3 by default). A whole run takes about a minute on the placed layouts.
+
+Flat timing
+-----------
+
+Four sessions are run, one for each mode (func, shift) and corner (slow, fast), so that every
+library view and SPEF belongs to one corner. Each session reads the quadrant's netlist and the
+top's, links the top with its four quadrant instances, reads the quadrant's parasitics under
+u_quad0 to u_quad3 and the top's own, and reads the mode's SDC with its 5% derates. The clocks
+are propagated. The SDC's port budgets count from the mean clock arrival, so the SDC is read
+after the parasitics, and the parasitics are read once more after it, because a load set in the
+SDC is only timed right after that.
+
+The checks at asynchronous set and reset pins are counted as recovery and removal, all others as
+setup and hold. Besides the whole block, each session reports four groups of boundary paths:
+
+* into_quadrants: through the quadrants' inputs other than gclk, rst_n and the events, which are
+  the top's registers feeding the quadrants' south edge;
+* events_to_quadrants: through the ev_* pins of the quadrants;
+* from_quadrants: through every quadrant output;
+* quadrant_reset: through rst_n, the release from the gclk_q synchronizers to the quadrant flops.
+
+In shift mode scan_mode holds every reset synchronizer released, so quadrant_reset has no timed
+path there. Every other group must have paths, and every driven net must have parasitics (tie
+cells aside, since the placement estimate skips constant nets).
+
+Clock insertion and skew
+------------------------
+
+The func session at the slow corner walks each clock from its port down its nets, through the
+quadrants' hierarchical pins, and through every buffer, inverter, clock gate and mux whose
+output carries the clock. A generated clock (gclk_q0 to gclk_q3) takes over at its gate output,
+so the clk_core tree holds the top's registers, the FIFO SRAMs' write clocks, the gclk_q
+synchronizers and every quadrant register and SRAM clock pin. The hclk and clk_rd trees start at
+their ports and pass their test clock muxes.
+
+Insertion is the late arrival at a sink less the arrival at the port. Skew is the late arrival
+of one sink less the early arrival of another, less the difference between late and early
+arrival at the last node that both share. This is the nominal spread plus about a tenth of the
+latency that the two sinks do not share, as the implementation plan (Clocks) budgets it. The
+worst pair is found over all pairs of sinks, also pairs that no timing path joins.
+
+Clock slew
+----------
+
+The sessions note every ``set_max_transition -clock_path`` that the SDC sets. Where one is set,
+the slew at every pin that the clock walk passes (buffers, gates, muxes and clock pins) is held
+to it, in every mode and corner. The constraints set no such limit at present, so this check
+passes with a note that nothing was measured.
+
+Scan shift
+----------
+
+scan_chains.py traces each chain in the stitched netlists, from scan_in through scan flops,
+buffers and inverters to scan_out, across the quadrant ports. It fails on a chain that forks,
+breaks or ends at another scan_out, and on a scan flop that is on no chain. The testbench
+runs ccr_top in shift mode (scan_mode and scan_en at 1, clk_core at 40 ns), shifts a random bit
+into every chain at each cycle, and compares each scan_out with the bit sent one chain length
+earlier, for 64 cycles once the chain is full. The simulator runs four states from X.
+
+The cells come from the typical Liberty, converted by Yosys, with a model of our own for the
+latch-based clock gate, which the conversion leaves out. The kit's own cell models update a
+flop's output in the same step as its clock edge, so a flop behind a longer branch of a
+zero-delay clock tree can take its neighbour's new value.
+
+Control outputs after reset
+---------------------------
+
+The testbench holds por_n and hresetn low with every clock running, releases them, runs one
+short frame with sparse random events until its dump has left on the stream, restarts u_quad1,
+pulses hresetn alone and reads STATUS. From the end of the specification's shortest por_n pulse
+(60 ns) on, the control outputs are sampled at every falling edge of clk_core, hclk and clk_rd.
+The run is repeated on the RTL, on the synthesized netlists with the kit's cell models, and on
+the layout's netlists with the cells from Liberty as above. A run that never sees the dump end is
+too short to judge and fails.
+
+Bad inputs
+----------
+
+Each check has been seen to fail on an input kept in tests/cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 48
+
+   * - input
+     - check
+     - run
+   * - flat_negative_removal.slack
+     - check-flat-timing
+     - ``scripts/check_flat_timing.py --slack tests/cases/flat_negative_removal.slack --report R``
+   * - flat_one_net.spef
+     - check-flat-timing
+     - ``make check-flat-timing QUADRANT_SPEF_slow=tests/cases/flat_one_net.spef`` with a CHECK_DIR of
+       its own
+   * - clock_tree_skew.tree
+     - check-clock-tree
+     - ``scripts/check_clock_tree.py --tree tests/cases/clock_tree_skew.tree`` with the limits above
+   * - clock_slew.slack and clock_slew.tree
+     - check-clock-slew
+     - ``scripts/check_clock_slew.py --session case=tests/cases/clock_slew --report R``
+   * - ccr_top_clock_slew.sdc
+     - check-clock-slew
+     - ``make check-clock-slew FLAT_SDC_func=tests/cases/ccr_top_clock_slew.sdc`` with a CHECK_DIR of its own
+   * - scan_chains_short.hex
+     - check-scan-shift
+     - ``make check-scan-shift SHIFT_TABLE=tests/cases/scan_chains_short.hex``
+   * - xcheck_no_reset.args
+     - check-reset-x
+     - ``make check-reset-x XCHECK_ARGS=+no_reset``
+
+In clock_tree_skew.tree a quadrant sink and a south-strip sink are 0.40 ns apart at nominal
+and share only the first 0.7 ns of trunk, so the derates bring their skew to 0.725 ns. A clk_rd
+sink at 2.82 ns is over its insertion limit.
+
+Limits of the checks
+--------------------
+
+* On the placed layouts the figures follow unbuilt clock trees and estimated wires, and both
+  corners share one estimate. Only final, after the sign-off command's extraction, gives figures to
+  sign off with.
+* The worst slack of each kind is taken from the worst 200 endpoints of each path group. Where a
+  group's worst ends are all of one kind, the other kind's worst in that group can be missed, but
+  then the group already holds negative slack.
+* The clock walk stops with an error at a cell that is not a buffer, inverter, clock gate or mux,
+  and at a clock that leaves a hierarchical instance. Neither is in the design.
+* The scan check flushes the chains. It does not test capture or the scan enable's timing.

@@ -1,0 +1,207 @@
+# PROJECT'S OWN SIGN-OFF CHECKS
+# CHECK_LAYOUT=final reads the routed levels as the sign-off command extracted them, so a whole
+# sign-off run of both levels must come first. The default reads the placed databases.
+
+PYTHON ?= python3
+CHECK_THREADS ?= 3
+include tools/checks.mk
+
+.SECONDEXPANSION:
+
+CHECK_DIR ?= build/checks
+CHECK_LAYOUT ?= placed
+QUADRANT_VIEWS ?= build/ccr_quadrant/views
+SIGNOFF_QUADRANT ?= build/signoff/ccr_quadrant
+SIGNOFF_TOP ?= build/signoff/ccr_top
+
+# LIBRARIES
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+CHECK_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_CELLS_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+CHECK_LIBS_slow = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_SRAM_DIR)/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
+CHECK_LIBS_fast = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_SRAM_DIR)/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
+CHECK_SRAM_MODELS = $(CHECK_SRAM_DIR)/verilog/$(CHECK_SRAM).v \
+                    $(CHECK_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# LAYOUTS
+# Each level's netlist and parasitics by corner. placed reads the placed databases with the
+# placement estimate of their wires, routed the flow's final databases with its own
+# extraction, and final the same layouts as the sign-off command extracted them at each corner.
+ifeq ($(CHECK_LAYOUT),final)
+QUADRANT_NETLIST = $(SIGNOFF_QUADRANT)/layout/final.v
+TOP_NETLIST = $(SIGNOFF_TOP)/layout/final.v
+QUADRANT_SPEF_slow = $(SIGNOFF_QUADRANT)/parasitics/slow_1p08V_125C.spef
+QUADRANT_SPEF_fast = $(SIGNOFF_QUADRANT)/parasitics/fast_1p32V_m40C.spef
+TOP_SPEF_slow = $(SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef
+TOP_SPEF_fast = $(SIGNOFF_TOP)/parasitics/fast_1p32V_m40C.spef
+else ifeq ($(CHECK_LAYOUT),routed)
+QUADRANT_NETLIST = build/ccr_quadrant/final/ccr_quadrant.v
+TOP_NETLIST = build/ccr_top/final/ccr_top.v
+QUADRANT_SPEF_slow = build/ccr_quadrant/final/ccr_quadrant.spef
+QUADRANT_SPEF_fast = $(QUADRANT_SPEF_slow)
+TOP_SPEF_slow = build/ccr_top/final/ccr_top.spef
+TOP_SPEF_fast = $(TOP_SPEF_slow)
+else ifeq ($(CHECK_LAYOUT),placed)
+PLACED_DB_ccr_quadrant ?= build/ccr_quadrant/place/ccr_quadrant.odb
+PLACED_DB_ccr_top ?= build/ccr_top/place/ccr_top.odb
+QUADRANT_NETLIST = $(CHECK_DIR)/placed/ccr_quadrant.v
+TOP_NETLIST = $(CHECK_DIR)/placed/ccr_top.v
+QUADRANT_SPEF_slow = $(CHECK_DIR)/placed/ccr_quadrant.spef
+QUADRANT_SPEF_fast = $(QUADRANT_SPEF_slow)
+TOP_SPEF_slow = $(CHECK_DIR)/placed/ccr_top.spef
+TOP_SPEF_fast = $(TOP_SPEF_slow)
+else
+$(error CHECK_LAYOUT is placed, routed or final, not $(CHECK_LAYOUT))
+endif
+ifeq ($(CHECK_LAYOUT),placed)
+TOP_DEF ?= build/ccr_top/place/ccr_top.def
+TOP_LAYOUT = --def $(TOP_DEF) --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_SRAM_DIR)/lef/$(CHECK_SRAM).lef
+else
+TOP_DEF ?= build/ccr_top/final/ccr_top.def
+TOP_LAYOUT = --gds build/ccr_top/final/ccr_top.gds
+endif
+SYNTH_NETLISTS = build/ccr_quadrant/synth/ccr_quadrant.v build/ccr_top/synth/ccr_top.v
+LAYOUT_NETLISTS = $(QUADRANT_NETLIST) $(TOP_NETLIST)
+
+# The placed databases come from the router, so the same tool estimates their wires.
+$(CHECK_DIR)/placed/%.spef $(CHECK_DIR)/placed/%.v: $$(PLACED_DB_$$*) scripts/estimate_parasitics.tcl
+	@mkdir -p $(@D)
+	@echo "checks: estimated parasitics of $*"
+	@ESTIMATE_LIBS="$(CHECK_LIBS_slow)" ESTIMATE_DB=$< ESTIMATE_OUT=$(@D)/$* PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  $(CHECK_TIMER) scripts/estimate_parasitics.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
+
+# FLAT TIMING
+# One session for each mode and corner, with the four quadrant copies linked to the quadrant's
+# netlist and their parasitics read under each instance.
+FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+FLAT_SDC_func = constraints/ccr_top.sdc
+FLAT_SDC_shift = constraints/ccr_top_shift.sdc
+FLAT_SCAN_EN_func = 0
+FLAT_SCAN_EN_shift = 1
+FLAT_SCRIPTS = scripts/flat_timing.tcl scripts/clock_tree.tcl
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+$(CHECK_DIR)/flat/%.done: $(LAYOUT_NETLISTS) $$(QUADRANT_SPEF_$$(call flat_corner,$$*)) \
+                          $$(TOP_SPEF_$$(call flat_corner,$$*)) $$(FLAT_SDC_$$(call flat_mode,$$*)) $(FLAT_SCRIPTS)
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/$*.slack $(@D)/$*.tree $(@D)/$*.paths
+	@echo "checks: flat timing, $(call flat_mode,$*) mode at the $(call flat_corner,$*) corner"
+	@FLAT_OUT=$(@D)/$* FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
+	  FLAT_LIBS="$(CHECK_LIBS_$(call flat_corner,$*))" FLAT_NETLISTS="$(LAYOUT_NETLISTS)" FLAT_TOP=ccr_top \
+	  FLAT_INSTANCES="u_quad0 u_quad1 u_quad2 u_quad3" FLAT_BLOCK_CLOCK=gclk \
+	  FLAT_BLOCK_SPEF=$(QUADRANT_SPEF_$(call flat_corner,$*)) FLAT_TOP_SPEF=$(TOP_SPEF_$(call flat_corner,$*)) \
+	  FLAT_SDC=$(FLAT_SDC_$(call flat_mode,$*)) FLAT_SCAN_EN=$(FLAT_SCAN_EN_$(call flat_mode,$*)) \
+	  $(CHECK_TIMER) scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
+	@touch $@
+
+check-flat-timing: $(FLAT_SESSIONS:%=$(CHECK_DIR)/flat/%.done)
+	$(PYTHON) scripts/check_flat_timing.py --slack $(FLAT_SESSIONS:%=$(CHECK_DIR)/flat/%.slack) \
+	  --report $(CHECK_DIR)/flat_timing.rpt
+
+# CLOCK TREE
+# The specification's limits: clk_core at most 5.1 ns from the pin to every sink and 0.7 ns of
+# skew over all of it, clk_rd at most 2.7 ns, and 0.6 ns of skew in hclk and clk_rd. They hold
+# at the slow corner, so the functional session there is read.
+CLOCK_INSERTION = clk_core=5.1 clk_rd=2.7
+CLOCK_SKEW = clk_core=0.7 hclk=0.6 clk_rd=0.6
+
+check-clock-tree: $(CHECK_DIR)/flat/func_slow.done
+	$(PYTHON) scripts/check_clock_tree.py --tree $(CHECK_DIR)/flat/func_slow.tree \
+	  --insertion $(CLOCK_INSERTION) --skew $(CLOCK_SKEW) --report $(CHECK_DIR)/clock_tree.rpt
+
+check-clock-slew: $(FLAT_SESSIONS:%=$(CHECK_DIR)/flat/%.done)
+	$(PYTHON) scripts/check_clock_slew.py --session $(foreach session,$(FLAT_SESSIONS),$(session)=$(CHECK_DIR)/flat/$(session)) \
+	  --report $(CHECK_DIR)/clock_slew.rpt
+
+# SCAN SHIFT
+# The chains are traced in the stitched netlists and flushed with a random pattern in shift
+# mode. Cells come from Liberty, whose flops update together behind a zero-delay clock tree,
+# where the kit's own models can lose a bit.
+SHIFT_DIR = $(CHECK_DIR)/shift
+SHIFT_CELL_LIB = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SHIFT_TABLE ?= $(SHIFT_DIR)/chains.hex
+
+$(SHIFT_DIR)/chains.hex: $(LAYOUT_NETLISTS) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chains.py --netlist $(LAYOUT_NETLISTS) --table $@ --report $(SHIFT_DIR)/chains.rpt
+
+$(SHIFT_DIR)/cells.v: $(SHIFT_CELL_LIB)
+	@mkdir -p $(@D)
+	@TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(@D)/cells.log 2>&1 \
+	  || { tail -n 20 $(@D)/cells.log; exit 1; }
+
+$(SHIFT_DIR)/files.f: $(SHIFT_DIR)/cells.v $(LAYOUT_NETLISTS) tests/ccr_shift_tb.sv tests/models/sg13g2_slgcp_1.v
+	@printf '%s\n' +define+FUNCTIONAL $(SHIFT_DIR)/cells.v tests/models/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS) \
+	  $(LAYOUT_NETLISTS) tests/ccr_shift_tb.sv > $@
+
+check-scan-shift: $(SHIFT_DIR)/files.f $(SHIFT_DIR)/chains.hex
+	@echo "checks: scan shift through every chain"
+	@$(CHECK_GATE_SIM) $(CHECK_SIM_CACHE) $(SHIFT_DIR)/cache -f $(SHIFT_DIR)/files.f --top ccr_shift_tb \
+	  +chains=$(SHIFT_TABLE) > $(SHIFT_DIR)/shift.log 2>&1; \
+	  status=$$?; grep -v ", 0 wrong$$" $(SHIFT_DIR)/shift.log | tail -n 25; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SHIFT_DIR)/shift.log)" = "SHIFT PASS" ]
+
+# UNKNOWN CONTROL OUTPUTS
+# A short run from power-on reset through one frame, its dump, a quadrant restart and a bus
+# reset, on the RTL, the synthesized netlists and the layout's. The layout's netlist has a clock
+# tree, so it takes the cells from Liberty as the scan check does.
+XCHECK_DIR = $(CHECK_DIR)/xcheck
+XCHECK_ARGS ?=
+XCHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_CELLS = $(CHECK_SRAM_MODELS) -v $(CHECK_CELLS_DIR)/verilog/sg13g2_udp.v -v $(CHECK_CELLS_DIR)/verilog/sg13g2_stdcell.v
+
+$(XCHECK_DIR)/rtl.f: design.json tests/ccr_xcheck_tb.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(XCHECK_CELLS) $(XCHECK_RTL) tests/ccr_xcheck_tb.sv > $@
+
+$(XCHECK_DIR)/synth.f: $(SYNTH_NETLISTS) tests/ccr_xcheck_tb.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(XCHECK_CELLS) $(SYNTH_NETLISTS) tests/ccr_xcheck_tb.sv > $@
+
+$(XCHECK_DIR)/layout.f: $(SHIFT_DIR)/cells.v $(LAYOUT_NETLISTS) tests/ccr_xcheck_tb.sv tests/models/sg13g2_slgcp_1.v
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(SHIFT_DIR)/cells.v tests/models/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS) \
+	  $(LAYOUT_NETLISTS) tests/ccr_xcheck_tb.sv > $@
+
+check-reset-x: $(XCHECK_DIR)/rtl.f $(XCHECK_DIR)/synth.f $(XCHECK_DIR)/layout.f
+	@status=0; \
+	for view in rtl synth layout; do \
+	  run="$(CHECK_GATE_SIM)"; \
+	  [ $$view = rtl ] && run="$(CHECK_RTL_SIM)"; \
+	  $$run $(CHECK_SIM_CACHE) $(XCHECK_DIR)/cache -f $(XCHECK_DIR)/$$view.f --top ccr_xcheck_tb $(XCHECK_ARGS) \
+	    > $(XCHECK_DIR)/$$view.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_DIR)/$$view.log)" = "XCHECK PASS" ]; then \
+	    echo "checks: control outputs known after reset, $$view: $$(tail -n 2 $(XCHECK_DIR)/$$view.log | head -n 1)"; \
+	  else \
+	    echo "checks: FAIL, control outputs after reset, $$view ($(XCHECK_DIR)/$$view.log)"; \
+	    grep -m 12 "ns: \|FAIL\|ERROR" $(XCHECK_DIR)/$$view.log; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# TOPMETAL2 SPACING AND CHANNELS
+# The top's own scripts, on the layout that the checks read.
+check-tm2:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) flow/scripts/check_tm2.py $(TOP_LAYOUT) --report $(CHECK_DIR)/tm2_spacing.rpt
+
+check-channels:
+	$(PYTHON) flow/scripts/check_channels.py --def $(TOP_DEF) --lef $(QUADRANT_VIEWS)/ccr_quadrant.lef
+
+# ALL
+OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-scan-shift check-reset-x check-tm2 check-channels
+
+own-checks:
+	@status=0; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own checks: all $(words $(OWN_CHECKS)) pass"; \
+	else echo "own checks: FAIL in$$failed"; fi; \
+	exit $$status
+
+.PHONY: own-checks $(OWN_CHECKS)

@@ -1,0 +1,1106 @@
+#!/usr/bin/env python3
+import argparse
+import dataclasses
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model.ccr_model import CcrModel, Config  # noqa: E402
+
+MASK32 = 0xFFFFFFFF
+ZONES = 16
+BEATS = 2049
+
+# REGISTERS
+CTRL = 0x004
+FRAME = 0x008
+HIST = 0x00C
+COMMIT = 0x010
+QCMD = 0x014
+STATUS = 0x018
+IRQ_STATUS = 0x020
+ZONE_CFG = 0x040
+RATE_LVL = 0x080
+RATE_THR = 0x090
+DROP_THR = 0x09C
+ZONE_ACT = 0x0C0
+
+RESET_VALUES = {
+    CTRL: 0,
+    FRAME: (4 << 16) | 16,
+    HIST: 0,
+    **{ZONE_CFG + 4 * zone: 8 for zone in range(ZONES)},
+    **{RATE_LVL + 4 * level: 8 for level in range(4)},
+    **{RATE_THR + 4 * index: MASK32 for index in range(3)},
+    DROP_THR: MASK32,
+}
+
+# SCHEDULE OPERATIONS (the same codes are in tb/ccr_tb_defs.svh)
+OP_END = 0x00
+OP_EPOCH = 0x01
+OP_PROFILE = 0x02
+OP_CODE = 0x03
+OP_WRITE = 0x04
+OP_READ = 0x05
+OP_QCMD = 0x06
+OP_FRAME_END = 0x07
+OP_READY = 0x08
+OP_POR = 0x09
+OP_HRESET = 0x0A
+OP_HRESET_AFTER = 0x0B
+OP_AHBCHK = 0x0C
+OP_WRITE2 = 0x0D
+OP_HEADER = 0x0F
+
+READY_HIGH = 0
+READY_LOW = 1
+READY_STUTTER = 2
+READY_LOW_AT_BEAT = 3
+
+# QUADRANT CLASSES OF A DUMP
+EXACT = 0        # every beat equals the model, flag clear
+ZERO_FLAG = 1    # every beat zero, flag set
+ZERO_NOFLAG = 2  # every beat zero, flag clear
+FLAG_TAIL = 3    # flag set, last beat of the slot zero
+ANY = 4          # a set flag needs a zero last beat
+NOFLAG = 5       # flag clear, data not compared
+PREFIX = 6       # flag set, beats equal the model up to a cut and zero after it
+
+# BENCH TIMING, in clk_core cycles
+COMMIT_DEADLINE = 30      # a commit write must have ended by then
+COMMIT_SETTLE = 56        # deadline, three hclk cycles of staging and the crossing
+RESTART_WINDOW = 300      # a restarted quadrant may be outside RUN this long after the request
+RESTART_CERTAIN = (40, 130)  # and is certainly outside RUN over this span
+STATUS_CYCLES = 64        # status read after frame end, for the keep rule
+DUMP_DONE = 2900          # a dump with ready held high has ended by then
+FIFO_AHEAD = (250, 262)   # beats the dump engine can be ahead of the stream
+CORE_PER_RD = 10.0 / 7.5
+
+DURATION = {
+    OP_WRITE: 14, OP_READ: 14, OP_QCMD: 300, OP_WRITE2: 60, OP_HRESET_AFTER: 80,
+    OP_AHBCHK: 0,
+}
+AHBCHK_DURATION = {1: 500, 2: 200}
+
+
+def profile(density=16, mask=3, scale=0, mode=1, noise=0, spads=0xFF, base=0, gate=0):
+    return (density | mask << 5 | scale << 9 | mode << 11 | noise << 13 | spads << 14
+            | (base & 0xFFF) << 22 | gate << 34)
+
+
+def zone_cfg(w, k):
+    return (w & 0x3F) | ((k - 2) & 3) << 8
+
+
+QUIET = profile(density=0)
+
+
+class EventSource:
+    """Per-zone xorshift stream, the same as the bench's event source."""
+
+    SPADS = np.arange(8, dtype=np.uint32)
+
+    def __init__(self):
+        self.fields = np.zeros((8, ZONES), dtype=np.uint32)
+        self.reseed(1)
+
+    def reseed(self, seed):
+        states = []
+        for zone in range(ZONES):
+            value = ((seed * 0x9E3779B1) & MASK32) ^ (((zone + 1) * 0x85EBCA6B) & MASK32)
+            states.append(value or 1)
+        self.state = np.array(states, dtype=np.uint32)
+        self.base = np.zeros(ZONES, dtype=np.uint32)
+        self.set_profile(0xFFFF, QUIET)
+
+    def set_profile(self, zones, word):
+        values = [word & 0x1F, word >> 5 & 0xF, word >> 9 & 3, word >> 11 & 3,
+                  word >> 13 & 1, word >> 14 & 0xFF, word >> 22 & 0xFFF, word >> 34 & 0xF]
+        for zone in range(ZONES):
+            if zones >> zone & 1:
+                self.fields[:, zone] = values
+
+    def _draw(self):
+        x = self.state
+        x ^= x << np.uint32(13)
+        x ^= x >> np.uint32(17)
+        x ^= x << np.uint32(5)
+        return x.copy()
+
+    def step(self, step):
+        density, mask, scale, mode, noise, spads, fixed, gate = self.fields
+        a = self._draw()
+        b = self._draw()
+        c = self._draw()
+        base = np.where(mode == 1, (self.base + (b & 3)) & 0xFFF,
+                        np.where(mode == 2, fixed, b & 0xFFF)).astype(np.uint32)
+        self.base = base
+        shift = 4 * self.SPADS
+        nibble = (a[:, None] >> shift) & 15
+        open_now = (gate == 0) | (step % (gate.astype(np.int64) + 1) == 0)
+        valid = (nibble < density[:, None]) & (((spads[:, None] >> self.SPADS) & 1) == 1)
+        valid &= open_now[:, None]
+        offset = ((c[:, None] >> shift) & mask[:, None]) << scale[:, None]
+        noisy = noise[:, None] & (b[:, None] >> (12 + self.SPADS)) & (b[:, None] >> (20 + self.SPADS)) & 1
+        time = (base[:, None] + offset + noisy * 0x800) & 0xFFF
+        return valid.ravel(), time.ravel().astype(np.int64)
+
+
+@dataclasses.dataclass
+class Window:
+    start: int
+    end: int = None           # None while a stop is open
+    certain_start: int = 0
+    certain_end: int = None
+
+
+@dataclasses.dataclass
+class Op:
+    step: int
+    code: int
+    arg: int = 0
+    data: int = 0
+    fill: object = None       # computes data from the model when the step is reached
+
+
+class Epoch:
+    def __init__(self, seed):
+        self.seed = seed
+        self.ops = []
+        self.figure_frames = set()
+
+
+class Case:
+    def __init__(self, name, seed=1, pairs=8):
+        self.name = name
+        self.seed = seed
+        self.pairs = pairs
+        self.epochs = [Epoch(seed)]
+        self.frames = []
+        self.records = []
+        self.expected = {}
+        self.notes = []
+
+    # BUILDING
+    @property
+    def epoch(self):
+        return self.epochs[-1]
+
+    def op(self, step, code, arg=0, data=0, fill=None):
+        self.epoch.ops.append(Op(step, code, arg, data, fill))
+
+    def profile(self, step, zones, word):
+        self.op(step, OP_PROFILE, zones, word)
+
+    def code(self, step, period):
+        self.op(step, OP_CODE, period)
+
+    def write(self, step, addr, value, deadline=0):
+        self.op(step, OP_WRITE, addr, (value & MASK32) | deadline << 32)
+
+    def registers(self, step, values):
+        for addr, value in values.items():
+            self.write(step, addr, value)
+            step += DURATION[OP_WRITE]
+        return step
+
+    def commit(self, step):
+        self.write(step, COMMIT, 1, COMMIT_DEADLINE)
+        return step + DURATION[OP_WRITE]
+
+    def read(self, step, addr, expect=0, mask=MASK32, fill=None):
+        self.op(step, OP_READ, addr, (expect & MASK32) | (mask & MASK32) << 32, fill)
+
+    def read_act(self, step, zone):
+        def fill(model):
+            w, k = model.zone_act[zone]
+            return zone_cfg(w, k) | 0x33F << 32
+        self.read(step, ZONE_ACT + 4 * zone, fill=fill)
+
+    def qcmd(self, step, value, run_by=None):
+        self.op(step, OP_QCMD, run_by or 0, value)
+
+    def write2(self, step, addr, first, second):
+        self.op(step, OP_WRITE2, addr, (first & MASK32) | (second & MASK32) << 32)
+
+    def ready(self, step, mode, param=0):
+        self.op(step, OP_READY, mode, param)
+
+    def hreset(self, step, cycles=2, offset_ns=0.0, access=False, watch=0):
+        data = int(round(offset_ns * 10)) | access << 16 | watch << 24
+        self.op(step, OP_HRESET, cycles, data)
+
+    def hreset_after(self, step, addr, value, offset_ns, cycles=2, watch=0, timed=False,
+                     during=False):
+        data = (value & MASK32) | int(round(offset_ns * 10)) << 32 | cycles << 48 | watch << 52
+        self.op(step, OP_HRESET_AFTER, addr | timed << 12 | during << 13, data)
+
+    def ahbchk(self, step, which):
+        self.op(step, OP_AHBCHK, which)
+
+    def por(self, step, low_ns=60.0, offset_ns=0.0, together=0, during=False, after=False):
+        data = int(round(offset_ns * 10)) | during << 16 | after << 17 | together << 24
+        self.op(step, OP_POR, int(round(low_ns * 10)), data)
+        self.epochs.append(Epoch(self.seed + 0x100 * len(self.epochs)))
+
+    def end(self, step):
+        # Code starts stop here, so a frame in progress never ends in the bench or the model.
+        self.op(step, OP_CODE, 0)
+        self.op(step, OP_END)
+
+    def figure_frame(self, index):
+        self.epoch.figure_frames.add(index)
+
+    # SIMULATION
+    def build(self):
+        self.frames = []
+        self.records = []
+        self.expected = {}
+        self.notes = []
+        source = EventSource()
+        self.steps = 0
+        for number, epoch in enumerate(self.epochs):
+            self._run_epoch(number, epoch, source)
+        self._header()
+
+    def _run_epoch(self, number, epoch, source):
+        ops = sorted(epoch.ops, key=lambda op: op.step)
+        last = ops[-1]
+        if last.code not in (OP_POR, OP_END):
+            raise ValueError(f"{self.name}: epoch {number} has no end")
+        self._check_ahb(number, ops)
+
+        model = CcrModel(neighbor_pairs=self.pairs, status_cycles=STATUS_CYCLES)
+        source.reseed(epoch.seed)
+        shadow = dict(RESET_VALUES)
+        windows = {quadrant: [] for quadrant in range(4)}
+        idle_commits = []
+        running_commits = []
+        code_period = 0
+        code_origin = 0
+        code_steps = []
+        frame_starts = []
+        frame_ends = []
+        frames = []
+        accumulating = False
+        dump_done = DumpTracker(self, number, [(op.step, op.arg, op.data)
+                                               for op in ops if op.code == OP_READY])
+
+        records = [Op(0, OP_EPOCH, number, epoch.seed)]
+        by_step = {}
+        for op in ops:
+            by_step.setdefault(op.step, []).append(op)
+
+        for step in range(last.step + 1):
+            for op in by_step.get(step, []):
+                if op.code == OP_PROFILE:
+                    source.set_profile(op.arg, op.data)
+                elif op.code == OP_CODE:
+                    code_period = op.arg
+                    code_origin = step
+                elif op.code in (OP_WRITE, OP_WRITE2, OP_HRESET_AFTER, OP_QCMD):
+                    self._apply_write(op, step, shadow, model, windows, idle_commits,
+                                      running_commits)
+                elif op.code == OP_HRESET:
+                    shadow = dict(RESET_VALUES)
+                elif op.code == OP_READ and op.fill is not None:
+                    op.data = op.fill(model)
+                if op.code == OP_HRESET_AFTER:
+                    shadow = dict(RESET_VALUES)
+                records.append(op)
+            if step == last.step:
+                break
+
+            code_start = bool(code_period) and (step - code_origin) % code_period == 0
+            if code_start:
+                code_steps.append(step)
+            valid, time = source.step(step)
+            run = [self._running(windows[quadrant], step) for quadrant in range(4)]
+            before = len(model.frames)
+            deciding = code_start and (model.state == "wait" or (
+                model.state == "gap" and model._codes + 1 >= max(model._active.gap_codes, 1)))
+            done = dump_done.done(step, frame_ends, deciding)
+            model.step(valid, time, code_start, run, done)
+            if model.accumulating and not accumulating:
+                frame_starts.append(step)
+            accumulating = model.accumulating
+            if len(model.frames) > before:
+                frame_ends.append(step)
+                frames.append(model.frames[-1])
+                records.append(Op(step, OP_FRAME_END, len(self.frames) + len(frames) - 1))
+
+        self._check_commits(number, idle_commits, running_commits, code_steps, frame_starts)
+        self._check_windows(number, windows, frame_starts, frame_ends, model, frames)
+        records.sort(key=lambda op: op.step)
+
+        por_step = last.step if last.code == OP_POR else None
+        for index, frame in enumerate(frames):
+            start = frame_starts[index]
+            end = frame_ends[index]
+            aborted = por_step is not None and por_step < end + DUMP_DONE
+            classes = [self._classify(windows[quadrant], quadrant, start, end)
+                       for quadrant in range(4)]
+            flags = frame.overrun | aborted << 1 | (index in epoch.figure_frames) << 2
+            accumulation = end - start
+            word = frame.number | flags << 16
+            for quadrant, kind in enumerate(classes):
+                word |= kind << (20 + 3 * quadrant)
+            word |= min(accumulation, 0xFFFF) << 32
+            global_index = len(self.frames)
+            self.frames.append(word)
+            self.notes.append((number, index, start, end, classes, frame.overrun, aborted))
+            for beat, value in enumerate(frame.beats[:BEATS - 1]):
+                if value and classes[beat // 512] in (EXACT, PREFIX):
+                    self.expected[global_index * BEATS + beat] = value
+        self.records.extend(records)
+        self.steps += last.step + 600
+        epoch.model = model
+        epoch.frame_starts = frame_starts
+
+    def _apply_write(self, op, step, shadow, model, windows, idle_commits, running_commits):
+        if op.code == OP_WRITE:
+            writes = [(op.arg, op.data & MASK32)]
+        elif op.code == OP_WRITE2:
+            writes = [(op.arg, op.data & MASK32), (op.arg, op.data >> 32)]
+        elif op.code == OP_QCMD:
+            writes = [(QCMD, op.data & 0xFF)]
+        else:
+            offset = (op.data >> 32 & 0xFFFF) / 10.0
+            sent = offset > 60.5 and not op.arg >> 13 & 1
+            writes = [(op.arg & 0xFFF, op.data & MASK32)] if sent else []
+            if not sent and (op.arg & 0xFFF) not in (QCMD, COMMIT):
+                writes = [(op.arg & 0xFFF, op.data & MASK32)]
+        for addr, value in writes:
+            if addr == COMMIT:
+                if value & 1:
+                    config = self._config(shadow)
+                    if model.state != "idle":
+                        running_commits.append(step)
+                    elif config.enable:
+                        idle_commits.append(step)
+                    model.commit(config)
+            elif addr == QCMD:
+                self._qcmd(windows, step, value, op.arg if op.code == OP_QCMD else 0)
+            elif addr in shadow:
+                shadow[addr] = value
+
+    @staticmethod
+    def _config(shadow):
+        return Config(
+            enable=shadow[CTRL] & 1,
+            est_en=shadow[CTRL] >> 1 & 1,
+            frame_codes=shadow[FRAME] & 0xFFFF,
+            gap_codes=shadow[FRAME] >> 16 & 0xFF,
+            bin_shift=shadow[HIST] & 3,
+            zone_w=[shadow[ZONE_CFG + 4 * z] & 0x3F for z in range(ZONES)],
+            zone_k=[shadow[ZONE_CFG + 4 * z] >> 8 & 3 for z in range(ZONES)],
+            rate_w=[shadow[RATE_LVL + 4 * l] & 0x3F for l in range(4)],
+            rate_k=[shadow[RATE_LVL + 4 * l] >> 8 & 3 for l in range(4)],
+            rate_thr=[shadow[RATE_THR + 4 * i] for i in range(3)],
+            drop_thr=shadow[DROP_THR],
+        )
+
+    @staticmethod
+    def _qcmd(windows, step, value, run_by):
+        for quadrant in range(4):
+            bits = value >> (2 * quadrant) & 3
+            if not bits:
+                continue
+            open_windows = [w for w in windows[quadrant] if w.end is None or w.end >= step]
+            if bits & 2:
+                end = run_by - 1 if run_by else step + RESTART_WINDOW
+                if open_windows:
+                    window = open_windows[-1]
+                    window.end = max(window.end or 0, end)
+                    if window.certain_end is None or window.certain_end < step + RESTART_CERTAIN[1]:
+                        window.certain_end = step + RESTART_CERTAIN[1]
+                else:
+                    windows[quadrant].append(Window(step, end, step + RESTART_CERTAIN[0],
+                                                    step + RESTART_CERTAIN[1]))
+            elif open_windows:
+                open_windows[-1].end = None
+                open_windows[-1].certain_end = None
+            else:
+                windows[quadrant].append(Window(step, None, step + RESTART_CERTAIN[0], None))
+
+    @staticmethod
+    def _running(windows, step):
+        for window in windows:
+            if window.start <= step and (window.end is None or step <= window.end):
+                return False
+        return True
+
+    # CHECKS OF THE SCHEDULE ITSELF
+    def _check_ahb(self, number, ops):
+        busy_until = -1
+        for op in ops:
+            if op.code not in DURATION:
+                continue
+            if op.step < busy_until:
+                raise ValueError(f"{self.name}: epoch {number} AHB op {op.code:#x} at step "
+                                 f"{op.step} while the bus is busy until {busy_until}")
+            length = DURATION[op.code]
+            if op.code == OP_AHBCHK:
+                length = AHBCHK_DURATION[op.arg]
+            if op.code == OP_HRESET_AFTER:
+                length += 9 * (op.data >> 52 & 0xFF)
+            busy_until = op.step + length
+
+    def _check_commits(self, number, idle_commits, running_commits, code_steps, frame_starts):
+        for step in idle_commits:
+            near = [s for s in code_steps if step <= s <= step + COMMIT_SETTLE]
+            if near:
+                raise ValueError(f"{self.name}: epoch {number} commit at {step} while idle "
+                                 f"lands near the code start at {near[0]}")
+        for step in running_commits:
+            near = [s for s in frame_starts if step <= s <= step + COMMIT_SETTLE]
+            if near:
+                raise ValueError(f"{self.name}: epoch {number} commit at {step} lands near "
+                                 f"the frame start at {near[0]}")
+
+    def _check_windows(self, number, windows, frame_starts, frame_ends, model, frames):
+        # With the estimator on, a quadrant that may or may not have left RUN between a
+        # frame's start and its status read makes the next frame's W and k unknown.
+        never = 1 << 40
+        for quadrant, items in windows.items():
+            for window in items:
+                end = window.end if window.end is not None else never
+                certain_end = window.certain_end if window.certain_end is not None else never
+                for index, frame in enumerate(frames):
+                    if frame.levels is None:
+                        continue
+                    low = frame_starts[index]
+                    high = frame_ends[index] + STATUS_CYCLES
+                    maybe = window.start <= high and end >= low
+                    surely = window.certain_start <= high and certain_end >= low
+                    if maybe and not surely:
+                        raise ValueError(f"{self.name}: epoch {number} u_quad{quadrant} may or "
+                                         f"may not leave RUN in the frame {low}..{high}")
+
+    @staticmethod
+    def _slot(end, quadrant):
+        early = end + 16 + max(0, 512 * quadrant - 300) * CORE_PER_RD
+        late = end + 100 + 512 * quadrant * CORE_PER_RD
+        return int(early), int(math.ceil(late))
+
+    def _classify(self, windows, quadrant, start, end):
+        slot_early, slot_late = self._slot(end, quadrant)
+        last_early, _ = self._slot(end, quadrant + 1)
+        last_early -= 4
+        _, slot_end_late = self._slot(end, quadrant + 1)
+        touching = []
+        for window in windows:
+            stop = window.end if window.end is not None else 1 << 40
+            if window.start <= slot_end_late + 10 and stop >= start:
+                touching.append(window)
+        if not touching:
+            return EXACT
+        window = touching[-1]
+        stop = window.end if window.end is not None else 1 << 40
+        certain_end = window.certain_end if window.certain_end is not None else 1 << 40
+        if window.certain_start <= slot_early and certain_end >= slot_late:
+            return ZERO_FLAG
+        if len(touching) == 1 and stop < slot_early - 10:
+            return ZERO_NOFLAG if window.start >= end else NOFLAG
+        if len(touching) == 1 and window.start >= max(end, slot_late) \
+                and window.certain_start <= last_early:
+            return PREFIX
+        if window.certain_start <= last_early and certain_end >= slot_late:
+            return FLAG_TAIL
+        return ANY
+
+    def _header(self):
+        watchdog_us = int(self.steps * 7.5e-3 * 1.5) + 200
+        self.records.insert(0, Op(0, OP_HEADER, len(self.frames), watchdog_us))
+
+    # OUTPUT
+    def save(self, directory):
+        head = f"// Generated by tests/gen_cases.py ({self.name}); do not edit."
+        lines = [head]
+        for op in self.records:
+            lines.append(f"{op.step & MASK32:08x}{op.code:02x}{op.arg & 0xFFFFFF:06x}"
+                         f"{op.data & (1 << 64) - 1:016x}")
+        (directory / f"{self.name}_sched.hex").write_text("\n".join(lines) + "\n")
+        lines = [head] + [f"{word:016x}" for word in self.frames]
+        (directory / f"{self.name}_frames.hex").write_text("\n".join(lines) + "\n")
+        lines = [head]
+        last = -2
+        for addr in sorted(self.expected):
+            if addr != last + 1:
+                lines.append(f"@{addr:x}")
+            lines.append(f"{self.expected[addr]:016x}")
+            last = addr
+        (directory / f"{self.name}_exp.hex").write_text("\n".join(lines) + "\n")
+
+    def summary(self):
+        names = {EXACT: "exact", ZERO_FLAG: "zero+flag", ZERO_NOFLAG: "zero", FLAG_TAIL: "flag+tail",
+                 ANY: "any", NOFLAG: "noflag", PREFIX: "prefix"}
+        rows = [f"{self.name}: {len(self.records)} ops, {len(self.frames)} frames, "
+                f"about {self.steps} clk_core cycles"]
+        for epoch, index, start, end, classes, overrun, aborted in self.notes:
+            kinds = " ".join(names[kind] for kind in classes)
+            extra = (" overrun" if overrun else "") + (" aborted" if aborted else "")
+            rows.append(f"  epoch {epoch} frame {index}: {start}..{end}  {kinds}{extra}")
+        return "\n".join(rows)
+
+
+def xorshift(value):
+    value ^= (value << 13) & MASK32
+    value ^= value >> 17
+    value ^= (value << 5) & MASK32
+    return value
+
+
+class DumpTracker:
+    """Tells the model whether the last dump has ended, from the bench's ready pattern."""
+
+    def __init__(self, case, epoch, ready_ops):
+        self.case = case
+        self.epoch = epoch
+        self.changes = sorted(ready_ops)
+        self.finish = {}
+
+    def done(self, step, frame_ends, deciding):
+        if not frame_ends:
+            return True
+        end = frame_ends[-1]
+        if end not in self.finish:
+            self.finish[end] = self._estimate(end)
+        low, high = self.finish[end]
+        if step >= high:
+            return True
+        if step < low or not deciding:
+            return False
+        raise ValueError(f"{self.case.name}: epoch {self.epoch} the dump of the frame ending at "
+                         f"{end} may end at {step}, too near a decision of the model")
+
+    def _estimate(self, end):
+        before = [change for change in self.changes if change[0] <= end]
+        after = [change for change in self.changes if change[0] > end]
+        mode = before[-1][1] if before else READY_HIGH
+        if mode == READY_HIGH and not after:
+            return end + 1, end + DUMP_DONE
+        # The dump has ended once the engine has written its status beat into the FIFO, which
+        # it can hold ahead of the stream. The first beat comes 5 to 40 clk_rd cycles after
+        # the end, and the stutter's draws may be one cycle either way.
+        finishes = [self._simulate(end, first, skew, BEATS - ahead)
+                    for first in (5, 40) for skew in (-1, 0, 1) for ahead in FIFO_AHEAD]
+        low = max(min(finishes), end + 16 + BEATS)
+        return low - 20, max(max(finishes), end + 16 + BEATS) + 20
+
+    def _simulate(self, end, first, skew, target):
+        mode, param, state, latched = READY_HIGH, 0, 1, False
+        before = [change for change in self.changes if change[0] <= end]
+        origin = before[-1][0] if before else end
+        pending = [change for change in self.changes if change[0] >= origin]
+        beats = 0
+        cycle = -int((end - origin) / CORE_PER_RD) - 1
+        while True:
+            step = end + cycle * CORE_PER_RD
+            fresh = False
+            while pending and pending[0][0] <= step:
+                _, mode, param = pending.pop(0)
+                latched = False
+                state = (param & MASK32) or 1
+                fresh = True
+                if skew > 0:
+                    state = xorshift(state)
+            if mode == READY_LOW:
+                ready = False
+            elif mode == READY_STUTTER:
+                if not (fresh and skew < 0):
+                    state = xorshift(state)
+                ready = (state & 0xFF) < (param >> 32 & 0xFF)
+            elif mode == READY_LOW_AT_BEAT:
+                if cycle >= 0 and beats >= (param & 0xFFFF):
+                    latched = True
+                ready = not latched
+            else:
+                ready = True
+            if cycle >= first and ready:
+                beats += 1
+                if beats == target:
+                    return int(step)
+            cycle += 1
+            if cycle > 40000:
+                raise ValueError(f"{self.case.name}: the dump after {end} never ends")
+
+
+# SCENARIOS
+P = 64
+
+
+def restart(quadrant):
+    return 2 << (2 * quadrant)
+
+
+def stop(quadrant):
+    return 1 << (2 * quadrant)
+
+
+def zones_of(*quadrants):
+    return sum(0xF << (4 * quadrant) for quadrant in quadrants)
+
+
+def standard_rates():
+    return {
+        RATE_LVL + 0: zone_cfg(8, 2),
+        RATE_LVL + 4: zone_cfg(6, 3),
+        RATE_LVL + 8: zone_cfg(4, 3),
+        RATE_LVL + 12: zone_cfg(2, 4),
+    }
+
+
+def all_zone_cfg(w, k):
+    return {ZONE_CFG + 4 * zone: zone_cfg(w, k) for zone in range(ZONES)}
+
+
+def start_frames(case, step, values, period=P):
+    """Writes the registers, commits just after a code start and returns frame 0's start."""
+    step = case.registers(step, values)
+    commit = (step // period + 1) * period + 4
+    case.commit(commit)
+    return (commit // period + 1) * period
+
+
+def mixed_traffic(case, step, quadrants=(0, 1, 2, 3)):
+    # busy drifting zones beside sparse noisy ones
+    for quadrant in quadrants:
+        base = 4 * quadrant
+        case.profile(step, 1 << base, profile(density=16, mask=3, mode=1))
+        case.profile(step, 1 << (base + 1), profile(density=12, mask=7, mode=1, noise=1))
+        case.profile(step, 1 << (base + 2), profile(density=9, mask=7, scale=1, mode=0, noise=1))
+        case.profile(step, 1 << (base + 3), profile(density=14, mask=15, mode=1))
+
+
+def workload(tuned=None):
+    case = Case("workload", seed=1)
+    frame_codes, gap_codes = 16, 46
+    period = (frame_codes + gap_codes) * P
+    thresholds = {
+        RATE_THR + 0: 5000,
+        RATE_THR + 4: 6500,
+        RATE_THR + 8: 7800,
+        DROP_THR: 7000,
+    }
+    case.code(0, P)
+    case.profile(0, 0xFFFF, profile(density=16, mask=3, mode=1))
+    first = start_frames(case, 10, {
+        **all_zone_cfg(8, 2),
+        **standard_rates(),
+        **thresholds,
+        HIST: 1,
+        FRAME: gap_codes << 16 | frame_codes,
+        CTRL: 3,
+    })
+    case.figure_frame(0)
+
+    def start(frame):
+        return first + frame * period
+
+    def end(frame):
+        return start(frame) + frame_codes * P
+
+    # After frame 0 the zones differ in rate, so that the estimator picks different levels.
+    for index, density in enumerate([16, 14, 12, 8]):
+        zones = sum(1 << zone for zone in range(ZONES) if zone % 4 == index)
+        case.profile(end(0) + 100, zones, profile(density=density, mask=3, mode=1, noise=1))
+
+    # frame 1
+    for index, zone in enumerate((0, 5, 10, 15)):
+        case.read_act(start(1) + 60 + 16 * index, zone)
+    case.qcmd(start(1) + 300, restart(1))
+    case.qcmd(end(1) - 100, restart(2))
+    case.qcmd(end(1) + 500, restart(3))
+    # frame 2: u_quad0 is stopped across the frame end and restarted in the gap, and a commit
+    # with the estimator on sets frame 3 from ZONE_CFG and frame 4's thresholds
+    case.qcmd(start(2) + 200, stop(0))
+    step = case.registers(start(2) + 520, tuned or thresholds)
+    case.commit(step)
+    case.qcmd(end(2) - 60, restart(3))
+    case.qcmd(end(2) + 500, restart(2))
+    case.qcmd(end(2) + 1800, restart(0))
+    # frame 3
+    for index, zone in enumerate((0, 4, 8, 12)):
+        case.read_act(start(3) + 60 + 16 * index, zone)
+    case.qcmd(start(3) + 250, restart(2))
+    case.qcmd(end(3) - 150, restart(0))
+    case.qcmd(end(3) + 2400, restart(1))
+    # frame 4: zones 6 and 13 sit exactly on a threshold
+    case.qcmd(start(4) + 300, restart(3))
+    for index, zone in enumerate((4, 6, 13, 14)):
+        case.read_act(start(4) + 620 + 16 * index, zone)
+    case.qcmd(end(4) - 45, restart(1))
+    case.qcmd(end(4) + 1200, restart(0))
+    # frame 5: everything in RUN
+    for index, zone in enumerate((1, 6, 11, 13)):
+        case.read_act(start(5) + 60 + 16 * index, zone)
+    case.end(end(5) + 3200)
+    return case
+
+
+def workload_case():
+    # A first pass gives frame 3's counts, and the second puts a rate threshold on the
+    # singles of zone 6 and the drop threshold on the drops of zone 13, so that a count
+    # one off changes their W and k in frame 4.
+    case = workload()
+    case.build()
+    frame = case.epochs[0].model.frames[3]
+    tuned = {
+        RATE_THR + 0: 5000,
+        RATE_THR + 4: frame.singles[6],
+        RATE_THR + 8: 7800,
+        DROP_THR: frame.drops[13],
+    }
+    return workload(tuned)
+
+
+def resets(seed):
+    case = Case(f"resets_s{seed}", seed=seed)
+    frame_codes, gap_codes = 8, 46
+    period = (frame_codes + gap_codes) * P
+    estimator = {
+        **all_zone_cfg(8, 2),
+        **standard_rates(),
+        RATE_THR + 0: 1500,
+        RATE_THR + 4: 2500,
+        RATE_THR + 8: 3500,
+        DROP_THR: 3000,
+        HIST: 2,
+        FRAME: gap_codes << 16 | frame_codes,
+        CTRL: 3,
+    }
+    jitter = [0.0, 1.9, 3.8, 5.7, 2.6, 4.4][seed % 6]
+
+    # EPOCH 0: each reset alone in mid-traffic
+    case.code(0, P)
+    mixed_traffic(case, 0)
+    first = start_frames(case, 10, estimator)
+    start = lambda frame: first + frame * period  # noqa: E731
+    end = lambda frame: start(frame) + frame_codes * P  # noqa: E731
+    case.hreset(start(0) + 100, cycles=2, offset_ns=jitter, access=True, watch=20)
+    case.qcmd(start(0) + 300, restart(1))
+    case.hreset(end(0) + 300 + 7 * seed, cycles=2, offset_ns=jitter, watch=30)  # after odd counts
+    case.qcmd(start(1) + 100, restart(2))
+    case.hreset(end(1) + 300, cycles=2, offset_ns=7.4 - jitter, watch=30)        # after even counts
+    case.por(end(1) + 700 + 3 * seed, low_ns=60.0, offset_ns=jitter, after=True)
+
+    # EPOCH 1: hresetn swept over a commit crossing while no frame runs, where ZONE_ACT
+    # follows a commit at once
+    case.code(0, P)
+    mixed_traffic(case, 0)
+    step = 20
+    offsets = [5.3, 25.3, 45.3, 62.8, 70.3, 77.8, 85.3, 92.8, 100.3]
+    for index, offset in enumerate(offsets):
+        offset += (seed % 3) * 2.5
+        case.write(step, ZONE_CFG, zone_cfg(10 + index, 2 + index % 3))
+        case.hreset_after(step + 16, COMMIT, 1, offset, watch=2)
+        case.read_act(step + 150, 0)
+        step += 180
+    # and into the write itself, from its address phase
+    for index, offset in enumerate([3.0, 13.0, 23.0, 33.0]):
+        case.write(step, ZONE_CFG, zone_cfg(30 + index, 3))
+        case.hreset_after(step + 16, COMMIT, 1, offset + jitter, watch=2, during=True)
+        case.read_act(step + 150, 0)
+        step += 180
+
+    # then over a QCMD crossing while frames run, into the write and after it
+    first = start_frames(case, step + 20, estimator)
+    point = first + 40
+    for offset in [3.0, 13.0, 23.0, 33.0]:
+        case.hreset_after(point, QCMD, restart(3), offset + jitter, watch=40, during=True)
+        point += 500
+    for offset in offsets:
+        offset += (seed % 3) * 2.5
+        if offset > 60.5:
+            case.hreset_after(point, QCMD, restart(3), offset, timed=True)
+        else:
+            case.hreset_after(point, QCMD, restart(3), offset, watch=40)
+        point += 500
+    # a restart with hresetn in its middle, then power-on reset during a restart
+    case.hreset_after(point, QCMD, restart(2), 400.0 + jitter, timed=True)
+    case.write(point + 500, QCMD, restart(1))
+    case.por(point + 560, low_ns=60.0, offset_ns=jitter)
+
+    # EPOCHS: power-on reset swept over a commit and a QCMD crossing
+    for kind in ("commit", "qcmd"):
+        for index in range(6):
+            case.code(0, P)
+            mixed_traffic(case, 0)
+            step = case.registers(10, {FRAME: gap_codes << 16 | frame_codes, CTRL: 1})
+            request = (step // P + 1) * P + 4
+            if kind == "commit":
+                case.commit(request)
+            else:
+                case.write(request, QCMD, restart(index % 4))
+            case.por(request + 5 + 4 * index + seed % 4, low_ns=60.0,
+                     offset_ns=(jitter + 1.3 * index) % 7.5)
+
+    # EPOCHS: power-on reset swept over the cycles of stream beats, alone and with hresetn
+    for index in range(6):
+        case.code(0, P)
+        mixed_traffic(case, 0)
+        first = start_frames(case, 10, estimator)
+        beat = first + frame_codes * P + 900 + 37 * seed + index
+        case.por(beat, low_ns=60.0, offset_ns=(jitter + 1.25 * index) % 7.5,
+                 together=2 if index % 3 == 2 else 0)
+
+    # EPOCH: clean frames after it all
+    case.code(0, P)
+    mixed_traffic(case, 0)
+    first = start_frames(case, 10, estimator)
+    case.end(first + 2 * period + 3200)
+    return case
+
+
+def review():
+    case = Case("review", seed=7)
+    frame_codes, gap_codes = 4, 46
+    period = (frame_codes + gap_codes) * P
+    case.code(0, P)
+    mixed_traffic(case, 0)
+    # one word hit every cycle in zone 9, across the frame end and the next start
+    case.profile(0, 1 << 9, profile(density=16, mask=0, mode=2, base=0x081))
+    first = start_frames(case, 10, {
+        **all_zone_cfg(8, 2),
+        **standard_rates(),
+        RATE_THR + 0: 700,
+        RATE_THR + 4: 1200,
+        RATE_THR + 8: 1800,
+        DROP_THR: 1500,
+        FRAME: gap_codes << 16 | frame_codes,
+        CTRL: 3,
+    })
+    start = lambda frame: first + frame * period  # noqa: E731
+    end = lambda frame: start(frame) + frame_codes * P  # noqa: E731
+
+    def acts(step, zones):
+        for index, zone in enumerate(zones):
+            case.read_act(step + 16 * index, zone)
+
+    # stops with full queues, restarted in the gap
+    case.write(start(0) + 100, QCMD, stop(0) | stop(3))
+    case.qcmd(end(0) + 2300, restart(0) | restart(3))
+    # u_quad1 busy in frame 0 and quiet later, so that kept and fresh W and k differ
+    case.profile(end(0) + 100, zones_of(1), profile(density=3, mask=7, mode=0))
+    acts(start(1) + 60, (4, 5, 6, 7))
+    # R2-6: u_quad1 stopped in frame 1 and restarted in frame 2
+    case.write(start(1) + 140, QCMD, stop(1))
+    # DR-1: u_quad2 stopped mid-frame, restarted in the gap while its slot is read
+    case.qcmd(start(1) + 160, stop(2))
+    case.qcmd(end(1) + 1800, restart(2))
+    acts(start(2) + 60, (4, 5, 6, 7))
+    case.qcmd(start(2) + 140, restart(1))
+    # DR-9: STOP and RESTART of u_quad3 in one write
+    case.qcmd(end(2) + 600, stop(3) | restart(3))
+    # restarts in the middle of a quadrant's own slot
+    case.qcmd(end(2) + 1500, restart(2))
+    case.qcmd(end(3) + 800, restart(1))
+    acts(start(3) + 60, (4, 5, 6, 7, 12))
+    # a restart 215 cycles before the gap ends must be in RUN for the first cycle of frame 4
+    case.qcmd(start(4) - 215, restart(2), run_by=start(4))
+    acts(start(4) + 100, (4, 5, 6, 7, 8))
+    case.qcmd(end(4) + 2200, restart(3))
+    case.ahbchk(start(5) + 60, 2)
+    case.qcmd(end(5) + 150, restart(0))
+
+    # DR-2: restarts of u_quad0 over the last 150 cycles of a frame, with the estimator off
+    # so that W and k do not hang on the exact cycle of each stop
+    case.profile(end(5) + 100, zones_of(0), profile(density=16, mask=3, mode=1))
+    case.profile(end(5) + 100, zones_of(1, 2, 3), profile(density=16, mask=3, mode=2, base=0x2C4))
+    step = case.registers(start(6) + 20, {**all_zone_cfg(6, 3), CTRL: 1})
+    case.commit(step)
+    points = list(range(150, 0, -3))
+    for index, distance in enumerate(points):
+        case.qcmd(end(7 + index) - distance, restart(0))
+    case.write(start(17) + 40, QCMD, stop(1) | stop(2))
+    case.qcmd(end(17) + 2300, restart(1) | restart(2))
+    case.end(start(7 + len(points) + 1) + 3200)
+    return case
+
+
+def limits():
+    case = Case("limits", seed=5)
+    long_codes, gap_codes = 1030, 46
+    case.code(0, P)
+    mixed_traffic(case, 0, quadrants=(3,))
+    # zone 0: all eight SPADs on one bin, so the queue is full and the bin saturates
+    case.profile(0, 1 << 0, profile(density=16, mask=0, mode=2, base=0x100))
+    # zone 1: two bins of one word, back to back
+    case.profile(0, 1 << 1, profile(density=16, mask=1, mode=2, base=0x200))
+    # zone 2: one update every other cycle on one bin (SPAD 0 with its two neighbours)
+    case.profile(0, 1 << 2, profile(density=16, mask=0, mode=2, spads=0x13, base=0x3FE, gate=1))
+    # zone 3: k = 4 reached only by end SPAD 0, one update a cycle on one bin
+    case.profile(0, 1 << 3, profile(density=16, mask=0, mode=2, spads=0x13, base=0x555))
+    # zones 4 to 6: W = 1, W = 63 and W = 0 (used as 1) at their edges
+    case.profile(0, 1 << 4, profile(density=16, mask=3, mode=0))
+    case.profile(0, 1 << 5, profile(density=8, mask=15, scale=3, mode=0))
+    case.profile(0, 1 << 6, profile(density=16, mask=3, mode=0))
+    # zone 7: k code 3 (used as 4)
+    case.profile(0, 1 << 7, profile(density=16, mask=7, mode=1))
+    # zones 8 and 9: two lone events rejected at k = 2, accepted with a third in the window
+    case.profile(0, 1 << 8, profile(density=16, mask=1, mode=0, spads=0x03, gate=1))
+    case.profile(0, 1 << 9, profile(density=16, mask=1, mode=0, spads=0x07, gate=1))
+    # zone 10: times that wrap past 0xFFF are far apart
+    case.profile(0, 1 << 10, profile(density=16, mask=3, mode=2, base=0xFFE))
+    # zone 11: noise at k = 3
+    case.profile(0, 1 << 11, profile(density=12, mask=7, mode=0, noise=1))
+    values = {
+        ZONE_CFG + 0: zone_cfg(8, 2),
+        ZONE_CFG + 4: zone_cfg(8, 2),
+        ZONE_CFG + 8: zone_cfg(8, 2),
+        ZONE_CFG + 12: zone_cfg(8, 4),
+        ZONE_CFG + 16: zone_cfg(1, 2),
+        ZONE_CFG + 20: zone_cfg(63, 2),
+        ZONE_CFG + 24: zone_cfg(0, 2),
+        ZONE_CFG + 28: 3 << 8 | 8,
+        ZONE_CFG + 32: zone_cfg(3, 2),
+        ZONE_CFG + 36: zone_cfg(3, 2),
+        ZONE_CFG + 40: zone_cfg(4, 2),
+        ZONE_CFG + 44: zone_cfg(6, 3),
+        HIST: 0,
+        FRAME: gap_codes << 16 | long_codes,
+        CTRL: 1,
+    }
+    first = start_frames(case, 10, values)
+    long_end = first + long_codes * P
+    for index, zone in enumerate((3, 4, 5, 6, 7)):
+        case.read_act(first + 200 + 16 * index, zone)
+    # frame 1: BIN_SHIFT = 3 over drifting times, and k code 3 in every zone
+    case.profile(long_end + 100, 0xFFFF, profile(density=12, mask=15, scale=1, mode=1))
+    step = case.registers(long_end - 1800, {
+        **{ZONE_CFG + 4 * zone: 3 << 8 | 40 for zone in range(ZONES)},
+        HIST: 3,
+        FRAME: gap_codes << 16 | 16,
+    })
+    case.commit(step + 20)
+    second = long_end + gap_codes * P
+    for index, zone in enumerate((0, 9, 15)):
+        case.read_act(second + 100 + 16 * index, zone)
+    case.end(second + 16 * P + 3200)
+    return case
+
+
+def stream(stutter_end=None, duty=136):
+    case = Case("stream", seed=3)
+    code_period = 256
+    frame_codes, gap_codes = 2, 12
+    gap = gap_codes * code_period
+    period = (frame_codes + gap_codes) * code_period
+    case.code(0, code_period)
+    mixed_traffic(case, 0)
+    first = start_frames(case, 10, {
+        **all_zone_cfg(8, 2),
+        HIST: 2,
+        FRAME: gap_codes << 16 | frame_codes,
+        CTRL: 1,
+    }, period=code_period)
+    start = [first + index * period for index in range(3)]
+    end = [value + frame_codes * code_period for value in start]
+    # frame 1: a stall in mid-dump that the gap absorbs
+    case.ready(start[1], READY_LOW_AT_BEAT, 1000)
+    case.ready(end[1] + 1500, READY_HIGH)
+    # frame 2: a stall that outlasts the gap while the FIFO is full
+    case.ready(start[2], READY_LOW_AT_BEAT, 1500)
+    case.ready(end[2] + gap + 10, READY_HIGH)
+    # frame 3 starts late, at the first code start after the dump
+    late = end[2] + gap + code_period
+    case.read(late + 100, STATUS, 1 << 17, 1 << 17)
+    case.read(late + 120, IRQ_STATUS, 2, 2)
+    case.write(late + 140, IRQ_STATUS, 2)
+    case.read(late + 200, STATUS, 0, 1 << 17)
+    case.read(late + 220, IRQ_STATUS, 0, 2)
+    # frame 4 dumps into a stuttering stream, slower than the gap
+    case.ready(late + period, READY_STUTTER, duty << 32 | 0x2545F491)
+    if stutter_end is None:
+        case.end(late + 3 * period)
+        return case
+    case.ready(stutter_end, READY_HIGH)
+    case.read(stutter_end + 300, STATUS, 1 << 17, 1 << 17)
+    case.end(stutter_end + 2 * period + 3200)
+    return case
+
+
+def stream_case():
+    # The stutter ends as the frame after its late dump starts, which only a first pass
+    # can tell.
+    case = stream()
+    case.build()
+    epoch = case.epochs[0]
+    late = [index for index, (_, _, _, _, _, overrun, _) in enumerate(case.notes) if overrun]
+    after = epoch.frame_starts[late[1] + 1]
+    return stream(stutter_end=after + 20)
+
+
+def ahb():
+    case = Case("ahb", seed=9)
+    frame_codes, gap_codes = 0, 46
+    period = (1 + gap_codes) * P
+    case.code(0, P)
+    mixed_traffic(case, 0)
+    case.ahbchk(20, 1)
+    # second COMMIT and QCMD writes wait for the first's acknowledge, and the latest wins
+    case.write2(600, COMMIT, 1, 1)
+    case.write2(700, QCMD, stop(2), restart(2))
+    case.write2(1100, QCMD, restart(1), stop(1))
+    case.qcmd(1500, restart(1))
+    first = start_frames(case, 1900, {
+        **all_zone_cfg(12, 3),
+        HIST: 1,
+        FRAME: gap_codes << 16 | frame_codes,
+        CTRL: 1,
+    })
+    case.hreset(first + 20, cycles=2, offset_ns=2.2, access=True, watch=10)
+    case.hreset(first + period + 1000, cycles=5, offset_ns=5.9, access=True, watch=10)
+    case.ahbchk(first + 2 * period - 100, 2)
+    case.por(first + 2 * period + 200, low_ns=400.0, offset_ns=3.1, during=True, after=True)
+
+    # ENABLE cleared and set again, with the frame numbers going on
+    case.code(0, P)
+    mixed_traffic(case, 0)
+    case.ahbchk(20, 1)
+    settings = {**all_zone_cfg(12, 3), FRAME: gap_codes << 16 | frame_codes, CTRL: 1}
+    first = start_frames(case, 600, settings)
+    case.ahbchk(first + period - 100, 2)
+    step = case.registers(first + period + 120, {CTRL: 0})
+    case.commit(step)
+    again = first + 4 * period
+    case.write(again - 40, CTRL, 1)
+    case.commit(again + 4)
+    case.end(again + period + 3200)
+    return case
+
+
+CASES = {
+    "workload": workload_case,
+    "resets_s1": lambda: resets(1),
+    "resets_s2": lambda: resets(2),
+    "review": review,
+    "limits": limits,
+    "stream": stream_case,
+    "ahb": ahb,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--summary", action="store_true")
+    args = parser.parse_args()
+    names = args.names or list(CASES)
+    args.out.mkdir(parents=True, exist_ok=True)
+    for name in names:
+        case = CASES[name]()
+        case.build()
+        case.save(args.out)
+        print(case.summary() if args.summary else case.summary().splitlines()[0])
+
+
+if __name__ == "__main__":
+    main()

@@ -245,9 +245,12 @@ case analysis. This forces the root gates on, holds every reset synchronizer out
 released and selects clk_core into the hclk and clk_rd trees, so the shift SDC defines only
 clk_core and no crossing exception is needed there. In functional mode scan_mode = 0.
 
-The flow reads the functional SDC with scan_en free, so that shift paths are timed and get
+Placement reads the functional SDC with scan_en free, so that shift paths are timed and get
 hold repair at 7.5 ns along with the functional paths. Sign-off's modes set the Tcl
-variable SCAN_EN, and the SDC then holds scan_en at 0 in func and at 1 in shift.
+variable SCAN_EN, and the SDC then holds scan_en at 0 in func and at 1 in shift. The top's
+flow sets it the same way from the clock tree on and repairs hold under both SDCs. With the
+tree at its full insertion, a free scan_en would reach the hclk registers' scan enables as a
+clk_core input in functional mode and fail a path that no mode has.
 
 With several corners loaded in one session, mean_clock_arrival needs the corner that the
 budgets follow. A flow that loads slow and fast together must therefore set the Tcl
@@ -275,7 +278,7 @@ Every exception carries its reason in the SDC. The list is complete.
      - every register shifts on clk_core, with the root gates forced on and the resets held released
    * - set_case_analysis on scan_en
      - both levels, sign-off only
-     - scan_en is 0 in func and 1 in shift; the flow leaves it free
+     - scan_en is 0 in func and 1 in shift; placement leaves it free
    * - generated clocks on u_gate_q0.u_cg/GCLK to u_gate_q3.u_cg/GCLK
      - top, func
      - each quadrant clock keeps its own name for reports and crossings

@@ -79,7 +79,7 @@ First review
      - minor
      - The column pairs are listed with the end columns first, so 8 pairs form a ring.
        Below 8 pairs the rate table must not use k above 2.
-     - +test=limits: k = 4 that needs an end SPAD's acceptance at NEIGHBOR_PAIRS = 10
+     - +test=limits: k = 4 that needs an end SPAD's acceptance at NEIGHBOR_PAIRS = 8
    * - DR-9
      - Two toggles flipped by one write resolve in either order.
      - minor

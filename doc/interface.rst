@@ -129,7 +129,7 @@ least k, the frame is accumulating in cycle t and the event's quadrant is in RUN
 cycle t. Times are compared as unsigned 12-bit numbers.
 
 The neighbours of a SPAD are given by the first NEIGHBOR_PAIRS entries (a build parameter,
-6 to 16, set to 10) of this list of SPAD pairs:
+6 to 16, set to 8) of this list of SPAD pairs:
 
 .. list-table::
    :header-rows: 1

@@ -47,10 +47,14 @@ dual-clock FIFO on two SRAMs, stream on clk_rd). SRAMs, clock gates, clock muxes
 synchronizers sit behind the wrappers ccr_sram_2p, ccr_clk_gate, ccr_clk_mux, ccr_sync and
 ccr_rst_sync.
 
-The sizing parameter is NEIGHBOR_PAIRS (6 to 16). The requirements plan 10 pairs, which
-gives each end SPAD two neighbours and each inner SPAD three. The count of an event is
-taken over its neighbours' events only, so the highest count is twice the number of
-neighbours. From 8 pairs up the pairs form a ring and k = 4 is reachable for every SPAD.
+The sizing parameter is NEIGHBOR_PAIRS (6 to 16). The count of an event is taken over its
+neighbours' events only, so the highest count is twice the number of neighbours. From 8
+pairs up the pairs form a ring and k = 4 is reachable for every SPAD. The requirements
+planned 10 pairs and left the figure to the first synthesis. At 10 pairs the quadrant
+synthesized to 19,139 cells, 13% over the 17,000 of the estimate, and the placed quadrant
+reached 52.6% utilization before its clock tree and hold repair, above the 52% target. We
+set NEIGHBOR_PAIRS to 8, the ring, which is the count nearest 17,000 cells (the runs table
+in runs/ has both figures) and still reaches k = 4 at every SPAD.
 
 Histogram pipeline
 ------------------
@@ -83,8 +87,8 @@ A restart is counted from the end of the AHB write that requests it:
 
    * - step
      - clk_core cycles
-   * - staging in hclk (three hclk cycles, so that an hresetn assertion can cancel it)
-     - 8
+   * - staging in hclk (five hclk cycles, so that an hresetn assertion in the three cycles after the write, seen through a two-flop synchronizer, can cancel it)
+     - 13
    * - toggle synchronizer and decode
      - 4
    * - STOP (root gate off)
@@ -98,7 +102,7 @@ A restart is counted from the end of the AHB write that requests it:
    * - entry into RUN
      - 2
    * - total
-     - about 151, against 270
+     - about 156, against 270
 
 A single-port clear would take 256 cycles and miss the target alone, so CLEAR writes even
 words through port A and odd words through port B.

@@ -1,7 +1,7 @@
 """Cycle model of Firebrick-CCR at its pins.
 
     from model.ccr_model import CcrModel, Config
-    m = CcrModel(neighbor_pairs=10)
+    m = CcrModel(neighbor_pairs=8)
     m.commit(Config(enable=1, zone_w=[20] * 16))
     m.step(ev_valid, ev_time, code_start, run)
 
@@ -58,7 +58,7 @@ def threshold(code):
 
 
 @functools.lru_cache(maxsize=None)
-def neighbors(neighbor_pairs=10):
+def neighbors(neighbor_pairs=8):
     if not 6 <= neighbor_pairs <= len(PAIRS):
         raise ValueError(f"NEIGHBOR_PAIRS {neighbor_pairs} outside 6 to 16")
     table = [[] for _ in range(SPADS)]
@@ -68,7 +68,7 @@ def neighbors(neighbor_pairs=10):
     return tuple(tuple(row) for row in table)
 
 
-def neighbor_counts(valid, time, prev_valid, prev_time, code_start, w, neighbor_pairs=10):
+def neighbor_counts(valid, time, prev_valid, prev_time, code_start, w, neighbor_pairs=8):
     """Neighbour count of each SPAD of one zone, with W as used (1 to 63)."""
     table = neighbors(neighbor_pairs)
     counts = []
@@ -83,7 +83,7 @@ def neighbor_counts(valid, time, prev_valid, prev_time, code_start, w, neighbor_
     return counts
 
 
-def zone_accept(valid, time, prev_valid, prev_time, code_start, w, k, neighbor_pairs=10):
+def zone_accept(valid, time, prev_valid, prev_time, code_start, w, k, neighbor_pairs=8):
     """Coincidence result of one zone for one cycle, with W and k as used."""
     counts = neighbor_counts(valid, time, prev_valid, prev_time, code_start, w, neighbor_pairs)
     return [bool(valid[spad]) and counts[spad] >= k for spad in range(SPADS)]
@@ -161,7 +161,7 @@ class Frame:
 
 
 class CcrModel:
-    def __init__(self, neighbor_pairs=10, status_cycles=0):
+    def __init__(self, neighbor_pairs=8, status_cycles=0):
         # A quadrant outside RUN from the frame start through its end cycle and
         # status_cycles more keeps its zones' W and k. The length of the status read is
         # set by the RTL, so the caller gives it.

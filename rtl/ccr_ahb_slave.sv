@@ -331,12 +331,14 @@ module ccr_ahb_slave (
 
   // COMMAND STAGING
 
-  // A captured command is sent only after hresetn_seen stays high for three
-  // cycles, because an asynchronous hresetn that cuts into the data phase can
-  // leave the por_n-only staging flops with a capture the bus never finished.
+  // A captured command is sent only if hresetn stays high for the three cycles
+  // after the capture, because an asynchronous hresetn that cuts into the data
+  // phase can leave the por_n-only staging flops with a capture the bus never
+  // finished. hresetn_seen lags hresetn by two cycles, so the decision waits
+  // until stage 5, when a fall up to the third edge after the capture shows.
   logic       hresetn_seen;
-  logic [1:0] qcmd_stage;
-  logic [1:0] commit_stage;
+  logic [2:0] qcmd_stage;
+  logic [2:0] commit_stage;
 
   ccr_sync u_hresetn_sync (
     .clk   (hclk),
@@ -347,36 +349,40 @@ module ccr_ahb_slave (
 
   always_ff @(posedge hclk or negedge hpor_rst_n) begin
     if (!hpor_rst_n) begin
-      qcmd_stage   <= 2'd0;
-      commit_stage <= 2'd0;
+      qcmd_stage   <= 3'd0;
+      commit_stage <= 3'd0;
     end else begin
       if (qcmd_capture) begin
-        qcmd_stage <= 2'd1;
-      end else if ((qcmd_stage != 2'd0) & ~hresetn_seen) begin
-        qcmd_stage <= 2'd0;
-      end else if (qcmd_stage != 2'd0) begin
-        qcmd_stage <= qcmd_stage + 2'd1;
+        qcmd_stage <= 3'd1;
+      end else if ((qcmd_stage != 3'd0) & ~hresetn_seen) begin
+        qcmd_stage <= 3'd0;
+      end else if (qcmd_stage == 3'd5) begin
+        qcmd_stage <= 3'd0;
+      end else if (qcmd_stage != 3'd0) begin
+        qcmd_stage <= qcmd_stage + 3'd1;
       end
 
       if (commit_capture) begin
-        commit_stage <= 2'd1;
-      end else if ((commit_stage != 2'd0) & ~hresetn_seen) begin
-        commit_stage <= 2'd0;
-      end else if (commit_stage != 2'd0) begin
-        commit_stage <= commit_stage + 2'd1;
+        commit_stage <= 3'd1;
+      end else if ((commit_stage != 3'd0) & ~hresetn_seen) begin
+        commit_stage <= 3'd0;
+      end else if (commit_stage == 3'd5) begin
+        commit_stage <= 3'd0;
+      end else if (commit_stage != 3'd0) begin
+        commit_stage <= commit_stage + 3'd1;
       end
     end
   end
 
-  assign qcmd_pending   = (qcmd_stage != 2'd0) | qcmd_busy;
-  assign commit_pending = (commit_stage != 2'd0) | commit_busy;
+  assign qcmd_pending   = (qcmd_stage != 3'd0) | qcmd_busy;
+  assign commit_pending = (commit_stage != 3'd0) | commit_busy;
 
   assign qcmd_load   = qcmd_capture;
   assign qcmd_data   = hwdata[7:0];
-  assign qcmd_send   = (qcmd_stage == 2'd3) & hresetn_seen;
+  assign qcmd_send   = (qcmd_stage == 3'd5) & hresetn_seen;
 
   assign commit_load = commit_capture;
-  assign commit_send = (commit_stage == 2'd3) & hresetn_seen;
+  assign commit_send = (commit_stage == 3'd5) & hresetn_seen;
 
   always_comb begin
     commit_data[0]       = ctrl_reg[0];

@@ -1,6 +1,6 @@
 // Coincidence test of a zone's eight SPADs against their neighbours.
 module ccr_coinc #(
-  parameter int NEIGHBOR_PAIRS = 10
+  parameter int NEIGHBOR_PAIRS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

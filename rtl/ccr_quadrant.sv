@@ -1,6 +1,6 @@
 // Quadrant partition of four zones, hardened once and placed four times.
 module ccr_quadrant #(
-  parameter int NEIGHBOR_PAIRS = 10
+  parameter int NEIGHBOR_PAIRS = 8
 ) (
   input  logic         gclk,
   input  logic         rst_n,

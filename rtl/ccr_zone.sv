@@ -1,6 +1,6 @@
 // One zone: coincidence unit, update queue, histogram and counters.
 module ccr_zone #(
-  parameter int NEIGHBOR_PAIRS = 10
+  parameter int NEIGHBOR_PAIRS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

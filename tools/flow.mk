@@ -5,6 +5,9 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 
 # PLACE AND ROUTE
 PNR_RUN = laypnr -threads $(NUM_CORES) -no_init -no_splash -exit
+# The tree builder spends skew on timing unless bounded, and takes its bounds on skew and
+# register clock slew as options of its own.
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 
 # EQUIVALENCE
 EQ_TOOL_FILES = tools/eqcheck.yaml.in

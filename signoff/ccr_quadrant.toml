@@ -49,6 +49,12 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode belongs to the partition's scan port group; the root gate and the reset synchronizer that it forces sit at the top, so nothing inside the quadrant reads it"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -52,6 +52,28 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SETUP_SLACK_MARGIN = 0.0
 
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on clock nets, so leaf clusters take 8 pins at most. The
+# plan leaves 0.2 ns of nominal spread inside the quadrant.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.2
+export CTS_MAX_SLEW = 0.15
+# Hold into the SRAMs needs margin at the fast corner. Shift mode gets less, because its hold
+# cells land on the event inputs, where a delay cell costs about 2.5 times as much setup at
+# the slow corner as it gives hold at the fast one.
+export HOLD_SLACK_MARGIN = 0.1
+export HOLD_MODE_SDC_FILES = constraints/ccr_quadrant_shift.sdc
+export HOLD_MODE_MARGIN = 0.05
+
+# ROUTING
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO
+# The ECO aims a little past zero, because sign-off extracts with its own rules.
+export ECO_SETUP_MARGIN = 0.05
+
 # UTILIZATION
 # The routed target is 52% (50 to 54) of standard cells, fill and decap excluded, and macros
 # over the core. Repair adds about 1.6 points after global placement, and the clock tree with
@@ -59,3 +81,8 @@ export SETUP_SLACK_MARGIN = 0.0
 export UTILIZATION_GPLACE = 47 51
 export UTILIZATION_PLACE = 48.5 52.5
 export UTILIZATION_ROUTED = 50 54
+
+# VIEWS
+# Clock insertion inside the quadrant that views of the placed database assume, until the
+# tree is built.
+export PLANNED_CLOCK_LATENCY = 2.2

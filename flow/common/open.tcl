@@ -23,8 +23,16 @@ if {[info exists ::env(STAGE_IN_DB)]} {
 }
 
 # CONSTRAINTS
-# The port budgets follow the slow corner.
+# The port budgets follow the slow corner. Once the tree is built they count from its mean
+# arrival, which must include wire delay, so wires are estimated before the SDC is read.
 set ::budget_corner slow
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+}
+read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 set_dont_use $::env(DONT_USE_CELLS)

@@ -3,6 +3,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/common/route_adjust.tcl
 set reports $::env(REPORTS_DIR)
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that its load and drive do not
+# depend on the logic behind it.
+buffer_ports
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

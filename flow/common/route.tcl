@@ -1,0 +1,43 @@
+source flow/common/open.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/common/route_adjust.tcl
+set reports $::env(REPORTS_DIR)
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source flow/common/hold_modes.tcl
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+# ANTENNAS
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antenna.rpt
+
+# FILL
+# Fill cells alone, because IHP's decap cells break Metal1 spacing (M1.b).
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+source flow/common/check_supply.tcl
+
+# The database and DEF are written before extraction, which drops the router's patches.
+source flow/common/save.tcl
+
+# REPORTS ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_OUT).spef
+read_spef $::env(STAGE_OUT).spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source flow/common/report_stage.tcl

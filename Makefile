@@ -1,5 +1,5 @@
-# Firebrick-CCR: every level from the RTL to placement, the testbench and the checks.
-# The tool commands live in tools/; the stage scripts in flow/.
+# Firebrick-CCR: both levels from the RTL to GDS, the testbench and the checks.
+# Tool commands live in tools/, stage scripts in flow/.
 
 PYTHON ?= python3
 NUM_CORES ?= 8
@@ -10,8 +10,9 @@ TOP_FLOW = $(MAKE) --no-print-directory -f flow/ccr_top/top.mk
 
 include model/model.mk
 include tools/sim.mk
+include signoff.mk
 
-.PHONY: all cases bench mutants ci ci-quadrant early-top check-floorplan quadrant top signoff clean
+.PHONY: all cases bench quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top clean
 
 all: model bench quadrant top
 
@@ -20,27 +21,37 @@ cases:
 	$(PYTHON) -B tests/gen_cases.py
 
 bench:
-	signoff run signoff/ccr_top.toml --only lock,design,bench --out build/signoff/bench
-
-mutants:
-	signoff run signoff/ccr_top.toml --only mutants --out build/signoff/mutants
+	signoff run signoff/ccr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # LAYOUT
 quadrant:
-	$(FLOW) place
+	$(FLOW) final
 
-top:
-	$(TOP_FLOW) place
+quadrant-placed:
+	$(FLOW) place views-place
 
+top: quadrant
+	$(TOP_FLOW) gds
+
+# CONTINUOUS INTEGRATION
 ci-quadrant:
 	$(FLOW) ci-flow
 
-early-top:
+early-top: quadrant-placed
 	$(TOP_FLOW) synth
 	signoff run signoff/ccr_top.toml --early build/ccr_top/synth/ccr_top.v --out build/signoff/ccr_top.early
 
-# CONTINUOUS INTEGRATION
 ci: model bench ci-quadrant early-top
+
+# SIGN-OFF
+signoff-quadrant: quadrant
+	signoff run signoff/ccr_quadrant.toml --out build/signoff/ccr_quadrant
+
+signoff-top: top signoff-quadrant
+	signoff run signoff/ccr_top.toml --out build/signoff/ccr_top
+
+signoff: signoff-top
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final
 
 clean:
 	rm -rf build/*

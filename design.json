@@ -72,7 +72,9 @@
       "+test=review",
       "+test=limits",
       "+test=stream",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=control",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -56,7 +56,9 @@
       "+test=review",
       "+test=limits",
       "+test=stream",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=control",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

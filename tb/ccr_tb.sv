@@ -5,7 +5,7 @@ module ccr_tb;
   `include "ccr_tb_defs.svh"
 
   localparam int SCHED_DEPTH = 8192;
-  localparam int FRAME_DEPTH = 96;
+  localparam int FRAME_DEPTH = 160;
   localparam int EXP_DEPTH   = FRAME_DEPTH * 2049;
   localparam int AHB_SLIP    = 32;
 
@@ -18,8 +18,8 @@ module ccr_tb;
   logic clk_core    = 1'b0;
   logic hclk        = 1'b0;
   logic clk_rd      = 1'b0;
-  logic por_n       = 1'b0;
-  logic hresetn     = 1'b0;
+  logic por_n       = 1'b1;
+  logic hresetn     = 1'b1;
 
   // DUT
   logic [127:0]  ev_valid      = '0;
@@ -84,6 +84,10 @@ module ccr_tb;
   logic [63:0]  expected [EXP_DEPTH];
   longint       core_edges = 0;
   int           restart_worst = -1;
+  int           restart_taken [4];       // cycles to RUN of each quadrant's last restart
+  int           restart_write_step [4];  // step at the end of its QCMD write
+  int           restart_run_step [4];    // step of the STATUS read that first showed RUN
+  real          por_fall;
   logic         checks_armed = 1'b0;
   logic         clocks_ready = 1'b0;
   int           step = 0;           // epoch step of the values on the event pins
@@ -206,6 +210,7 @@ module ccr_tb;
           end
           frames_ended++;
           end_pending = int'(record[87:64]);
+          end_step[end_pending] = step;
         end
         OP_READY: set_ready(int'(record[87:64]), record[63:0]);
         OP_HEADER: ;
@@ -237,7 +242,6 @@ module ccr_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     hclk_phase = 0.37 + 1.25 * real'(seed % 7);
     rd_phase = 0.81 + 1.25 * real'((3 * seed) % 5);
-    clocks_ready = 1'b1;
     load_case();
 
     initial_reset();
@@ -262,6 +266,7 @@ module ccr_tb;
     for (int i = 0; i < FRAME_DEPTH; i++) begin
       frame_info[i] = 64'd0;
       end_rd_edge[i] = 0;
+      end_step[i] = 0;
     end
     path = {"tests/cases/", case_name, "_sched.hex"};
     $readmemh(path, sched);
@@ -291,11 +296,19 @@ module ccr_tb;
   endtask
 
   // RESETS
+  // por_n falls before the clocks start, so that the asynchronous resets act on an edge. The
+  // RTL assertions stay off until por_n is released: from a random start a quadrant's reset
+  // synchronizer can have its raw input low from time 0, so it clears only at its first
+  // clock edge, and the assertions of that edge would judge the random state.
   task automatic initial_reset();
+    $assertoff;
+    #0.5;
     por_n = 1'b0;
     hresetn = 1'b0;
+    clocks_ready = 1'b1;
     #100.03;
     checks_armed = 1'b1;
+    $asserton;
     por_n = 1'b1;
     repeat (2) @(negedge hclk);
     hresetn = 1'b1;
@@ -352,13 +365,28 @@ module ccr_tb;
     offset = real'(record[15:0]) / 10.0;
     low = real'(record[87:64]) / 10.0;
     together = int'(record[31:24]);
-    // kept off the clock edges, so that zero-delay netlists see the same order
-    #(offset + 0.03);
-    por_n = 1'b0;
+    if (record[18]) begin
+      // por_n falls while a second QCMD write waits for the first's acknowledge
+      ahb_write(REG_QCMD, 32'd0);
+      fork
+        begin
+          repeat (3) @(posedge hclk);
+          #(offset + 0.03);
+          por_n = 1'b0;
+          por_fall = $realtime;
+        end
+      join_none
+      ahb_expect_error(1'b1, REG_QCMD, 32'd0, 3'd2, 1'b0, "QCMD write in wait states at power-on reset");
+      started = por_fall;
+    end else begin
+      // kept off the clock edges, so that zero-delay netlists see the same order
+      #(offset + 0.03);
+      por_n = 1'b0;
+      started = $realtime;
+    end
     if (together > 0) begin
       hresetn = 1'b0;
     end
-    started = $realtime;
     sink_abort();
 
     if (record[16]) begin
@@ -451,7 +479,7 @@ module ccr_tb;
     end
     release_hresetn(int'(record[51:48]));
     if (record[76]) begin
-      wait_quadrants(record[7:0], ahb_done_edge);
+      wait_quadrants(record[7:0], ahb_done_edge, ahb_done_step);
     end
     watch_status(int'(record[59:52]), $sformatf("after hresetn %0.1f ns %s a write of 0x%03h",
                                                 offset, record[77] ? "into" : "after", addr));
@@ -472,18 +500,22 @@ module ccr_tb;
   // QUADRANT COMMANDS
   // restart_cycles counts clk_core edges from the end of the QCMD write to the end of the
   // STATUS read that first shows RUN again. STATUS lags the controller and is polled, so the
-  // figure is an upper bound on the time to RUN.
-  task automatic wait_quadrants(input logic [7:0] command, input longint start);
+  // figure is an upper bound on the time to RUN. A restart passes STOP, RESET and CLEAR once
+  // each, so a state seen again after a later one means that it started over.
+  task automatic wait_quadrants(input logic [7:0] command, input longint start,
+                                input int start_step);
     logic [31:0] value;
     logic [3:0]  restart;
     logic [3:0]  stop;
     logic [3:0]  left;
     logic [3:0]  done;
+    int          reached [4];
     int          state;
     int          cycles;
     for (int q = 0; q < 4; q++) begin
       restart[q] = command[2 * q + 1];
       stop[q] = command[2 * q] && !command[2 * q + 1];
+      reached[q] = 0;
     end
     left = 4'd0;
     done = ~(restart | stop);
@@ -491,12 +523,20 @@ module ccr_tb;
       ahb_read(REG_STATUS, value);
       for (int q = 0; q < 4; q++) begin
         state = int'(value[4 * q +: 2]);
-        if (restart[q] && state != 0) begin
+        if (restart[q] && !done[q] && state != 0) begin
           left[q] = 1'b1;
+          if (state < reached[q]) begin
+            fail($sformatf("QCMD 0x%02h: u_quad%0d went back from state %0d to %0d", command, q,
+                           reached[q], state));
+          end
+          reached[q] = state;
         end
         if (restart[q] && left[q] && state == 0 && !done[q]) begin
           done[q] = 1'b1;
           cycles = int'(core_edges - start);
+          restart_taken[q] = cycles;
+          restart_write_step[q] = start_step;
+          restart_run_step[q] = step;
           if (cycles > restart_worst) begin
             restart_worst = cycles;
           end
@@ -508,6 +548,66 @@ module ccr_tb;
       if (core_edges - start > RESTART_LIMIT) begin
         fail($sformatf("QCMD 0x%02h: quadrants %b not through their command after %0d cycles, STATUS 0x%08h",
                        command, ~done, RESTART_LIMIT, value));
+        break;
+      end
+    end
+  endtask
+
+  // A second RESTART while the first is in CLEAR is merged with it, so the quadrant reaches
+  // RUN no later than after a single restart. The reference is a restart of its own just
+  // before.
+  task automatic restart_twice(input logic [7:0] command, input int delay);
+    longint first_edge;
+    int     first_step;
+    int     single [4];
+    ahb_write(REG_QCMD, {24'd0, command});
+    wait_quadrants(command, ahb_done_edge, ahb_done_step);
+    single = restart_taken;
+    repeat (40) @(posedge clk_core);
+
+    ahb_write(REG_QCMD, {24'd0, command});
+    first_edge = ahb_done_edge;
+    first_step = ahb_done_step;
+    repeat (delay) @(posedge clk_core);
+    ahb_write(REG_QCMD, {24'd0, command});
+    wait_quadrants(command, first_edge, first_step);
+    for (int q = 0; q < 4; q++) begin
+      if (command[2 * q + 1] && restart_taken[q] > single[q] + RESTART_JITTER) begin
+        fail($sformatf("u_quad%0d: a second RESTART %0d cycles after the first took it to RUN %0d cycles after the first, against %0d for one",
+                       q, delay, restart_taken[q], single[q]));
+      end
+    end
+  endtask
+
+  // A STOP that lands in the CLEAR of a restart leaves the quadrant stopped.
+  task automatic stop_in_clear(input int quadrant, input int delay, input int polls);
+    logic [31:0] value;
+    int          state;
+    logic        cleared;
+    ahb_write(REG_QCMD, 32'd2 << (2 * quadrant));
+    repeat (delay) @(posedge clk_core);
+    ahb_write(REG_QCMD, 32'd1 << (2 * quadrant));
+    cleared = 1'b0;
+    for (int i = 0; i < 200; i++) begin
+      ahb_read(REG_STATUS, value);
+      state = int'(value[4 * quadrant +: 2]);
+      if (state == 3) begin
+        cleared = 1'b1;
+      end else if (state == 1 && cleared) begin
+        break;
+      end else if (state == 0 && cleared) begin
+        fail($sformatf("u_quad%0d back in RUN before its STOP took effect", quadrant));
+        return;
+      end
+    end
+    if (state != 1 || !cleared) begin
+      fail($sformatf("u_quad%0d not seen in CLEAR and then STOP (STATUS 0x%08h)", quadrant, value));
+      return;
+    end
+    for (int i = 0; i < polls; i++) begin
+      ahb_read(REG_STATUS, value);
+      if (value[4 * quadrant +: 2] != 2'd1) begin
+        fail($sformatf("u_quad%0d left STOP without a command (STATUS 0x%08h)", quadrant, value));
         break;
       end
     end
@@ -534,6 +634,18 @@ module ccr_tb;
     ahb_write(REG_HIST, saved ^ 32'h3);
     ahb_expect(REG_HIST, saved ^ 32'h3, 32'h3, "HIST read back");
     ahb_write(REG_HIST, saved);
+
+    // Wait states come only where the interface note gives them, so a QCMD write with none
+    // in flight and the read after it take none.
+    repeat (100) @(posedge clk_core);
+    ahb_write(REG_QCMD, 32'd0);
+    if (ahb_waits != 0) begin
+      fail($sformatf("QCMD write with none in flight took %0d wait states", ahb_waits));
+    end
+    ahb_read(REG_ID, saved);
+    if (ahb_waits != 0) begin
+      fail($sformatf("read of ID took %0d wait states", ahb_waits));
+    end
 
     // word transfers only
     ahb_read(REG_CTRL, saved);
@@ -588,18 +700,22 @@ module ccr_tb;
                           $sformatf("read for step %0d", record_step));
       OP_QCMD: begin
         ahb_write(REG_QCMD, {24'd0, record[7:0]});
-        wait_quadrants(record[7:0], ahb_done_edge);
+        wait_quadrants(record[7:0], ahb_done_edge, ahb_done_step);
       end
       OP_WRITE2: begin
+        // The first is sent no earlier than three hclk cycles after its capture, and its
+        // acknowledge then crosses back, so the second waits at least four cycles.
         ahb_write_pair(record[75:64], record[31:0], record[63:32], waits);
-        if (waits == 0) begin
-          fail($sformatf("second write to 0x%03h took no wait states before the first's acknowledge",
-                         record[75:64]));
+        if (waits < 4) begin
+          fail($sformatf("second write to 0x%03h took %0d wait states, too few to wait for the first's acknowledge",
+                         record[75:64], waits));
         end
         if (record[75:64] == REG_QCMD) begin
-          wait_quadrants(record[39:32], ahb_done_edge);
+          wait_quadrants(record[39:32], ahb_done_edge, ahb_done_step);
         end
       end
+      OP_RESTART2: restart_twice(record[71:64], int'(record[15:0]));
+      OP_STOP_CLEAR: stop_in_clear(int'(record[65:64]), int'(record[15:0]), int'(record[31:16]));
       OP_HRESET: do_hreset(record);
       OP_HRESET_AFTER: do_hreset_after(record);
       OP_POR: do_por(record);

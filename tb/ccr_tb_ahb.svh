@@ -8,6 +8,7 @@ logic        ahb_aborted;
 logic        ahb_error_first;   // the cycle before an ERROR completion also had hresp
 int          ahb_waits;
 longint      ahb_done_edge;     // clk_core edge count when the last transfer ended
+int          ahb_done_step;     // and the step on the event pins then
 
 // One transfer. With now set the address phase is presented at once instead of at the next
 // falling edge, which puts it into the first hclk cycle after a reset release.
@@ -73,6 +74,7 @@ task automatic ahb_transfer(input logic write, input logic [11:0] addr, input lo
     end
   end
   ahb_done_edge = core_edges;
+  ahb_done_step = step;
 endtask
 
 task automatic ahb_write(input logic [11:0] addr, input logic [31:0] value);
@@ -174,4 +176,5 @@ task automatic ahb_write_pair(input logic [11:0] addr, input logic [31:0] first,
     end
   end
   ahb_done_edge = core_edges;
+  ahb_done_step = step;
 endtask

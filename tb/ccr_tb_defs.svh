@@ -13,7 +13,9 @@ localparam logic [7:0] OP_HRESET       = 8'h0A;
 localparam logic [7:0] OP_HRESET_AFTER = 8'h0B;
 localparam logic [7:0] OP_AHBCHK       = 8'h0C;
 localparam logic [7:0] OP_WRITE2       = 8'h0D;
+localparam logic [7:0] OP_RESTART2     = 8'h0E;
 localparam logic [7:0] OP_HEADER       = 8'h0F;
+localparam logic [7:0] OP_STOP_CLEAR   = 8'h10;
 
 // READY PATTERNS
 localparam int READY_HIGH        = 0;
@@ -29,6 +31,7 @@ localparam int CLASS_FLAG_TAIL   = 3;
 localparam int CLASS_ANY         = 4;
 localparam int CLASS_NOFLAG      = 5;
 localparam int CLASS_PREFIX      = 6;
+localparam int CLASS_PROBE       = 7;
 
 // REGISTERS
 localparam logic [11:0] REG_ID         = 12'h000;
@@ -52,3 +55,5 @@ localparam int DUMP_BEATS    = 2049;
 localparam int SLOT_BEATS    = 512;
 localparam int DUMP_RD_LIMIT = 2100;
 localparam int RESTART_LIMIT = 1000;  // bench timeout; the specification's 270 is a figure
+localparam int RESTART_TARGET = 270;
+localparam int RESTART_JITTER = 12;   // STATUS polling and the snapshot crossing

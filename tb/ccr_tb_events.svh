@@ -34,7 +34,8 @@ function automatic void set_profile(input logic [15:0] zones, input logic [63:0]
 endfunction
 
 // Profile fields: [4:0] density (valid when a nibble is below it), [8:5] offset mask,
-// [10:9] offset shift, [12:11] base mode (0 random, 1 drift, 2 fixed), [13] noise,
+// [10:9] offset shift, [12:11] base mode (0 random, 1 drift, 2 fixed, 3 step plus fixed),
+// [13] noise (a far time, 0x800 >> b[30:28] away, so that each high bit of a difference shows),
 // [21:14] SPAD mask, [33:22] fixed base, [37:34] gate (valid every gate+1 cycles).
 task automatic next_events(input int step_index, output logic [127:0] valid,
                            output logic [1535:0] time_bus);
@@ -58,6 +59,7 @@ task automatic next_events(input int step_index, output logic [127:0] valid,
     case (word[12:11])
       2'd1:    base = zone_base[zone] + {10'd0, b[1:0]};
       2'd2:    base = word[33:22];
+      2'd3:    base = word[33:22] + 12'(step_index);
       default: base = b[11:0];
     endcase
     zone_base[zone] = base;
@@ -70,7 +72,7 @@ task automatic next_events(input int step_index, output logic [127:0] valid,
       offset = {8'd0, c[4 * spad +: 4] & word[8:5]} << word[10:9];
       value = base + offset;
       if (word[13] && b[12 + spad] && b[20 + spad]) begin
-        value = value + 12'h800;
+        value = value + (12'h800 >> b[30:28]);
       end
       valid[8 * zone + spad] = (nibble < word[4:0]) && word[14 + spad] && open_now;
       time_bus[12 * (8 * zone + spad) +: 12] = value;

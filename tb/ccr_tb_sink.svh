@@ -8,6 +8,7 @@ int          dumps_since_por = 0;
 longint      rd_edges = 0;
 longint      ready_low_edge = -1;  // last clk_rd edge with rdo_ready low
 longint      end_rd_edge [FRAME_DEPTH];
+int          end_step [FRAME_DEPTH];
 logic        sink_armed = 1'b0;
 
 int          ready_mode = READY_HIGH;
@@ -15,6 +16,7 @@ logic [63:0] ready_param = '0;
 logic [31:0] stutter_state = 32'd1;
 logic        stall_latched = 1'b0;
 
+logic [15:0] probe_bins [512];
 logic [3:0]  tail_zero;
 logic [3:0]  cut;                  // a PREFIX slot has gone to zeros
 longint      update_sum;
@@ -38,6 +40,44 @@ function automatic void note_mismatch(input int frame, input int beat, input log
       beat, pair / 2, 2 * pair, 2 * pair + 1, beat % 256, want, got);
   end
   mismatches++;
+endfunction
+
+// A probe zone gets all eight SPADs at one time every cycle, and the time is the step, so
+// each cycle of the last 512 before the frame end has a bin of its own. After a restart the
+// first cycle in RUN finds the queue empty and counts 4, and every later cycle counts 1.
+function automatic void check_probe(input int frame, input int quadrant);
+  int first;
+  int want;
+  int bin;
+  int last_step;
+  last_step = end_step[frame] - 1;
+  first = -1;
+  for (int t = last_step - 511; t <= last_step; t++) begin
+    if (probe_bins[t & 511] == 16'd4) begin
+      first = t;
+    end
+  end
+  if (first < 0) begin
+    fail($sformatf("frame %0d: u_quad%0d probe shows no first cycle in RUN", frame, quadrant));
+    return;
+  end
+  for (int t = last_step - 511; t <= last_step; t++) begin
+    bin = t & 511;
+    want = (t < first) ? 0 : (t == first) ? 4 : 1;
+    if (int'(probe_bins[bin]) != want) begin
+      fail($sformatf("frame %0d: u_quad%0d probe bin %0d (step %0d) holds %0d, expected %0d with RUN from step %0d",
+                     frame, quadrant, bin, t, probe_bins[bin], want, first));
+      return;
+    end
+  end
+  if (first <= restart_write_step[quadrant] || first > restart_run_step[quadrant]) begin
+    fail($sformatf("frame %0d: u_quad%0d first accepted at step %0d, outside the restart written at %0d and seen in RUN at %0d",
+                   frame, quadrant, first, restart_write_step[quadrant], restart_run_step[quadrant]));
+  end
+  if (first - restart_write_step[quadrant] > RESTART_TARGET) begin
+    fail($sformatf("frame %0d: u_quad%0d first accepted %0d cycles after its restart request",
+                   frame, quadrant, first - restart_write_step[quadrant]));
+  end
 endfunction
 
 function automatic void take_beat(input logic [63:0] data, input logic last);
@@ -71,6 +111,9 @@ function automatic void take_beat(input logic [63:0] data, input logic last);
     if ((kind == CLASS_ZERO_FLAG || kind == CLASS_ZERO_NOFLAG) && data !== 64'd0) begin
       note_mismatch(dump_index, beat_index, 64'd0, data);
     end
+    if (kind == CLASS_PROBE) begin
+      probe_beat(dump_index, beat_index % SLOT_BEATS, data);
+    end
     if (kind == CLASS_PREFIX && data !== want) begin
       if (cut[quadrant] && data !== 64'd0) begin
         note_mismatch(dump_index, beat_index, 64'd0, data);
@@ -82,6 +125,9 @@ function automatic void take_beat(input logic [63:0] data, input logic last);
     end
     if (beat_index % SLOT_BEATS == SLOT_BEATS - 1) begin
       tail_zero[quadrant] = (data == 64'd0);
+      if (kind == CLASS_PROBE) begin
+        check_probe(dump_index, quadrant);
+      end
     end
     update_sum += longint'(data[15:0]) + longint'(data[31:16]) + longint'(data[47:32])
                 + longint'(data[63:48]);
@@ -113,7 +159,7 @@ function automatic void take_beat(input logic [63:0] data, input logic last);
     kind = quadrant_class(dump_index, q);
     flag = flags_seen[q];
     case (kind)
-      CLASS_EXACT, CLASS_ZERO_NOFLAG, CLASS_NOFLAG: begin
+      CLASS_EXACT, CLASS_ZERO_NOFLAG, CLASS_NOFLAG, CLASS_PROBE: begin
         if (flag) begin
           fail($sformatf("frame %0d: u_quad%0d flagged as not read, expected read", dump_index, q));
         end
@@ -150,6 +196,24 @@ function automatic void take_beat(input logic [63:0] data, input logic last);
   dump_index++;
   dumps_since_por++;
   start_dump();
+endfunction
+
+// Beats of a probe quadrant are zero but for the probe zone's bins.
+function automatic void probe_beat(input int frame, input int offset, input logic [63:0] data);
+  int          zone;
+  int          word;
+  logic [63:0] others;
+  zone = int'(frame_info[frame][49:48]);
+  word = offset % 256;
+  others = data;
+  if (offset / 256 == zone / 2) begin
+    probe_bins[2 * word] = data[32 * (zone % 2) +: 16];
+    probe_bins[2 * word + 1] = data[32 * (zone % 2) + 16 +: 16];
+    others[32 * (zone % 2) +: 32] = 32'd0;
+  end
+  if (others !== 64'd0) begin
+    note_mismatch(frame, beat_index, 64'd0, others);
+  end
 endfunction
 
 function automatic void start_dump();

@@ -23,6 +23,7 @@ HIST = 0x00C
 COMMIT = 0x010
 QCMD = 0x014
 STATUS = 0x018
+FRAME_NUM = 0x01C
 IRQ_STATUS = 0x020
 ZONE_CFG = 0x040
 RATE_LVL = 0x080
@@ -55,7 +56,9 @@ OP_HRESET = 0x0A
 OP_HRESET_AFTER = 0x0B
 OP_AHBCHK = 0x0C
 OP_WRITE2 = 0x0D
+OP_RESTART2 = 0x0E
 OP_HEADER = 0x0F
+OP_STOP_CLEAR = 0x10
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -70,6 +73,7 @@ FLAG_TAIL = 3    # flag set, last beat of the slot zero
 ANY = 4          # a set flag needs a zero last beat
 NOFLAG = 5       # flag clear, data not compared
 PREFIX = 6       # flag set, beats equal the model up to a cut and zero after it
+PROBE = 7        # flag clear, the probe zone counts from its first cycle in RUN, the rest zero
 
 # BENCH TIMING, in clk_core cycles
 COMMIT_DEADLINE = 30      # a commit write must have ended by then
@@ -83,8 +87,9 @@ CORE_PER_RD = 10.0 / 7.5
 
 DURATION = {
     OP_WRITE: 14, OP_READ: 14, OP_QCMD: 300, OP_WRITE2: 60, OP_HRESET_AFTER: 80,
-    OP_AHBCHK: 0,
+    OP_AHBCHK: 0, OP_RESTART2: 760, OP_STOP_CLEAR: 300,
 }
+POLL_CYCLES = 6           # one STATUS read
 AHBCHK_DURATION = {1: 500, 2: 200}
 
 
@@ -138,7 +143,9 @@ class EventSource:
         b = self._draw()
         c = self._draw()
         base = np.where(mode == 1, (self.base + (b & 3)) & 0xFFF,
-                        np.where(mode == 2, fixed, b & 0xFFF)).astype(np.uint32)
+                        np.where(mode == 2, fixed,
+                                 np.where(mode == 3, (fixed + step) & 0xFFF, b & 0xFFF)))
+        base = base.astype(np.uint32)
         self.base = base
         shift = 4 * self.SPADS
         nibble = (a[:, None] >> shift) & 15
@@ -147,7 +154,8 @@ class EventSource:
         valid &= open_now[:, None]
         offset = ((c[:, None] >> shift) & mask[:, None]) << scale[:, None]
         noisy = noise[:, None] & (b[:, None] >> (12 + self.SPADS)) & (b[:, None] >> (20 + self.SPADS)) & 1
-        time = (base[:, None] + offset + noisy * 0x800) & 0xFFF
+        far = np.uint32(0x800) >> ((b >> np.uint32(28)) & np.uint32(7))
+        time = (base[:, None] + offset + noisy * far[:, None]) & 0xFFF
         return valid.ravel(), time.ravel().astype(np.int64)
 
 
@@ -173,6 +181,7 @@ class Epoch:
         self.seed = seed
         self.ops = []
         self.figure_frames = set()
+        self.probes = {}
 
 
 class Case:
@@ -217,9 +226,10 @@ class Case:
         self.op(step, OP_READ, addr, (expect & MASK32) | (mask & MASK32) << 32, fill)
 
     def read_act(self, step, zone):
+        # ZONE_ACT shows W = 0 as 1 and the k code as it is, 3 included
         def fill(model):
-            w, k = model.zone_act[zone]
-            return zone_cfg(w, k) | 0x33F << 32
+            w, code = model.zone_act_codes[zone]
+            return max(w, 1) | code << 8 | 0x33F << 32
         self.read(step, ZONE_ACT + 4 * zone, fill=fill)
 
     def qcmd(self, step, value, run_by=None):
@@ -243,8 +253,10 @@ class Case:
     def ahbchk(self, step, which):
         self.op(step, OP_AHBCHK, which)
 
-    def por(self, step, low_ns=60.0, offset_ns=0.0, together=0, during=False, after=False):
-        data = int(round(offset_ns * 10)) | during << 16 | after << 17 | together << 24
+    def por(self, step, low_ns=60.0, offset_ns=0.0, together=0, during=False, after=False,
+            waited=False):
+        data = (int(round(offset_ns * 10)) | during << 16 | after << 17 | waited << 18
+                | together << 24)
         self.op(step, OP_POR, int(round(low_ns * 10)), data)
         self.epochs.append(Epoch(self.seed + 0x100 * len(self.epochs)))
 
@@ -255,6 +267,15 @@ class Case:
 
     def figure_frame(self, index):
         self.epoch.figure_frames.add(index)
+
+    def restart_twice(self, step, value, delay):
+        self.op(step, OP_RESTART2, value, delay)
+
+    def stop_in_clear(self, step, quadrant, delay, polls):
+        self.op(step, OP_STOP_CLEAR, quadrant, delay | polls << 16)
+
+    def probe(self, index, quadrant, zone):
+        self.epoch.probes[index] = (quadrant, zone)
 
     # SIMULATION
     def build(self):
@@ -303,7 +324,8 @@ class Case:
                 elif op.code == OP_CODE:
                     code_period = op.arg
                     code_origin = step
-                elif op.code in (OP_WRITE, OP_WRITE2, OP_HRESET_AFTER, OP_QCMD):
+                elif op.code in (OP_WRITE, OP_WRITE2, OP_HRESET_AFTER, OP_QCMD, OP_RESTART2,
+                                 OP_STOP_CLEAR):
                     self._apply_write(op, step, shadow, model, windows, idle_commits,
                                       running_commits)
                 elif op.code == OP_HRESET:
@@ -348,6 +370,11 @@ class Case:
             flags = frame.overrun | aborted << 1 | (index in epoch.figure_frames) << 2
             accumulation = end - start
             word = frame.number | flags << 16
+            if index in epoch.probes:
+                quadrant, zone = epoch.probes[index]
+                self._check_probe(number, windows[quadrant], start, end)
+                classes[quadrant] = PROBE
+                word |= zone << 48
             for quadrant, kind in enumerate(classes):
                 word |= kind << (20 + 3 * quadrant)
             word |= min(accumulation, 0xFFFF) << 32
@@ -369,6 +396,14 @@ class Case:
             writes = [(op.arg, op.data & MASK32), (op.arg, op.data >> 32)]
         elif op.code == OP_QCMD:
             writes = [(QCMD, op.data & 0xFF)]
+        elif op.code == OP_RESTART2:
+            # two restarts, the second merged; one window covers both
+            self._qcmd(windows, step, op.arg, 0, DURATION[OP_RESTART2] + (op.data & 0xFFFF))
+            return
+        elif op.code == OP_STOP_CLEAR:
+            self._qcmd(windows, step, 2 << 2 * op.arg, 0)
+            self._qcmd(windows, step + 1, 1 << 2 * op.arg, 0)
+            return
         else:
             offset = (op.data >> 32 & 0xFFFF) / 10.0
             sent = offset > 60.5 and not op.arg >> 13 & 1
@@ -406,14 +441,14 @@ class Case:
         )
 
     @staticmethod
-    def _qcmd(windows, step, value, run_by):
+    def _qcmd(windows, step, value, run_by, length=RESTART_WINDOW):
         for quadrant in range(4):
             bits = value >> (2 * quadrant) & 3
             if not bits:
                 continue
             open_windows = [w for w in windows[quadrant] if w.end is None or w.end >= step]
             if bits & 2:
-                end = run_by - 1 if run_by else step + RESTART_WINDOW
+                end = run_by - 1 if run_by else step + length
                 if open_windows:
                     window = open_windows[-1]
                     window.end = max(window.end or 0, end)
@@ -449,6 +484,8 @@ class Case:
                 length = AHBCHK_DURATION[op.arg]
             if op.code == OP_HRESET_AFTER:
                 length += 9 * (op.data >> 52 & 0xFF)
+            if op.code in (OP_RESTART2, OP_STOP_CLEAR):
+                length += (op.data & 0xFFFF) + POLL_CYCLES * (op.data >> 16 & 0xFFFF)
             busy_until = op.step + length
 
     def _check_commits(self, number, idle_commits, running_commits, code_steps, frame_starts):
@@ -482,6 +519,15 @@ class Case:
                         raise ValueError(f"{self.name}: epoch {number} u_quad{quadrant} may or "
                                          f"may not leave RUN in the frame {low}..{high}")
 
+    def _check_probe(self, number, windows, start, end):
+        # The probe needs one restart that is surely in RUN before the frame ends and whose
+        # cycles in RUN fit the 512 bins.
+        touching = [w for w in windows if w.start <= end and (w.end is None or w.end >= start)]
+        if len(touching) != 1 or not start < touching[0].start <= end - RESTART_WINDOW \
+                or touching[0].start < end - 450:
+            raise ValueError(f"{self.name}: epoch {number} the probe frame {start}..{end} needs "
+                             f"one restart 300 to 450 cycles before its end")
+
     @staticmethod
     def _slot(end, quadrant):
         early = end + 16 + max(0, 512 * quadrant - 300) * CORE_PER_RD
@@ -506,7 +552,9 @@ class Case:
         if window.certain_start <= slot_early and certain_end >= slot_late:
             return ZERO_FLAG
         if len(touching) == 1 and stop < slot_early - 10:
-            return ZERO_NOFLAG if window.start >= end else NOFLAG
+            # out of RUN over the whole frame, so only its restart's CLEAR wrote the SRAM
+            whole = window.certain_start <= start and certain_end >= end
+            return ZERO_NOFLAG if window.start >= end or whole else NOFLAG
         if len(touching) == 1 and window.start >= max(end, slot_late) \
                 and window.certain_start <= last_early:
             return PREFIX
@@ -539,7 +587,7 @@ class Case:
 
     def summary(self):
         names = {EXACT: "exact", ZERO_FLAG: "zero+flag", ZERO_NOFLAG: "zero", FLAG_TAIL: "flag+tail",
-                 ANY: "any", NOFLAG: "noflag", PREFIX: "prefix"}
+                 ANY: "any", NOFLAG: "noflag", PREFIX: "prefix", PROBE: "probe"}
         rows = [f"{self.name}: {len(self.records)} ops, {len(self.frames)} frames, "
                 f"about {self.steps} clk_core cycles"]
         for epoch, index, start, end, classes, overrun, aborted in self.notes:
@@ -909,18 +957,129 @@ def review():
     case.ahbchk(start(5) + 60, 2)
     case.qcmd(end(5) + 150, restart(0))
 
-    # DR-2: restarts of u_quad0 over the last 150 cycles of a frame, with the estimator off
-    # so that W and k do not hang on the exact cycle of each stop
-    case.profile(end(5) + 100, zones_of(0), profile(density=16, mask=3, mode=1))
-    case.profile(end(5) + 100, zones_of(1, 2, 3), profile(density=16, mask=3, mode=2, base=0x2C4))
-    step = case.registers(start(6) + 20, {**all_zone_cfg(6, 3), CTRL: 1})
+    # both bits of two quadrants in one write, with the estimator off so that W and k do not
+    # hang on the exact cycle of each stop
+    step = case.registers(end(5) + 500, {**all_zone_cfg(6, 3), CTRL: 1})
     case.commit(step)
-    points = list(range(150, 0, -3))
-    for index, distance in enumerate(points):
-        case.qcmd(end(7 + index) - distance, restart(0))
-    case.write(start(17) + 40, QCMD, stop(1) | stop(2))
-    case.qcmd(end(17) + 2300, restart(1) | restart(2))
-    case.end(start(7 + len(points) + 1) + 3200)
+    case.write(start(6) + 40, QCMD, stop(1) | stop(2))
+    case.qcmd(end(6) + 2300, restart(1) | restart(2))
+    case.end(start(8) + 3200)
+    return case
+
+
+def sweep():
+    # DR-2: a restart of u_quad0 in each of the last 150 cycles of a frame. The other
+    # quadrants hit one bin a zone, to keep the expected data small.
+    case = Case("sweep", seed=13)
+    frame_codes, gap_codes = 3, 46
+    period = (frame_codes + gap_codes) * P
+    distances = range(150, 0, -1)
+    case.code(0, P)
+    case.profile(0, zones_of(0), profile(density=16, mask=3, mode=1))
+    case.profile(0, zones_of(1, 2, 3), profile(density=8, mask=0, mode=2, base=0x2C4))
+    first = start_frames(case, 10, {
+        **all_zone_cfg(6, 3),
+        FRAME: gap_codes << 16 | frame_codes,
+        CTRL: 1,
+    })
+    for index, distance in enumerate(distances):
+        case.qcmd(first + index * period + frame_codes * P - distance, restart(0))
+    case.end(first + len(distances) * period + 3200)
+    return case
+
+
+def control(tuned=None):
+    case = Case("control", seed=11)
+    frame_codes, gap_codes = 8, 46
+    period = (frame_codes + gap_codes) * P
+    tuned = tuned or {
+        0: {RATE_THR + 0: 1500, RATE_THR + 4: 2800, RATE_THR + 8: 3300, DROP_THR: 400},
+        2: {RATE_THR + 0: 1500, RATE_THR + 4: 2800, RATE_THR + 8: 3300, DROP_THR: 400},
+    }
+    case.code(0, P)
+    mixed_traffic(case, 0)
+    # zone 2: few singles but every event coincident, so its drops alone set level 3
+    case.profile(0, 1 << 2, profile(density=16, mask=0, mode=2, base=0x1A0, gate=3))
+    first = start_frames(case, 10, {
+        **all_zone_cfg(3, 4),
+        ZONE_CFG + 8: zone_cfg(8, 2),
+        **standard_rates(),
+        **tuned[0],
+        FRAME: gap_codes << 16 | frame_codes,
+        CTRL: 3,
+    })
+
+    def start(frame):
+        return first + frame * period
+
+    def end(frame):
+        return start(frame) + frame_codes * P
+
+    # frame 1 runs with the estimator's choice, and frame 2 with ZONE_CFG, where zone 13
+    # drops events
+    for index, zone in enumerate((2, 3, 6)):
+        case.read_act(start(1) + 60 + 16 * index, zone)
+    step = case.registers(start(1) + 120, {
+        **all_zone_cfg(3, 4),
+        ZONE_CFG + 52: zone_cfg(8, 2),
+        **tuned[2],
+    })
+    case.commit(step)
+    # frame 3 with the estimator's choice again, then ZONE_CFG with the estimator off
+    for index, zone in enumerate((13, 14, 15)):
+        case.read_act(start(3) + 60 + 16 * index, zone)
+    step = case.registers(start(3) + 120, {**all_zone_cfg(8, 2), CTRL: 1})
+    case.commit(step)
+
+    # frame 4: u_quad2 restarted 400 cycles before the end, with zone 9 as the probe
+    case.profile(end(3) + 100, 1 << 8 | 1 << 10 | 1 << 11, QUIET)
+    case.profile(end(3) + 100, 1 << 9, profile(density=16, mask=0, mode=3))
+    case.qcmd(end(4) - 400, restart(2))
+    case.probe(4, 2, 1)
+    # a second RESTART of u_quad0 early and late in the CLEAR of the first, after its slot
+    case.restart_twice(end(4) + 900, restart(0), 0)
+    case.restart_twice(end(4) + 1700, restart(0), 80)
+
+    # frame 5: STOP of u_quad3 in the CLEAR of its restart; it stays stopped through frame 6
+    # with frame 5's data in the words that CLEAR had not reached, and a restart before its
+    # slot in the gap after frame 6 must clear them all
+    case.stop_in_clear(start(5) + 300, 3, 40, 40)
+    case.qcmd(end(6) + 200, restart(3))
+    case.end(start(8) + 3200)
+    return case
+
+
+def control_case():
+    # A first pass gives the counts. In frame 0 the singles of zone 2 then sit exactly on
+    # RATE_THR0 (level 0) and its drops one above DROP_THR, which alone sets level 3. In
+    # frame 2 the singles of zone 14 lie one above RATE_THR0 and on RATE_THR1 (level 1),
+    # and the singles and drops of zone 13 on RATE_THR2 and DROP_THR (level 2), so that a
+    # count one off in either zone changes its level.
+    case = control()
+    case.build()
+    frames = case.epochs[0].model.frames
+    singles, drops = frames[2].singles, frames[2].drops
+    tuned = {
+        0: {
+            RATE_THR + 0: frames[0].singles[2],
+            RATE_THR + 4: 2800,
+            RATE_THR + 8: 3300,
+            DROP_THR: frames[0].drops[2] - 1,
+        },
+        2: {
+            RATE_THR + 0: singles[14] - 1,
+            RATE_THR + 4: singles[14],
+            RATE_THR + 8: singles[13],
+            DROP_THR: drops[13],
+        },
+    }
+    case = control(tuned)
+    case.build()
+    frames = case.epochs[0].model.frames
+    if frames[0].levels[2] != 3 or frames[0].singles[2] > tuned[0][RATE_THR]:
+        raise ValueError("control: zone 2 is not raised to level 3 by its drops alone")
+    if frames[2].levels[14] != 1 or frames[2].levels[13] != 2:
+        raise ValueError("control: zones 13 and 14 miss their levels in frame 2")
     return case
 
 
@@ -1022,7 +1181,33 @@ def stream(stutter_end=None, duty=136):
         return case
     case.ready(stutter_end, READY_HIGH)
     case.read(stutter_end + 300, STATUS, 1 << 17, 1 << 17)
-    case.end(stutter_end + 2 * period + 3200)
+    case.por(stutter_end + 2 * period + 3200)
+
+    # ENABLE cleared while the next frame waits for a stalled dump: no frame starts, and
+    # frames go on once ENABLE is set again
+    case.code(0, code_period)
+    mixed_traffic(case, 0)
+    first = start_frames(case, 10, {
+        **all_zone_cfg(8, 2),
+        HIST: 2,
+        FRAME: gap_codes << 16 | frame_codes,
+        CTRL: 1,
+    }, period=code_period)
+    due = first + period
+    case.ready(first, READY_LOW_AT_BEAT, 1500)
+    step = case.registers(due + 40, {CTRL: 0})
+    case.commit(step)
+    case.ready(due + 600, READY_HIGH)
+    case.read(due + 1500, STATUS, 1 << 17, 3 << 16)
+    case.read(due + 1520, FRAME_NUM, 1, 0xFFFF)
+    # idle now, so a commit takes effect at once and not at the next code start
+    step = case.registers(due + 1540, {ZONE_CFG + 4: zone_cfg(12, 3)})
+    commit = (step // code_period + 1) * code_period + 4
+    case.commit(commit)
+    case.read_act(commit + 150, 1)
+    step = case.registers(commit + 300, {CTRL: 1})
+    case.commit(step)
+    case.end(due + 3 * period + 3200)
     return case
 
 
@@ -1058,7 +1243,8 @@ def ahb():
     case.hreset(first + 20, cycles=2, offset_ns=2.2, access=True, watch=10)
     case.hreset(first + period + 1000, cycles=5, offset_ns=5.9, access=True, watch=10)
     case.ahbchk(first + 2 * period - 100, 2)
-    case.por(first + 2 * period + 200, low_ns=400.0, offset_ns=3.1, during=True, after=True)
+    case.por(first + 2 * period + 200, low_ns=400.0, offset_ns=3.1, during=True, after=True,
+             waited=True)
 
     # ENABLE cleared and set again, with the frame numbers going on
     case.code(0, P)
@@ -1081,6 +1267,8 @@ CASES = {
     "resets_s1": lambda: resets(1),
     "resets_s2": lambda: resets(2),
     "review": review,
+    "sweep": sweep,
+    "control": control_case,
     "limits": limits,
     "stream": stream_case,
     "ahb": ahb,

@@ -18,7 +18,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Functional mode: the clock muxes pass hclk and clk_rd, and the root gates follow their enables
 set_case_analysis 0 [get_ports scan_mode]
 
-# The flow leaves scan_en free so that shift paths get hold repair; sign-off's modes set SCAN_EN
+# Placement leaves scan_en free so that shift paths are timed. Sign-off's modes and the flow
+# from the clock tree on set SCAN_EN.
 if {[info exists ::SCAN_EN]} {
     set_case_analysis $::SCAN_EN [get_ports scan_en] ;# scan_en is held by sign-off's mode
 }

@@ -18,14 +18,15 @@ export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sg13g2_sdf*
 
 # FLOORPLAN
 # Quadrants sit side by side with channels of about 30 um, under a north band of about 30 um.
-# The south strip is 270 um deep, not 230, and the FIFO SRAMs stand 120 um apart, so that the
-# configuration and dump buses find horizontal tracks above the SRAMs. Margins hold the ring.
+# The south strip is 280 um deep, not 230, and the FIFO SRAMs stand 600 um apart, so that the
+# crossings, the controller and the estimator have the strip's full height in its middle and
+# the buses that pass over the SRAMs find horizontal tracks. Margins hold the ring.
 export SIDE_MARGIN = 15
 export EDGE_MARGIN = 17.5
 export CHANNEL_WIDTH = 30
 export NORTH_BAND = 30
-export SOUTH_STRIP = 270
-export FIFO_GAP = 120
+export SOUTH_STRIP = 280
+export FIFO_GAP = 600
 export MACRO_HALO = 2
 export SOUTH_PIN_PITCH = 0.96
 export PIN_LAYERS_SOUTH = Metal2 Metal4
@@ -57,8 +58,47 @@ export SCAN_CHAIN_CLOCKS = 16 clk_core 17 clk_core 18 hclk 19 clk_rd
 
 # PLACEMENT
 export PLACE_DENSITY = 0.6
+export PORT_BUFFER_CELL = sg13g2_buf_4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off extracts the slow corner with maximum RC, so repair keeps 0.1 ns of setup in hand.
+# Slews and loads keep margins below the cells' limits of 2.5 ns and 0.3 pF, because slow
+# edges on long nets in the middle of the strip moved by half a nanosecond at sign-off.
+export SETUP_SLACK_MARGIN = 0.1
+export REPAIR_SLEW_MARGIN = 80
+export REPAIR_CAP_MARGIN = 20
 export ROUTE_ADJUST_METAL2 = 0.5
 export ROUTE_ADJUST_METAL3 = 0.2
+
+# CLOCK TREE
+# The trunk is built by script (clock_trunk.tcl) and the builder adds the trees below its taps.
+# Trunk wires longer than a segment get a repeater. The quadrant leaves aim at 4.7 ns, close
+# to the front end's launch at 5.1 ns, because every nanosecond below it comes off the event
+# inputs' 3.9 ns, and at the fast corner the budget counts from that corner's shorter tree.
+# The 0.4 ns left covers the spread of the leaves and of their falling edges under the cap of
+# 5.1 ns. clk_rd is delayed to about the readout neighbour's insertion of 2.7 ns, so that the
+# stream's hold and ready budgets hold.
+export BUS_CLOCK_PORT = hclk
+export READ_CLOCK_PORT = clk_rd
+export CLOCK_ROOT_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_CELL = sg13g2_buf_8
+export CLOCK_DELAY_CELL = sg13g2_buf_2
+export CLOCK_TRUNK_SEGMENT = 800
+export CLOCK_TRUNK_LAYERS = Metal4-Metal5
+export CLOCK_LEAF_LATENCY = 4.7
+export READ_CLOCK_LATENCY = 2.45
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.1
+export CTS_MAX_SLEW = 0.15
+# Hold into the FIFO SRAMs needs margin at the fast corner. Shift mode has port delays of its
+# own, so its hold is repaired under its SDC as well.
+export HOLD_SLACK_MARGIN = 0.1
+export HOLD_MODE_SDC_FILES = constraints/ccr_top_shift.sdc
+
+# ROUTING
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ECO_SETUP_MARGIN = 0.1
+export FAST_BUDGET_HOLD_MARGIN = 0.03
+export FAST_BUDGET_SETUP_MARGIN = 0.15

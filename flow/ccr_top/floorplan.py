@@ -33,7 +33,7 @@ def lef_macro(path, name):
     size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
     pins = {}
     for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
-        rect = re.search(r"LAYER (\S+) ;\s*RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2))
+        rect = re.search(r"LAYER (\S+) ;\s*RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2))
         if rect:
             x0, y0, x1, y1 = map(float, rect.groups()[1:])
             pins[pin.group(1)] = (rect.group(1), (x0 + x1) / 2, (y0 + y1) / 2)

@@ -28,7 +28,7 @@ def lef_pins(path, macro):
     for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
         if "USE POWER" in pin.group(2) or "USE GROUND" in pin.group(2):
             continue
-        rect = re.search(r"LAYER (\S+) ;\s*RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2))
+        rect = re.search(r"LAYER (\S+) ;\s*RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2))
         if not rect:
             sys.exit(f"pins.py: pin {pin.group(1)} of {macro} has no rectangle to read")
         x0, y0, x1, y1 = map(float, rect.groups()[1:])

@@ -3,11 +3,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/ccr_top/route_adjust.tcl
 set reports $::env(REPORTS_DIR)
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, the events into the quadrants too. At the
+# fast corner the event budget counts from that corner's short tree, so the smallest buffer
+# already costs the margin.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+
 # ELECTRICAL REPAIR
 # scan_mode is held by case analysis in both modes, but it still runs from the south edge to
 # the root gates in the north band, so its net is buffered too.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 report_net -connections $::env(SCAN_ENABLE_PORT) > $reports/scan_enable.rpt
 
 # TIMING REPAIR

@@ -37,6 +37,14 @@ SCAN_DB = $(RESULT)/scan/$(DESIGN_NAME).odb
 PDN_DB = $(RESULT)/pdn/$(DESIGN_NAME).odb
 GPLACE_DB = $(RESULT)/gplace/$(DESIGN_NAME).odb
 PLACE_DB = $(RESULT)/place/$(DESIGN_NAME).odb
+CTS_DB = $(RESULT)/cts/$(DESIGN_NAME).odb
+GROUTE_DB = $(RESULT)/groute/$(DESIGN_NAME).odb
+ROUTE_DB = $(RESULT)/route/$(DESIGN_NAME).odb
+FINAL_DB = $(RESULT)/final/$(DESIGN_NAME).odb
+FINAL_GDS = $(RESULT)/final/$(DESIGN_NAME).gds
+ROUTE_CORES ?= 8
+SC_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM_MACRO).gds
 QUADRANT_VIEW_FILES = $(QUADRANT_LEF) $(QUADRANT_SLOW_LIB) $(QUADRANT_FAST_LIB)
 
 LEVEL_VARS := $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' flow/ccr_top/config.mk)
@@ -55,7 +63,7 @@ define pnr_stage
 	  > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn gplace place image FORCE
+.PHONY: synth floorplan scan pdn gplace place cts groute route eco gds image run-tcl FORCE
 FORCE:
 
 # SYNTHESIS
@@ -126,6 +134,101 @@ $(STAMPS)/place.hash: $(GPLACE_DB) FORCE
 $(PLACE_DB): $(STAMPS)/place.hash
 	$(call pnr_stage,flow/ccr_top/place.tcl,place,STAGE_IN_DB=$(GPLACE_DB))
 
+# CLOCK TREE WITH TIMING REPAIR
+cts: $(CTS_DB)
+
+$(STAMPS)/cts.hash: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) flow/ccr_top/cts.tcl flow/ccr_top/clock_trunk.tcl flow/ccr_top/clock_balance.tcl \
+	  flow/ccr_top/report_clocks.tcl flow/ccr_top/report_stage.tcl flow/ccr_top/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
+	  flow/common/check_supply.tcl flow/ccr_top/route_adjust.tcl flow/scripts/summary.py)
+
+$(CTS_DB): $(STAMPS)/cts.hash
+	$(call pnr_stage,flow/ccr_top/cts.tcl,cts,STAGE_IN_DB=$(PLACE_DB) STAGE_NAME=cts)
+	@grep -h "^balance\|^quadrant leaves\|^clock trunk" $(LOGS)/cts.log
+	@$(PYTHON) flow/scripts/summary.py --result $(RESULT) --design $(DESIGN_NAME) --stage cts \
+	  | tee $(REPORTS_DIR)/cts_summary.csv
+
+# GLOBAL ROUTE WITH REPAIR AND ANTENNA CELLS
+# The stage keeps a route with overflow, so that its reports can be read. Detailed routing
+# refuses one.
+groute: $(GROUTE_DB)
+
+$(STAMPS)/groute.hash: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) flow/ccr_top/groute.tcl flow/ccr_top/quadrant_antennas.tcl flow/ccr_top/hold_modes.tcl \
+	  $(HOLD_MODE_SDC_FILES) flow/ccr_top/report_stage.tcl flow/ccr_top/report_clocks.tcl flow/common/check_supply.tcl \
+	  flow/ccr_top/route_adjust.tcl flow/scripts/summary.py)
+
+$(GROUTE_DB): $(STAMPS)/groute.hash
+	$(call pnr_stage,flow/ccr_top/groute.tcl,groute,STAGE_IN_DB=$(CTS_DB) STAGE_NAME=groute CLOCK_TREE_BUILT=1)
+	@grep -h "^quadrant antennas" $(LOGS)/groute.log
+	@$(PYTHON) flow/scripts/summary.py --result $(RESULT) --design $(DESIGN_NAME) --stage groute \
+	  | tee $(REPORTS_DIR)/groute_summary.csv
+	@sed -n 's|^Total .*/ *\([0-9][0-9]*\)$$|global route overflow: \1 tracks|p' $(LOGS)/groute.log | tail -n 1
+
+# DETAILED ROUTING
+# Detailed routing is the one step that gets ROUTE_CORES threads.
+route: $(ROUTE_DB)
+
+$(STAMPS)/route.hash: $(GROUTE_DB) FORCE
+	$(call stamp,$(GROUTE_DB) flow/ccr_top/route.tcl flow/ccr_top/scenes.tcl flow/ccr_top/report_stage.tcl flow/ccr_top/report_clocks.tcl \
+	  flow/ccr_top/hold_modes.tcl $(HOLD_MODE_SDC_FILES) flow/common/check_supply.tcl flow/ccr_top/route_adjust.tcl \
+	  flow/scripts/summary.py flow/scripts/drc_count.py)
+
+$(ROUTE_DB): override NUM_CORES = $(ROUTE_CORES)
+$(ROUTE_DB): $(STAMPS)/route.hash
+	$(call pnr_stage,flow/ccr_top/route.tcl,route,STAGE_IN_DB=$(GROUTE_DB) STAGE_NAME=route CLOCK_TREE_BUILT=1)
+	@$(PYTHON) flow/scripts/drc_count.py --report $(REPORTS_DIR)/route_drc.rpt --log $(LOGS)/route.log \
+	  > $(REPORTS_DIR)/route_drc_count.rpt
+	@$(PYTHON) flow/scripts/summary.py --result $(RESULT) --design $(DESIGN_NAME) --stage route --routed \
+	  | tee $(REPORTS_DIR)/route_summary.csv
+
+# ECO ON THE ROUTED DATABASE
+# The last violations are repaired on extracted wires and routed again incrementally, which
+# gives the final database.
+eco: $(FINAL_DB)
+
+$(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/ccr_top/eco.tcl flow/ccr_top/scenes.tcl flow/ccr_top/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
+	  flow/ccr_top/report_stage.tcl flow/ccr_top/report_clocks.tcl flow/common/check_supply.tcl \
+	  flow/ccr_top/route_adjust.tcl flow/scripts/summary.py flow/scripts/drc_count.py)
+
+$(FINAL_DB): override NUM_CORES = $(ROUTE_CORES)
+$(FINAL_DB): $(STAMPS)/eco.hash
+	$(call pnr_stage,flow/ccr_top/eco.tcl,final,STAGE_IN_DB=$(ROUTE_DB) STAGE_NAME=eco CLOCK_TREE_BUILT=1)
+	@$(PYTHON) flow/scripts/drc_count.py --report $(REPORTS_DIR)/eco_drc.rpt --log $(LOGS)/final.log \
+	  > $(REPORTS_DIR)/eco_drc_count.rpt
+	@$(PYTHON) flow/scripts/summary.py --result $(RESULT) --design $(DESIGN_NAME) --stage eco --routed \
+	  --incremental --log $(LOGS)/final.log | tee $(REPORTS_DIR)/eco_summary.csv
+
+# GDS
+# KLayout streams the final DEF and takes every cell from its layout: the kit's cells and
+# SRAM, and the quadrant's own GDS.
+QUADRANT_GDS ?= build/ccr_quadrant/final/ccr_quadrant.gds
+FINAL_IMAGE = $(RESULT)/final/$(DESIGN_NAME).png
+
+gds: $(FINAL_GDS) doc/img/$(DESIGN_NAME).png
+
+$(STAMPS)/gds.hash: $(FINAL_DB) FORCE
+	$(call stamp,$(RESULT)/final/$(DESIGN_NAME).def flow/scripts/gds_merge.py $(QUADRANT_GDS))
+
+$(FINAL_GDS): $(STAMPS)/gds.hash
+	@echo "$(DESIGN_NAME): gds"
+	@$(PYTHON_EXE) -B flow/scripts/gds_merge.py --def $(RESULT)/final/$(DESIGN_NAME).def \
+	  --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES) --gds $(SC_GDS) $(SRAM_GDS) $(QUADRANT_GDS) \
+	  --top $(DESIGN_NAME) --output $@ > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; exit 1; }
+	@tail -n 1 $(LOGS)/gds.log
+
+$(FINAL_IMAGE): $(FINAL_GDS) flow/ccr_top/final_image.tcl
+	@QT_QPA_PLATFORM=offscreen STAGE_DEF=$(RESULT)/final/$(DESIGN_NAME).def IMAGE=$@ \
+	  openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/ccr_top/final_image.tcl \
+	  > $(LOGS)/final_image.log 2>&1 || { tail -n 30 $(LOGS)/final_image.log; exit 1; }
+
+# The copy in doc/img is cut to 640 pixels and 16 colours to keep the repository small.
+doc/img/$(DESIGN_NAME).png: $(FINAL_IMAGE)
+	@mkdir -p doc/img
+	convert $< -resize 640x -colors 16 PNG8:$@
+
 # PICTURE
 IMAGE = $(RESULT)/place/$(DESIGN_NAME).png
 
@@ -135,3 +238,7 @@ $(IMAGE): $(PLACE_DB) flow/ccr_top/image.tcl
 	@QT_QPA_PLATFORM=offscreen STAGE_DEF=$(RESULT)/place/$(DESIGN_NAME).def IMAGE=$@ \
 	  openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/ccr_top/image.tcl > $(LOGS)/image.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/image.log; exit 1; }
+
+# A script of your own in the flow's setting, such as: make run-tcl TCL=x.tcl STAGE_IN_DB=$(PLACE_DB)
+run-tcl:
+	$(PNR_RUN) $(TCL)

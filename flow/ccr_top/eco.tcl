@@ -1,0 +1,108 @@
+set ::SCAN_EN 0
+source flow/common/open.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
+source flow/ccr_top/route_adjust.tcl
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+# EXTRACTED WIRES
+# The SDC is read again once the wires are extracted, so that the port budgets count from
+# the routed tree.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $::env(STAGE_OUT)_before.spef
+read_spef $::env(STAGE_OUT)_before.spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# CELLS BEFORE THE ECO
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source flow/ccr_top/hold_modes.tcl
+
+# HOLD AT THE FAST CORNER'S BUDGETS
+# Sign-off counts the port budgets from each corner's own mean arrival. At the fast corner
+# the stream outputs must then hold until the neighbour's 2.7 ns, while our clk_rd tree is
+# about 1 ns, which takes about 1.5 ns of delay on each output. The slow corner pays about
+# 2.7 times as much of its 5 ns setup window, so the delay is added only here, on extracted
+# wires, with a small hold margin and a setup margin of its own.
+set ::budget_corner fast
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(FAST_BUDGET_HOLD_MARGIN) -setup_margin $::env(FAST_BUDGET_SETUP_MARGIN)
+set ::budget_corner slow
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+
+# Cells that the repair left alone are locked, so that legalizing moves only new and resized
+# cells and the routes of the rest stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# NETS TO ROUTE AGAIN
+# The wires of every net on a new, resized or moved cell are removed, and the router
+# draws them again from the updated guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength [dict keys $touched]] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# ROUTE
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+source flow/common/check_supply.tcl
+
+source flow/common/save.tcl
+
+# REPORTS ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $rules
+write_spef $::env(STAGE_OUT).spef
+read_spef $::env(STAGE_OUT).spef
+source flow/ccr_top/scenes.tcl
+read_spef $::env(STAGE_OUT).spef
+source flow/ccr_top/report_stage.tcl
+source flow/ccr_top/report_clocks.tcl

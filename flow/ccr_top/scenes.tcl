@@ -1,0 +1,20 @@
+# FAST CORNER'S BUDGETS
+# Sign-off counts the port budgets from each corner's own mean arrival, and the flow's two
+# corners share one reading of the SDC at the slow corner's. For the reports a third scene
+# times the fast libraries under a reading at the fast corner's budgets, where the event
+# inputs get less time and the stream outputs must hold until the neighbour's 2.7 ns. Repair
+# does not run with it, because hold repair then broke setup at the slow corner by 2 ns.
+set ::budget_corner slow
+read_sdc -mode func $::env(SDC_FILE)
+set_mode func
+set_propagated_clock [all_clocks]
+set ::budget_corner fast
+read_sdc -mode func_fast $::env(SDC_FILE)
+set_mode func_fast
+set_propagated_clock [all_clocks]
+if {![info exists ::fast_budget_scene]} {
+  define_scene fast_budget -mode func_fast -liberty [concat $::env(FAST_LIB_FILES) $::env(MACRO_FAST_LIB_FILES)]
+  set ::fast_budget_scene fast_budget
+}
+set_mode func
+set ::budget_corner slow

@@ -34,8 +34,9 @@ First review
        clk_rd cycles.
      - serious
      - As DR-1. The dump never touches a quadrant that is not in RUN.
-     - +test=review: restarts of u_quad0 over the last 150 cycles of a frame,
-       dump_rd_cycles at most 2,100; assertion in ccr_hist that no SRAM port has two users
+     - +test=sweep: a restart of u_quad0 in each of the last 150 cycles of a frame, every
+       dump within 2,100 clk_rd cycles; assertions in ccr_hist that no SRAM port has two
+       users
    * - DR-3
      - After one commit and one restart both hclk toggles are 1. hresetn alone returns them
        to 0, and clk_core sees a restart and a commit of default values.
@@ -65,15 +66,16 @@ First review
      - serious
      - Skew is measured at the slow corner with derates and common-path credit. The plan
        keeps the unshared latency near 3.2 ns and the nominal spread within 0.35 ns.
-     - the project's skew script on the routed top and the flat timing run (not yet run)
+     - the project's clock script on the routed levels: 0.347 ns of clk_core skew with
+       derates and common-path credit
    * - DR-7
      - A gclk_q synchronizer clocked at the root gate output (about 2.0 ns) releases rst_n
        into flops clocked at about 4.5 ns. Removal would need 2.9 ns of distribution delay.
      - serious
      - The synchronizers are sinks of gclk_q that the top's tree balances to the
        quadrant's leaf latency, so removal needs only the skew.
-     - recovery and removal slack on every quadrant reset pin at both corners, at sign-off
-       and in flat timing (not yet run)
+     - recovery and removal slack on every quadrant reset pin at both corners in the flat
+       timing run: removal +1.047 ns (slow) and +0.385 ns (fast)
    * - DR-8
      - With 6 row pairs an end SPAD has one neighbour and cannot reach k = 4.
      - minor
@@ -163,7 +165,8 @@ Second review
      - A second write of QCMD or COMMIT waits (wait states) for the first's acknowledge, so
        the latest command wins. STOP goes to STOP from any state. A RESTART during a
        restart is merged with it.
-     - +test=ahb: STOP then RESTART back to back; +test=workload: restart_cycles
+     - +test=ahb: a second QCMD or COMMIT waits; +test=control: a second RESTART during a
+       restart and a STOP during CLEAR; +test=workload: restart_cycles
    * - R2-6
      - A quadrant stopped across a frame end returns frozen counters, and the estimator sets
        W and k from them. The keep rule then preserves the wrong values for one more frame.

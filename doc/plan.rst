@@ -153,6 +153,11 @@ nominal spread must therefore stay within 0.35 ns, of which 0.2 ns is inside a q
 0.15 ns between the quadrant pins and the south-strip sinks. The fanout limit of 8 of the
 cell library applies to clock nets too.
 
+As built, the quadrant's own tree is 0.81 ns at the slow corner rather than the 2.2 ns
+planned, and the top's tree makes up the rest so that the event registers sit near 4.7 ns,
+close to the front end's launch at 5.1 ns. The flat run of the project's clock script on
+the routed layouts reads 4.88 ns of clk_core insertion and 0.35 ns of skew with derates.
+
 The four gclk_q reset synchronizers sit beside their root gates and are clocked by gclk_q.
 The top's tree balances them to the quadrant's leaf latency, so the removal check on the
 quadrant's flops sees only the skew, and recovery sees one cycle less the distribution
@@ -305,7 +310,7 @@ The quadrant is about 1,520 x 975 um, close to 3:2. Its core holds 4 x 96,267 = 
 of SRAM. At the specification's 52% utilization (standard cells without fill and decap,
 plus macros, over the core) the standard cells may take 0.52 x 1,482,000 - 385,066 =
 385,574 um2, about 22.7 um2 a cell at 17,000 cells. The outline is fixed from the routed
-cell area at RTL freeze.
+cell area at RTL freeze (see Outlines below).
 
 * The four SRAMs form two rows of two in the south part. The upper row is in R0 with its
   pins facing down and the lower row is mirrored (MX) with its pins facing up, so that the
@@ -321,14 +326,32 @@ cell area at RTL freeze.
 * gclk, rst_n, ev_code_start and the events are on the north edge, the events in channel
   order above their zones. Every other pin is on the south edge.
 
-The top is a long rectangle, about 6,200 x 1,270 um before freeze. The four quadrants sit
+The top is a long rectangle, 6,201.6 x 1,326.8 um (see Outlines). The four quadrants sit
 side by side under a north band about 30 um deep, with channels of about 30 um between
 them (40 um at most): 4 x 1,520 + 3 x 30 = 6,170 um plus the edge margins. The south strip,
-about 230 um deep, holds the shared logic and the two FIFO SRAMs side by side near the
+280 um deep, holds the shared logic and the two FIFO SRAMs side by side near the
 centre, pins facing north to the readout logic. AHB-Lite, readout, clk_rd, hclk, por_n,
 hresetn, irq and the scan pins are on the south edge. Event pins are on the north edge
 above the channels they feed, in channel order, and clk_core enters at the north edge
 centre.
+
+Outlines
+--------
+
+The outlines were derived from the routed layouts of the frozen RTL (runs q10 and t16):
+
+* Quadrant: 1,520.16 x 975.24 um, 1,482,521 um2. The routed quadrant holds 379,689 um2 of
+  standard cells and 385,067 um2 of SRAM in a core of 1,465,455 um2, which is 52.2%
+  utilization against the specification's 52%. The die is a whole number of sites (0.48 um)
+  and rows (3.78 um), so the nearest outline with 52.0% would differ by less than one row,
+  and we keep this one.
+* Top: 6,201.60 x 1,326.78 um, 8,228,160 um2. The width is four quadrants (6,080.64 um),
+  three channels of 29.76 um and two side margins of 15.84 um for the ring. The height is
+  the quadrant (975.24 um), the north band (30.24 um), a south strip of 280 um and the
+  edge margins for the ring. The strip is 50 um deeper than the plan's 230 um, because
+  global routing overflowed by 23,332 tracks at 230 um: the configuration, snapshot and
+  zone buses gather over the FIFO SRAMs, and the deeper strip with the SRAMs 600 um apart
+  gives them horizontal tracks (run record t01).
 
 Clock tree
 ----------

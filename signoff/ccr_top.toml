@@ -17,6 +17,12 @@ name = "shift"
 sdc = ["constraints/ccr_top_shift.sdc"]
 vars = { SCAN_EN = "1" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every register is a 32-bit word and other sizes get ERROR, so the byte address bits are not read; NONSEQ and SEQ are served alike, so only htrans[1] (a transfer or not) is read"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

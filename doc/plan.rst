@@ -153,9 +153,12 @@ nominal spread must therefore stay within 0.35 ns, of which 0.2 ns is inside a q
 0.15 ns between the quadrant pins and the south-strip sinks. The fanout limit of 8 of the
 cell library applies to clock nets too.
 
-As built, the quadrant's own tree is 0.81 ns at the slow corner rather than the 2.2 ns
-planned, and the top's tree makes up the rest so that the event registers sit near 4.7 ns,
-close to the front end's launch at 5.1 ns. The flat run of the project's clock script on
+As built, the split differs from this budget. The quadrant's own tree is 0.81 ns at the
+slow corner rather than the 2.2 ns planned. Every nanosecond that our tree is shorter than
+the front end's 5.1 ns comes off the events' capture window (a first tree with leaves at
+2.07 ns missed ev_code_start by 0.62 ns), so the top puts about 2.9 ns of shared delay ahead
+of the first split and aims the leaves at 4.7 ns (run record t04). Shared delay adds no
+skew, because the derates on the common path earn common-path credit. The flat run of the project's clock script on
 the routed layouts reads 4.88 ns of clk_core insertion and 0.35 ns of skew with derates.
 
 The four gclk_q reset synchronizers sit beside their root gates and are clocked by gclk_q.

@@ -9,3 +9,20 @@ q07,ccr_quadrant,final with ECO (sign-off timing failed),19124,779037,53.2,0.31,
 q08,ccr_quadrant,final with ECO (setup failed),19124,783718,53.5,-0.25,-2.480,0.12,2,0,ccr_quadrant_q08_shift_hold.rst
 q09,ccr_quadrant,final with ECO and whole sign-off (NEIGHBOR_PAIRS 10),19124,783348,53.5,0.07,0.000,0.07,1,0,ccr_quadrant_q08_shift_hold.rst
 q10,ccr_quadrant,final with ECO and whole sign-off (NEIGHBOR_PAIRS 8),16948,764756,52.2,0.14,0.000,0.07,1,0,ccr_quadrant_signoff.rst
+t01,ccr_top,placement (interim quadrant abstract),10579,6380051,83.6,-2.298,-683.631,-2.596,23332,not routed,ccr_top_t01_south_strip.rst
+t02,ccr_top,placement (interim quadrant abstract),10579,6379997,83.6,-2.300,-683.909,-2.596,7667,not routed,ccr_top_t01_south_strip.rst
+t03,ccr_top,placement (interim quadrant abstract),10579,6377041,80.9,-2.068,-683.609,-2.593,879,not routed,ccr_top_t01_south_strip.rst
+t04,ccr_top,placement (quadrant's placed views),10612,6381615,81.0,0.232,0.000,-0.698,1333,not routed,ccr_top_t04_clock_tree.rst
+t05,ccr_top,placement (quadrant's routed views),10599,,81.0,-0.427,-0.809,-0.697,1442,not routed,ccr_top_t04_clock_tree.rst
+t06,ccr_top,clock tree (leaves at 2.07 ns),10599,6397560,81.14,-0.70,-4.160,0.10,,not routed,ccr_top_t04_clock_tree.rst
+t07,ccr_top,global route (leaves at 4.4 ns),10599,6415062,81.37,0.31,0.000,0.10,945,not routed,ccr_top_t04_clock_tree.rst
+t08,ccr_top,global route (soft blockage in the FIFO gap),10599,6418137,81.41,-1.90,-2.240,0.10,3181,not routed,ccr_top_t08_fifo_gap.rst
+t09,ccr_top,global route (FIFO SRAMs 600 um apart),10599,6412072,81.33,0.39,0.000,0.10,9,not routed,ccr_top_t08_fifo_gap.rst
+t10,ccr_top,global route (south strip 283.5 um),10599,6411034,80.6,0.13,0.000,0.10,4,not routed,ccr_top_t08_fifo_gap.rst
+t11,ccr_top,ECO and GDS (first routed),10599,6419144,80.7,0.09,0.000,0.11,4,0,ccr_top_t11_corner_budgets.rst
+t12,ccr_top,ECO and GDS (port buffers and leaves at 4.7 ns),10599,6433289,80.88,0.00,0.000,0.11,3,0,ccr_top_t11_corner_budgets.rst
+t13,ccr_top,ECO and GDS (test clock branch),10599,6450974,81.1,0.15,0.000,0.11,2,0,ccr_top_t11_corner_budgets.rst
+t14,ccr_top,ECO and GDS (port buffers of size 4),10599,6445970,81.04,0.15,0.000,0.11,6,0,ccr_top_t11_corner_budgets.rst
+t15,ccr_top,ECO and GDS (fast budget scene in repair),10599,6488324,81.57,-1.89,-30.400,0.11,27,0,ccr_top_t11_corner_budgets.rst
+t16,ccr_top,ECO and GDS (slew and load margins),10599,6459250,81.21,0.15,0.000,0.11,28,0,ccr_top_t11_corner_budgets.rst
+t17,ccr_top,whole sign-off of t16 (FAIL: fast setup -0.041 ns; structure; lvs and levels wait on the quadrant's PASS; record),10686,6459250,81.21,-0.041,-0.098,0.072,,0,ccr_top_signoff.rst

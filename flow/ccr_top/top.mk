@@ -149,8 +149,7 @@ $(CTS_DB): $(STAMPS)/cts.hash
 	  | tee $(REPORTS_DIR)/cts_summary.csv
 
 # GLOBAL ROUTE WITH REPAIR AND ANTENNA CELLS
-# The stage keeps a route with overflow, so that its reports can be read. Detailed routing
-# refuses one.
+# The overflow is printed at the end, to be read before detailed routing is started.
 groute: $(GROUTE_DB)
 
 $(STAMPS)/groute.hash: $(CTS_DB) FORCE

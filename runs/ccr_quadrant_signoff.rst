@@ -117,3 +117,23 @@ Not checked
   delays.
 * Equivalence and the RTL check held scan_en and scan_mode at 0, and did not compare
   scan_out. The scan chains themselves are not traced by sign-off.
+
+Run q11
+-------
+
+After the configuration listed scan_mode with its reason and the testbench's pending rows
+were removed, the whole run on the same layout passed, with --record:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 11 s
+   PASS  slack        42 of 42 items passed, 106 s
+   PASS  bench        12 of 12 items passed, 153 s
+   PASS  lvs          10 of 10 items passed, 241 s
+   PASS  gatesim      18 of 18 items passed, 340 s
+   PASS  mutants      2 of 2 items passed, 454 s
+   PASS  drc          3 of 3 items passed, 626 s
+   SIGNOFF PASS ccr_quadrant: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures are those of q10: setup +0.167 ns and hold +0.066 ns over every mode and corner,
+31.0 mW on the workload, 16,944 cells.

@@ -9,7 +9,7 @@ ccr_quadrant,excepted_endpoints,0
 ccr_quadrant,exceptions,4
 ccr_quadrant,hold_slack_ns,0.066087
 ccr_quadrant,period_ns,7.5
-ccr_quadrant,power_mw,29.9829
+ccr_quadrant,power_mw,31.0309
 ccr_quadrant,setup_slack_ns,0.166642
 ccr_quadrant,synth_cells,16944
 ccr_quadrant,timed_endpoints,20138

@@ -26,4 +26,4 @@ t14,ccr_top,ECO and GDS (port buffers of size 4),10599,6445970,81.04,0.15,0.000,
 t15,ccr_top,ECO and GDS (fast budget scene in repair),10599,6488324,81.57,-1.89,-30.400,0.11,27,0,ccr_top_t11_corner_budgets.rst
 t16,ccr_top,ECO and GDS (slew and load margins),10599,6459250,81.21,0.15,0.000,0.11,28,0,ccr_top_t11_corner_budgets.rst
 t17,ccr_top,whole sign-off of t16 (FAIL: fast setup -0.041 ns; structure; lvs and levels wait on the quadrant's PASS; record),10686,6459250,81.21,-0.041,-0.098,0.072,,0,ccr_top_signoff.rst
-q11,ccr_quadrant,whole sign-off of q10 after the configuration fix (PASS),16944,783348,52.19,0.167,0.000,0.066,1,0,ccr_quadrant_signoff.rst
+q11,ccr_quadrant,whole sign-off of q10 after the configuration fix (PASS),16944,764756,52.19,0.167,0.000,0.066,1,0,ccr_quadrant_signoff.rst

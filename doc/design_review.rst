@@ -66,7 +66,7 @@ First review
      - serious
      - Skew is measured at the slow corner with derates and common-path credit. The plan
        keeps the unshared latency near 3.2 ns and the nominal spread within 0.35 ns.
-     - the project's clock script on the routed levels: 0.347 ns of clk_core skew with
+     - the project's clock script on the routed levels: 0.425 ns of clk_core skew with
        derates and common-path credit
    * - DR-7
      - A gclk_q synchronizer clocked at the root gate output (about 2.0 ns) releases rst_n
@@ -75,7 +75,7 @@ First review
      - The synchronizers are sinks of gclk_q that the top's tree balances to the
        quadrant's leaf latency, so removal needs only the skew.
      - recovery and removal slack on every quadrant reset pin at both corners in the flat
-       timing run: removal +1.047 ns (slow) and +0.385 ns (fast)
+       timing run: removal +1.009 ns (slow) and +0.342 ns (fast)
    * - DR-8
      - With 6 row pairs an end SPAD has one neighbour and cannot reach k = 4.
      - minor

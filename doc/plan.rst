@@ -158,8 +158,9 @@ slow corner rather than the 2.2 ns planned. Every nanosecond that our tree is sh
 the front end's 5.1 ns comes off the events' capture window (a first tree with leaves at
 2.07 ns missed ev_code_start by 0.62 ns), so the top puts about 2.9 ns of shared delay ahead
 of the first split and aims the leaves at 4.7 ns (run record t04). Shared delay adds no
-skew, because the derates on the common path earn common-path credit. The flat run of the project's clock script on
-the routed layouts reads 4.88 ns of clk_core insertion and 0.35 ns of skew with derates.
+skew, because the derates on the common path earn common-path credit. On the sign-off
+extraction of both levels the project's clock script reads 5.006 ns of clk_core insertion
+and 0.425 ns of skew with derates and common-path credit.
 
 The four gclk_q reset synchronizers sit beside their root gates and are clocked by gclk_q.
 The top's tree balances them to the quadrant's leaf latency, so the removal check on the

@@ -176,3 +176,24 @@ The sign-off command builds the testbench in Verilator and runs every entry of d
 ``signoff run signoff/ccr_top.toml --only lock,design,bench``. ``make sim`` runs the same
 entries in the four-state simulator, with its own random start for the two resets runs.
 tools/ says which simulator that is. Together the runs take about 12 s in Verilator.
+
+Surviving mutants
+-----------------
+
+The bars are met at both levels (top: 26 of 30 general and 18 of 20 control; quadrant: 29
+of 30 and 15 of 20). We read each survivor and found none that the pins can show:
+
+* the readout's first in-flight tag, whose loss the second tag covers one cycle later;
+* u_quad0's root gate test pin inverted, which keeps the clock running in STOP and changes
+  only power;
+* a quadrant reset synchronizer stuck released, a queue, cfg_acc_q or valid_2 without
+  reset: the RESET state clocks seven cycles with accumulation off, which drains the
+  pipeline, and CLEAR then rewrites every word;
+* the controller's step counter bits, which change STOP from 2 to 6 cycles or RESET from 7
+  to 5, below what STATUS polling (about every 11 cycles) resolves;
+* idle port A reads, pair-1 dump reads that also re-read and re-clear words of zones 0 and 1
+  already cleared in the same slot, and CLEAR running one or two cycles into RUN over words
+  0 to 3 before any update reaches the SRAM.
+
+The exact first cycle in RUN and the two- and seven-cycle STATUS durations cannot be
+checked from the pins; the probe zone in +test=control bounds the first cycle instead.

@@ -85,3 +85,7 @@ max = 2100
 [[goal]]
 figure = "bench_restart_cycles"
 max = 270
+
+[[goal]]
+figure = "die_area_um2"
+max = 8240000

@@ -3,6 +3,24 @@ create_clock -name gclk -period 7.5 [get_ports gclk]
 set_clock_uncertainty -setup 0.2 [get_clocks gclk]
 set_clock_uncertainty -hold 0.05 [get_clocks gclk]
 
+# CORNER
+# With several corners loaded, the flow names the one that the budgets follow
+if {![info exists ::budget_corner]} {
+    set ::budget_corner ""
+}
+if {[info exists ::SIGNOFF_ROLE]} {
+    set budget_role $::SIGNOFF_ROLE
+} elseif {$::budget_corner eq "fast"} {
+    set budget_role fast
+} else {
+    set budget_role slow
+}
+
+# CLOCK SLEW
+# Every clock-tree pin is held to the 150 ps that register clock pins get at the typical
+# corner, scaled to the other corners by the library's edge rates.
+set_max_transition -clock_path [dict get {slow 0.22 typical 0.15 fast 0.15} $budget_role] [all_clocks]
+
 # TEST CONTROLS
 # scan_mode is low outside test, as the top drives it
 set_case_analysis 0 [get_ports scan_mode]
@@ -26,24 +44,29 @@ set_timing_derate -late 1.05 -net_delay
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
-# With several corners loaded, the flow names the one that the budgets follow
-if {![info exists ::budget_corner]} {
-    set ::budget_corner ""
-}
+# NEIGHBOUR CLOCKS
+# The front end is clocked by a tree of this library on the same die, so its launch follows the
+# corner as our trees do: 5.1 ns at the slow corner, scaled at the others by a clock-buffer
+# chain's delay against slow, rounded up.
+set corner_ratio {slow 1.0 typical 0.67 fast 0.46}
+set front_end_launch [expr {5.1 * [dict get $corner_ratio $budget_role]}]
+
 # Before the tree is built the clock is ideal, so the budgets count from the planned mean
-# arrival of 2.2 ns inside the quadrant.
+# arrival of 2.2 ns inside the quadrant at the slow corner.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set gclk_mean [mean_clock_arrival gclk $::budget_corner]
 } else {
-    set gclk_mean 2.2
+    set gclk_mean [expr {2.2 * [dict get $corner_ratio $budget_role]}]
 }
 
-# Events reach the pins 3.8 ns after a launch at 5.1 ns of insertion (3.4 ns outside,
-# 0.4 ns of top wiring). The top tree is planned at 1.7 ns up to the gclk pin, so the
-# quadrant's own registers are expected at 3.4 ns.
-set top_insertion 1.7
+# Events leave the front end 3.4 ns after its launch and cross the top to our pins. The top's
+# share is taken from the routed top at each corner and rounded against us: its slowest event
+# wire rounded up and its earliest clock at the gclk pin rounded down, so that this budget is
+# never kinder than flat timing.
+set top_event_wire [dict get {slow 1.3 typical 0.8 fast 0.6} $budget_role]
+set top_gclk_insertion [dict get {slow 3.5 typical 2.2 fast 1.5} $budget_role]
 set events [get_ports {ev_valid* ev_time* ev_code_start}]
-set_input_delay {*}[at_mean_arrival gclk] -max [expr {3.8 + 5.1 - $top_insertion - $gclk_mean}] $events
+set_input_delay {*}[at_mean_arrival gclk] -max [expr {3.4 + $front_end_launch + $top_event_wire - $top_gclk_insertion - $gclk_mean}] $events
 set_input_delay {*}[at_mean_arrival gclk] -min 0.4 $events
 
 # Reset from the top's gclk_q synchronizer, which sits beside the root gate and is

@@ -14,6 +14,24 @@ set_clock_uncertainty -setup 0.5 [get_clocks hclk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk_rd]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# CORNER
+# With several corners loaded, the flow names the one that the budgets follow
+if {![info exists ::budget_corner]} {
+    set ::budget_corner ""
+}
+if {[info exists ::SIGNOFF_ROLE]} {
+    set budget_role $::SIGNOFF_ROLE
+} elseif {$::budget_corner eq "fast"} {
+    set budget_role fast
+} else {
+    set budget_role slow
+}
+
+# CLOCK SLEW
+# Every clock-tree pin is held to the 150 ps that register clock pins get at the typical
+# corner, scaled to the other corners by the library's edge rates.
+set_max_transition -clock_path [dict get {slow 0.22 typical 0.15 fast 0.15} $budget_role] [all_clocks]
+
 # TEST CONTROLS
 # Functional mode: the clock muxes pass hclk and clk_rd, and the root gates follow their enables
 set_case_analysis 0 [get_ports scan_mode]
@@ -38,24 +56,28 @@ set_timing_derate -late 1.05 -net_delay
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
-# With several corners loaded, the flow names the one that the budgets follow
-if {![info exists ::budget_corner]} {
-    set ::budget_corner ""
-}
+# NEIGHBOUR CLOCKS
+# The front end and the readout neighbour are clocked by trees of this library on the same die,
+# so their insertion follows the corner as ours does. Their figures hold at the slow corner and
+# are scaled at the others by a clock-buffer chain's delay against slow, rounded up.
+set corner_ratio {slow 1.0 typical 0.67 fast 0.46}
+set front_end_launch [expr {5.1 * [dict get $corner_ratio $budget_role]}]
+set readout_insertion [expr {2.7 * [dict get $corner_ratio $budget_role]}]
+
 # Before the tree is built the clocks are ideal, so the budgets count from the planned mean
-# arrivals (3.9 ns on clk_core, 2.0 ns on clk_rd) and not from zero, which would move the
-# whole launch into the capture cycle.
+# arrivals (3.9 ns on clk_core, 2.0 ns on clk_rd at the slow corner) and not from zero, which
+# would move the whole launch into the capture cycle.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set core_mean [mean_clock_arrival clk_core $::budget_corner]
     set rd_mean [mean_clock_arrival clk_rd $::budget_corner]
 } else {
-    set core_mean 3.9
-    set rd_mean 2.0
+    set core_mean [expr {3.9 * [dict get $corner_ratio $budget_role]}]
+    set rd_mean [expr {2.0 * [dict get $corner_ratio $budget_role]}]
 }
 
-# Events, launched by the front end at 5.1 ns of its own insertion
+# Events, launched by the front end 3.4 ns after its clock
 set events [get_ports {ev_valid* ev_time* ev_code_start}]
-set_input_delay {*}[at_mean_arrival clk_core] -max [expr {3.4 + 5.1 - $core_mean}] $events
+set_input_delay {*}[at_mean_arrival clk_core] -max [expr {3.4 + $front_end_launch - $core_mean}] $events
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.4 $events
 
 # AHB-Lite
@@ -66,11 +88,11 @@ set_input_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_inputs
 set_output_delay {*}[at_mean_arrival hclk] -max 10.0 $ahb_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_outputs
 
-# Readout stream, against the neighbour's 2.7 ns clk_rd insertion
+# Readout stream, against the neighbour's clk_rd insertion
 set stream_outputs [get_ports {rdo_data* rdo_valid rdo_last}]
 set_output_delay {*}[at_mean_arrival clk_rd] -max 4.0 $stream_outputs
-set_output_delay {*}[at_mean_arrival clk_rd] -min [expr {$rd_mean - 2.7}] $stream_outputs
-set_input_delay {*}[at_mean_arrival clk_rd] -max [expr {4.0 + 2.7 - $rd_mean}] [get_ports rdo_ready]
+set_output_delay {*}[at_mean_arrival clk_rd] -min [expr {$rd_mean - $readout_insertion}] $stream_outputs
+set_input_delay {*}[at_mean_arrival clk_rd] -max [expr {4.0 + $readout_insertion - $rd_mean}] [get_ports rdo_ready]
 set_input_delay {*}[at_mean_arrival clk_rd] -min 0.0 [get_ports rdo_ready]
 
 # Scan, idle in this mode. Chains 0 to 17 run on clk_core and the quadrant clocks, chain 18

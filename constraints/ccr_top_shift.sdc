@@ -3,6 +3,24 @@ create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
+# CORNER
+# With several corners loaded, the flow names the one that the budgets follow
+if {![info exists ::budget_corner]} {
+    set ::budget_corner ""
+}
+if {[info exists ::SIGNOFF_ROLE]} {
+    set budget_role $::SIGNOFF_ROLE
+} elseif {$::budget_corner eq "fast"} {
+    set budget_role fast
+} else {
+    set budget_role slow
+}
+
+# CLOCK SLEW
+# Every clock-tree pin is held to the 150 ps that register clock pins get at the typical
+# corner, scaled to the other corners by the library's edge rates.
+set_max_transition -clock_path [dict get {slow 0.22 typical 0.15 fast 0.15} $budget_role] [all_clocks]
+
 # TEST CONTROLS
 # Scan mode forces the root gates on, holds every reset synchronizer released and
 # switches the hclk and clk_rd trees to clk_core, so every chain shifts on clk_core

@@ -75,7 +75,8 @@ Port budgets
 ------------
 
 All delays are in ns. The minimum input delay and the minimum output delay count from the
-same mean arrival as the maximum.
+same mean arrival as the maximum. s is the corner's scale of the neighbours' clock trees,
+and w and g are the top's event wiring and gclk insertion, both given below.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +89,7 @@ same mean arrival as the maximum.
    * - top
      - ev_valid, ev_time, ev_code_start (in)
      - clk_core
-     - 3.4 + 5.1 - mean
+     - 3.4 + 5.1 s - mean
      - 0.4
    * - top
      - AHB-Lite inputs and hresetn (in)
@@ -104,11 +105,11 @@ same mean arrival as the maximum.
      - rdo_data, rdo_valid, rdo_last (out)
      - clk_rd
      - 4.0
-     - mean - 2.7
+     - mean - 2.7 s
    * - top
      - rdo_ready (in)
      - clk_rd
-     - 4.0 + 2.7 - mean
+     - 4.0 + 2.7 s - mean
      - 0.0
    * - top
      - scan_en, scan_in[17:0] (in), scan_out[17:0] (out)
@@ -128,7 +129,7 @@ same mean arrival as the maximum.
    * - quadrant
      - ev_valid, ev_time, ev_code_start (in)
      - gclk
-     - 3.8 + 5.1 - 1.7 - mean
+     - 3.4 + 5.1 s + w - g - mean
      - 0.4
    * - quadrant
      - rst_n (in)
@@ -155,6 +156,122 @@ In shift mode every port other than the clocks, por_n and scan_mode has 10 ns in
 both levels, against clk_core at the top and gclk in the quadrant. Clock ports are driven by
 sg13g2_buf_8, every other input by sg13g2_buf_4, and every output carries 10 fF.
 
+Clock slew
+~~~~~~~~~~
+
+Every SDC sets a clock-path maximum transition on all of its clocks. Sign-off holds register
+clock pins to 150 ps at the typical corner. We hold every pin of the clock trees to the same
+figure (buffers, inverters, gates, muxes, SRAM and quadrant clock pins), because a slow edge
+anywhere on the tree spreads into skew at the leaves. At the slow corner the figure is
+scaled by the output edge of the chain below (slow 107.5 ps against typical 74.1 ps). At the
+fast corner we keep the typical figure: the chain's edge there is 0.70 of typical (51.8 ps),
+but the quadrant's leaf nets are dominated by their wires and scale by 0.84, so a cell-based
+scale would bind on wires that no cell can speed up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock-path max transition (ns)
+   * - slow
+     - 0.22
+   * - typical
+     - 0.15
+   * - fast
+     - 0.15
+
+On the layouts before this limit (q11, t16) the quadrant's worst clock pin was 0.161 ns at
+the slow corner, and the top's was 0.357 ns at the four root gate outputs, where the one
+size of scan clock gate drives a quadrant's gclk pin (42 fF). The top's trunk now puts a
+buffer beside each root gate to drive the pin.
+
+Neighbour clocks at each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification gives the front end's launch at 5.1 ns of insertion and the readout
+neighbour's clk_rd insertion at 2.7 ns. Both neighbours sit on this die and are clocked by
+trees of the same library, so they see the same corner as our trees and scale with it. We
+take both figures as the slow corner's and scale them at typical and fast by the delay of a
+clock-buffer chain against slow: two sg13g2_buf_16 and ten sg13g2_inv_4 stages, each loaded
+by three inverters and 20 fF of wire, timed in sta on the kit's Liberty with an 80 ps input
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - chain delay (ns)
+     - against slow
+     - s used
+     - our clk_core mean against slow (run t16)
+   * - slow
+     - 1.638
+     - 1.000
+     - 1.00
+     - 1.000
+   * - typical
+     - 1.087
+     - 0.664
+     - 0.67
+     - 0.631
+   * - fast
+     - 0.742
+     - 0.453
+     - 0.46
+     - 0.432
+
+The ratio is rounded up. A larger s launches the events later and moves the neighbour's
+capture of rdo_* later, so it is the pessimistic side for event setup and for stream hold
+alike. Our own trees scale slightly faster than the chain because the wires' RC falls from
+the maximum to the minimum extraction as well.
+
+.. list-table:: Neighbour figures and budgets by corner
+   :header-rows: 1
+
+   * - corner
+     - front end launch (ns)
+     - clk_rd neighbour (ns)
+     - events max (top)
+     - rdo_* min (top)
+     - rdo_ready max (top)
+   * - slow
+     - 5.100
+     - 2.700
+     - 8.500 - mean
+     - mean - 2.700
+     - 6.700 - mean
+   * - typical
+     - 3.417
+     - 1.809
+     - 6.817 - mean
+     - mean - 1.809
+     - 5.809 - mean
+   * - fast
+     - 2.346
+     - 1.242
+     - 5.746 - mean
+     - mean - 1.242
+     - 5.242 - mean
+
+The interface delays themselves (3.4 and 0.4 ns on the events, 4.0 ns on the stream) are not
+scaled. Every maximum stays at or above the specification's figure and every minimum at or
+below it while our trees scale no slower than the neighbours', which the means of each run
+show.
+
+Before this change the 5.1 ns and 2.7 ns held at every corner. At the fast corner our
+clk_core tree is about 2.0 ns, so ev_code_start had about 0.45 ns to cross 2.3 mm of the top
+and missed setup by 0.041 ns, while at the slow corner the same paths kept 1.3 ns. The
+stream outputs needed about 1.5 ns of hold delay at the fast corner against a neighbour
+clock 1.6 ns later than its own tree can be there, which the flow paid for in a hold pass
+of its own at the fast corner's budgets. That pass is gone.
+
+In the flow both corners are loaded in one session, so the SDC is read with the slow
+corner's budgets and the fast corner is timed against them. With the scaled figures the two
+readings differ by at most 0.08 ns (the rdo_* minimum, which the slow reading makes the
+harder one) and the event maximum is also harder in the slow reading, so the flow's fast
+corner is no kinder than sign-off's. The top flow keeps a report scene that times the fast
+libraries under the fast corner's own reading, which is compared with sign-off's report.
+
 Events at the top
 ~~~~~~~~~~~~~~~~~
 
@@ -163,7 +280,8 @@ The front end launches its events at 5.1 ns of clock insertion, and they reach o
 next edge at 7.5 + L, so the path from the pin has 7.5 + L - 0.2 - (5.1 + 3.4) ns. That is
 the specification's 3.9 ns only if the register sits at 5.1 ns, and our event registers sit
 nearer 4 ns. Written against the mean arrival, the input delay that puts the data where the
-front end really launches it is therefore 3.4 + (5.1 - mean). With the planned 3.9 ns of
+front end really launches it is therefore 3.4 + (5.1 - mean) at the slow corner, and
+3.4 + 5.1 s - mean at the others. With the planned 3.9 ns of
 insertion this gives 4.6 ns, and the pin to register path keeps 2.7 ns.
 
 The minimum stays at the specification's 0.4 ns. Counting it from our own mean arrival
@@ -174,28 +292,55 @@ are cheap.
 Events at the quadrant
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top spends at most 0.4 ns of wiring between its event pins and a quadrant's, so the
-data is at the quadrant pin 3.4 + 0.4 = 3.8 ns after a launch at 5.1 ns. The quadrant
-counts time from its own gclk pin, which the top's tree reaches after the planned 0.7 ns of
-shared driver and 1.0 ns of trunk and root gate. In the quadrant's frame the launch is thus
-at 5.1 - 1.7 = 3.4 ns, and the input delay is 3.8 + 3.4 - mean, with mean the quadrant's own
-mean gclk arrival. At the planned 2.2 ns inside the quadrant this is 5.0 ns, and the path
-from pin to register keeps 7.5 - 0.2 - 5.0 = 2.3 ns. That is the top's 2.7 ns less the
-0.4 ns of top wiring. The sign-off budget of the quadrant
-asks for at least 3.8 ns, so a quadrant tree longer than 3.4 ns fails it.
+The quadrant counts time from its own gclk pin. The events reach that pin 3.4 ns after the
+front end's launch plus the top's wiring w, and the pin's clock arrives g after the top's
+clk_core port. In the quadrant's frame the input delay is thus 3.4 + 5.1 s + w - g - mean,
+with mean the quadrant's own mean gclk arrival. w and g are taken at each corner from the
+routed top (run t16, the flow's extraction). w is the latest event arrival at any quadrant
+pin less the launch, rounded up, and g is the earliest (early-derated) clock arrival at a
+quadrant's gclk pin, rounded down, so the quadrant's budget is never kinder than flat
+timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - w measured
+     - w used
+     - g measured
+     - g used
+   * - slow
+     - 1.219
+     - 1.3
+     - 3.517
+     - 3.5
+   * - typical
+     - 0.786
+     - 0.8
+     - 2.219
+     - 2.2
+   * - fast
+     - 0.533
+     - 0.6
+     - 1.511
+     - 1.5
+
+The latest event is ev_code_start, which fans out to every quadrant and the controller. The
+plan had w at 0.4 ns and g at 1.7 ns. The quadrant's event paths now get 0.9 ns more than
+under the plan's figures at the slow corner, and still less than flat timing gives them.
 
 Readout stream
 ~~~~~~~~~~~~~~
 
-The readout neighbour clocks its side with 2.7 ns of insertion, and our clk_rd tree is
-capped at the same figure. The neighbour captures rdo_* at 2.7 ns, so hold must hold
-against that edge and not against our mean arrival. The output minimum is written as
-mean - 2.7, which makes the check require the data to stay until 2.7 ns after the clock
-edge at the pin. This is never above 0 while the tree meets its cap, as the specification's
+The readout neighbour clocks its side with 2.7 ns of insertion at the slow corner (2.7 s
+at the others), and our clk_rd tree is capped at the same figure. The neighbour captures
+rdo_* at that edge, so hold must hold against it and not against our mean arrival. The
+output minimum is written as mean - 2.7 s, which makes the check require the data to stay
+until the neighbour's edge. This is never above 0 while the tree meets its cap, as the specification's
 budget requires. The output maximum stays at 4.0 ns, which is pessimistic by 2.7 - mean.
 
-rdo_ready is launched at the neighbour's 2.7 ns, so its maximum input delay is
-4.0 + (2.7 - mean), never below the specification's 4.0 ns. At a mean of 1.5 ns the input
+rdo_ready is launched at the neighbour's edge, so its maximum input delay is
+4.0 + (2.7 s - mean), never below the specification's 4.0 ns. At a mean of 1.5 ns the input
 delay is 5.2 ns, and the path from rdo_ready to its register keeps 10 - 0.3 - 5.2 = 4.5 ns.
 
 AHB-Lite

@@ -174,3 +174,57 @@ Second review
      - Every zone whose quadrant was outside RUN at any time from the frame's start to the
        end of the status read keeps its W and k, and its counts are ignored.
      - +test=review: u_quad1 stopped in frame N and restarted in N+1, W and k checked
+
+Third review
+------------
+
+The third review read the plan's changes since the first one (NEIGHBOR_PAIRS 8, the south
+strip at 280 um, the clock insertion split, and the port budgets that rest on the
+neighbours' latencies at each corner) against the requirements and the plan, without
+running anything. The outline arithmetic, the clock split and the channel widths showed no
+fault. Four findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-1
+     - At 8 pairs the pairs form a ring, so each SPAD has two neighbours and at most four
+       comparisons. Eight SPADs firing once within 1 LSB in one cycle with nothing in the
+       cycle before, at W = 4, all count 2, so k = 2 accepts all eight and k = 3 or 4 none.
+     - reported serious, held
+     - No design change, because the requirements accept 6 to 16 pairs and the sizing rule
+       sets 8. The interface note states which counts each k can reach at 8 pairs.
+     - model: the directed case at k = 2, 3 and 4
+   * - RV-2
+     - The quadrant's event input delay counted from a planned 1.7 ns of top clock up to
+       the gclk pin and 0.4 ns of top wiring at every corner. As built the pin's clock is
+       about 3.5 ns late at the slow corner, so the quadrant's budget did not match the top.
+     - minor
+     - The quadrant's event budget takes the top's wiring and gclk insertion per corner from
+       the routed top, rounded against the quadrant, with the front end's launch scaled per
+       corner.
+     - quadrant event slack beside the flat slack of the same paths (run record q12/t18)
+   * - RV-3
+     - The front end's launch (5.1 ns) and the readout neighbour's clk_rd insertion
+       (2.7 ns) were held at every corner, while our own trees scale from 4.6 ns to 2.0 ns.
+       ev_code_start missed setup by 0.041 ns at the fast corner, and hold repair delayed
+       the stream outputs against a neighbour clock later than its own tree can be.
+     - serious
+     - Both neighbour figures hold at the slow corner and scale at typical and fast by a
+       clock-buffer chain's delay against slow (0.67 and 0.46). The flow's hold pass at the
+       fast corner's budgets is removed.
+     - sign-off setup and output hold at every corner; flat timing (run record t18)
+   * - RV-4
+     - The flow reads the SDC once with the slow corner's budgets, so a short rdo_ready path
+       could pass the flow's hold repair at the fast corner and fail sign-off.
+     - minor
+     - With the scaled figures the two readings differ by at most 0.08 ns, the slow reading
+       being the harder one for hold; rdo_ready's minimum is 0 at every corner. The top
+       flow times a report scene under the fast corner's own reading.
+     - the flow's fast-budget hold report against sign-off's fast hold (run record t18)

@@ -264,11 +264,24 @@ foreach name {clk_shift_hclk_line clk_shift_rd_line} mux [list $hclk_mux $rd_mux
     [expr {$channel_x + $direction * 6 * $row_height}] $shift_y $mux_x $shift_y
 }
 
-# QUADRANT RESET SYNCHRONIZERS
-# Their clock leaves the gate through a line of small buffers, which the balance lengthens
-# until they tick with the quadrant's own leaves.
+# ROOT GATE DRIVERS
+# The scan clock gate comes in one size, which gave the quadrant's clock pin a 0.36 ns edge at
+# the slow corner, so a trunk buffer beside each gate drives the pin and the synchronizers.
 foreach gate $gates quadrant $quadrants {
-  set gclk_net [[$gate findITerm GCLK] getNet]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set loads [loads_of $gate_net]
+  set box [$gate getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set drive_net [add_buffer clk_gate_[$quadrant getName] $trunk_cell $gate_net $x $y]
+  move_loads $loads $drive_net
+}
+
+# QUADRANT RESET SYNCHRONIZERS
+# Their clock leaves the gate driver through a line of small buffers, which the balance
+# lengthens until they tick with the quadrant's own leaves.
+foreach gate $gates quadrant $quadrants {
+  set gclk_net [[$quadrant findITerm gclk] getNet]
   set quadrant_pin [$quadrant findITerm gclk]
   set flops [lmap iterm [loads_of $gclk_net] {
     if {$iterm eq $quadrant_pin} {

@@ -74,10 +74,9 @@ export ROUTE_ADJUST_METAL3 = 0.2
 # The trunk is built by script (clock_trunk.tcl) and the builder adds the trees below its taps.
 # Trunk wires longer than a segment get a repeater. The quadrant leaves aim at 4.7 ns, close
 # to the front end's launch at 5.1 ns, because every nanosecond below it comes off the event
-# inputs' 3.9 ns, and at the fast corner the budget counts from that corner's shorter tree.
-# The 0.4 ns left covers the spread of the leaves and of their falling edges under the cap of
-# 5.1 ns. clk_rd is delayed to about the readout neighbour's insertion of 2.7 ns, so that the
-# stream's hold and ready budgets hold.
+# inputs' 3.8 ns. The 0.4 ns left covers the spread of the leaves and of their falling edges
+# under the cap of 5.1 ns. clk_rd is delayed so that its latest register stays under the readout
+# neighbour's 2.7 ns on the sign-off extraction, which reads about 0.07 ns more than the flow's.
 export BUS_CLOCK_PORT = hclk
 export READ_CLOCK_PORT = clk_rd
 export CLOCK_ROOT_CELL = sg13g2_buf_16
@@ -86,7 +85,7 @@ export CLOCK_DELAY_CELL = sg13g2_buf_2
 export CLOCK_TRUNK_SEGMENT = 800
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export CLOCK_LEAF_LATENCY = 4.7
-export READ_CLOCK_LATENCY = 2.45
+export READ_CLOCK_LATENCY = 2.35
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.1
 export CTS_MAX_SLEW = 0.15
@@ -100,5 +99,3 @@ export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN = 0.1
-export FAST_BUDGET_HOLD_MARGIN = 0.03
-export FAST_BUDGET_SETUP_MARGIN = 0.15

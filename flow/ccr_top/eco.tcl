@@ -29,21 +29,6 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 source flow/ccr_top/hold_modes.tcl
 
-# HOLD AT THE FAST CORNER'S BUDGETS
-# Sign-off counts the port budgets from each corner's own mean arrival. At the fast corner
-# the stream outputs must then hold until the neighbour's 2.7 ns, while our clk_rd tree is
-# about 1 ns, which takes about 1.5 ns of delay on each output. The slow corner pays about
-# 2.7 times as much of its 5 ns setup window, so the delay is added only here, on extracted
-# wires, with a small hold margin and a setup margin of its own.
-set ::budget_corner fast
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $::env(FAST_BUDGET_HOLD_MARGIN) -setup_margin $::env(FAST_BUDGET_SETUP_MARGIN)
-set ::budget_corner slow
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-
 # Cells that the repair left alone are locked, so that legalizing moves only new and resized
 # cells and the routes of the rest stay valid.
 set locked {}

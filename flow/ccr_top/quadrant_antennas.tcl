@@ -10,7 +10,10 @@ proc add_diode {kind net x y} {
   set block [ord::get_db_block]
   set diode [odb::dbInst_create $block $::diode_master antenna_quadrant_${kind}_[incr ::diodes]]
   place_near $diode $x $y
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 
 # Puts a cell with its centre near {x y} (dbu) on the row that holds y, or on the nearest row.

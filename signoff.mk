@@ -111,9 +111,76 @@ check-clock-tree: $(CHECK_DIR)/flat/func_slow.done
 	$(PYTHON) scripts/check_clock_tree.py --tree $(CHECK_DIR)/flat/func_slow.tree \
 	  --insertion $(CLOCK_INSERTION) --skew $(CLOCK_SKEW) --report $(CHECK_DIR)/clock_tree.rpt
 
-check-clock-slew: $(FLAT_SESSIONS:%=$(CHECK_DIR)/flat/%.done)
-	$(PYTHON) scripts/check_clock_slew.py --session $(foreach session,$(FLAT_SESSIONS),$(session)=$(CHECK_DIR)/flat/$(session)) \
+# CLOCK SLEW
+# Each level is timed on its own as the sign-off command times it, whatever CHECK_LAYOUT says:
+# the final layout with the sign-off extraction of each corner, the quadrant by its timing view
+# inside the top, and each mode's SDC with the mode's variables. The limits are the SDC's own.
+SLEW_DIR = $(CHECK_DIR)/clock_slew
+SLEW_LEVELS = ccr_quadrant ccr_top
+SLEW_MODES = func shift
+SLEW_CORNERS = slow typ fast
+SLEW_SESSIONS = $(foreach level,$(SLEW_LEVELS),$(foreach mode,$(SLEW_MODES),$(SLEW_CORNERS:%=$(level)/$(mode)/%)))
+
+SLEW_PVT_slow = slow_1p08V_125C
+SLEW_PVT_typ = typ_1p20V_25C
+SLEW_PVT_fast = fast_1p32V_m40C
+SLEW_SRAM_PVT_slow = slow_1p08V_125C
+SLEW_SRAM_PVT_typ = typ_1p20V_25C
+SLEW_SRAM_PVT_fast = fast_1p32V_m55C
+SLEW_ROLE_slow = slow
+SLEW_ROLE_typ = typical
+SLEW_ROLE_fast = fast
+SLEW_SCAN_EN_func = 0
+SLEW_SCAN_EN_shift = 1
+
+SLEW_SIGNOFF_ccr_quadrant = $(SIGNOFF_QUADRANT)
+SLEW_SIGNOFF_ccr_top = $(SIGNOFF_TOP)
+SLEW_SDC_ccr_quadrant_func = constraints/ccr_quadrant.sdc
+SLEW_SDC_ccr_quadrant_shift = constraints/ccr_quadrant_shift.sdc
+SLEW_SDC_ccr_top_func = constraints/ccr_top.sdc
+SLEW_SDC_ccr_top_shift = constraints/ccr_top_shift.sdc
+
+slew_level = $(word 1,$(subst /, ,$(1)))
+slew_mode = $(word 2,$(subst /, ,$(1)))
+slew_corner = $(word 3,$(subst /, ,$(1)))
+slew_libs = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(SLEW_PVT_$(2)).lib $(CHECK_SRAM_DIR)/lib/$(CHECK_SRAM)_$(SLEW_SRAM_PVT_$(2)).lib \
+            $(if $(filter ccr_top,$(1)),$(QUADRANT_VIEWS)/ccr_quadrant_$(2).lib)
+slew_spef = $(SLEW_SIGNOFF_$(1))/parasitics/$(SLEW_PVT_$(2)).spef
+
+$(SLEW_DIR)/%.done: $$(SLEW_SIGNOFF_$$(call slew_level,$$*))/layout/final.v \
+                    $$(call slew_spef,$$(call slew_level,$$*),$$(call slew_corner,$$*)) \
+                    $$(call slew_libs,$$(call slew_level,$$*),$$(call slew_corner,$$*)) \
+                    $$(SLEW_SDC_$$(call slew_level,$$*)_$$(call slew_mode,$$*)) scripts/clock_slew.tcl scripts/clock_tree.tcl
+	@mkdir -p $(@D)
+	@rm -f $@ $(SLEW_DIR)/$*.sdc $(SLEW_DIR)/$*.tree $(SLEW_DIR)/$*.limits $(SLEW_DIR)/$*.annotation
+	@echo "checks: clock slew of $(call slew_level,$*), $(call slew_mode,$*) mode at the $(call slew_corner,$*) corner"
+	@SLEW_OUT=$(SLEW_DIR)/$* SLEW_TOP=$(call slew_level,$*) SLEW_NETLIST=$< \
+	  SLEW_LIBS="$(call slew_libs,$(call slew_level,$*),$(call slew_corner,$*))" \
+	  SLEW_SPEF=$(call slew_spef,$(call slew_level,$*),$(call slew_corner,$*)) \
+	  SLEW_SDC=$(SLEW_SDC_$(call slew_level,$*)_$(call slew_mode,$*)) \
+	  SLEW_VARS="SCAN_EN $(SLEW_SCAN_EN_$(call slew_mode,$*)) SIGNOFF_MODE $(call slew_mode,$*) \
+	    SIGNOFF_CORNER $(SLEW_PVT_$(call slew_corner,$*)) SIGNOFF_ROLE $(SLEW_ROLE_$(call slew_corner,$*))" \
+	  $(CHECK_TIMER) scripts/clock_slew.tcl > $(SLEW_DIR)/$*.log 2>&1 || { tail -n 20 $(SLEW_DIR)/$*.log; exit 1; }
+	@touch $@
+
+check-clock-slew: $(SLEW_SESSIONS:%=$(SLEW_DIR)/%.done)
+	$(PYTHON) scripts/check_clock_slew.py --session $(foreach session,$(SLEW_SESSIONS),$(session)=$(SLEW_DIR)/$(session)) \
 	  --report $(CHECK_DIR)/clock_slew.rpt
+
+# CELL ACCOUNTING
+# Placed instances of each level by the step that made them, against the specification's
+# estimate for the whole design. CELL_DEF and CELL_SYNTH take LEVEL=PATH in place of the
+# build folder's final layout and synthesized netlist.
+CELL_ESTIMATE = 81000
+CELL_DEF ?=
+CELL_SYNTH ?=
+
+cell-accounting:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/cell_accounting.py --level ccr_quadrant=4 ccr_top=1 --estimate $(CELL_ESTIMATE) \
+	  $(if $(CELL_DEF),--def $(CELL_DEF)) $(if $(CELL_SYNTH),--synth $(CELL_SYNTH)) --report $(CHECK_DIR)/cell_accounting.rst
+
+.PHONY: cell-accounting
 
 # SCAN SHIFT
 # The chains are traced in the stitched netlists and flushed with a random pattern in shift

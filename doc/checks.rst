@@ -27,10 +27,10 @@ unreadable line, a crash) fails too.
      - clk_core 5.1 ns and 0.7 ns, clk_rd 2.7 ns and 0.6 ns, hclk skew 0.6 ns
      - clock_tree.tcl, check_clock_tree.py
    * - check-clock-slew
-     - slew at every pin of every clock tree, in each mode and corner, where the constraints set
-       a maximum transition on clock paths
-     - the constraints' value
-     - clock_tree.tcl, check_clock_slew.py
+     - slew at every clock tree pin of each level, in both modes at the slow, typical and fast
+       corners, on the final layouts with the sign-off extraction
+     - the SDC's clock-path maximum transition
+     - clock_slew.tcl, clock_tree.tcl, check_clock_slew.py
    * - check-scan-shift
      - a random pattern shifted through each of the 20 chains comes out after exactly the
        chain's length
@@ -115,10 +115,45 @@ worst pair is found over all pairs of sinks, also pairs that no timing path join
 Clock slew
 ----------
 
-The sessions note every ``set_max_transition -clock_path`` that the SDC sets. Where one is set,
-the slew at every pin that the clock walk passes (buffers, gates, muxes and clock pins) is held
-to it, in every mode and corner. The constraints set no such limit at present, so this check
-passes with a note that nothing was measured.
+Each level is timed on its own, as the sign-off command times it, in one session for each mode
+(func, shift) and corner (slow, typical, fast). A session reads the level's netlist from the
+sign-off layout export and its extracted parasitics of that corner, with the quadrant's timing
+view of the corner inside the top. The mode's SDC is read with the variables that sign-off sets,
+in Tcl and in the environment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - variable
+     - value
+   * - SCAN_EN
+     - 0 in func, 1 in shift
+   * - SIGNOFF_MODE
+     - func or shift
+   * - SIGNOFF_CORNER
+     - slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C
+   * - SIGNOFF_ROLE
+     - slow, typical or fast
+
+The clocks are propagated and the parasitics are read once more after the SDC, as in the flat
+sessions. The clock walk of the flat sessions then lists every pin of every tree: the port,
+buffer and inverter inputs and outputs, clock gates, clock muxes, and the clock pins of flops,
+SRAMs and, at the top, the quadrant instances. The top's antenna diodes on the gclk_q nets are
+listed with them. The timer's max slew report gives the slew at each pin and the tightest limit
+that applies there, and the timer's own copy of the SDC (write_sdc) gives each clock's
+clock-path maximum transition.
+
+The check fails in a session where a pin is over its limit, where no tree pin was measured,
+where the SDC as read sets no clock-path maximum transition or leaves a clock of the tree
+without one, where a tree pin has no limit in the report or a looser one than its clock's,
+and where a clock net has no parasitics. The report gives, for each level, mode and corner, the
+pins measured, the worst slew with its pin and the limit there, and the count over the limit.
+
+This check does not follow ``CHECK_LAYOUT``. It always reads the sign-off runs' exports in
+``SIGNOFF_QUADRANT`` and ``SIGNOFF_TOP``, because only they carry a typical corner, and it fails
+when they are missing. ``SLEW_SDC_<level>_<mode>`` (``SLEW_SDC_ccr_top_func`` and so on) replaces
+a mode's SDC. The twelve sessions take about 30 seconds.
 
 Scan shift
 ----------
@@ -146,6 +181,51 @@ The run is repeated on the RTL, on the synthesized netlists with the kit's cell 
 the layout's netlists with the cells from Liberty as above. A run that never sees the dump end is
 too short to judge and fails.
 
+Cell accounting
+---------------
+
+``make cell-accounting`` counts the placed instances of each level by the step of the flow that
+made them, from the final DEF in build/<level>/final and the synthesized netlist in
+build/<level>/synth, and writes the tables as RST (build/checks/cell_accounting.rst). It judges
+no limit, so own-checks does not run it. Each instance falls in the first group that claims it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - group
+     - recognized by
+   * - antenna diodes
+     - master sg13g2_antennanp, from the router's repair and the top's quadrant pin diodes
+   * - tie cells
+     - masters sg13g2_tiehi and sg13g2_tielo, whatever made them
+   * - synthesized cells
+     - a name of the synthesized netlist, which the scan flops keep when they are swapped
+   * - scan insertion
+     - scan_out_buffer<n> (the flow adds no lockup latch)
+   * - clock tree
+     - clkbuf_* from the tree builder, clk_*_buf from the top's trunk, and any other buffer or
+       inverter on a net that the DEF marks as a clock net
+   * - port buffers
+     - input<n> and output<n>
+   * - hold buffers
+     - hold<n>
+   * - repair buffers, setup
+     - rebuffer<n>
+   * - repair buffers, slew, load and fanout
+     - load_slew<n>, max_cap<n> and fanout<n>
+   * - rebuilt logic, setup
+     - remap<n>, the gates with which setup repair rebuilds cones of logic
+
+Fill (sg13g2_fill_*), decap (sg13g2_decap_*) and tap cells, and the macros, are counted apart and
+left out of the placed cells. The kit has no tap cell, so that row stays at zero. An instance
+that no group claims is counted as other, and the first eight are named under the table. The
+script fails where a file is missing, where the DEF lists another number of components or nets
+than it declares, where an instance is not placed, and where no instance carries a synthesized
+name. ``CELL_DEF`` and ``CELL_SYNTH`` take LEVEL=PATH in place of the build folder's files. It was
+seen to fail on a copy of the quadrant's DEF with one component line removed, and to count one
+other instance when a hold buffer was renamed.
+
 Bad inputs
 ----------
 
@@ -168,18 +248,23 @@ Each check has been seen to fail on an input kept in tests/cases:
    * - clock_tree_skew.tree
      - check-clock-tree
      - ``scripts/check_clock_tree.py --tree tests/cases/clock_tree_skew.tree`` with the limits above
-   * - clock_slew.slack and clock_slew.tree
-     - check-clock-slew
-     - ``scripts/check_clock_slew.py --session case=tests/cases/clock_slew --report R``
    * - ccr_top_clock_slew.sdc
      - check-clock-slew
-     - ``make check-clock-slew FLAT_SDC_func=tests/cases/ccr_top_clock_slew.sdc`` with a CHECK_DIR of its own
+     - ``make check-clock-slew SLEW_SDC_ccr_top_func=tests/cases/ccr_top_clock_slew.sdc`` with a
+       CHECK_DIR of its own
    * - scan_chains_short.hex
      - check-scan-shift
      - ``make check-scan-shift SHIFT_TABLE=tests/cases/scan_chains_short.hex``
    * - xcheck_no_reset.args
      - check-reset-x
      - ``make check-reset-x XCHECK_ARGS=+no_reset``
+
+ccr_top_clock_slew.sdc reads the top's SDC and then sets 0.02 ns on clk_core and the quadrant
+clocks, which no clock pin can meet. With 0.3 ns in its place, the func session on layout t16
+failed with 16 pins over at the slow corner, at the root gate outputs (0.357 ns). A copy of
+constraints/ccr_quadrant.sdc that ends in ``set_max_transition -clock_path 0.02 [all_clocks]``,
+given as ``SLEW_SDC_ccr_quadrant_func``, failed in the three sessions that read it, with 4,395,
+4,394 and 4,390 of the 4,395 tree pins of layout q11 over the limit.
 
 In clock_tree_skew.tree a quadrant sink and a south-strip sink are 0.40 ns apart at nominal
 and share only the first 0.7 ns of trunk, so the derates bring their skew to 0.725 ns. A clk_rd

@@ -1,92 +1,170 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
+
+KINDS = {"root", "node", "input", "sink", "stop"}
+LIMIT_ROW = re.compile(r"^(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$")
+LIMIT_HEADER = {"max slew", "Pin Limit Slew Slack"}
+CLOCK_LIMIT = re.compile(r"^set_max_transition\s+(.*?)\[get_clocks\s+(\{[^}]*\}|\S+?)\]\s*$")
+SHOWN = 5
+LISTED = 10
 
 
 def fail(message):
     sys.exit(f"check_clock_slew.py: {message}")
 
 
-def read_limits(path):
-    """The clock-path max transitions that the session's SDC set: [(ns, [clocks])]."""
+def existing(path):
     if not os.path.isfile(path):
-        fail(f"{path} is missing; the flat session did not run")
-    found = None
-    for line in open(path):
-        words = line.split()
-        if not words or words[0] != "clock_slew_limit":
+        fail(f"{path} is missing; the slew session did not run")
+    return open(path)
+
+
+# SDC AS READ
+# The timer's own copy of the constraints gives each clock's clock-path limits, after every
+# collection in the project's SDC has been resolved.
+def read_clock_limits(path):
+    limits = {}
+    for number, line in enumerate(existing(path), 1):
+        if not line.startswith("set_max_transition") or "-clock_path" not in line.split():
             continue
-        found = found or []
-        if words[1:] == ["none"]:
-            continue
+        match = CLOCK_LIMIT.match(line.strip())
+        values = [word for word in match.group(1).split() if not word.startswith("-")] if match else []
+        if len(values) != 1:
+            fail(f"{path}:{number}: unreadable limit: {line.strip()}")
         try:
-            found.append((float(words[1]), words[2:]))
-        except (IndexError, ValueError):
-            fail(f"{path}: unreadable line: {line.strip()}")
-    if found is None:
-        fail(f"{path} does not say whether the SDC limits clock slew")
-    return found
+            value = float(values[0])
+        except ValueError:
+            fail(f"{path}:{number}: unreadable limit: {line.strip()}")
+        for clock in match.group(2).strip("{}").split():
+            limits.setdefault(clock, []).append(value)
+    return limits
 
 
 def read_tree(path):
-    if not os.path.isfile(path):
-        fail(f"{path} is missing; the flat session did not run")
+    """[(kind, pin, clock)] from the clock tree walk."""
     pins = []
-    for number, line in enumerate(open(path), 1):
+    for number, line in enumerate(existing(path), 1):
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 7:
+        if len(fields) != 7 or fields[0] not in KINDS:
             fail(f"{path}:{number}: unreadable line: {line.strip()}")
-        try:
-            pins.append((fields[0], fields[1], fields[3], float(fields[6])))
-        except ValueError:
-            fail(f"{path}:{number}: unreadable slew: {line.strip()}")
+        pins.append((fields[0], fields[1], fields[3]))
     return pins
+
+
+def read_limits(path):
+    """{pin: (limit, slew, violated)} from the timer's max slew report."""
+    rows = {}
+    for number, line in enumerate(existing(path), 1):
+        text = " ".join(line.split())
+        if not text or text in LIMIT_HEADER or set(text) == {"-"}:
+            continue
+        match = LIMIT_ROW.match(text)
+        if not match:
+            fail(f"{path}:{number}: unreadable line: {line.strip()}")
+        pin, limit, slew, slack, status = match.groups()
+        row = (float(limit), float(slew), status == "VIOLATED" or float(slack) < 0)
+        if pin not in rows or row[0] - row[1] < rows[pin][0] - rows[pin][1]:
+            rows[pin] = row
+    return rows
+
+
+def read_unannotated(path):
+    names = set()
+    counted = 0
+    for number, line in enumerate(existing(path), 1):
+        if line.startswith(" "):
+            names.add(line.strip())
+        elif re.match(r"^Found \d+ (partially )?unannotated drivers\.$", line.strip()):
+            counted += 1
+        elif line.strip():
+            fail(f"{path}:{number}: unreadable line: {line.strip()}")
+    if counted != 2:
+        fail(f"{path} does not list both the unannotated and the partially annotated drivers")
+    return names
+
+
+def judge(name, prefix):
+    """One mode and corner of one level: (summary row, faults)."""
+    clock_limits = read_clock_limits(prefix + ".sdc")
+    tree = read_tree(prefix + ".tree")
+    limits = read_limits(prefix + ".limits")
+    unannotated = read_unannotated(prefix + ".annotation")
+    faults = []
+
+    if not tree:
+        return [name, "0", "-", "-", "-", "-"], [f"{name}: no clock tree pin measured"]
+    if not clock_limits:
+        faults.append(f"{name}: the SDC as read sets no clock-path max transition")
+
+    drivers = [pin for kind, pin, _ in tree if kind in ("root", "node") and pin in unannotated]
+    if drivers:
+        faults.append(f"{name}: {len(drivers)} clock nets without parasitics, such as {' '.join(drivers[:SHOWN])}")
+
+    unlimited = sorted({clock for _, _, clock in tree} - set(clock_limits))
+    if clock_limits and unlimited:
+        faults.append(f"{name}: no clock-path max transition on {' '.join(unlimited)}")
+
+    missing = [pin for _, pin, _ in tree if pin not in limits]
+    if missing:
+        faults.append(f"{name}: {len(missing)} clock tree pins have no slew limit in the timer's report, "
+                      f"such as {' '.join(missing[:SHOWN])}")
+
+    # The timer takes the tightest limit at a pin, so one above the clock's own means that the
+    # pin is not held to the clock-path limit at all.
+    loose = [pin for _, pin, clock in tree
+             if pin in limits and clock in clock_limits and limits[pin][0] > max(clock_limits[clock]) + 5e-5]
+    if loose:
+        faults.append(f"{name}: {len(loose)} clock tree pins are held to a limit above their clock's, such as "
+                      f"{loose[0]} at {limits[loose[0]][0]:.4f} ns")
+
+    measured = [(pin, clock) + limits[pin] for _, pin, clock in tree if pin in limits]
+    if not measured:
+        return [name, "0", "-", "-", "-", "-"], faults + [f"{name}: no clock tree pin measured"]
+    over = sorted((row for row in measured if row[4] or row[3] > row[2]), key=lambda row: row[2] - row[3])
+    faults += [f"{name}: {pin} ({clock}) slew {slew:.4f} ns over {limit:.4f} ns"
+               for pin, clock, limit, slew, _ in over[:LISTED]]
+    if len(over) > LISTED:
+        faults.append(f"{name}: {len(over) - LISTED} more pins over their limit")
+    pin, clock, limit, slew, _ = max(measured, key=lambda row: row[3])
+    return [name, str(len(measured)), f"{slew:.4f}", pin, f"{limit:.4f}", str(len(over))], faults
+
+
+def table(rows):
+    heads = ["session", "pins", "worst slew (ns)", "at pin", "limit (ns)", "over"]
+    widths = [max(len(row[column]) for row in rows + [heads]) for column in range(len(heads))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(head.ljust(width) for head, width in zip(heads, widths)), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)) for row in rows]
+    return lines + [rule]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--session", nargs="+", required=True, help="NAME=PREFIX of each mode and corner's results")
+    parser.add_argument("--session", nargs="+", required=True,
+                        help="LEVEL/MODE/CORNER=PREFIX of each slew session's results")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    lines = []
+    rows = []
     faults = []
-    limited = 0
-    total_over = 0
     for entry in args.session:
         name, _, prefix = entry.partition("=")
-        limits = read_limits(prefix + ".slack")
-        pins = read_tree(prefix + ".tree")
-        if not limits:
-            lines.append(f"{name}: the constraints set no max transition on clock paths, so there is nothing to hold "
-                         f"the {len(pins)} clock tree pins to")
-            continue
-        limited += 1
-        for value, clocks in limits:
-            held = [pin for pin in pins if pin[2] in clocks]
-            if not held:
-                faults.append(f"{name}: the limit of {value:g} ns names {' '.join(clocks)}, which reach no tree pin")
-                continue
-            worst = max(held, key=lambda pin: pin[3])
-            over = [pin for pin in held if pin[3] > value]
-            total_over += len(over)
-            lines.append(f"{name}: {len(held)} pins of {' '.join(clocks)} against {value:g} ns, worst "
-                         f"{worst[3]:.3f} ns at {worst[1]}, {len(over)} over")
-            faults += [f"{name}: {pin[1]} ({pin[0]}, {pin[2]}) slew {pin[3]:.3f} ns over {value:g} ns"
-                       for pin in sorted(over, key=lambda pin: -pin[3])[:20]]
+        if not prefix:
+            fail(f"session {entry} is not NAME=PREFIX")
+        row, found = judge(name, prefix)
+        rows.append(row)
+        faults += found
 
+    lines = table(rows) + [f"FAIL {fault}" for fault in faults]
     with open(args.report, "w") as report:
-        report.write("\n".join(lines + [f"FAIL {fault}" for fault in faults]) + "\n")
+        report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    for fault in faults:
-        print(f"FAIL {fault}")
     if faults:
-        fail(f"{total_over} clock tree pins over their slew limit")
-    if not limited:
-        print("check_clock_slew.py: note that no session limits clock-path slew; the check passes without measuring")
-    else:
-        print("check_clock_slew.py: every clock tree pin within its limit")
+        fail(f"{len(faults)} faults in {len(rows)} sessions")
+    print(f"check_clock_slew.py: every clock tree pin within its clock-path limit in all {len(rows)} sessions")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import Counter
+
+# INSTANCE GROUPS
+GROUPS = [
+    ("synthesized", "synthesized cells, swapped scan flops included"),
+    ("scan", "scan insertion"),
+    ("clock", "clock tree"),
+    ("port", "port buffers"),
+    ("hold", "hold buffers"),
+    ("setup", "repair buffers, setup"),
+    ("electrical", "repair buffers, slew, load and fanout"),
+    ("remap", "rebuilt logic, setup"),
+    ("antenna", "antenna diodes"),
+    ("tie", "tie cells"),
+    ("other", "other"),
+]
+PHYSICAL = [("fill", "fill"), ("decap", "decap"), ("tap", "tap")]
+
+FILL = re.compile(r"^sg13g2_fill_\d+$")
+DECAP = re.compile(r"^sg13g2_decap_\d+$")
+TAP = re.compile(r"tap", re.IGNORECASE)  # the kit has none, so the row stays at zero
+ANTENNA = re.compile(r"^sg13g2_antennanp$")
+TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+STANDARD = "sg13g2_"
+
+# Names that the layout flow gives the cells it adds
+NAMED = [
+    ("scan", re.compile(r"^scan_out_buffer\d+$")),
+    ("clock", re.compile(r"^clkbuf_|^clk_\w+_buf$")),
+    ("port", re.compile(r"^(input|output)\d+$")),
+    ("hold", re.compile(r"^hold\d+$")),
+    ("setup", re.compile(r"^rebuffer\d+$")),
+    ("electrical", re.compile(r"^(load_slew|max_cap|fanout)\d+$")),
+    ("remap", re.compile(r"^remap\d+$")),
+]
+SHOWN = 8
+VERILOG_WORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
+
+
+def fail(message):
+    sys.exit(f"cell_accounting.py: {message}")
+
+
+def plain(name):
+    """A DEF or Verilog instance name without its escapes."""
+    return name.replace("\\", "").strip()
+
+
+def read(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    with open(path) as source:
+        return source.read()
+
+
+# SYNTHESIZED NETLIST
+def synthesized(path):
+    """{instance: master} of the synthesized netlist."""
+    text = read(path)
+    if text.count("\nmodule ") + text.startswith("module ") != 1:
+        fail(f"{path} is not a flat netlist of one module")
+    cells = {}
+    for match in re.finditer(r"^\s+([A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\(", text, re.M):
+        master, name = match.groups()
+        if master not in VERILOG_WORDS:
+            cells[plain(name)] = master
+    if not cells:
+        fail(f"{path} holds no cell")
+    return cells
+
+
+# LAYOUT
+def section(text, name, path):
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\s*$", text, re.M | re.S)
+    if not match:
+        fail(f"{path} has no {name} section")
+    return int(match.group(1)), match.group(2)
+
+
+def layout(path):
+    """{instance: master} of the placed instances and the instances on clock nets."""
+    text = read(path)
+    declared, body = section(text, "COMPONENTS", path)
+    instances = {}
+    for entry in re.split(r"^\s*- ", body, flags=re.M)[1:]:
+        words = entry.split()
+        if len(words) < 2:
+            fail(f"{path}: unreadable component: {entry.strip()[:80]}")
+        if not re.search(r"\+ (PLACED|FIXED|COVER) ", entry):
+            fail(f"{path}: {plain(words[0])} is not placed")
+        instances[plain(words[0])] = words[1]
+    if len(instances) != declared:
+        fail(f"{path} declares {declared} components and lists {len(instances)}")
+
+    declared, body = section(text, "NETS", path)
+    entries = re.split(r"^\s*- ", body, flags=re.M)[1:]
+    if len(entries) != declared:
+        fail(f"{path} declares {declared} nets and lists {len(entries)}")
+    on_clock = set()
+    for entry in entries:
+        head = entry.split("+ ROUTED")[0]
+        if "+ USE CLOCK" in head:
+            on_clock.update(plain(name) for name, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                            if name != "PIN")
+    if not on_clock:
+        fail(f"{path} marks no net as a clock net")
+    return instances, on_clock
+
+
+# Antenna and tie cells go by their master, whichever step made them. Every other instance
+# falls in the first group that claims it.
+def group_of(name, master, synth, on_clock):
+    if ANTENNA.match(master):
+        return "antenna"
+    if TIE.match(master):
+        return "tie"
+    if name in synth:
+        return "synthesized"
+    for group, pattern in NAMED:
+        if pattern.search(name):
+            return group
+    if BUFFER.match(master) and name in on_clock:
+        return "clock"
+    return "other"
+
+
+def account(level, synth_path, def_path):
+    synth = synthesized(synth_path)
+    instances, on_clock = layout(def_path)
+    counts = Counter()
+    others = []
+    delay_ports = 0
+    for name, master in sorted(instances.items()):
+        if FILL.match(master):
+            counts["fill"] += 1
+        elif DECAP.match(master):
+            counts["decap"] += 1
+        elif TAP.search(master):
+            counts["tap"] += 1
+        elif not master.startswith(STANDARD):
+            counts["macros"] += 1
+        else:
+            group = group_of(name, master, synth, on_clock)
+            counts[group] += 1
+            if group == "other":
+                others.append(f"{name} ({master})")
+            if group == "port" and "dlygate" in master:
+                delay_ports += 1
+    if not counts["synthesized"]:
+        fail(f"no instance of the {level} layout is named as in its synthesized netlist")
+    counts["placed"] = sum(counts[group] for group, _ in GROUPS)
+    counts["synth_cells"] = sum(1 for master in synth.values() if master.startswith(STANDARD))
+    counts["delay_ports"] = delay_ports
+    return counts, others
+
+
+# TABLES
+def list_table(title, heads, rows, widths):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
+    for row in [heads] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def paths(pairs, option):
+    found = {}
+    for pair in pairs:
+        level, _, path = pair.partition("=")
+        if not path:
+            fail(f"{option} {pair} is not LEVEL=PATH")
+        found[level] = path
+    return found
+
+
+def number(value):
+    return f"{value:,}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", nargs="+", required=True, help="LEVEL=COPIES for each level of the design")
+    parser.add_argument("--estimate", type=int, required=True, help="placed instances of the whole design")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--def", dest="layouts", nargs="*", default=[], help="LEVEL=DEF in place of the build folder's")
+    parser.add_argument("--synth", nargs="*", default=[], help="LEVEL=NETLIST in place of the build folder's")
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    layouts = paths(args.layouts, "--def")
+    netlists = paths(args.synth, "--synth")
+    lines = []
+    summary = []
+    whole = 0
+    for entry in args.level:
+        level, _, copies = entry.partition("=")
+        if not copies.isdigit() or int(copies) < 1:
+            fail(f"level {entry} is not LEVEL=COPIES")
+        counts, others = account(level,
+                                 netlists.pop(level, os.path.join(args.build, level, "synth", f"{level}.v")),
+                                 layouts.pop(level, os.path.join(args.build, level, "final", f"{level}.def")))
+        rows = [[label, number(counts[group])] for group, label in GROUPS]
+        rows.append(["**placed cells** (without fill, decap, tap and macros)", f"**{number(counts['placed'])}**"])
+        rows.append(["macros", number(counts["macros"])])
+        rows += [[label, number(counts[group])] for group, label in PHYSICAL]
+        lines += list_table(level, ["group", "instances"], rows, [70, 30])
+        if counts["delay_ports"]:
+            lines += [f"{number(counts['delay_ports'])} of the port buffers are delay cells.", ""]
+        if others:
+            more = " and more" if len(others) > SHOWN else ""
+            lines += [f"Not classified: {', '.join(others[:SHOWN])}{more}.", ""]
+        whole += int(copies) * counts["placed"]
+        summary.append([level, copies, number(counts["synth_cells"]), number(counts["placed"]),
+                        number(int(copies) * counts["placed"])])
+
+    if layouts or netlists:
+        fail(f"no level {' '.join(sorted(set(layouts) | set(netlists)))}")
+    difference = whole - args.estimate
+    lines += list_table("levels", ["level", "copies", "synthesized cells", "placed cells", "placed, all copies"],
+                        summary, [28, 10, 20, 20, 22])
+    lines += list_table("whole design", ["figure", "instances"],
+                        [["placed cells", number(whole)],
+                         ["specification estimate", number(args.estimate)],
+                         ["difference", f"{difference:+,} ({100 * difference / args.estimate:+.1f}%)"]], [70, 30])
+
+    text = "\n".join(lines)
+    print(text)
+    if args.report:
+        with open(args.report, "w") as report:
+            report.write(text + "\n")
+
+
+if __name__ == "__main__":
+    main()

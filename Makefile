@@ -44,11 +44,14 @@ early-top: quadrant-placed
 ci: model bench ci-quadrant early-top
 
 # SIGN-OFF
+# Whole runs write their figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record -j 12
+
 signoff-quadrant: quadrant
-	signoff run signoff/ccr_quadrant.toml --out build/signoff/ccr_quadrant
+	signoff run signoff/ccr_quadrant.toml $(SIGNOFF_FLAGS) --out build/signoff/ccr_quadrant
 
 signoff-top: top signoff-quadrant
-	signoff run signoff/ccr_top.toml --out build/signoff/ccr_top
+	signoff run signoff/ccr_top.toml $(SIGNOFF_FLAGS) --out build/signoff/ccr_top
 
 signoff: signoff-top
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final

@@ -23,6 +23,13 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "every register is a 32-bit word and other sizes get ERROR, so the byte address bits are not read; NONSEQ and SEQ are served alike, so only htrans[1] (a transfer or not) is read"
 
+# DECKS
+# The kit's extra DRC rules ran on this top's GDS at run t17 with no marker and took 2 h 42 min
+# of a 2 h 48 min run. They stay on for the quadrant, and the top leaves them out as a release
+# of over 10,000 cells does.
+[decks]
+extra_rules = false
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

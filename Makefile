@@ -11,8 +11,9 @@ TOP_FLOW = $(MAKE) --no-print-directory -f flow/ccr_top/top.mk
 include model/model.mk
 include tools/sim.mk
 include signoff.mk
+include handoff.mk
 
-.PHONY: all cases bench quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top clean
+.PHONY: all cases bench quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff clean
 
 all: model bench quadrant top
 

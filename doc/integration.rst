@@ -1,0 +1,535 @@
+Firebrick-CCR integration
+=========================
+
+Firebrick-CCR is handed to the chip as one hard block, ccr_top, with its four quadrants
+already merged into its layout and its netlists. The chip places it with its north edge
+towards the TDC front end and its south edge towards the AHB-Lite bus and the readout
+neighbour, and feeds its supply on TopMetal2. This note gives what the chip needs to place,
+power, clock and time the block. Ports and registers are described in Firebrick-CCR
+interface, and the derivation of every budget in Firebrick-CCR constraints.
+
+Figures are taken from the sign-off runs of the quadrant (q11) and the top (t17, on the
+layout of t16), from the project's own checks on the same layouts as the sign-off command
+extracted them (make own-checks CHECK_LAYOUT=final), and from make handoff on the top as
+rebuilt after t17 under the corner-scaled constraints. That top has not been signed off yet,
+so make handoff writes its views and their timing and then stops at the collection, as it
+must. Each table names its source, and each figure will be replaced from the same report after
+the next sign-off runs.
+
+Hand-off files
+--------------
+
+make handoff collects each level into build/handoff/LEVEL (HANDOFF_DIR sets the folder)
+once make signoff has run. Only the top's LEF and Liberty are written there. Everything else
+is copied from the final layouts and from the last sign-off run. A file that a sign-off run
+read must still be the file that it judged, and so must the quadrant's views from which the
+top's are written, or the target fails. The quadrant's files are included because the top's
+sign-off reads them. The chip needs only ccr_top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - file
+     - content
+     - made by
+   * - ccr_top.gds
+     - layout with the kit's cells, the SRAMs and the quadrants merged
+     - make top
+   * - ccr_top.def
+     - routed layout, the reference for the LEF check
+     - make top
+   * - ccr_top.lef
+     - abstract: outline, signal pins, supply pins and obstructions
+     - make handoff
+   * - ccr_top_slow.lib, ccr_top_typ.lib, ccr_top_fast.lib
+     - timing model, one session per corner, from the routed top with the flow's extraction
+     - make handoff
+   * - ccr_top_CORNER_latency.rpt
+     - clock latency of the top's own sinks in each view's session
+     - make handoff
+   * - ccr_top.v
+     - final netlist without physical cells
+     - make signoff-top
+   * - ccr_top_physical.v
+     - final netlist with the fill cells
+     - make top
+   * - ccr_top_pg.v
+     - power-aware netlist without physical cells
+     - make signoff-top
+   * - ccr_top_slow.spef, ccr_top_typ.spef, ccr_top_fast.spef
+     - the sign-off command's extraction at each corner, named as in ccr_top.v
+     - make signoff-top
+   * - ccr_top.sdc, ccr_top_shift.sdc
+     - constraints of the func and shift modes
+     - constraints/
+   * - ccr_top_views.rpt, ccr_top_view_timing.rpt
+     - the views checked against each other, and the Liberty against flat timing
+     - make handoff
+   * - manifest.tsv
+     - every file with the make target that made it, the commit (with -dirty for a changed
+       tree) and its sha256, headed by the verdict of each sign-off run read
+     - make handoff
+
+The flow writes no power-aware netlist of its own. ccr_top_pg.v is the one that the sign-off
+command writes from the final layout. The sign-off command's LVS compares the extracted GDS
+with the layout database and not with this netlist, which is handed off for the chip's own LVS
+and simulation. The SDC files
+source the sign-off command's helper (sdc.tcl) for at_mean_arrival and mean_clock_arrival,
+which count the port budgets from the mean clock arrival at the block's registers.
+
+scripts/check_views.py checks the views against each other before the manifest is written:
+the LEF's pins, their layers, their sides and every shape against the routed DEF, every
+routed layer against the LEF's obstructions, and the Liberty's pins, directions, clock pins
+and supply pins against the netlists' ports, the SDC's clocks and the LEF. It fails on any
+difference, and when it reads nothing from a file.
+
+Outline and pins
+----------------
+
+The block is 6,201.60 x 1,326.78 um (8,228,159 um2), with its origin at the lower left.
+Every signal pin is a 0.20 x 0.72 um rectangle at the edge, on Metal2 or Metal4, and
+neighbouring pins are at least 0.96 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - pins
+     - count
+     - edge
+     - position along the edge (um from the west corner)
+   * - ev_valid, ev_time
+     - 1,664
+     - north
+     - 21.02 to 6,179.42, above the channels that they feed
+   * - clk_core, ev_code_start
+     - 2
+     - north
+     - 3,100.22 and 3,101.18 (Metal2)
+   * - scan_in, scan_out
+     - 40
+     - south
+     - 863.42 to 5,524.22, in pairs along the edge
+   * - hclk, hresetn and the AHB-Lite slave, irq
+     - 89
+     - south
+     - 1,993.34 to 2,085.50
+   * - por_n, scan_mode, scan_en
+     - 3
+     - south
+     - 3,095.90 to 3,097.82
+   * - clk_rd, rdo_ready, rdo_valid, rdo_last, rdo_data
+     - 68
+     - south
+     - 4,124.06 to 4,188.38
+
+Keep-outs and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The LEF obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the block
+leaves no routing layer to the chip, and chip wires reach the pins from outside the edge. The
+block's own shapes come closest to its edge as follows:
+
+* the signal pins, which touch the north and south edges
+* the power ring on TopMetal1 and TopMetal2, 0.36 um inside the east and west edges and
+  1.90 um inside the north and south edges
+* the standard-cell rows, 15.36 um inside the east and west edges and 18.68 um inside the
+  north and south edges
+
+The chip keeps its own shapes on each layer at least the kit's spacing away from these. We
+ask for no halo beyond that. Abutment against chip wiring has not been checked.
+
+Supply
+------
+
+The supply pins VDD and VSS are the top's TopMetal2 straps. They run east to west over the
+whole width, from 0.36 um to 6,201.24 um, in pairs of 10 um straps 6 um apart every 60 um.
+The ring's two 5 um lines of each net are part of the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - shapes
+     - width
+   * - VDD
+     - TopMetal2
+     - 22 straps and 2 ring lines
+     - 10 um and 5 um
+   * - VSS
+     - TopMetal2
+     - 21 straps and 2 ring lines
+     - 10 um and 5 um
+
+The chip's TopMetal2 supply continues each strap across the east edge, the west edge or both.
+TopMetal2 is the kit's top layer and the straps of both nets alternate over the whole height,
+so no chip supply line can reach them from above or cross the block north to south. Inside
+the block the TopMetal2 straps reach the TopMetal1 grid and ring by vias, and each quadrant's
+supply pins (19 VDD and 20 VSS straps of TopMetal1, 4 um wide) are joined from the TopMetal2
+straps above by TopVia2 alone.
+
+On the testbench's workload the block draws 4 x 31.0 mW for the quadrants (q11) and 20.8 mW
+for the top's own logic and FIFO SRAMs (t17), 144.8 mW in all.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period, func / shift
+     - uncertainty, setup / hold
+   * - clk_core
+     - clk_core, north
+     - 7.5 ns / 40 ns
+     - 0.2 / 0.05 ns
+   * - hclk
+     - hclk, south
+     - 20 ns / clk_core in its place
+     - 0.5 / 0.05 ns
+   * - clk_rd
+     - clk_rd, south
+     - 10 ns / clk_core in its place
+     - 0.3 / 0.05 ns
+
+clk_core, hclk and clk_rd are unrelated. Each quadrant is clocked by its own root gate, a
+latch-based gating cell (u_gate_q0.u_cg to u_gate_q3.u_cg), on whose output the constraints
+define gclk_q0 to gclk_q3 as clk_core divided by 1. hclk and clk_rd reach their trees through
+the test clock muxes u_hclk_mux and u_clk_rd_mux, which pass clk_core in their place when
+scan_mode is 1.
+
+Insertion from the pin at each corner, as the hand-off Liberty gives it (min_clock_tree_path
+and max_clock_tree_path at a pin slew of 0, make handoff on the rebuilt top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - clk_core
+     - 4.432 to 4.919
+     - 2.786 to 3.109
+     - 1.892 to 2.117
+   * - hclk
+     - 0.903 to 0.954
+     - 0.595 to 0.628
+     - 0.418 to 0.443
+   * - clk_rd
+     - 2.306 to 2.389
+     - 1.450 to 1.504
+     - 0.989 to 1.031
+
+These figures are nominal, and the clk_core figures include the quadrants' own trees. On t16
+with the 5% derates at the slow corner, the own clock check read an insertion to every sink of
+5.006 ns on clk_core (partitions included), 1.165 ns on hclk and 2.704 ns on clk_rd, and a skew
+with common-path credit of 0.425, 0.098 and 0.128 ns. The constraints hold every pin of the
+block's clock trees to a transition of 0.22 ns at the slow corner and 0.15 ns at the typical
+and fast corners. The clock pins are timed as driven by sg13g2_buf_8, and a chip clock with
+slower edges at the pins is outside what was checked.
+
+The constraints assume two neighbours, whose clock trees are of the same library and follow
+the corner as ours does. Their figures hold at the slow corner and are scaled by s, 0.67 at
+the typical and 0.46 at the fast corner (Firebrick-CCR constraints, Neighbour clocks at each
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour figure
+     - slow
+     - typical
+     - fast
+   * - front end's launch, its clk_core insertion (ns)
+     - 5.100
+     - 3.417
+     - 2.346
+   * - readout neighbour's clk_rd insertion (ns)
+     - 2.700
+     - 1.809
+     - 1.242
+
+Port budgets
+------------
+
+Delays are in ns and count from the mean clock arrival at the block's registers of that
+clock (mean below), at each corner. Inputs are driven by sg13g2_buf_4 and clocks by
+sg13g2_buf_8, and every output carries 10 fF. The 5% early and late derates apply to cells
+and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 24 20 16
+
+   * - ports
+     - clock
+     - func, max
+     - func, min
+     - shift, max / min
+   * - ev_valid, ev_time, ev_code_start (in)
+     - clk_core
+     - 3.4 + 5.1 s - mean
+     - 0.4
+     - 10 / 0
+   * - hsel, haddr, htrans, hwrite, hsize, hwdata, hready, hresetn (in)
+     - hclk
+     - 10.0
+     - 0.0
+     - 10 / 0
+   * - hreadyout, hrdata, hresp, irq (out)
+     - hclk
+     - 10.0
+     - 0.0
+     - 10 / 0
+   * - rdo_data, rdo_valid, rdo_last (out)
+     - clk_rd
+     - 4.0
+     - mean - 2.7 s
+     - 10 / 0
+   * - rdo_ready (in)
+     - clk_rd
+     - 4.0 + 2.7 s - mean
+     - 0.0
+     - 10 / 0
+   * - scan_en, scan_in[17:0] (in), scan_out[17:0] (out)
+     - clk_core
+     - 3.75
+     - 0.0
+     - 10 / 0
+   * - scan_in[18] (in), scan_out[18] (out)
+     - hclk
+     - 10.0
+     - 0.0
+     - 10 / 0
+   * - scan_in[19] (in), scan_out[19] (out)
+     - clk_rd
+     - 5.0
+     - 0.0
+     - 10 / 0
+   * - por_n (in)
+     - none
+     - 7.5 to every synchronizer, clock latency ignored
+     - not checked
+     - the same
+
+In shift mode every budget counts against clk_core at 40 ns. The mean arrival is that of each
+corner, so the budgets follow the block's own tree wherever it lands.
+
+The Liberty against flat timing
+-------------------------------
+
+make handoff times the port paths of three interfaces through the top's Liberty and flat,
+with both netlists linked and the quadrant's extraction read under each copy, as the flat
+timing check does. Both sides take the SDC's clocks, case analysis, derates and output load,
+and each port is timed from a delay of 0 at its clock's edge. An input gives the setup time
+before the clock edge at the pin and the hold time after it (a negative setup time means the
+data may come after the edge), and an output its latest and earliest valid time after the
+edge. The flat side reads the same netlists and extraction that the views were written from,
+so the difference is that of the model alone. The table gives the worst port of each side and
+the largest difference on any one port (ccr_top_view_timing.rpt, make handoff on the rebuilt
+top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure (ns)
+     - corner
+     - flat
+     - Liberty
+     - largest difference
+   * - events (1,665)
+     - setup time
+     - slow
+     - -2.236
+     - -2.237
+     - -0.005
+   * - events
+     - hold time
+     - slow
+     - 3.705
+     - 3.710
+     - +0.005
+   * - events
+     - setup time
+     - fast
+     - -0.978
+     - -0.978
+     - -0.004
+   * - events
+     - hold time
+     - fast
+     - 1.605
+     - 1.609
+     - +0.004
+   * - rdo_* (66)
+     - latest, earliest valid
+     - slow
+     - 4.763, 3.936
+     - 4.766, 3.936
+     - +0.004, -0.003
+   * - rdo_*
+     - latest, earliest valid
+     - fast
+     - 2.016, 1.680
+     - 2.018, 1.680
+     - +0.002, -0.001
+   * - hrdata, hreadyout (33)
+     - latest, earliest valid
+     - slow
+     - 2.310, 1.415
+     - 2.313, 1.415
+     - +0.003, 0.000
+   * - hrdata, hreadyout
+     - latest, earliest valid
+     - fast
+     - 0.974, 0.622
+     - 0.974, 0.622
+     - 0.000, 0.000
+
+The Liberty follows flat timing within 5 ps on every port at both corners. The model's
+delays are nominal and its checks hold the derates, so the chip's own derates must act on cell
+delays alone (set_timing_derate -cell_delay), as they do in this comparison.
+The model writer leaves out path exceptions with -through or -to. In this SDC those are the
+crossings between the block's own clocks, which reach no port. por_n appears in the Liberty
+with setup arcs to all three clocks, from its 7.5 ns bound. It is asynchronous, and the chip
+should time it as the constraints do. haddr[0], haddr[1] and htrans[0] are not read and have
+no arc, and scan_mode has none, since the constraints hold it at 0.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - pin
+     - behaviour
+     - shortest assertion
+     - timing
+   * - por_n
+     - power-on reset, active low, asserted at any time and released through a two-flop
+       synchronizer in each of the seven clock domains
+     - 60 ns (three hclk cycles) with every clock running
+     - bound of 7.5 ns to every synchronizer, no hold check
+   * - hresetn
+     - AHB-Lite bus reset, asserted asynchronously and released on an hclk edge
+     - two hclk cycles
+     - an hclk input of 10 ns, recovery and removal checked at its flops
+
+Test
+----
+
+scan_mode and scan_en are 0 in function. With scan_mode at 1 the root gates are forced on,
+every reset synchronizer output is held released, and the test clock muxes pass clk_core
+into the hclk and clk_rd trees, so every chain shifts on the clk_core pin. scan_en selects
+shift. The shift clock is 25 MHz (40 ns) at clk_core, and the longest chain takes
+886 x 40 ns = 35.4 us to load. The chains below were traced by the own scan shift check on
+t16 and q11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - clock in function
+     - where
+   * - 0 to 15
+     - 813
+     - gclk_q0 to gclk_q3, four chains each
+     - u_quad0 (0 to 3) to u_quad3 (12 to 15)
+   * - 16, 17
+     - 639, 649
+     - clk_core
+     - top
+   * - 18
+     - 886
+     - hclk
+     - top
+   * - 19
+     - 388
+     - clk_rd
+     - top
+
+Power integrity
+---------------
+
+The specification allows 2.5% of static IR drop inside the block, shared as 1.5% in the
+quadrant and 1.0% at the top, because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - source
+   * - ccr_quadrant
+     - 1.5%
+     - 0.051% (0.615 mV) on the worse rail, 0.049% on VDD
+     - q11
+   * - ccr_top
+     - 1.0%
+     - 0.043% (0.519 mV, VSS)
+     - t17
+   * - block
+     - 2.5%
+     - 0.094%
+     - sum
+
+The block uses 0.094% of its 2.5%, which leaves 2.41% of its share unused. Each level is fed
+from ideal sources at its own supply pins, so the drop of the chip's grid up to the TopMetal2
+pins comes on top of these figures, and the quadrant's does not yet count the top's via
+points.
+
+What was checked
+----------------
+
+* The quadrant passes its whole sign-off run (q11), DRC, LVS, antenna and IR drop included.
+* The top's whole sign-off run (t17) passes every layout check. Its LVS and levels checks
+  were run again after q11 and pass. It missed setup at the fast corner by 0.041 ns on
+  ev_code_start, which the rebuilt top meets in a timing-only run (--only slack).
+* The own checks on t16 and q11 as the sign-off command extracted them: flat timing, clock
+  insertion and skew, scan shift through all 20 chains, control outputs known after reset,
+  TopMetal2 spacing and channel widths. Two figures stay open (below).
+* The hand-off views against each other (ccr_top_views.rpt, ccr_quadrant_views.rpt), and the
+  top's Liberty against flat timing (above).
+
+What was not checked
+--------------------
+
+* The IR drop of each level is fed from ideal sources at every supply pin, and the top counts
+  the quadrants' power only as their views state it.
+* The kit's stricter antenna deck, which shows diodes that the quadrant's LEF hides, was not
+  run on the top's GDS. The top puts a diode beside each of the 1,896 quadrant inputs and
+  beside each of the 406 cells that quadrant outputs drive.
+* Neither level has metal fill, and DRC did not check density.
+* The Liberty views carry the flow's single extraction at every corner. The SPEF files are
+  the sign-off command's, one for each corner.
+* The block was not abutted to chip wiring, and the chip's grid was not checked against the
+  TopMetal2 pins.
+
+Open items
+----------
+
+These stand in signoff/pending with their figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - figure and cause
+   * - flat timing, func, fast corner
+     - setup -0.040 ns from ev_code_start to u_ctrl.code_start_q and -0.019 ns to u_quad3 on
+       t16. The constraints of that layout held the front end's launch at 5.1 ns at every
+       corner, while our clk_core tree is 2.0 ns at the fast corner.
+   * - clk_rd insertion
+     - 2.704 ns against 2.7 ns at u_rst_rd.meta on t16 (2.638 ns on the flow's extraction)
+   * - top sign-off record
+     - the top's whole run was not repeated with --record

@@ -1,0 +1,140 @@
+# HAND-OFF
+# Both levels are collected from the final layouts and the last sign-off run, so make signoff
+# comes first. Only the top's LEF and Liberty and their timing against flat are made here.
+
+PYTHON ?= python3
+HANDOFF_DIR ?= build/handoff
+include tools/handoff.mk
+
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_PVT_slow = slow_1p08V_125C
+HANDOFF_PVT_typ = typ_1p20V_25C
+HANDOFF_PVT_fast = fast_1p32V_m40C
+HANDOFF_SRAM_PVT_slow = slow_1p08V_125C
+HANDOFF_SRAM_PVT_typ = typ_1p20V_25C
+HANDOFF_SRAM_PVT_fast = fast_1p32V_m55C
+HANDOFF_SIGNOFF = $(SIGNOFF_QUADRANT)/report.json $(SIGNOFF_TOP)/report.json
+
+# TOP'S TIMING AND LEF VIEWS
+# Written as the quadrant's are: one session a corner on the routed top with its extraction,
+# from an SDC without set_driving_cell, and the LEF in the slow corner's session.
+TOP_VIEW_DIR = $(HANDOFF_DIR)/views
+TOP_VIEW_DB = build/ccr_top/final/ccr_top.odb
+TOP_VIEW_SPEF = build/ccr_top/final/ccr_top.spef
+top_view_libs = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_PVT_$(1)).lib \
+                $(CHECK_SRAM_DIR)/lib/$(CHECK_SRAM)_$(HANDOFF_SRAM_PVT_$(1)).lib $(QUADRANT_VIEWS)/ccr_quadrant_$(1).lib
+
+# $(1): corner, $(2): more settings
+define top_view
+	@env NUM_CORES=$(HANDOFF_THREADS) DESIGN_NAME=ccr_top VIEW_CORNER=$(1) VIEW_LIB_FILES="$(call top_view_libs,$(1))" \
+	  STAGE_IN_DB=$(TOP_VIEW_DB) VIEW_SPEF=$(TOP_VIEW_SPEF) VIEW_SDC=$(TOP_VIEW_DIR)/ccr_top.sdc \
+	  VIEWS_DIR=$(TOP_VIEW_DIR) PLATFORM_DIR=$(CHECK_PLATFORM) $(2) $(HANDOFF_PNR_RUN) flow/common/views.tcl \
+	  > $(TOP_VIEW_DIR)/views_$(1).log 2>&1 || { tail -n 30 $(TOP_VIEW_DIR)/views_$(1).log; exit 1; }
+endef
+
+$(TOP_VIEW_DIR)/ccr_top.lef: $(TOP_VIEW_DB) $(TOP_VIEW_SPEF) constraints/ccr_top.sdc flow/common/views.tcl \
+                             $(foreach corner,$(HANDOFF_CORNERS),$(call top_view_libs,$(corner)))
+	@mkdir -p $(@D)
+	@echo "ccr_top: views from $(TOP_VIEW_DB)"
+	@sed '/set_driving_cell/d' constraints/ccr_top.sdc > $(@D)/ccr_top.sdc
+	$(call top_view,slow,VIEW_LEF=$@.tmp)
+	$(call top_view,typ)
+	$(call top_view,fast)
+	@mv $@.tmp $@
+
+# TOP'S VIEWS AGAINST FLAT TIMING
+# Port paths of three interfaces are timed through the Liberty and flat, at the slow and fast
+# corners. The flat side reads the same netlists and extraction that the views were written from,
+# so the difference is the model's alone.
+VIEW_TIMING_DIR = $(HANDOFF_DIR)/views/timing
+VIEW_TIMING_CORNERS = slow fast
+VIEW_TIMING_GROUPS = events clk_core in {ev_valid* ev_time* ev_code_start} \
+                     stream clk_rd out {rdo_data* rdo_valid rdo_last} \
+                     ahb hclk out {hrdata* hreadyout}
+VIEW_TIMING_NETLISTS = build/ccr_quadrant/final/ccr_quadrant.v build/ccr_top/final/ccr_top.v
+VIEW_TIMING_BLOCK_SPEF = build/ccr_quadrant/final/ccr_quadrant.spef
+VIEW_TIMING_REPORT = $(VIEW_TIMING_DIR)/ccr_top_view_timing.rpt
+
+# $(1): flat or view, $(2): corner, $(3): more settings
+define view_timing
+	@env VIEW_TIMING_SIDE=$(1) VIEW_TIMING_CORNER=$(2) VIEW_TIMING_OUT=$(VIEW_TIMING_DIR)/$(1)_$(2) \
+	  VIEW_TIMING_LIBS="$(CHECK_LIBS_$(2))" VIEW_TIMING_SDC=constraints/ccr_top.sdc \
+	  VIEW_TIMING_GROUPS='$(VIEW_TIMING_GROUPS)' FLAT_TOP=ccr_top $(3) $(HANDOFF_PNR_RUN) flow/ccr_top/view_timing.tcl \
+	  > $(VIEW_TIMING_DIR)/$(1)_$(2).log 2>&1 || { tail -n 20 $(VIEW_TIMING_DIR)/$(1)_$(2).log; exit 1; }
+endef
+
+$(VIEW_TIMING_DIR)/flat_%.ports: $(VIEW_TIMING_NETLISTS) $(VIEW_TIMING_BLOCK_SPEF) $(TOP_VIEW_SPEF) constraints/ccr_top.sdc \
+                                 flow/ccr_top/view_timing.tcl
+	@mkdir -p $(@D)
+	@echo "ccr_top: flat timing of the port paths at the $* corner"
+	$(call view_timing,flat,$*,FLAT_NETLISTS="$(VIEW_TIMING_NETLISTS)" FLAT_INSTANCES="u_quad0 u_quad1 u_quad2 u_quad3" \
+	  FLAT_BLOCK_SPEF=$(VIEW_TIMING_BLOCK_SPEF) FLAT_TOP_SPEF=$(TOP_VIEW_SPEF))
+
+$(VIEW_TIMING_DIR)/view_%.rpt: $(VIEW_TIMING_DIR)/flat_%.ports $(TOP_VIEW_DIR)/ccr_top.lef flow/ccr_top/view_timing.tcl
+	@echo "ccr_top: port paths through the $* view"
+	$(call view_timing,view,$*,VIEW_TIMING_MODEL=$(TOP_VIEW_DIR)/ccr_top_$*.lib VIEW_TIMING_FLAT=$<)
+
+.SECONDARY: $(VIEW_TIMING_CORNERS:%=$(VIEW_TIMING_DIR)/flat_%.ports) $(VIEW_TIMING_CORNERS:%=$(VIEW_TIMING_DIR)/view_%.rpt)
+
+$(VIEW_TIMING_REPORT): $(VIEW_TIMING_CORNERS:%=$(VIEW_TIMING_DIR)/view_%.rpt)
+	@awk 'FNR > 1 || NR == 1' $^ > $@
+	@cat $@
+
+# COLLECTION
+# Each item is the make target that writes the file, the file, and its name in the hand-off.
+# Netlists without physical cells and with supply pins, and the SPEF of each corner, are those
+# that the sign-off command wrote from the final layout.
+handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(1):$(2)/parasitics/$(HANDOFF_PVT_$(corner)).spef:$(3)_$(corner).spef)
+
+HANDOFF_ITEMS_ccr_quadrant = \
+  quadrant:build/ccr_quadrant/final/ccr_quadrant.gds:ccr_quadrant.gds \
+  quadrant:build/ccr_quadrant/final/ccr_quadrant.def:ccr_quadrant.def \
+  quadrant:$(QUADRANT_VIEWS)/ccr_quadrant.lef:ccr_quadrant.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),quadrant:$(QUADRANT_VIEWS)/ccr_quadrant_$(corner).lib:ccr_quadrant_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),quadrant:$(QUADRANT_VIEWS)/ccr_quadrant_$(corner)_latency.rpt:ccr_quadrant_$(corner)_latency.rpt) \
+  quadrant:build/ccr_quadrant/final/ccr_quadrant.v:ccr_quadrant_physical.v \
+  signoff-quadrant:$(SIGNOFF_QUADRANT)/layout/final.v:ccr_quadrant.v \
+  signoff-quadrant:$(SIGNOFF_QUADRANT)/layout/final.pg.v:ccr_quadrant_pg.v \
+  $(call handoff_spef,signoff-quadrant,$(SIGNOFF_QUADRANT),ccr_quadrant) \
+  source:constraints/ccr_quadrant.sdc:ccr_quadrant.sdc \
+  source:constraints/ccr_quadrant_shift.sdc:ccr_quadrant_shift.sdc
+
+HANDOFF_ITEMS_ccr_top = \
+  top:build/ccr_top/final/ccr_top.gds:ccr_top.gds \
+  top:build/ccr_top/final/ccr_top.def:ccr_top.def \
+  handoff:$(TOP_VIEW_DIR)/ccr_top.lef:ccr_top.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),handoff:$(TOP_VIEW_DIR)/ccr_top_$(corner).lib:ccr_top_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),handoff:$(TOP_VIEW_DIR)/ccr_top_$(corner)_latency.rpt:ccr_top_$(corner)_latency.rpt) \
+  handoff:$(VIEW_TIMING_REPORT):ccr_top_view_timing.rpt \
+  top:build/ccr_top/final/ccr_top.v:ccr_top_physical.v \
+  signoff-top:$(SIGNOFF_TOP)/layout/final.v:ccr_top.v \
+  signoff-top:$(SIGNOFF_TOP)/layout/final.pg.v:ccr_top_pg.v \
+  $(call handoff_spef,signoff-top,$(SIGNOFF_TOP),ccr_top) \
+  source:constraints/ccr_top.sdc:ccr_top.sdc \
+  source:constraints/ccr_top_shift.sdc:ccr_top_shift.sdc
+
+# The top's views read the quadrant's, which must be those that the top's sign-off judged.
+HANDOFF_READ_ccr_top = $(QUADRANT_VIEWS)/ccr_quadrant.lef $(foreach corner,$(HANDOFF_CORNERS),$(QUADRANT_VIEWS)/ccr_quadrant_$(corner).lib)
+
+# The views are checked against each other in the hand-off folder, and only then is the
+# manifest written. $(1): level
+define handoff_level
+	@echo "$(1): hand-off in $(HANDOFF_DIR)/$(1)"
+	@$(PYTHON) scripts/handoff.py collect --dir $(HANDOFF_DIR)/$(1) --item $(HANDOFF_ITEMS_$(1)) --signoff $(HANDOFF_SIGNOFF) \
+	  $(if $(HANDOFF_READ_$(1)),--read $(HANDOFF_READ_$(1)))
+	@cd $(HANDOFF_DIR)/$(1) && $(PYTHON) $(CURDIR)/scripts/check_views.py --lef $(1).lef --def $(1).def \
+	  --lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(1)_$(corner).lib) --netlist $(1).v $(1)_physical.v \
+	  --pg-netlist $(1)_pg.v --sdc $(1).sdc --report $(1)_views.rpt
+	@$(PYTHON) scripts/handoff.py manifest --dir $(HANDOFF_DIR)/$(1) --signoff $(HANDOFF_SIGNOFF) \
+	  --item $(HANDOFF_ITEMS_$(1)) handoff:$(HANDOFF_DIR)/$(1)/$(1)_views.rpt:$(1)_views.rpt
+endef
+
+handoff-ccr_quadrant:
+	$(call handoff_level,ccr_quadrant)
+
+handoff-ccr_top: $(TOP_VIEW_DIR)/ccr_top.lef $(VIEW_TIMING_REPORT)
+	$(call handoff_level,ccr_top)
+
+handoff: handoff-ccr_quadrant handoff-ccr_top
+
+.PHONY: handoff-ccr_quadrant handoff-ccr_top

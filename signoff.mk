@@ -79,6 +79,8 @@ FLAT_SDC_func = constraints/ccr_top.sdc
 FLAT_SDC_shift = constraints/ccr_top_shift.sdc
 FLAT_SCAN_EN_func = 0
 FLAT_SCAN_EN_shift = 1
+FLAT_ROLE_slow = slow
+FLAT_ROLE_fast = fast
 FLAT_SCRIPTS = scripts/flat_timing.tcl scripts/clock_tree.tcl
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
@@ -93,6 +95,7 @@ $(CHECK_DIR)/flat/%.done: $(LAYOUT_NETLISTS) $$(QUADRANT_SPEF_$$(call flat_corne
 	  FLAT_INSTANCES="u_quad0 u_quad1 u_quad2 u_quad3" FLAT_BLOCK_CLOCK=gclk \
 	  FLAT_BLOCK_SPEF=$(QUADRANT_SPEF_$(call flat_corner,$*)) FLAT_TOP_SPEF=$(TOP_SPEF_$(call flat_corner,$*)) \
 	  FLAT_SDC=$(FLAT_SDC_$(call flat_mode,$*)) FLAT_SCAN_EN=$(FLAT_SCAN_EN_$(call flat_mode,$*)) \
+	  FLAT_ROLE=$(FLAT_ROLE_$(call flat_corner,$*)) \
 	  $(CHECK_TIMER) scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
 	@touch $@
 

@@ -35,6 +35,7 @@ proc set_max_transition {args} {
 }
 
 set ::SCAN_EN $::env(FLAT_SCAN_EN)
+set ::SIGNOFF_ROLE $::env(FLAT_ROLE)
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]

@@ -275,6 +275,7 @@ foreach gate $gates quadrant $quadrants {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set drive_net [add_buffer clk_gate_[$quadrant getName] $trunk_cell $gate_net $x $y]
   move_loads $loads $drive_net
+  lappend ::clock_trunk_nets $gate_net
 }
 
 # QUADRANT RESET SYNCHRONIZERS

@@ -72,23 +72,29 @@ export ROUTE_ADJUST_METAL3 = 0.2
 
 # CLOCK TREE
 # The trunk is built by script (clock_trunk.tcl) and the builder adds the trees below its taps.
-# Trunk wires longer than a segment get a repeater. The quadrant leaves aim at 4.7 ns, close
-# to the front end's launch at 5.1 ns, because every nanosecond below it comes off the event
-# inputs' 3.8 ns. The 0.4 ns left covers the spread of the leaves and of their falling edges
-# under the cap of 5.1 ns. clk_rd is delayed so that its latest register stays under the readout
-# neighbour's 2.7 ns on the sign-off extraction, which reads about 0.07 ns more than the flow's.
+# Trunk wires longer than a segment get a repeater; at 800 um a shift line's repeater saw
+# 0.155 ns at the typical corner, over the clock-path limit. The quadrant leaves aim at 4.6 ns,
+# close to the front end's launch at 5.1 ns, because every nanosecond below it comes off the
+# event inputs' 3.8 ns. The 0.5 ns left covers the spread of the leaves and the derates under
+# the cap of 5.1 ns, which an aim of 4.7 ns missed by 3 ps on the sign-off extraction. clk_rd is
+# delayed so that its latest register stays under the readout neighbour's 2.7 ns on the
+# sign-off extraction, which reads about 0.15 ns over the flow's mean at this aim.
 export BUS_CLOCK_PORT = hclk
 export READ_CLOCK_PORT = clk_rd
 export CLOCK_ROOT_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_CELL = sg13g2_buf_8
 export CLOCK_DELAY_CELL = sg13g2_buf_2
-export CLOCK_TRUNK_SEGMENT = 800
+export CLOCK_TRUNK_SEGMENT = 600
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
-export CLOCK_LEAF_LATENCY = 4.7
-export READ_CLOCK_LATENCY = 2.35
+export CLOCK_LEAF_LATENCY = 4.6
+export READ_CLOCK_LATENCY = 2.40
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.1
-export CTS_MAX_SLEW = 0.15
+export CTS_MAX_SLEW = 0.1
+# The builder bounds slew at the registers only. Its upper levels crossed the 2.8 mm strip in
+# one wire and reached 0.27 ns at the slow corner on the sign-off extraction, over the 0.22 ns
+# clock-path limit, so a tree wire is cut at 300 um.
+export CTS_BUF_DISTANCE = 300
 # Hold into the FIFO SRAMs needs margin at the fast corner. Shift mode has port delays of its
 # own, so its hold is repaired under its SDC as well.
 export HOLD_SLACK_MARGIN = 0.1

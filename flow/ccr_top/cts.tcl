@@ -14,7 +14,7 @@ source flow/ccr_top/clock_trunk.tcl
 # the root gates stay as placed. Leaves drive eight pins at most, the fanout limit of the cells.
 set tree_roots [list clk_south_tap [[[$hclk_mux findITerm X] getNet] getName] [[[$rd_mux findITerm X] getNet] getName]]
 clock_tree_synthesis -clk_nets $tree_roots -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 
 # BALANCE
 source flow/ccr_top/clock_balance.tcl

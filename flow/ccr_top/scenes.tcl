@@ -1,9 +1,7 @@
 # FAST CORNER'S BUDGETS
-# Sign-off counts the port budgets from each corner's own mean arrival, and the flow's two
-# corners share one reading of the SDC at the slow corner's. For the reports a third scene
-# times the fast libraries under a reading at the fast corner's budgets, where the event
-# inputs get less time and the stream outputs must hold until the neighbour's 2.7 ns. Repair
-# does not run with it, because hold repair then broke setup at the slow corner by 2 ns.
+# The flow's two corners share one reading of the SDC at the slow corner's budgets. For the
+# reports a third scene times the fast libraries under the fast corner's own reading, as
+# sign-off times that corner. Repair does not run with it.
 set ::budget_corner slow
 read_sdc -mode func $::env(SDC_FILE)
 set_mode func

@@ -11,6 +11,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f flow/ccr_top/top.mk
 include model/model.mk
 include tools/sim.mk
 include signoff.mk
+include tests/rtl_checks.mk
 include handoff.mk
 
 .PHONY: all cases bench quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff clean
@@ -42,7 +43,7 @@ early-top: quadrant-placed
 	$(TOP_FLOW) synth
 	signoff run signoff/ccr_top.toml --early build/ccr_top/synth/ccr_top.v --out build/signoff/ccr_top.early
 
-ci: model bench ci-quadrant early-top
+ci: model bench rtl-checks ci-quadrant early-top
 
 # SIGN-OFF
 # Whole runs write their figures to runs/signoff.csv.

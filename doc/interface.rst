@@ -147,6 +147,31 @@ From 8 pairs up every SPAD has at least two neighbours, so a count of 4 can be r
 6 or 7 pairs an end SPAD (0, 3, 4 or 7) has one neighbour and reaches at most 2, and the
 rate table must then not use k above 2.
 
+At 8 pairs the pairs form a ring (0-1-2-3-7-6-5-4-0), so every SPAD has exactly two
+neighbours and a count of 0 to 4. This cycle contributes at most 2 and the cycle before at
+most 2, which gives each k the following reach when ZONE_CFG and RATE_LVL are programmed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - counts accepted
+     - neighbour events needed within W
+   * - 2
+     - 2, 3, 4
+     - any two, of this cycle or the cycle before
+   * - 3
+     - 3, 4
+     - both neighbours in one of the two cycles and one of them in the other
+   * - 4
+     - 4
+     - both neighbours in this cycle and in the cycle before
+
+k = 3 and k = 4 therefore accept nothing in a cycle that carries ev_code_start, nor from a
+burst with nothing in the cycle before. For example, when all eight SPADs of a zone fire
+once within 1 LSB with W = 4 and nothing in the cycle before, every count is 2. k = 2 then
+accepts all eight (four enter the queue and four are drops), and k = 3 or 4 accepts none.
+
 Histograms
 ----------
 

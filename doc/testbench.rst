@@ -89,12 +89,13 @@ Runs
      - the estimator with counts set exactly on or one above the thresholds: a zone with few
        singles and drops one above DROP_THR goes to level 3, a zone with singles and drops on
        RATE_THR2 and DROP_THR stays at level 2, and one with singles on RATE_THR1 at level 1;
-       the first cycles in RUN after a restart; a second RESTART during a restart; a STOP
-       during CLEAR
+       the first cycle in RUN after a restart of u_quad2 alone and of all four quadrants in
+       one write; a second RESTART during a restart; a STOP during CLEAR
    * - +test=limits
      - a saturated bin with a full queue, back-to-back and one-apart hits to one word, W = 1, 63
        and 0, k = 4 reached only by an end SPAD (DR-8), k code 3, two lone events rejected at
-       k = 2 (R2-2), times that wrap, BIN_SHIFT 3, ZONE_ACT
+       k = 2 (R2-2), times that wrap, BIN_SHIFT 3, ZONE_ACT, eight SPADs within 1 LSB at
+       k = 2, 3 and 4 (RV-1)
    * - +test=stream
      - a stall in mid-dump that the gap absorbs, a stall past the gap (OVERRUN and the late
        frame), a stuttering ready, ENABLE cleared while the next frame waits for the dump and a
@@ -133,8 +134,18 @@ last 512 cycles of the frame has a bin of its own. After the restart the first c
 finds the queue empty and counts 4, and every later cycle counts 1. The testbench finds that
 cycle from the bins, checks that no cycle after it is missing, and checks that it lies after
 the QCMD write, no later than the STATUS read that first showed RUN, and within the
-specification's 270 cycles of the request. In the run it is 157 cycles after the request and
-19 before the STATUS read.
+specification's 270 cycles of the request.
+
+The cycle is also held to 156 or 157 cycles after the step at the end of the QCMD write.
+The five hclk cycles of staging take 13 or 14 clk_core steps, depending on the phase of
+hclk against clk_core, and 143 cycles follow: four to take the command, STOP for 2, RESET
+for 7, CLEAR for 128 and two to enter RUN and accept. These are the restart budget of the
+implementation plan and the STOP and RESET durations that the interface note gives for
+STATUS, so a STOP or RESET of another length moves the cycle out of the window.
++test=control probes u_quad2 alone in frame 4 and restarts all four quadrants in one write
+in frame 7, with zone 1 of each as the probe. In the run every probe lies 157 cycles after
+the request and 19 before the STATUS read. The other six hclk phases that +seed selects,
+run on copies of the case, give 156 or 157.
 
 DR-8 at eight pairs. The first eight pairs form a ring, so SPAD 0 has SPADs 1 and 4 as its
 only neighbours. In +test=limits zone 3 has SPADs 0, 1 and 4 valid at one time every cycle
@@ -142,6 +153,13 @@ with k = 4. SPAD 0 counts 4 (both neighbours in this cycle and the last), SPADs 
 2, so only the end SPAD is accepted. Every cycle but the code starts adds one to its bin
 (64,890 in the long frame). Below 8 pairs SPAD 0 would count at most 2 and the bin would
 stay empty.
+
+RV-1 at eight pairs. On the ring every SPAD has two neighbours, so a burst with nothing in
+the cycle before counts at most 2. In frame 2 of +test=limits all eight SPADs of zones 0 to
+2 fire every fourth cycle at 0x2A0 or 0x2A1 with W = 4, and the zones use k = 2, 3 and 4.
+Every count is 2, so zone 0 accepts all eight, queues four and drops four (513 and 511 in
+bins 160 and 161, 1,024 drops over the frame), and zones 1 and 2 stay empty. The model's
+self-test has the same case at each k (test_ring_counts).
 
 Figures
 -------
@@ -175,25 +193,163 @@ Running
 The sign-off command builds the testbench in Verilator and runs every entry of design.json:
 ``signoff run signoff/ccr_top.toml --only lock,design,bench``. ``make sim`` runs the same
 entries in the four-state simulator, with its own random start for the two resets runs.
-tools/ says which simulator that is. Together the runs take about 12 s in Verilator.
+tools/ says which simulator that is. Together the runs take about 11 s in Verilator.
+``make -f tests/rtl_checks.mk rtl-checks`` runs them again in Verilator with the checks on
+internal signals described below. The four-state simulator has no target for these checks
+yet, and they were run in it by hand with the file list of ``make sim``.
+
+Checks on internal signals
+--------------------------
+
+The sign-off command's testbench must not reach inside the design, and its mutants are
+simulated on a flattened netlist in which the RTL's internal names are gone. A check on an
+internal signal therefore cannot sit in tb/ccr_tb.sv and cannot count towards the mutant
+scores. tests/ccr_rtl_tb.sv holds such checks instead. It instantiates the pin testbench
+unchanged and samples the RTL halfway through each clk_core cycle, from the release of
+power-on reset. It is built on the RTL alone, so the gate-level runs of the pin testbench
+are not affected. A failed check prints a BENCH FAIL line with the quadrant and the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - check
+     - rule
+   * - clock off in STOP
+     - gclk_q has no edge at the end of a cycle in which the quadrant is in STOP
+   * - STOP and RESET
+     - RESET follows two cycles of STOP after the controller takes a RESTART, and CLEAR
+       follows seven cycles of RESET. The quadrant reset request is asserted in the first
+       four cycles of RESET and at no other time.
+   * - reset synchronizer
+     - the quadrant's synchronized reset is asserted in the first six cycles of RESET and
+       released in the seventh and in every other state
+   * - reset empties the pipeline
+     - while the quadrant reset is asserted, the update queues, valid_1 and valid_2 of every
+       histogram pipeline and cfg_acc_q are zero
+   * - CLEAR writes every word
+     - the four zones write word pairs 0 to 127 in order, together, before RUN. No clear
+       write happens in RUN or RESET, and ctl_clear_done is high only in the last cycle of
+       CLEAR and the cycle after it.
+   * - dump reads by pair
+     - in RUN a dump read of pair p at the quadrant pins reads zones 2p and 2p+1 only, one
+       cycle later
+   * - no idle SRAM reads
+     - port A of a zone's SRAM is enabled only for a clear write, a dump read or an update
+   * - slot lost at once
+     - a dump read in flight at a quadrant outside RUN marks its slot lost in the next cycle
+
+All nine runs pass with these checks in Verilator and in the four-state simulator. Each
+check was seen to fail on a bad input, a copy of the RTL with one change made by hand and
+built in a scratch folder. Most of the changes are those of the survivors below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - bad input
+     - runs failing
+     - first message
+   * - u_quad0 root gate test pin inverted (top 12)
+     - 4 of 9
+     - gclk toggled at the end of a cycle in STOP
+   * - u_rst_q1 output stuck released (top 16)
+     - 9 of 9
+     - reset synchronizer output 1 in state 2, RESET cycle 0
+   * - u_quad3 zone 2 queue without reset (top 26)
+     - 1 of 9
+     - queues 0f00 ... while in reset (+test=workload)
+   * - cfg_acc_q without reset (quadrant 2)
+     - 6 of 9
+     - queues 0000, update pipeline 00, accumulate 1 while in reset
+   * - zone 1 valid_2 without reset (quadrant 110)
+     - 6 of 9
+     - queues 0000, update pipeline 20, accumulate 0 while in reset
+   * - zone 0 port A always enabled (quadrant 91)
+     - 9 of 9
+     - SRAM port A enabled in zones 0001 with no clear, dump read or update
+   * - pair-1 reads of zone 0 or zone 1 (quadrant 101, 105)
+     - 9 of 9
+     - zones 1101 (1110) read for a dump read 1 of pair 1
+   * - zone 0 clear past ctl_clear_done (quadrant 109)
+     - 9 of 9
+     - clear write in zones 0001 only
+   * - STOP of 8 cycles and RESET of 5 in u_quad0 (top 97)
+     - 4 of 9
+     - RESET entered after 8 cycles of STOP from the RESTART, expected 2
+   * - STOP of 6 cycles in u_quad3 (top 103)
+     - 5 of 9
+     - RESET entered after 6 cycles of STOP from the RESTART, expected 2
+   * - clear index skips pair 64
+     - 9 of 9
+     - clear wrote word pair 65, expected 64
+   * - ctl_clear_done falls a cycle late
+     - 9 of 9
+     - ctl_clear_done high outside the end of CLEAR
+   * - ctl_clear_done rises after 127 writes
+     - 9 of 9
+     - ctl_clear_done high outside the end of CLEAR
+   * - slot marked lost a cycle late
+     - 2 of 9
+     - dump read in flight outside RUN did not mark the slot lost
+
+The last four are not survivors. The check on the lost slot cannot meet top mutant 0 (see
+below), so a slot marked lost one cycle late in every case stands in for it.
 
 Surviving mutants
 -----------------
 
-The bars are met at both levels (top: 26 of 30 general and 18 of 20 control; quadrant: 29
-of 30 and 15 of 20). We read each survivor and found none that the pins can show:
+The mutants were run with ``signoff run CONFIG --only lock,design,bench,coverage,mutants``
+at both levels with the default draw, before and after the restart window, the
+all-quadrant probe in +test=control and the RV-1 frame in +test=limits were added.
 
-* the readout's first in-flight tag, whose loss the second tag covers one cycle later;
-* u_quad0's root gate test pin inverted, which keeps the clock running in STOP and changes
-  only power;
-* a quadrant reset synchronizer stuck released, a queue, cfg_acc_q or valid_2 without
-  reset: the RESET state clocks seven cycles with accumulation off, which drains the
-  pipeline, and CLEAR then rewrites every word;
-* the controller's step counter bits, which change STOP from 2 to 6 cycles or RESET from 7
-  to 5, below what STATUS polling (about every 11 cycles) resolves;
-* idle port A reads, pair-1 dump reads that also re-read and re-clear words of zones 0 and 1
-  already cleared in the same slot, and CLEAR running one or two cycles into RUN over words
-  0 to 3 before any update reaches the SRAM.
+.. list-table::
+   :header-rows: 1
 
-The exact first cycle in RUN and the two- and seven-cycle STATUS durations cannot be
-checked from the pins; the probe zone in +test=control bounds the first cycle instead.
+   * - level
+     - draw
+     - before
+     - after
+   * - top
+     - general
+     - 26 of 30
+     - 26 of 30
+   * - top
+     - control
+     - 18 of 20
+     - 20 of 20
+   * - quadrant
+     - general
+     - 29 of 30
+     - 29 of 30
+   * - quadrant
+     - control
+     - 15 of 20
+     - 15 of 20
+
+The restart window catches top mutants 97 and 103, step counter bits of the controller
+that make STOP 8 cycles and RESET 5 (u_quad0) and STOP 6 cycles (u_quad3). Both fail
++test=control at frame 7 with the first accepted cycle 161 cycles after the request.
+
+The rest cannot be shown at the pins, and each stays a survivor of the sign-off runs. All
+but one are caught by the checks on internal signals:
+
+* Top 12 inverts the test pin of u_quad0's root gate, so the clock runs in STOP, which
+  changes only power (clock off in STOP).
+* Top 16 holds u_rst_q1's output released, and top 26, quadrant 2 and quadrant 110 take
+  the reset from a queue, cfg_acc_q or valid_2. RESET still clocks seven cycles with
+  accumulation off, which drains the pipeline, and CLEAR then rewrites every word (reset
+  synchronizer, reset empties the pipeline).
+* Quadrant 91 adds idle port A reads that no output uses (no idle SRAM reads).
+* Quadrant 101 and 105 make pair-1 dump reads also read and clear words of zone 0 or 1,
+  which were cleared earlier in the same slot with no update since (dump reads by pair).
+* Quadrant 109 runs zone 0's clear one cycle into RUN over word pair 0, before any update
+  reaches the SRAM (CLEAR writes every word).
+
+Top mutant 0 drops the first in-flight tag from the readout's slot-loss watch. The lost bit
+can then come late only if a quadrant leaves RUN in exactly the cycle after the last read
+of its slot was issued, and that read followed a pause of the issue. The second tag sets
+the bit one cycle later, still two cycles before the read reaches the FIFO, so no output
+changes. The check on the lost slot would see the late bit, but no run produces that cycle,
+which needs the command crossing and a stalled stream aligned to one clk_core cycle, and the
+mutant stays listed.

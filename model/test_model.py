@@ -6,7 +6,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.ccr_model import (  # noqa: E402
-    PAIRS, CcrModel, Config, neighbors, split_dump, zone_accept,
+    PAIRS, CcrModel, Config, neighbor_counts, neighbors, split_dump, zone_accept,
 )
 
 ALL_RUN = (True, True, True, True)
@@ -378,6 +378,25 @@ def test_neighbor_pairs():
             check(f"NEIGHBOR_PAIRS {bad} refused", False)
         except ValueError:
             check(f"NEIGHBOR_PAIRS {bad} refused", True)
+
+
+def test_ring_counts():
+    # RV-1: all eight SPADs within 1 LSB in one cycle, none in the cycle before, W = 4
+    times = {spad: 100 + (spad in (1, 3, 4, 6)) for spad in range(8)}
+    valid = [1] * 8
+    time = [times[spad] for spad in range(8)]
+    counts = neighbor_counts(valid, time, [0] * 8, [0] * 8, False, 4, 8)
+    check("ring, every count 2", counts == [2] * 8, counts)
+
+    for kcode, wanted in ((0, set(range(8))), (1, set()), (3, set())):
+        model = running(neighbor_pairs=8, zone_w=[4] * 16, zone_k=[kcode] * 16)
+        accepted = cycle(model, zone_events(6, times))
+        k = min(kcode + 2, 4)
+        check(f"ring, k {k}", accepted == {48 + spad for spad in wanted}, sorted(accepted))
+        if wanted:
+            check("ring, k 2 queues four and drops four",
+                  model.occupancy[6] == 4 and model.drops[6] == 4,
+                  (model.occupancy[6], model.drops[6]))
 
 
 def test_config_checked():

@@ -57,3 +57,9 @@ localparam int DUMP_RD_LIMIT = 2100;
 localparam int RESTART_LIMIT = 1000;  // bench timeout; the specification's 270 is a figure
 localparam int RESTART_TARGET = 270;
 localparam int RESTART_JITTER = 12;   // STATUS polling and the snapshot crossing
+
+// First accepted cycle after a restart, counted from the step at the end of its QCMD write.
+// Five hclk cycles of staging take 13 or 14 steps by phase, and 143 more follow: four to
+// take the command, STOP 2, RESET 7, CLEAR 128 and two to enter RUN and accept.
+localparam int RESTART_FIRST_MIN = 156;
+localparam int RESTART_FIRST_MAX = 157;

@@ -78,6 +78,12 @@ function automatic void check_probe(input int frame, input int quadrant);
     fail($sformatf("frame %0d: u_quad%0d first accepted %0d cycles after its restart request",
                    frame, quadrant, first - restart_write_step[quadrant]));
   end
+  if (first - restart_write_step[quadrant] < RESTART_FIRST_MIN
+      || first - restart_write_step[quadrant] > RESTART_FIRST_MAX) begin
+    fail($sformatf("frame %0d: u_quad%0d first accepted %0d cycles after its restart request, expected %0d to %0d",
+                   frame, quadrant, first - restart_write_step[quadrant], RESTART_FIRST_MIN,
+                   RESTART_FIRST_MAX));
+  end
 endfunction
 
 function automatic void take_beat(input logic [63:0] data, input logic last);

@@ -274,8 +274,8 @@ class Case:
     def stop_in_clear(self, step, quadrant, delay, polls):
         self.op(step, OP_STOP_CLEAR, quadrant, delay | polls << 16)
 
-    def probe(self, index, quadrant, zone):
-        self.epoch.probes[index] = (quadrant, zone)
+    def probe(self, index, quadrants, zone):
+        self.epoch.probes[index] = (tuple(quadrants), zone)
 
     # SIMULATION
     def build(self):
@@ -371,9 +371,10 @@ class Case:
             accumulation = end - start
             word = frame.number | flags << 16
             if index in epoch.probes:
-                quadrant, zone = epoch.probes[index]
-                self._check_probe(number, windows[quadrant], start, end)
-                classes[quadrant] = PROBE
+                quadrants, zone = epoch.probes[index]
+                for quadrant in quadrants:
+                    self._check_probe(number, windows[quadrant], start, end)
+                    classes[quadrant] = PROBE
                 word |= zone << 48
             for quadrant, kind in enumerate(classes):
                 word |= kind << (20 + 3 * quadrant)
@@ -1035,7 +1036,7 @@ def control(tuned=None):
     case.profile(end(3) + 100, 1 << 8 | 1 << 10 | 1 << 11, QUIET)
     case.profile(end(3) + 100, 1 << 9, profile(density=16, mask=0, mode=3))
     case.qcmd(end(4) - 400, restart(2))
-    case.probe(4, 2, 1)
+    case.probe(4, (2,), 1)
     # a second RESTART of u_quad0 early and late in the CLEAR of the first, after its slot
     case.restart_twice(end(4) + 900, restart(0), 0)
     case.restart_twice(end(4) + 1700, restart(0), 80)
@@ -1045,6 +1046,14 @@ def control(tuned=None):
     # slot in the gap after frame 6 must clear them all
     case.stop_in_clear(start(5) + 300, 3, 40, 40)
     case.qcmd(end(6) + 200, restart(3))
+
+    # frame 7: all four quadrants restarted in one write, with zone 1 of each as the probe, so
+    # that the first cycle in RUN of every quadrant is seen
+    probes = 1 << 1 | 1 << 5 | 1 << 9 | 1 << 13
+    case.profile(end(6) + 100, 0xFFFF & ~probes, QUIET)
+    case.profile(end(6) + 100, probes, profile(density=16, mask=0, mode=3))
+    case.qcmd(end(7) - 400, restart(0) | restart(1) | restart(2) | restart(3))
+    case.probe(7, (0, 1, 2, 3), 1)
     case.end(start(8) + 3200)
     return case
 
@@ -1141,7 +1150,23 @@ def limits():
     second = long_end + gap_codes * P
     for index, zone in enumerate((0, 9, 15)):
         case.read_act(second + 100 + 16 * index, zone)
-    case.end(second + 16 * P + 3200)
+
+    # frame 2 (RV-1): all eight SPADs within 1 LSB every fourth cycle with W = 4, so that at 8
+    # pairs every count is 2; k = 2 accepts all eight (four queued, four dropped) and k = 3
+    # or 4 none
+    step = case.registers(second + 200, {
+        ZONE_CFG + 0: zone_cfg(4, 2),
+        ZONE_CFG + 4: zone_cfg(4, 3),
+        ZONE_CFG + 8: zone_cfg(4, 4),
+        HIST: 0,
+    })
+    case.commit(step)
+    ring = profile(density=16, mask=1, mode=2, base=0x2A0, gate=3)
+    case.profile(second + 16 * P + 100, 0x7, ring)
+    third = second + (16 + gap_codes) * P
+    for index, zone in enumerate((0, 1, 2)):
+        case.read_act(third + 100 + 16 * index, zone)
+    case.end(third + 16 * P + 3200)
     return case
 
 

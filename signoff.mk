@@ -262,8 +262,15 @@ check-tm2:
 check-channels:
 	$(PYTHON) flow/scripts/check_channels.py --def $(TOP_DEF) --lef $(QUADRANT_VIEWS)/ccr_quadrant.lef
 
+# QUADRANT SUPPLY FEED POINTS
+# The quadrant's drop is fed at the top's TopMetal2 vias, listed in its sign-off configuration.
+check-quadrant-sources:
+	$(PYTHON) flow/scripts/quadrant_sources.py --def $(TOP_DEF) --lef $(QUADRANT_VIEWS)/ccr_quadrant.lef \
+	  --check signoff/ccr_quadrant.toml
+
 # ALL
-OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-scan-shift check-reset-x check-tm2 check-channels
+OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-scan-shift check-reset-x check-tm2 check-channels \
+             check-quadrant-sources
 
 own-checks:
 	@status=0; failed=""; \

@@ -49,6 +49,11 @@ unreadable line, a crash) fails too.
      - width of the channels between neighbouring quadrants
      - 40 um
      - check_channels.py (top flow)
+   * - check-quadrant-sources
+     - the quadrant's supply feed points in its sign-off configuration against the top's
+       TopMetal2 vias over every quadrant copy
+     - the same points
+     - quadrant_sources.py (top flow)
 
 The limits are the specification's (Targets). The clock limits are typed once, in the
 ``CLOCK_INSERTION`` and ``CLOCK_SKEW`` variables of signoff.mk.
@@ -226,6 +231,16 @@ name. ``CELL_DEF`` and ``CELL_SYNTH`` take LEVEL=PATH in place of the build fold
 seen to fail on a copy of the quadrant's DEF with one component line removed, and to count one
 other instance when a hold buffer was renamed.
 
+Quadrant supply feed points
+---------------------------
+
+The quadrant's static drop is judged at its own sign-off, and the chip's supply reaches it only
+through the top's TopMetal2 straps. Its sign-off configuration therefore lists as power sources
+the vias that the top's grid puts onto the quadrant's TopMetal1 pins (304 on VDD, 320 on VSS),
+which flow/scripts/quadrant_sources.py generates from the routed top's DEF. The check runs the
+same script with ``--check`` and fails where the list differs from the top that was built, where
+the copies of the quadrant get different points, or where the DEF has no via over a copy.
+
 Bad inputs
 ----------
 
@@ -258,6 +273,10 @@ Each check has been seen to fail on an input kept in tests/cases:
    * - xcheck_no_reset.args
      - check-reset-x
      - ``make check-reset-x XCHECK_ARGS=+no_reset``
+   * - signoff/ccr_top.toml
+     - check-quadrant-sources
+     - ``flow/scripts/quadrant_sources.py --def D --lef L --check signoff/ccr_top.toml``, a
+       configuration with no feed points, fails on both supplies
 
 ccr_top_clock_slew.sdc reads the top's SDC and then sets 0.02 ns on clk_core and the quadrant
 clocks, which no clock pin can meet. With 0.3 ns in its place, the func session on layout t16

@@ -161,6 +161,45 @@ The figures are from the project's own checks (make own-checks CHECK_LAYOUT=fina
 sign-off's slack, clocks and electrical checks, each run with --only on its own output
 folder. The whole runs that followed are listed in runs.csv.
 
+Whole runs from a clean checkout
+--------------------------------
+
+Each run cloned the commit into an empty folder, linked build/ to an empty folder, and ran
+``make signoff`` (8 threads for the flow, 12 for the sign-off command).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - quadrant
+     - top
+     - own checks
+     - time
+   * - c1
+     - b1d91e2
+     - PASS
+     - FAIL on the record item only (a pending row whose miss was gone)
+     - not reached
+     - 25 min
+   * - c2
+     - 35dd44e
+     - PASS
+     - PASS, setup +0.977 ns, hold +0.105 ns
+     - 7 of 7
+     - 25 min
+   * - r1
+     - 4831d6e
+     - PASS
+     - PASS, setup +0.670 ns, hold +0.076 ns
+     - 8 of 8, then make handoff
+     - 24 min
+
+c1 built the same top as the incremental t18, to the last digit. r1 built the same top as the
+incremental t20, while c2, whose flow inputs match r1's, came out different (0.977 against
+0.670 ns of setup). c2 ran while other sessions loaded the machine. We have not found which
+step differs, so the top is not known to rebuild bit for bit.
+
 Not checked
 -----------
 

@@ -27,3 +27,10 @@ t15,ccr_top,ECO and GDS (fast budget scene in repair),10599,6488324,81.57,-1.89,
 t16,ccr_top,ECO and GDS (slew and load margins),10599,6459250,81.21,0.15,0.000,0.11,28,0,ccr_top_t11_corner_budgets.rst
 t17,ccr_top,whole sign-off of t16 (FAIL: fast setup -0.041 ns; structure; lvs and levels wait on the quadrant's PASS; record),10686,6459250,81.21,-0.041,-0.098,0.072,,0,ccr_top_signoff.rst
 q11,ccr_quadrant,whole sign-off of q10 after the configuration fix (PASS),16944,764756,52.19,0.167,0.000,0.066,1,0,ccr_quadrant_signoff.rst
+q12,ccr_quadrant,whole sign-off with the event budget per corner and clock-path slew limits (PASS; working tree),16944,764863,52.19,0.841,0.000,0.078,0,0,ccr_top_t18_corner_scaling.rst
+t18,ccr_top,ECO and GDS (neighbour clocks per corner; root gate drivers); slack and clocks with --only,10633,6481477,81.49,0.829,0.000,0.018,,0,ccr_top_t18_corner_scaling.rst
+t19,ccr_top,ECO and GDS (root gate nets untouched); slack and clocks with --only,10633,,81.29,0.548,0.000,0.099,,0,ccr_top_t18_corner_scaling.rst
+t20,ccr_top,ECO and GDS (tree wires cut at 300 um; leaves at 4.6 ns); slack and clocks with --only; own checks pass,10633,,81.31,0.670,0.000,0.076,,0,ccr_top_t18_corner_scaling.rst
+c1,both,make signoff from a clean checkout of b1d91e2 (quadrant PASS; top FAIL only on a stale pending row),10633,6481477,81.49,0.829,0.000,0.018,,0,ccr_top_t18_corner_scaling.rst
+c2,both,make signoff from a clean checkout of 35dd44e (SIGNOFF PASS at both levels; own checks 7 of 7),10633,6456677,81.17,0.977,0.000,0.105,,0,ccr_top_t18_corner_scaling.rst
+r1,both,release 1.0: make signoff and make handoff from a clean checkout of 4831d6e (SIGNOFF PASS at both levels; own checks 8 of 8),10633,6467447,81.31,0.670,0.000,0.076,,0,ccr_top_t18_corner_scaling.rst

@@ -218,7 +218,7 @@ no limit, so own-checks does not run it. Each instance falls in the first group 
    * - repair buffers, setup
      - rebuffer<n>
    * - repair buffers, slew, load and fanout
-     - load_slew<n>, max_cap<n> and fanout<n>
+     - load_slew<n>, max_cap<n>, fanout<n> and wire<n> (long wires)
    * - rebuilt logic, setup
      - remap<n>, the gates with which setup repair rebuilds cones of logic
 

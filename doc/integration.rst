@@ -8,13 +8,12 @@ neighbour, and feeds its supply on TopMetal2. This note gives what the chip need
 power, clock and time the block. Ports and registers are described in Firebrick-CCR
 interface, and the derivation of every budget in Firebrick-CCR constraints.
 
-Figures are taken from the sign-off runs of the quadrant (q11) and the top (t17, on the
-layout of t16), from the project's own checks on the same layouts as the sign-off command
-extracted them (make own-checks CHECK_LAYOUT=final), and from make handoff on the top as
-rebuilt after t17 under the corner-scaled constraints. That top has not been signed off yet,
-so make handoff writes its views and their timing and then stops at the collection, as it
-must. Each table names its source, and each figure will be replaced from the same report after
-the next sign-off runs.
+Every figure is taken from release run r1 (release 1.0), built from commit 4831d6e in a clean
+clone. That run took both levels to GDS, ran the sign-off command on each with --record, ran
+the project's own checks on the final layouts as the sign-off command extracted them
+(make signoff), and then collected the hand-off (make handoff). Each table names the report
+that it was read from. The manifests give the commit as 4831d6e-dirty, because the run itself
+redraws the two layout pictures under doc/img and writes its figures to runs/signoff.csv.
 
 Hand-off files
 --------------
@@ -134,7 +133,7 @@ block's own shapes come closest to its edge as follows:
 * the signal pins, which touch the north and south edges
 * the power ring on TopMetal1 and TopMetal2, 0.36 um inside the east and west edges and
   1.90 um inside the north and south edges
-* the standard-cell rows, 15.36 um inside the east and west edges and 18.68 um inside the
+* the standard-cell rows, 15.36 um inside the east and west edges and 18.90 um inside the
   north and south edges
 
 The chip keeps its own shapes on each layer at least the kit's spacing away from these. We
@@ -170,8 +169,10 @@ the block the TopMetal2 straps reach the TopMetal1 grid and ring by vias, and ea
 supply pins (19 VDD and 20 VSS straps of TopMetal1, 4 um wide) are joined from the TopMetal2
 straps above by TopVia2 alone.
 
-On the testbench's workload the block draws 4 x 31.0 mW for the quadrants (q11) and 20.8 mW
-for the top's own logic and FIFO SRAMs (t17), 144.8 mW in all.
+On the testbench's workload at the typical corner the block draws 146.0 mW in r1. The
+quadrants take 4 x 31.02 mW and the top's own logic and FIFO SRAMs 21.91 mW (power_mw and
+macro_power_mw in each level's report.json). Glitch power is left out, because the activity
+comes from a simulation without cell delays.
 
 Clocks
 ------
@@ -198,12 +199,46 @@ Clocks
 
 clk_core, hclk and clk_rd are unrelated. Each quadrant is clocked by its own root gate, a
 latch-based gating cell (u_gate_q0.u_cg to u_gate_q3.u_cg), on whose output the constraints
-define gclk_q0 to gclk_q3 as clk_core divided by 1. hclk and clk_rd reach their trees through
-the test clock muxes u_hclk_mux and u_clk_rd_mux, which pass clk_core in their place when
-scan_mode is 1.
+define gclk_q0 to gclk_q3 as clk_core divided by 1. A trunk buffer after each gate drives the
+quadrant's gclk pin. hclk and clk_rd reach their trees through the test clock muxes
+u_hclk_mux and u_clk_rd_mux, which pass clk_core in their place when scan_mode is 1.
 
-Insertion from the pin at each corner, as the hand-off Liberty gives it (min_clock_tree_path
-and max_clock_tree_path at a pin slew of 0, make handoff on the rebuilt top):
+The port budgets count from the mean clock arrival at each clock's registers. The sign-off runs
+of r1 read these means at every corner (clock_arrival_* in report.json, in ns). At the top they
+cover the top's own registers only, and the quadrant's gclk is measured from the quadrant's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - clk_core
+     - 4.471
+     - 2.815
+     - 1.937
+   * - gclk_q0 to gclk_q3
+     - 4.555 to 4.571
+     - 2.842 to 2.852
+     - 1.926 to 1.933
+   * - hclk
+     - 0.989
+     - 0.633
+     - 0.437
+   * - clk_rd
+     - 2.430
+     - 1.517
+     - 1.028
+   * - gclk, inside the quadrant
+     - 0.853
+     - 0.543
+     - 0.367
+
+The hand-off Liberty of r1 gives the insertion from the pin at each corner as below. Each
+range runs from the smaller of the rise and fall min_clock_tree_path to the larger of the rise
+and fall max_clock_tree_path, at a pin slew of 0 (ccr_top_slow.lib, ccr_top_typ.lib and
+ccr_top_fast.lib). The figures are nominal.
 
 .. list-table::
    :header-rows: 1
@@ -213,25 +248,55 @@ and max_clock_tree_path at a pin slew of 0, make handoff on the rebuilt top):
      - typical (ns)
      - fast (ns)
    * - clk_core
-     - 4.432 to 4.919
-     - 2.786 to 3.109
-     - 1.892 to 2.117
+     - 4.332 to 4.701
+     - 2.734 to 3.012
+     - 1.877 to 2.022
    * - hclk
-     - 0.903 to 0.954
-     - 0.595 to 0.628
-     - 0.418 to 0.443
+     - 0.872 to 0.986
+     - 0.557 to 0.634
+     - 0.381 to 0.431
    * - clk_rd
-     - 2.306 to 2.389
-     - 1.450 to 1.504
-     - 0.989 to 1.031
+     - 2.322 to 2.526
+     - 1.460 to 1.610
+     - 0.991 to 1.077
 
-These figures are nominal, and the clk_core figures include the quadrants' own trees. On t16
-with the 5% derates at the slow corner, the own clock check read an insertion to every sink of
-5.006 ns on clk_core (partitions included), 1.165 ns on hclk and 2.704 ns on clk_rd, and a skew
-with common-path credit of 0.425, 0.098 and 0.128 ns. The constraints hold every pin of the
-block's clock trees to a transition of 0.22 ns at the slow corner and 0.15 ns at the typical
-and fast corners. The clock pins are timed as driven by sg13g2_buf_8, and a chip clock with
-slower edges at the pins is outside what was checked.
+The own clock check walks the whole block flat at the slow corner with the 5% derates, the
+quadrants' trees included. On r1 it read the following (clock_tree.rpt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - insertion (ns)
+     - limit (ns)
+     - skew with common-path credit (ns)
+     - limit (ns)
+   * - clk_core
+     - 14,338
+     - 4.998
+     - 5.1
+     - 0.523
+     - 0.7
+   * - hclk
+     - 886
+     - 1.068
+     - none
+     - 0.121
+     - 0.6
+   * - clk_rd
+     - 390
+     - 2.654
+     - 2.7
+     - 0.178
+     - 0.6
+
+The constraints hold every pin of the block's clock trees to a transition of 0.22 ns at the
+slow corner and 0.15 ns at the typical and fast corners. On r1 the worst pin of the top is
+0.203, 0.149 and 0.113 ns at the three corners (clk_shift_hclk_line_1_buf/A), and the worst
+pin of the quadrant is 0.191, 0.122 and 0.093 ns (clock_slew.rpt). Note that the top keeps
+only about 1 ps at the typical corner. The clock pins are timed as driven by
+sg13g2_buf_8, and a chip clock with slower edges at the pins is outside what was checked.
 
 The constraints assume two neighbours, whose clock trees are of the same library and follow
 the corner as ours does. Their figures hold at the slow corner and are scaled by s, 0.67 at
@@ -253,6 +318,10 @@ corner):
      - 2.700
      - 1.809
      - 1.242
+
+The scaling assumes that our own trees scale no slower than the neighbours'. On r1 the mean
+arrival of clk_core falls to 0.630 of its slow figure at the typical corner and 0.433 at the
+fast corner, and that of clk_rd to 0.624 and 0.423, all below s.
 
 Port budgets
 ------------
@@ -318,7 +387,29 @@ and nets.
      - the same
 
 In shift mode every budget counts against clk_core at 40 ns. The mean arrival is that of each
-corner, so the budgets follow the block's own tree wherever it lands.
+corner, so the budgets follow the block's own tree wherever it lands. On r1 the budgets that
+depend on the corner come to the following delays in ns, as each sign-off session applied them
+(effective.sdc of the func mode at each corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - events, max
+     - rdo_data, rdo_valid, rdo_last, min
+     - rdo_ready, max
+   * - slow
+     - 4.029
+     - -0.270
+     - 4.270
+   * - typical
+     - 4.002
+     - -0.292
+     - 4.292
+   * - fast
+     - 3.809
+     - -0.214
+     - 4.214
 
 The Liberty against flat timing
 -------------------------------
@@ -331,8 +422,7 @@ before the clock edge at the pin and the hold time after it (a negative setup ti
 data may come after the edge), and an output its latest and earliest valid time after the
 edge. The flat side reads the same netlists and extraction that the views were written from,
 so the difference is that of the model alone. The table gives the worst port of each side and
-the largest difference on any one port (ccr_top_view_timing.rpt, make handoff on the rebuilt
-top).
+the largest difference on any one port (ccr_top_view_timing.rpt of r1).
 
 .. list-table::
    :header-rows: 1
@@ -346,55 +436,56 @@ top).
    * - events (1,665)
      - setup time
      - slow
-     - -2.236
-     - -2.237
+     - -2.372
+     - -2.372
      - -0.005
    * - events
      - hold time
      - slow
-     - 3.705
-     - 3.710
+     - 3.733
+     - 3.738
      - +0.005
    * - events
      - setup time
      - fast
-     - -0.978
-     - -0.978
+     - -1.068
+     - -1.068
      - -0.004
    * - events
      - hold time
      - fast
-     - 1.605
-     - 1.609
+     - 1.624
+     - 1.628
      - +0.004
    * - rdo_* (66)
      - latest, earliest valid
      - slow
-     - 4.763, 3.936
-     - 4.766, 3.936
-     - +0.004, -0.003
+     - 5.014, 4.080
+     - 5.019, 4.080
+     - +0.005, -0.003
    * - rdo_*
      - latest, earliest valid
      - fast
-     - 2.016, 1.680
-     - 2.018, 1.680
-     - +0.002, -0.001
+     - 2.120, 1.735
+     - 2.122, 1.735
+     - +0.002, -0.002
    * - hrdata, hreadyout (33)
      - latest, earliest valid
      - slow
-     - 2.310, 1.415
-     - 2.313, 1.415
-     - +0.003, 0.000
+     - 2.330, 1.416
+     - 2.331, 1.416
+     - +0.001, 0.000
    * - hrdata, hreadyout
      - latest, earliest valid
      - fast
-     - 0.974, 0.622
-     - 0.974, 0.622
+     - 0.962, 0.601
+     - 0.963, 0.601
      - 0.000, 0.000
 
-The Liberty follows flat timing within 5 ps on every port at both corners. The model's
-delays are nominal and its checks hold the derates, so the chip's own derates must act on cell
-delays alone (set_timing_derate -cell_delay), as they do in this comparison.
+The Liberty follows flat timing within 5 ps on every port at both corners. The typical
+corner and the other ports were not compared. The model's delays are nominal and its checks
+hold the derates, so the chip's own derates must act on cell delays alone
+(set_timing_derate -cell_delay), as they do in this comparison.
 The model writer leaves out path exceptions with -through or -to. In this SDC those are the
 crossings between the block's own clocks, which reach no port. por_n appears in the Liberty
 with setup arcs to all three clocks, from its 7.5 ns bound. It is asynchronous, and the chip
@@ -430,7 +521,7 @@ every reset synchronizer output is held released, and the test clock muxes pass 
 into the hclk and clk_rd trees, so every chain shifts on the clk_core pin. scan_en selects
 shift. The shift clock is 25 MHz (40 ns) at clk_core, and the longest chain takes
 886 x 40 ns = 35.4 us to load. The chains below were traced by the own scan shift check on
-t16 and q11.
+r1 (chains.rpt).
 
 .. list-table::
    :header-rows: 1
@@ -467,48 +558,85 @@ quadrant and 1.0% at the top, because the drops of the two levels add.
 
    * - level
      - share
-     - measured
-     - source
+     - worse rail
+     - other rail
    * - ccr_quadrant
      - 1.5%
-     - 0.051% (0.615 mV) on the worse rail, 0.049% on VDD
-     - q11
+     - 0.046% (0.550 mV, VDD)
+     - 0.037% (0.447 mV, VSS)
    * - ccr_top
      - 1.0%
-     - 0.043% (0.519 mV, VSS)
-     - t17
+     - 0.041% (0.492 mV, VSS)
+     - 0.035% (0.423 mV, VDD)
    * - block
      - 2.5%
-     - 0.094%
-     - sum
+     - 0.087%
+     - sum of the worse rails
 
-The block uses 0.094% of its 2.5%, which leaves 2.41% of its share unused. Each level is fed
-from ideal sources at its own supply pins, so the drop of the chip's grid up to the TopMetal2
-pins comes on top of these figures, and the quadrant's does not yet count the top's via
-points.
+The figures are from the ir check of each level's sign-off run in r1. The block uses 0.087% of
+its 2.5%, which leaves 2.41% unused. The quadrant is fed from ideal sources at the 304 VDD and
+320 VSS vias by which the top's TopMetal2 straps reach its TopMetal1 pins, and the top at its
+own TopMetal2 pin shapes (24 VDD, 23 VSS). The drop of the chip's grid up to those pins comes
+on top of these figures.
 
 What was checked
 ----------------
 
-* The quadrant passes its whole sign-off run (q11), DRC, LVS, antenna and IR drop included.
-* The top's whole sign-off run (t17) passes every layout check. Its LVS and levels checks
-  were run again after q11 and pass. It missed setup at the fast corner by 0.041 ns on
-  ev_code_start, which the rebuilt top meets in a timing-only run (--only slack).
-* The own checks on t16 and q11 as the sign-off command extracted them: flat timing, clock
-  insertion and skew, scan shift through all 20 chains, control outputs known after reset,
-  TopMetal2 spacing and channel widths. Two figures stay open (below).
-* The hand-off views against each other (ccr_top_views.rpt, ccr_quadrant_views.rpt), and the
-  top's Liberty against flat timing (above).
+Both levels pass their whole sign-off runs in r1 (SIGNOFF PASS), with DRC, LVS, antenna, IR
+drop, power, equivalence, the gate-level testbench and timing in both modes at the slow,
+typical and fast corners among the checks. The quadrant passed 28 checks and the top 29. The
+rest had nothing to judge and were not applicable (lock, frozen, rebuilt, faults and record at
+both levels, and levels at the quadrant, which holds no hardened block).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst setup (ns)
+     - worst hold (ns)
+     - utilization
+   * - ccr_quadrant
+     - 0.841, func, slow
+     - 0.078, shift, fast
+     - 52.19%
+   * - ccr_top
+     - 0.670, func, slow
+     - 0.076, func, fast
+     - 81.31%
+
+The top's utilization counts the quadrants as macros. Besides sign-off, we checked:
+
+* all eight own checks on the r1 layouts as the sign-off command extracted them (make
+  own-checks CHECK_LAYOUT=final). Flat timing has no negative slack in either mode at the slow
+  and fast corners (worst setup 0.670 ns, worst hold 0.075 ns). Clock insertion, skew and slew
+  are as given under Clocks. A pattern passes through all 20 scan chains, and the control
+  outputs are never unknown after reset on the RTL, the synthesized and the layout netlists.
+  TopMetal2 keeps its spacing, the channels are 29.76 um wide, and the quadrant's supply feed
+  points match the top's vias (304 VDD, 320 VSS).
+* the hand-off views against each other (ccr_top_views.rpt and ccr_quadrant_views.rpt, both
+  VIEWS PASS), and the top's Liberty against flat timing (above).
 
 What was not checked
 --------------------
 
-* The IR drop of each level is fed from ideal sources at every supply pin, and the top counts
-  the quadrants' power only as their views state it.
+* The sign-off runs were made with --record and not with the sign-off command's --release
+  option, whose bar is that nothing may be open.
+* The kit's extra DRC rules were left out at the top, as the sign-off command does for a
+  release of over 10,000 cells. They ran on the quadrant, and on the top's GDS last at run t17,
+  with no marker.
+* Neither level has metal fill, and DRC did not check density.
+* DRC and LVS take the kit's SRAM as a black box. At the top they also take the quadrant as a
+  black box, which passed in its own run.
 * The kit's stricter antenna deck, which shows diodes that the quadrant's LEF hides, was not
   run on the top's GDS. The top puts a diode beside each of the 1,896 quadrant inputs and
-  beside each of the 406 cells that quadrant outputs drive.
-* Neither level has metal fill, and DRC did not check density.
+  beside each of the 408 cells that quadrant outputs drive.
+* The IR drop of each level is fed from ideal sources (Power integrity), and the top counts
+  each quadrant with the 31.02 mW of the quadrant's own run.
+* Equivalence and the comparison with the RTL hold scan_en and scan_mode at 0, so the scan_out
+  ports are not compared there. The scan shift check covers the chains.
+* The crossings check reads structure only. Gray coding, pulse widths and the stability of the
+  held data are left to the testbench, and the por_n crossing is listed with its reason and
+  not verified.
 * The Liberty views carry the flow's single extraction at every corner. The SPEF files are
   the sign-off command's, one for each corner.
 * The block was not abutted to chip wiring, and the chip's grid was not checked against the
@@ -517,19 +645,20 @@ What was not checked
 Open items
 ----------
 
-These stand in signoff/pending with their figures:
+signoff/pending is empty. Both levels pass sign-off at every corner in r1 and all eight own
+checks pass, so no miss is listed. The three items that stood there before r1 are closed:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - item
-     - figure and cause
+     - r1
    * - flat timing, func, fast corner
-     - setup -0.040 ns from ev_code_start to u_ctrl.code_start_q and -0.019 ns to u_quad3 on
-       t16. The constraints of that layout held the front end's launch at 5.1 ns at every
-       corner, while our clk_core tree is 2.0 ns at the fast corner.
+     - setup +2.595 ns from ev_code_start into the quadrants (flat_timing.rpt), with the
+       neighbour clocks scaled by corner. The top's worst setup at the fast corner in sign-off
+       is +2.577 ns.
    * - clk_rd insertion
-     - 2.704 ns against 2.7 ns at u_rst_rd.meta on t16 (2.638 ns on the flow's extraction)
+     - 2.654 ns against 2.7 ns
    * - top sign-off record
-     - the top's whole run was not repeated with --record
+     - the top's whole run was made with --record

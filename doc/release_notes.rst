@@ -15,7 +15,7 @@ Contents
 * The flow from RTL to GDS (flow/, with the tool layer in tools/), the sign-off configurations
   and locked limits (signoff/), and the project's own checks (signoff.mk, scripts/).
 * The hand-off views that ``make handoff`` collects into build/handoff/LEVEL/, listed in
-  doc/integration.rst.
+  the integration notes (Hand-off files).
 
 Release run
 -----------
@@ -87,5 +87,5 @@ Known limitations
 * Two clean builds of the same flow inputs gave different top layouts (c2 and r1). Both pass
   sign-off. The cause has not been found, so a rebuild is not guaranteed to reproduce the
   released GDS bit for bit.
-* Mutants that no pin test can show stay listed in doc/testbench.rst with their reasons.
+* Mutants that no pin test can show stay listed in the testbench notes (Surviving mutants) with their reasons.
 * No miss stands in signoff/pending.

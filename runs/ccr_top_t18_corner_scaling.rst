@@ -18,7 +18,7 @@ Fix
 ---
 
 * Both neighbour figures hold at the slow corner and scale by a clock-buffer chain's delay
-  against slow (0.67 typical, 0.46 fast), derived in doc/constraints.rst. The interface delays
+  against slow (0.67 typical, 0.46 fast), derived in the constraints notes (Neighbour clocks at each corner). The interface delays
   stay unscaled. The fast-budget hold pass is removed from the top's ECO.
 * The quadrant's event budget takes the top's event wiring and gclk insertion per corner from
   the routed top (finding RV-2).

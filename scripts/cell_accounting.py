@@ -36,7 +36,7 @@ NAMED = [
     ("port", re.compile(r"^(input|output)\d+$")),
     ("hold", re.compile(r"^hold\d+$")),
     ("setup", re.compile(r"^rebuffer\d+$")),
-    ("electrical", re.compile(r"^(load_slew|max_cap|fanout)\d+$")),
+    ("electrical", re.compile(r"^(load_slew|max_cap|fanout|wire)\d+$")),
     ("remap", re.compile(r"^remap\d+$")),
 ]
 SHOWN = 8

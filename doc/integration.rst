@@ -619,8 +619,9 @@ The top's utilization counts the quadrants as macros. Besides sign-off, we check
 What was not checked
 --------------------
 
-* The sign-off runs were made with --record and not with the sign-off command's --release
-  option, whose bar is that nothing may be open.
+* The sign-off runs of make signoff were made with --record. On the same build each level was
+  then signed off once more with the sign-off command's --release option, whose bar is that
+  nothing may be open, and both passed.
 * The kit's extra DRC rules were left out at the top, as the sign-off command does for a
   release of over 10,000 cells. They ran on the quadrant, and on the top's GDS last at run t17,
   with no marker.

@@ -30,6 +30,14 @@ sign-off command. It took 24 minutes and ended with exit status 0.
    SIGNOFF PASS ccr_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
    own checks: all 8 pass
 
+On the same build the sign-off command was then run once more on each level with --release,
+whose bars fail any open item and which compare the figures with runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS ccr_quadrant: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
 The lock item is not applicable in a checkout outside the project's workspace, which holds
 the locked limits. The limits files in signoff/ are the locked ones: the lock check passed on
 both levels in the workspace at the same commit (--only lock).

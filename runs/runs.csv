@@ -34,3 +34,4 @@ t20,ccr_top,ECO and GDS (tree wires cut at 300 um; leaves at 4.6 ns); slack and 
 c1,both,make signoff from a clean checkout of b1d91e2 (quadrant PASS; top FAIL only on a stale pending row),10633,6481477,81.49,0.829,0.000,0.018,,0,ccr_top_t18_corner_scaling.rst
 c2,both,make signoff from a clean checkout of 35dd44e (SIGNOFF PASS at both levels; own checks 7 of 7),10633,6456677,81.17,0.977,0.000,0.105,,0,ccr_top_t18_corner_scaling.rst
 r1,both,release 1.0: make signoff and make handoff from a clean checkout of 4831d6e (SIGNOFF PASS at both levels; own checks 8 of 8),10633,6467447,81.31,0.670,0.000,0.076,,0,ccr_top_t18_corner_scaling.rst
+r1r,both,sign-off with --release on the build of r1 (SIGNOFF PASS at both levels),10633,6467447,81.31,0.670,0.000,0.076,,0,ccr_top_t18_corner_scaling.rst

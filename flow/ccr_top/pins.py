@@ -88,7 +88,7 @@ south_layers = os.environ.get("PIN_LAYERS_SOUTH", "Metal2 Metal4").split()
 feeds = {}
 for name, pins in netlist.instances(body, "ccr_quadrant").items():
     x0 = plan["quadrants"][name][0]
-    for pin in {re.sub(r"\[\d+\]$", "", p) for p in quad_pins}:
+    for pin in sorted({re.sub(r"\[\d+\]$", "", p) for p in quad_pins}):
         for bit, net in netlist.pin_nets(pins, pin, bus_width(quad_pins, pin)):
             if net in port_bits:
                 layer, x, y = quad_pins[bit]

@@ -172,7 +172,7 @@ $(ROUTE_DB): $(STAMPS)/route.hash
 eco: $(FINAL_DB)
 
 $(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/common/eco.tcl flow/common/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
+	$(call stamp,$(ROUTE_DB) flow/common/eco.tcl flow/common/eco_nets.tcl flow/common/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
 	  flow/common/report_stage.tcl flow/common/check_supply.tcl flow/common/route_adjust.tcl \
 	  flow/scripts/summary.py flow/scripts/drc_count.py)
 

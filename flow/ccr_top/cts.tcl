@@ -37,6 +37,6 @@ check_placement -verbose
 source flow/common/check_supply.tcl
 
 estimate_parasitics -placement
-source flow/ccr_top/report_stage.tcl
+source flow/common/report_stage.tcl
 source flow/ccr_top/report_clocks.tcl
 source flow/common/save.tcl

@@ -16,10 +16,8 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # CELLS BEFORE THE ECO
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+source flow/common/eco_nets.tcl
+set before [eco_snapshot $block]
 
 # REPAIR
 remove_fillers
@@ -46,28 +44,13 @@ foreach inst $locked {
 }
 
 # NETS TO ROUTE AGAIN
-# The wires of every net on a new, resized or moved cell are removed, and the router
-# draws them again from the updated guides.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
+set touched [eco_touched_nets $block $before]
+foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength [dict keys $touched]] nets to route again"
+puts "eco: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # ROUTE
@@ -89,5 +72,5 @@ write_spef $::env(STAGE_OUT).spef
 read_spef $::env(STAGE_OUT).spef
 source flow/ccr_top/scenes.tcl
 read_spef $::env(STAGE_OUT).spef
-source flow/ccr_top/report_stage.tcl
+source flow/common/report_stage.tcl
 source flow/ccr_top/report_clocks.tcl

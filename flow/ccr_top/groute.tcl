@@ -38,6 +38,6 @@ source flow/common/check_supply.tcl
 
 # REPORTS ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-source flow/ccr_top/report_stage.tcl
+source flow/common/report_stage.tcl
 source flow/ccr_top/report_clocks.tcl
 source flow/common/save.tcl

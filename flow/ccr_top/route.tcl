@@ -29,5 +29,5 @@ write_spef $::env(STAGE_OUT).spef
 read_spef $::env(STAGE_OUT).spef
 source flow/ccr_top/scenes.tcl
 read_spef $::env(STAGE_OUT).spef
-source flow/ccr_top/report_stage.tcl
+source flow/common/report_stage.tcl
 source flow/ccr_top/report_clocks.tcl

@@ -139,7 +139,7 @@ cts: $(CTS_DB)
 
 $(STAMPS)/cts.hash: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) flow/ccr_top/cts.tcl flow/ccr_top/clock_trunk.tcl flow/ccr_top/clock_balance.tcl \
-	  flow/ccr_top/report_clocks.tcl flow/ccr_top/report_stage.tcl flow/ccr_top/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
+	  flow/ccr_top/report_clocks.tcl flow/common/report_stage.tcl flow/ccr_top/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
 	  flow/common/check_supply.tcl flow/ccr_top/route_adjust.tcl flow/scripts/summary.py)
 
 $(CTS_DB): $(STAMPS)/cts.hash
@@ -154,7 +154,7 @@ groute: $(GROUTE_DB)
 
 $(STAMPS)/groute.hash: $(CTS_DB) FORCE
 	$(call stamp,$(CTS_DB) flow/ccr_top/groute.tcl flow/ccr_top/quadrant_antennas.tcl flow/ccr_top/hold_modes.tcl \
-	  $(HOLD_MODE_SDC_FILES) flow/ccr_top/report_stage.tcl flow/ccr_top/report_clocks.tcl flow/common/check_supply.tcl \
+	  $(HOLD_MODE_SDC_FILES) flow/common/report_stage.tcl flow/ccr_top/report_clocks.tcl flow/common/check_supply.tcl \
 	  flow/ccr_top/route_adjust.tcl flow/scripts/summary.py)
 
 $(GROUTE_DB): $(STAMPS)/groute.hash
@@ -169,7 +169,7 @@ $(GROUTE_DB): $(STAMPS)/groute.hash
 route: $(ROUTE_DB)
 
 $(STAMPS)/route.hash: $(GROUTE_DB) FORCE
-	$(call stamp,$(GROUTE_DB) flow/ccr_top/route.tcl flow/ccr_top/scenes.tcl flow/ccr_top/report_stage.tcl flow/ccr_top/report_clocks.tcl \
+	$(call stamp,$(GROUTE_DB) flow/ccr_top/route.tcl flow/ccr_top/scenes.tcl flow/common/report_stage.tcl flow/ccr_top/report_clocks.tcl \
 	  flow/ccr_top/hold_modes.tcl $(HOLD_MODE_SDC_FILES) flow/common/check_supply.tcl flow/ccr_top/route_adjust.tcl \
 	  flow/scripts/summary.py flow/scripts/drc_count.py)
 
@@ -187,8 +187,8 @@ $(ROUTE_DB): $(STAMPS)/route.hash
 eco: $(FINAL_DB)
 
 $(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/ccr_top/eco.tcl flow/ccr_top/scenes.tcl flow/ccr_top/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
-	  flow/ccr_top/report_stage.tcl flow/ccr_top/report_clocks.tcl flow/common/check_supply.tcl \
+	$(call stamp,$(ROUTE_DB) flow/ccr_top/eco.tcl flow/common/eco_nets.tcl flow/ccr_top/scenes.tcl flow/ccr_top/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
+	  flow/common/report_stage.tcl flow/ccr_top/report_clocks.tcl flow/common/check_supply.tcl \
 	  flow/ccr_top/route_adjust.tcl flow/scripts/summary.py flow/scripts/drc_count.py)
 
 $(FINAL_DB): override NUM_CORES = $(ROUTE_CORES)

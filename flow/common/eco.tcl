@@ -15,17 +15,8 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # CELLS BEFORE THE ECO
-set before {}
-set former_nets {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict lappend former_nets [$inst getName] [$net getName]
-    }
-  }
-}
+source flow/common/eco_nets.tcl
+set before [eco_snapshot $block]
 
 # REPAIR
 remove_fillers
@@ -52,39 +43,13 @@ foreach inst $locked {
 }
 
 # NETS TO ROUTE AGAIN
-# The wires of every net on a new, resized, moved or removed cell are removed, and the
-# router draws them again from the updated guides.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name nets} $former_nets {
-  if {[$block findInst $name] ne "NULL"} {
-    continue
-  }
-  foreach net_name $nets {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL"} {
-      dict set touched $net_name $net
-    }
-  }
-}
-foreach net [dict values $touched] {
+set touched [eco_touched_nets $block $before]
+foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength [dict keys $touched]] nets to route again"
+puts "eco: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # ROUTE

@@ -33,20 +33,35 @@ proc corner_slack {side scene} {
 }
 
 # SLACK BY CORNER AND MODE
+# The top adds a report scene that times the fast libraries under the fast corner's budgets.
 set out [open $reports/${stage}_slack.rpt w]
-foreach scene {slow fast} {
+set scenes {slow fast}
+if {[info exists ::fast_budget_scene]} {
+  lappend scenes $::fast_budget_scene
+}
+foreach scene $scenes {
   foreach {side check} {max setup min hold} {
     lassign [corner_slack $side $scene] worst total failing
     puts $out "$check $scene wns $worst tns $total failing $failing"
   }
 }
+
+# Hold under each other mode's SDC with scan_en held as sign-off holds it, and the functional
+# SDC read back after with scan_en as the stage had it.
+set scan_en_before [expr {[info exists ::SCAN_EN] ? $::SCAN_EN : ""}]
 foreach sdc $::env(HOLD_MODE_SDC_FILES) {
+  set ::SCAN_EN 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   foreach scene {slow fast} {
     lassign [corner_slack min $scene] worst total failing
     puts $out "hold_[file rootname [file tail $sdc]] $scene wns $worst tns $total failing $failing"
   }
+}
+if {$scan_en_before eq ""} {
+  unset -nocomplain ::SCAN_EN
+} else {
+  set ::SCAN_EN $scan_en_before
 }
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

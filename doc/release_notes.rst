@@ -92,8 +92,9 @@ Known limitations
   They ran with no marker on an earlier top layout (t17), and the quadrant runs them.
 * The top's IR drop is fed at its own TopMetal2 pins. The chip's grid must reach them; the
   quadrant's share is fed at the top's vias onto its pins.
-* Two clean builds of the same flow inputs gave different top layouts (c2 and r1). Both pass
-  sign-off. The cause has not been found, so a rebuild is not guaranteed to reproduce the
-  released GDS bit for bit.
+* The top's pin placement in this release walks a set of names, whose order follows Python's
+  string hashing, so a rebuild of 4831d6e can give another top layout (c2, of the same flow
+  inputs, did, and passed sign-off too). Commit 5340e54 sorts the names. Builds after it (c3
+  and c4, under other hash seeds) reproduce r1's DEF, netlist and GDS byte for byte.
 * Mutants that no pin test can show stay listed in the testbench notes (Surviving mutants) with their reasons.
 * No miss stands in signoff/pending.

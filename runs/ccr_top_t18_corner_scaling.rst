@@ -194,11 +194,21 @@ Each run cloned the commit into an empty folder, linked build/ to an empty folde
      - PASS, setup +0.670 ns, hold +0.076 ns
      - 8 of 8, then make handoff
      - 24 min
+   * - c3
+     - f736b19
+     - PASS
+     - PASS, setup +0.670 ns, hold +0.076 ns
+     - 8 of 8
+     - 21 min
 
 c1 built the same top as the incremental t18, to the last digit. r1 built the same top as the
 incremental t20, while c2, whose flow inputs match r1's, came out different (0.977 against
-0.670 ns of setup). c2 ran while other sessions loaded the machine. We have not found which
-step differs, so the top is not known to rebuild bit for bit.
+0.670 ns of setup). The logs of a third build of the same inputs, which matched c2, part from
+r1's at the top's clock tree balance, and the files part at the floorplan: the pin script
+walked a set of quadrant pin names, whose order follows Python's string hashing, so pins with
+the same wanted x were legalized in another order. Commit 5340e54 sorts the names. c3 (make
+signoff) and c4 (make top under PYTHONHASHSEED=7) of the commit after it both gave r1's top
+DEF, netlist and GDS byte for byte.
 
 Not checked
 -----------

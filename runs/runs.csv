@@ -35,3 +35,5 @@ c1,both,make signoff from a clean checkout of b1d91e2 (quadrant PASS; top FAIL o
 c2,both,make signoff from a clean checkout of 35dd44e (SIGNOFF PASS at both levels; own checks 7 of 7),10633,6456677,81.17,0.977,0.000,0.105,,0,ccr_top_t18_corner_scaling.rst
 r1,both,release 1.0: make signoff and make handoff from a clean checkout of 4831d6e (SIGNOFF PASS at both levels; own checks 8 of 8),10633,6467447,81.31,0.670,0.000,0.076,,0,ccr_top_t18_corner_scaling.rst
 r1r,both,sign-off with --release on the build of r1 (SIGNOFF PASS at both levels),10633,6467447,81.31,0.670,0.000,0.076,,0,ccr_top_t18_corner_scaling.rst
+c3,both,make signoff from a clean checkout of f736b19 after the pin order fix (SIGNOFF PASS at both levels; own checks 8 of 8; top DEF and GDS identical to r1),10633,6467447,81.31,0.670,0.000,0.076,,0,ccr_top_t18_corner_scaling.rst
+c4,both,make top from a clean checkout of f736b19 under PYTHONHASHSEED=7 (DEF and GDS identical to c3 and r1),10633,6467447,81.31,,,,,0,ccr_top_t18_corner_scaling.rst

@@ -42,6 +42,11 @@ modes = ["func"]
 input_ns = [0.4, 3.4]
 
 [[timing.port]]
+name = ["ev_*"]
+modes = ["shift"]
+input_ns = [0.4, 10.0]
+
+[[timing.port]]
 name = ["h*", "irq"]
 modes = ["func"]
 input_ns = [0.0, 10.0]

@@ -45,9 +45,15 @@ set_timing_derate -late 1.05 -net_delay
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
-set inputs [get_ports {ev_* hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn rdo_ready scan_en scan_in*}]
+set inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn rdo_ready scan_en scan_in*}]
 set_input_delay {*}[at_mean_arrival clk_core] -max 10.0 $inputs
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $inputs
+
+# Events. The front end drives them from the same clock in both modes, so the specification's
+# 0.4 ns minimum holds in shift as it does in func.
+set events [get_ports {ev_valid* ev_time* ev_code_start}]
+set_input_delay {*}[at_mean_arrival clk_core] -max 10.0 $events
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.4 $events
 set_output_delay {*}[at_mean_arrival clk_core] -max 10.0 [all_outputs]
 set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 [all_outputs]
 

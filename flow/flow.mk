@@ -67,7 +67,7 @@ define pnr_stage
 endef
 
 .PHONY: synth floorplan scan pdn gplace place cts route eco gds views views-place final equiv ci-flow image \
-        check-floorplan ci-early doc-image run-tcl FORCE
+        check-floorplan ci-early doc-image doc-image-final run-tcl FORCE
 FORCE:
 
 # SYNTHESIS
@@ -130,7 +130,8 @@ $(GPLACE_DB): $(STAMPS)/gplace.hash
 place: $(PLACE_DB)
 
 $(STAMPS)/place.hash: $(GPLACE_DB) FORCE
-	$(call stamp,$(GPLACE_DB) flow/common/place.tcl flow/common/check_supply.tcl flow/common/route_adjust.tcl)
+	$(call stamp,$(GPLACE_DB) flow/common/place.tcl flow/common/tie_share.tcl flow/common/check_supply.tcl \
+	  flow/common/route_adjust.tcl)
 
 $(PLACE_DB): $(STAMPS)/place.hash
 	$(call pnr_stage,place,place,STAGE_IN_DB=$(GPLACE_DB))
@@ -189,7 +190,7 @@ $(FINAL_DB): $(STAMPS)/eco.hash
 # kit's layouts. The picture for the README is drawn from the same DEF.
 FINAL_IMAGE = $(RESULT)/final/$(DESIGN_NAME).png
 
-gds: $(FINAL_GDS) doc/img/$(DESIGN_NAME).png
+gds: $(FINAL_GDS) $(FINAL_IMAGE)
 
 $(STAMPS)/gds.hash: $(FINAL_DB) FORCE
 	$(call stamp,$(RESULT)/final/$(DESIGN_NAME).def flow/scripts/gds_merge.py)
@@ -207,9 +208,12 @@ $(FINAL_IMAGE): $(FINAL_GDS) flow/common/image.tcl
 	  openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/common/image.tcl > $(LOGS)/final_image.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/final_image.log; exit 1; }
 
-doc/img/$(DESIGN_NAME).png: $(FINAL_IMAGE)
+# The flow draws the picture under build/ only. make doc-images copies it into doc/img, cut to
+# 640 pixels and 16 colours and without time stamps, so that a rebuild gives the same bytes.
+doc-image-final: $(FINAL_IMAGE)
 	@mkdir -p doc/img
-	convert $< -resize 640x -colors 16 PNG8:$@
+	convert $< -resize 640x -colors 16 -strip -define png:exclude-chunks=date,time \
+	  PNG8:doc/img/$(DESIGN_NAME).png
 
 # TIMING AND LEF VIEWS
 # The views come from the final database, or from the placed one for the top's early runs
@@ -272,7 +276,8 @@ $(IMAGE): $(PLACE_DB) flow/common/image.tcl flow/scripts/congestion_map.py
 # The copy in doc/img is cut to 640 pixels and 16 colours to keep the repository small.
 doc-image: $(IMAGE)
 	@mkdir -p doc/img
-	convert $(IMAGE) -resize 640x -colors 16 PNG8:doc/img/$(DESIGN_NAME)_place.png
+	convert $(IMAGE) -resize 640x -colors 16 -strip -define png:exclude-chunks=date,time \
+	  PNG8:doc/img/$(DESIGN_NAME)_place.png
 
 # EQUIVALENCE OF THE PLACED NETLIST
 equiv: $(RESULT)/equiv/pass

@@ -11,9 +11,9 @@ export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sg13g2_sdf*
 
 # FLOORPLAN
 export MACRO_PLACE_TCL = flow/ccr_quadrant/macros.tcl
-# The die is 3,167 sites by 258 rows, and the core keeps one row and six sites clear of each edge.
-export DIE_AREA = 0 0 1520.16 975.24
-export CORE_AREA = 2.88 3.78 1517.28 971.46
+# The die is 3,167 sites by 257 rows, and the core keeps one row and six sites clear of each edge.
+export DIE_AREA = 0 0 1520.16 971.46
+export CORE_AREA = 2.88 3.78 1517.28 967.68
 # Least gaps beside and between the SRAMs, rows under the lower SRAM row for the south pins'
 # wiring, and the least channel between the two rows.
 export SRAM_SIDE_GAP = 30
@@ -27,6 +27,12 @@ export PIN_LAYERS_NORTH = Metal2 Metal4
 export PIN_LAYERS_SOUTH = Metal2 Metal4
 export SOUTH_PIN_SPAN = 200
 export TIE_SEPARATION = 2
+# Place shares the tie cells: at most 8 pins each (the library's fanout limit), along one edge
+# of one SRAM or inside one bin of 40 um.
+export TIE_MAX_FANOUT = 8
+export TIE_BIN = 40
+# No buffers for crosstalk, which no limit asks for (see the floorplan stage)
+export NOISE_CURES = 0
 
 # POWER GRID
 export PDN_TCL = flow/ccr_quadrant/pdn.tcl

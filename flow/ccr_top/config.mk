@@ -31,6 +31,10 @@ export MACRO_HALO = 2
 export SOUTH_PIN_PITCH = 0.96
 export PIN_LAYERS_SOUTH = Metal2 Metal4
 export TIE_SEPARATION = 2
+# Place shares the tie cells: at most 8 pins each (the library's fanout limit), along one edge
+# of one SRAM or inside one bin of 40 um.
+export TIE_MAX_FANOUT = 8
+export TIE_BIN = 40
 
 # POWER GRID
 # The TopMetal2 straps are wider than 5 um, so they keep 6 um to each other and to the ring
@@ -63,9 +67,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 # Sign-off extracts the slow corner with maximum RC, so repair keeps 0.1 ns of setup in hand.
 # Slews and loads keep margins below the cells' limits of 2.5 ns and 0.3 pF, because slow
-# edges on long nets in the middle of the strip moved by half a nanosecond at sign-off.
+# edges on long nets in the middle of the strip moved by half a nanosecond at sign-off. A slew
+# margin of 80 % (edges of 0.5 ns) put about 1,900 buffers on nets of a few loads; 60 % keeps
+# edges within 1 ns.
 export SETUP_SLACK_MARGIN = 0.1
-export REPAIR_SLEW_MARGIN = 80
+export REPAIR_SLEW_MARGIN = 60
 export REPAIR_CAP_MARGIN = 20
 export ROUTE_ADJUST_METAL2 = 0.5
 export ROUTE_ADJUST_METAL3 = 0.2
@@ -99,9 +105,18 @@ export CTS_BUF_DISTANCE = 300
 # own, so its hold is repaired under its SDC as well.
 export HOLD_SLACK_MARGIN = 0.1
 export HOLD_MODE_SDC_FILES = constraints/ccr_top_shift.sdc
+export HOLD_MODE_MARGIN = 0.1
+export HOLD_MODE_SCAN_EN = 1
+# The event inputs meet hold narrowly after global routing, and without the repair's padding of
+# such ends there, detailed routing left them short and the ECO needed twice the delay cells.
+export HOLD_NARROW_PADDING = 1
 
 # ROUTING
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN = 0.1
+
+# REPAIR
+# No buffers for crosstalk, which no limit asks for (see the floorplan stage)
+export NOISE_CURES = 0

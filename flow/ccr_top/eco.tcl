@@ -24,8 +24,8 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-source flow/ccr_top/hold_modes.tcl
+repair_hold $::env(HOLD_SLACK_MARGIN)
+source flow/common/hold_modes.tcl
 
 # Cells that the repair left alone are locked, so that legalizing moves only new and resized
 # cells and the routes of the rest stay valid.

@@ -19,8 +19,8 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-source flow/ccr_top/hold_modes.tcl
+repair_hold $::env(HOLD_SLACK_MARGIN)
+source flow/common/hold_modes.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
 

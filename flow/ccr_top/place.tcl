@@ -3,6 +3,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/ccr_top/route_adjust.tcl
 set reports $::env(REPORTS_DIR)
 
+# TIE CELLS
+if {[info exists ::env(TIE_MAX_FANOUT)]} {
+  source flow/common/tie_share.tcl
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, the events into the quadrants too. At the
 # fast corner the event budget counts from that corner's short tree, so the smallest buffer

@@ -63,7 +63,7 @@ define pnr_stage
 	  > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn gplace place cts groute route eco gds image run-tcl FORCE
+.PHONY: synth floorplan scan pdn gplace place cts groute route eco gds image doc-image-final run-tcl FORCE
 FORCE:
 
 # SYNTHESIS
@@ -129,7 +129,8 @@ $(GPLACE_DB): $(STAMPS)/gplace.hash
 place: $(PLACE_DB)
 
 $(STAMPS)/place.hash: $(GPLACE_DB) FORCE
-	$(call stamp,$(GPLACE_DB) flow/ccr_top/place.tcl flow/common/check_supply.tcl flow/ccr_top/route_adjust.tcl)
+	$(call stamp,$(GPLACE_DB) flow/ccr_top/place.tcl flow/common/tie_share.tcl flow/common/check_supply.tcl \
+	  flow/ccr_top/route_adjust.tcl)
 
 $(PLACE_DB): $(STAMPS)/place.hash
 	$(call pnr_stage,flow/ccr_top/place.tcl,place,STAGE_IN_DB=$(GPLACE_DB))
@@ -139,7 +140,7 @@ cts: $(CTS_DB)
 
 $(STAMPS)/cts.hash: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) flow/ccr_top/cts.tcl flow/ccr_top/clock_trunk.tcl flow/ccr_top/clock_balance.tcl \
-	  flow/ccr_top/report_clocks.tcl flow/common/report_stage.tcl flow/ccr_top/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
+	  flow/ccr_top/report_clocks.tcl flow/common/report_stage.tcl flow/common/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
 	  flow/common/check_supply.tcl flow/ccr_top/route_adjust.tcl flow/scripts/summary.py)
 
 $(CTS_DB): $(STAMPS)/cts.hash
@@ -153,7 +154,7 @@ $(CTS_DB): $(STAMPS)/cts.hash
 groute: $(GROUTE_DB)
 
 $(STAMPS)/groute.hash: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) flow/ccr_top/groute.tcl flow/ccr_top/quadrant_antennas.tcl flow/ccr_top/hold_modes.tcl \
+	$(call stamp,$(CTS_DB) flow/ccr_top/groute.tcl flow/ccr_top/quadrant_antennas.tcl flow/common/hold_modes.tcl \
 	  $(HOLD_MODE_SDC_FILES) flow/common/report_stage.tcl flow/ccr_top/report_clocks.tcl flow/common/check_supply.tcl \
 	  flow/ccr_top/route_adjust.tcl flow/scripts/summary.py)
 
@@ -170,7 +171,7 @@ route: $(ROUTE_DB)
 
 $(STAMPS)/route.hash: $(GROUTE_DB) FORCE
 	$(call stamp,$(GROUTE_DB) flow/ccr_top/route.tcl flow/ccr_top/scenes.tcl flow/common/report_stage.tcl flow/ccr_top/report_clocks.tcl \
-	  flow/ccr_top/hold_modes.tcl $(HOLD_MODE_SDC_FILES) flow/common/check_supply.tcl flow/ccr_top/route_adjust.tcl \
+	  flow/common/hold_modes.tcl $(HOLD_MODE_SDC_FILES) flow/common/check_supply.tcl flow/ccr_top/route_adjust.tcl \
 	  flow/scripts/summary.py flow/scripts/drc_count.py)
 
 $(ROUTE_DB): override NUM_CORES = $(ROUTE_CORES)
@@ -187,7 +188,7 @@ $(ROUTE_DB): $(STAMPS)/route.hash
 eco: $(FINAL_DB)
 
 $(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/ccr_top/eco.tcl flow/common/eco_nets.tcl flow/ccr_top/scenes.tcl flow/ccr_top/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
+	$(call stamp,$(ROUTE_DB) flow/ccr_top/eco.tcl flow/common/eco_nets.tcl flow/ccr_top/scenes.tcl flow/common/hold_modes.tcl $(HOLD_MODE_SDC_FILES) \
 	  flow/common/report_stage.tcl flow/ccr_top/report_clocks.tcl flow/common/check_supply.tcl \
 	  flow/ccr_top/route_adjust.tcl flow/scripts/summary.py flow/scripts/drc_count.py)
 
@@ -205,7 +206,7 @@ $(FINAL_DB): $(STAMPS)/eco.hash
 QUADRANT_GDS ?= build/ccr_quadrant/final/ccr_quadrant.gds
 FINAL_IMAGE = $(RESULT)/final/$(DESIGN_NAME).png
 
-gds: $(FINAL_GDS) doc/img/$(DESIGN_NAME).png
+gds: $(FINAL_GDS) $(FINAL_IMAGE)
 
 $(STAMPS)/gds.hash: $(FINAL_DB) FORCE
 	$(call stamp,$(RESULT)/final/$(DESIGN_NAME).def flow/scripts/gds_merge.py $(QUADRANT_GDS))
@@ -223,10 +224,12 @@ $(FINAL_IMAGE): $(FINAL_GDS) flow/ccr_top/final_image.tcl
 	  openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/ccr_top/final_image.tcl \
 	  > $(LOGS)/final_image.log 2>&1 || { tail -n 30 $(LOGS)/final_image.log; exit 1; }
 
-# The copy in doc/img is cut to 640 pixels and 16 colours to keep the repository small.
-doc/img/$(DESIGN_NAME).png: $(FINAL_IMAGE)
+# The flow draws the picture under build/ only. make doc-images copies it into doc/img, cut to
+# 640 pixels and 16 colours and without time stamps, so that a rebuild gives the same bytes.
+doc-image-final: $(FINAL_IMAGE)
 	@mkdir -p doc/img
-	convert $< -resize 640x -colors 16 PNG8:$@
+	convert $< -resize 640x -colors 16 -strip -define png:exclude-chunks=date,time \
+	  PNG8:doc/img/$(DESIGN_NAME).png
 
 # PICTURE
 IMAGE = $(RESULT)/place/$(DESIGN_NAME).png

@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 source flow/common/hold_modes.tcl
 detailed_placement
 check_placement -verbose

@@ -23,7 +23,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 source flow/common/hold_modes.tcl
 
 # Cells that the repair left alone are locked, so that legalizing moves only new and resized

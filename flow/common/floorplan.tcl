@@ -1,6 +1,13 @@
 source flow/common/open.tcl
 source $::env(FLOORPLAN_PLAN)
 
+# NOISE CURES
+# Left alone, repair also buffers reset nets and nets into or over blocks for crosstalk, which
+# no limit of the specification or sign-off asks for. The setting is kept in the database.
+if {[info exists ::env(NOISE_CURES)] && !$::env(NOISE_CURES)} {
+  set_signoff_parts -noise_cures 0
+}
+
 # DIE AND ROWS
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
 source flow/common/tracks.tcl
@@ -16,7 +23,8 @@ source $::env(PIN_PLACE_TCL)
 # BUFFERS AND TIE CELLS
 # Synthesis buffers are taken out, so that repair buffers nets once the cells have places.
 remove_buffers
-# Every tied input gets a tie cell of its own, so no constant net spans the SRAM rows.
+# Every tied input gets a tie cell of its own, so that global placement puts each beside its
+# pin; place then shares them (tie_share.tcl).
 repair_tie_fanout -separation $::env(TIE_SEPARATION)
 
 report_design_area

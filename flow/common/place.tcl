@@ -3,6 +3,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/common/route_adjust.tcl
 set reports $::env(REPORTS_DIR)
 
+# TIE CELLS
+if {[info exists ::env(TIE_MAX_FANOUT)]} {
+  source flow/common/tie_share.tcl
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that its load and drive do not
 # depend on the logic behind it.

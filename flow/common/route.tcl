@@ -11,7 +11,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 source flow/common/hold_modes.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt

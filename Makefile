@@ -14,7 +14,8 @@ include signoff.mk
 include tests/rtl_checks.mk
 include handoff.mk
 
-.PHONY: all cases bench quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff clean
+.PHONY: all cases bench quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff \
+        doc-images record clean
 
 all: model bench quadrant top
 
@@ -45,9 +46,16 @@ early-top: quadrant-placed
 
 ci: model bench rtl-checks ci-quadrant early-top
 
+# PICTURES
+# The flow leaves its pictures under build/; this copies the final layouts' into doc/img.
+doc-images:
+	$(FLOW) doc-image-final
+	$(TOP_FLOW) doc-image-final
+
 # SIGN-OFF
-# Whole runs write their figures to runs/signoff.csv.
-SIGNOFF_FLAGS ?= --record -j 12
+# A sign-off run writes nothing outside build/, so the checkout stays clean for the hand-off.
+# make record then writes the figures of both levels' last whole runs to runs/signoff.csv.
+SIGNOFF_FLAGS ?= -j 12
 
 signoff-quadrant: quadrant
 	signoff run signoff/ccr_quadrant.toml $(SIGNOFF_FLAGS) --out build/signoff/ccr_quadrant
@@ -57,6 +65,10 @@ signoff-top: top signoff-quadrant
 
 signoff: signoff-top
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final
+
+record:
+	$(PYTHON) -B scripts/record_figures.py --report build/signoff/ccr_quadrant/report.json \
+	  build/signoff/ccr_top/report.json --output runs/signoff.csv
 
 clean:
 	rm -rf build/*

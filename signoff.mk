@@ -268,9 +268,18 @@ check-quadrant-sources:
 	$(PYTHON) flow/scripts/quadrant_sources.py --def $(TOP_DEF) --lef $(QUADRANT_VIEWS)/ccr_quadrant.lef \
 	  --check signoff/ccr_quadrant.toml
 
+# SHARED TIE CELLS
+# At most 8 pins a tie cell, the library's fanout limit, and no tie net across a row of SRAMs.
+QUADRANT_DEF ?= $(if $(filter placed,$(CHECK_LAYOUT)),build/ccr_quadrant/place/ccr_quadrant.def,build/ccr_quadrant/final/ccr_quadrant.def)
+TIE_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_SRAM_DIR)/lef/$(CHECK_SRAM).lef $(QUADRANT_VIEWS)/ccr_quadrant.lef
+
+check-ties:
+	$(PYTHON) scripts/check_ties.py --def $(QUADRANT_DEF) --lef $(TIE_LEFS) --max-fanout 8
+	$(PYTHON) scripts/check_ties.py --def $(TOP_DEF) --lef $(TIE_LEFS) --max-fanout 8
+
 # ALL
 OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-scan-shift check-reset-x check-tm2 check-channels \
-             check-quadrant-sources
+             check-quadrant-sources check-ties
 
 own-checks:
 	@status=0; failed=""; \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -39,6 +40,11 @@ NAMED = [
     ("electrical", re.compile(r"^(load_slew|max_cap|fanout|wire)\d+$")),
     ("remap", re.compile(r"^remap\d+$")),
 ]
+# The repair names each buffer by the step that added it
+REPAIR_STEPS = [("fanout", "fanout"), ("load_slew", "slew"), ("max_cap", "load"), ("wire", "wire length")]
+THROUGH = re.compile(r"^((load_slew|max_cap|fanout|wire|rebuffer|hold|input|output)\d+)$")
+OUTPUTS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
+FANOUT_LIMIT = 8
 SHOWN = 8
 VERILOG_WORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 
@@ -83,7 +89,7 @@ def section(text, name, path):
     return int(match.group(1)), match.group(2)
 
 
-def layout(path):
+def layout(path, clock_nets=True):
     """{instance: master} of the placed instances and the instances on clock nets."""
     text = read(path)
     declared, body = section(text, "COMPONENTS", path)
@@ -108,9 +114,96 @@ def layout(path):
         if "+ USE CLOCK" in head:
             on_clock.update(plain(name) for name, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
                             if name != "PIN")
-    if not on_clock:
+    if clock_nets and not on_clock:
         fail(f"{path} marks no net as a clock net")
     return instances, on_clock
+
+
+def connections(path, masters):
+    """Driver and loads of every net: {net: (driver, [loads])}, a driver as (instance, pin).
+
+    A macro's pin drives a net that has no other driver."""
+    text = read(path)
+    _, body = section(text, "NETS", path)
+    nets = {}
+    for entry in re.split(r"^\s*- ", body, flags=re.M)[1:]:
+        name = plain(entry.split()[0])
+        pins = [(plain(inst), pin) for inst, pin in
+                re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+ ROUTED")[0].split(" + ")[0])]
+        driver = None
+        loads = []
+        for inst, pin in pins:
+            if inst == "PIN":
+                driver = driver or ("PIN", pin)
+            elif pin in OUTPUTS or re.match(r"^[AB]_DOUT\[", pin):
+                driver = (inst, pin)
+            else:
+                loads.append((inst, pin))
+        if driver is None:
+            macro_pins = [(inst, pin) for inst, pin in loads if not masters.get(inst, STANDARD).startswith(STANDARD)]
+            if len(macro_pins) == 1:
+                driver = macro_pins[0]
+                loads.remove(driver)
+        nets[name] = (driver, loads)
+    return nets
+
+
+def least_tree(loads):
+    """Buffers that the fanout limit asks for at the least, in a tree of full groups."""
+    count = 0
+    while loads > FANOUT_LIMIT:
+        loads = math.ceil(loads / FANOUT_LIMIT)
+        count += loads
+    return count
+
+
+def repair_split(placed_path, final_path, instances):
+    """Repair buffers by step, and those that the fanout limit asks for against the rest.
+
+    Each repair buffer is traced back through other added buffers to the driver that the
+    placed netlist has, and the least tree for that driver's loads in the placed netlist is
+    counted as fanout repair; what its tree holds beyond that is slew and load repair."""
+    steps = Counter()
+    for name in instances:
+        for prefix, _ in REPAIR_STEPS:
+            if re.match(rf"^{prefix}\d+$", name):
+                steps[prefix] += 1
+    placed_instances, _ = layout(placed_path, clock_nets=False)
+    placed = connections(placed_path, placed_instances)
+    final = connections(final_path, instances)
+    placed_loads = {}
+    for net, (driver, loads) in placed.items():
+        if driver:
+            placed_loads["/".join(driver) if driver[0] != "PIN" else driver[1]] = len(loads)
+    driven_by = {}
+    for net, (driver, loads) in final.items():
+        for inst, pin in loads:
+            if THROUGH.match(inst) and pin == "A":
+                driven_by[inst] = driver
+    trees = Counter()
+    for name in instances:
+        if not any(re.match(rf"^{prefix}\d+$", name) for prefix, _ in REPAIR_STEPS):
+            continue
+        inst, hops = name, 0
+        while THROUGH.match(inst) and hops < 100:
+            driver = driven_by.get(inst)
+            if driver is None:
+                fail(f"{final_path}: no driver found ahead of {inst}")
+            inst = driver[0]
+            hops += 1
+        trees[driver[1] if driver[0] == "PIN" else "/".join(driver)] += 1
+    least = 0
+    beyond = Counter()
+    for root, count in trees.items():
+        if root not in placed_loads:
+            # logic rebuilt after placement has no net in the placed netlist
+            beyond[root] += count
+            continue
+        need = min(count, least_tree(placed_loads[root]))
+        least += need
+        if count > need:
+            beyond[root] += count - need
+    return steps, least, beyond, placed_loads
 
 
 # Antenna and tie cells go by their master, whichever step made them. Every other instance
@@ -190,10 +283,13 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--def", dest="layouts", nargs="*", default=[], help="LEVEL=DEF in place of the build folder's")
     parser.add_argument("--synth", nargs="*", default=[], help="LEVEL=NETLIST in place of the build folder's")
+    parser.add_argument("--placed", nargs="*", default=[],
+                        help="LEVEL=DEF of the placed netlist before repair, to split the repair buffers")
     parser.add_argument("--report")
     args = parser.parse_args()
 
     layouts = paths(args.layouts, "--def")
+    placed_defs = paths(args.placed, "--placed")
     netlists = paths(args.synth, "--synth")
     lines = []
     summary = []
@@ -202,9 +298,10 @@ def main():
         level, _, copies = entry.partition("=")
         if not copies.isdigit() or int(copies) < 1:
             fail(f"level {entry} is not LEVEL=COPIES")
+        final_def = layouts.pop(level, os.path.join(args.build, level, "final", f"{level}.def"))
         counts, others = account(level,
                                  netlists.pop(level, os.path.join(args.build, level, "synth", f"{level}.v")),
-                                 layouts.pop(level, os.path.join(args.build, level, "final", f"{level}.def")))
+                                 final_def)
         rows = [[label, number(counts[group])] for group, label in GROUPS]
         rows.append(["**placed cells** (without fill, decap, tap and macros)", f"**{number(counts['placed'])}**"])
         rows.append(["macros", number(counts["macros"])])
@@ -212,6 +309,23 @@ def main():
         lines += list_table(level, ["group", "instances"], rows, [70, 30])
         if counts["delay_ports"]:
             lines += [f"{number(counts['delay_ports'])} of the port buffers are delay cells.", ""]
+        if level in placed_defs:
+            instances, _ = layout(final_def)
+            steps, least, beyond, placed_loads = repair_split(placed_defs.pop(level), final_def, instances)
+            total = sum(steps.values())
+            rows = [[f"added by the {label} step", number(steps[prefix])] for prefix, label in REPAIR_STEPS]
+            rows.append(["**repair buffers, slew, load and fanout**", f"**{number(total)}**"])
+            rows.append(["of these, the least trees that the fanout limit of 8 asks for", number(least)])
+            rows.append(["of these, beyond the least trees", number(total - least)])
+            lines += list_table(f"{level}: repair buffers", ["group", "instances"], rows, [70, 30])
+            few = sum(count for root, count in beyond.items()
+                      if root in placed_loads and placed_loads[root] <= FANOUT_LIMIT)
+            rebuilt = sum(count for root, count in beyond.items() if root not in placed_loads)
+            top = ", ".join(f"{root} ({number(count)} beyond, {number(placed_loads[root])} loads)"
+                            for root, count in beyond.most_common(4) if root in placed_loads)
+            lines += [f"Beyond the least trees, {number(few)} buffers serve nets of at most {FANOUT_LIMIT} "
+                      f"loads and {number(rebuilt)} serve logic rebuilt after placement. The largest "
+                      f"shares: {top}.", ""]
         if others:
             more = " and more" if len(others) > SHOWN else ""
             lines += [f"Not classified: {', '.join(others[:SHOWN])}{more}.", ""]
@@ -219,8 +333,8 @@ def main():
         summary.append([level, copies, number(counts["synth_cells"]), number(counts["placed"]),
                         number(int(copies) * counts["placed"])])
 
-    if layouts or netlists:
-        fail(f"no level {' '.join(sorted(set(layouts) | set(netlists)))}")
+    if layouts or netlists or placed_defs:
+        fail(f"no level {' '.join(sorted(set(layouts) | set(netlists) | set(placed_defs)))}")
     difference = whole - args.estimate
     lines += list_table("levels", ["level", "copies", "synthesized cells", "placed cells", "placed, all copies"],
                         summary, [28, 10, 20, 20, 22])

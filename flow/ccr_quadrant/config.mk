@@ -11,9 +11,9 @@ export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sg13g2_sdf*
 
 # FLOORPLAN
 export MACRO_PLACE_TCL = flow/ccr_quadrant/macros.tcl
-# The die is 3,167 sites by 257 rows, and the core keeps one row and six sites clear of each edge.
-export DIE_AREA = 0 0 1520.16 971.46
-export CORE_AREA = 2.88 3.78 1517.28 967.68
+# The die is 3,167 sites by 255 rows, and the core keeps one row and six sites clear of each edge.
+export DIE_AREA = 0 0 1520.16 963.90
+export CORE_AREA = 2.88 3.78 1517.28 960.12
 # Least gaps beside and between the SRAMs, rows under the lower SRAM row for the south pins'
 # wiring, and the least channel between the two rows.
 export SRAM_SIDE_GAP = 30

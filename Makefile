@@ -15,7 +15,7 @@ include tests/rtl_checks.mk
 include handoff.mk
 
 .PHONY: all cases bench quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff \
-        doc-images record clean
+        signoff-top-extra-drc doc-images record clean
 
 all: model bench quadrant top
 
@@ -65,6 +65,16 @@ signoff-top: top signoff-quadrant
 
 signoff: signoff-top
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final
+
+# The kit's extra DRC rules on the top's GDS, which sign-off leaves out above 10,000 cells.
+# They take hours on one core, so they run on their own, after a whole sign-off of the top.
+EXTRA_DRC_DIR = build/signoff/ccr_top_extra_drc
+
+signoff-top-extra-drc:
+	@mkdir -p build/extra_drc
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/ccr_top.toml > build/extra_drc/ccr_top.toml
+	@grep -q '^extra_rules = true' build/extra_drc/ccr_top.toml
+	signoff run build/extra_drc/ccr_top.toml --only drc -j 4 --out $(EXTRA_DRC_DIR)
 
 record:
 	$(PYTHON) -B scripts/record_figures.py --report build/signoff/ccr_quadrant/report.json \

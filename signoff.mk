@@ -172,16 +172,20 @@ check-clock-slew: $(SLEW_SESSIONS:%=$(SLEW_DIR)/%.done)
 
 # CELL ACCOUNTING
 # Placed instances of each level by the step that made them, against the specification's
-# estimate for the whole design. CELL_DEF and CELL_SYNTH take LEVEL=PATH in place of the
-# build folder's final layout and synthesized netlist.
+# estimate for the whole design, with the repair buffers split against the least trees that the
+# fanout limit asks for. CELL_RUNS takes LABEL=BUILD for each run to show side by side, and
+# CELL_DEF and CELL_SYNTH take LABEL:LEVEL=PATH in place of a run's final layout and
+# synthesized netlist.
 CELL_ESTIMATE = 81000
+CELL_RUNS ?= build=build
 CELL_DEF ?=
 CELL_SYNTH ?=
 
 cell-accounting:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/cell_accounting.py --level ccr_quadrant=4 ccr_top=1 --estimate $(CELL_ESTIMATE) \
-	  $(if $(CELL_DEF),--def $(CELL_DEF)) $(if $(CELL_SYNTH),--synth $(CELL_SYNTH)) --report $(CHECK_DIR)/cell_accounting.rst
+	  --run $(CELL_RUNS) --split $(if $(CELL_DEF),--def $(CELL_DEF)) $(if $(CELL_SYNTH),--synth $(CELL_SYNTH)) \
+	  --report $(CHECK_DIR)/cell_accounting.rst
 
 .PHONY: cell-accounting
 

@@ -280,68 +280,91 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs="+", required=True, help="LEVEL=COPIES for each level of the design")
     parser.add_argument("--estimate", type=int, required=True, help="placed instances of the whole design")
-    parser.add_argument("--build", default="build")
-    parser.add_argument("--def", dest="layouts", nargs="*", default=[], help="LEVEL=DEF in place of the build folder's")
-    parser.add_argument("--synth", nargs="*", default=[], help="LEVEL=NETLIST in place of the build folder's")
-    parser.add_argument("--placed", nargs="*", default=[],
-                        help="LEVEL=DEF of the placed netlist before repair, to split the repair buffers")
+    parser.add_argument("--run", nargs="+", default=["build=build"],
+                        help="LABEL=BUILD for each run, in the order of the columns")
+    parser.add_argument("--def", dest="layouts", nargs="*", default=[],
+                        help="LABEL:LEVEL=DEF in place of the run's final layout")
+    parser.add_argument("--synth", nargs="*", default=[], help="LABEL:LEVEL=NETLIST in place of the run's")
+    parser.add_argument("--split", action="store_true",
+                        help="split the repair buffers, reading each run's placed netlist before repair")
     parser.add_argument("--report")
     args = parser.parse_args()
 
+    runs = [(label, build) for label, build in (entry.partition("=")[::2] for entry in args.run)]
+    if any(not label or not build for label, build in runs):
+        fail("a run is not LABEL=BUILD")
+    labels = [label for label, _ in runs]
     layouts = paths(args.layouts, "--def")
-    placed_defs = paths(args.placed, "--placed")
     netlists = paths(args.synth, "--synth")
-    lines = []
-    summary = []
-    whole = 0
+    levels = []
     for entry in args.level:
         level, _, copies = entry.partition("=")
         if not copies.isdigit() or int(copies) < 1:
             fail(f"level {entry} is not LEVEL=COPIES")
-        final_def = layouts.pop(level, os.path.join(args.build, level, "final", f"{level}.def"))
-        counts, others = account(level,
-                                 netlists.pop(level, os.path.join(args.build, level, "synth", f"{level}.v")),
-                                 final_def)
-        rows = [[label, number(counts[group])] for group, label in GROUPS]
-        rows.append(["**placed cells** (without fill, decap, tap and macros)", f"**{number(counts['placed'])}**"])
-        rows.append(["macros", number(counts["macros"])])
-        rows += [[label, number(counts[group])] for group, label in PHYSICAL]
-        lines += list_table(level, ["group", "instances"], rows, [70, 30])
-        if counts["delay_ports"]:
-            lines += [f"{number(counts['delay_ports'])} of the port buffers are delay cells.", ""]
-        if level in placed_defs:
-            instances, _ = layout(final_def)
-            steps, least, beyond, placed_loads = repair_split(placed_defs.pop(level), final_def, instances)
-            total = sum(steps.values())
-            rows = [[f"added by the {label} step", number(steps[prefix])] for prefix, label in REPAIR_STEPS]
-            rows.append(["**repair buffers, slew, load and fanout**", f"**{number(total)}**"])
-            rows.append(["of these, the least trees that the fanout limit of 8 asks for", number(least)])
-            rows.append(["of these, beyond the least trees", number(total - least)])
-            lines += list_table(f"{level}: repair buffers", ["group", "instances"], rows, [70, 30])
-            few = sum(count for root, count in beyond.items()
-                      if root in placed_loads and placed_loads[root] <= FANOUT_LIMIT)
-            rebuilt = sum(count for root, count in beyond.items() if root not in placed_loads)
-            top = ", ".join(f"{root} ({number(count)} beyond, {number(placed_loads[root])} loads)"
-                            for root, count in beyond.most_common(4) if root in placed_loads)
-            lines += [f"Beyond the least trees, {number(few)} buffers serve nets of at most {FANOUT_LIMIT} "
-                      f"loads and {number(rebuilt)} serve logic rebuilt after placement. The largest "
-                      f"shares: {top}.", ""]
-        if others:
-            more = " and more" if len(others) > SHOWN else ""
-            lines += [f"Not classified: {', '.join(others[:SHOWN])}{more}.", ""]
-        whole += int(copies) * counts["placed"]
-        summary.append([level, copies, number(counts["synth_cells"]), number(counts["placed"]),
-                        number(int(copies) * counts["placed"])])
+        levels.append((level, int(copies)))
 
-    if layouts or netlists or placed_defs:
-        fail(f"no level {' '.join(sorted(set(layouts) | set(netlists) | set(placed_defs)))}")
-    difference = whole - args.estimate
-    lines += list_table("levels", ["level", "copies", "synthesized cells", "placed cells", "placed, all copies"],
-                        summary, [28, 10, 20, 20, 22])
-    lines += list_table("whole design", ["figure", "instances"],
-                        [["placed cells", number(whole)],
-                         ["specification estimate", number(args.estimate)],
-                         ["difference", f"{difference:+,} ({100 * difference / args.estimate:+.1f}%)"]], [70, 30])
+    lines = []
+    wholes = {label: 0 for label in labels}
+    summary = []
+    for level, copies in levels:
+        counts = {}
+        notes = []
+        splits = {}
+        for label, build in runs:
+            final_def = layouts.pop(f"{label}:{level}", os.path.join(build, level, "final", f"{level}.def"))
+            synth = netlists.pop(f"{label}:{level}", os.path.join(build, level, "synth", f"{level}.v"))
+            counts[label], others = account(level, synth, final_def)
+            if counts[label]["delay_ports"]:
+                notes.append(f"{label}: {number(counts[label]['delay_ports'])} of the port buffers are delay cells.")
+            if others:
+                more = " and more" if len(others) > SHOWN else ""
+                notes.append(f"{label}: not classified: {', '.join(others[:SHOWN])}{more}.")
+            if args.split:
+                placed_def = os.path.join(build, level, "gplace", f"{level}.def")
+                instances, _ = layout(final_def)
+                splits[label] = repair_split(placed_def, final_def, instances)
+            wholes[label] += copies * counts[label]["placed"]
+        rows = [[text] + [number(counts[label][group]) for label in labels] for group, text in GROUPS]
+        rows.append(["**placed cells** (without fill, decap, tap and macros)"] +
+                    [f"**{number(counts[label]['placed'])}**" for label in labels])
+        rows.append(["macros"] + [number(counts[label]["macros"]) for label in labels])
+        rows += [[text] + [number(counts[label][group]) for label in labels] for group, text in PHYSICAL]
+        widths = [70 - 10 * (len(labels) - 1)] + [30 // len(labels) + 10 * (len(labels) > 1)] * len(labels)
+        lines += list_table(level, ["group"] + labels, rows, widths)
+        lines += [note for note in notes for note in (note, "")]
+        if args.split:
+            rows = [[f"added by the {text} step"] + [number(splits[label][0][prefix]) for label in labels]
+                    for prefix, text in REPAIR_STEPS]
+            rows.append(["**repair buffers, slew, load and fanout**"] +
+                        [f"**{number(sum(splits[label][0].values()))}**" for label in labels])
+            rows.append(["of these, the least trees that the fanout limit of 8 asks for"] +
+                        [number(splits[label][1]) for label in labels])
+            rows.append(["of these, beyond the least trees"] +
+                        [number(sum(splits[label][0].values()) - splits[label][1]) for label in labels])
+            lines += list_table(f"{level}: repair buffers", ["group"] + labels, rows, widths)
+            for label in labels:
+                steps, least, beyond, placed_loads = splits[label]
+                few = sum(count for root, count in beyond.items()
+                          if root in placed_loads and placed_loads[root] <= FANOUT_LIMIT)
+                rebuilt = sum(count for root, count in beyond.items() if root not in placed_loads)
+                top = ", ".join(f"{root} ({number(count)} beyond, {number(placed_loads[root])} loads)"
+                                for root, count in beyond.most_common(4) if root in placed_loads)
+                lines += [f"{label}: beyond the least trees, {number(few)} buffers serve nets of at most "
+                          f"{FANOUT_LIMIT} loads and {number(rebuilt)} serve logic rebuilt after placement. "
+                          f"The largest shares: {top}.", ""]
+        for label in labels:
+            summary.append([level, label, str(copies), number(counts[label]["synth_cells"]),
+                            number(counts[label]["placed"]), number(copies * counts[label]["placed"])])
+
+    if layouts or netlists:
+        fail(f"no run and level {' '.join(sorted(set(layouts) | set(netlists)))}")
+    lines += list_table("levels", ["level", "run", "copies", "synthesized cells", "placed cells", "placed, all copies"],
+                        summary, [24, 10, 10, 18, 18, 20])
+    rows = [["placed cells"] + [number(wholes[label]) for label in labels],
+            ["specification estimate"] + [number(args.estimate)] * len(labels),
+            ["difference"] + [f"{wholes[label] - args.estimate:+,} "
+                              f"({100 * (wholes[label] - args.estimate) / args.estimate:+.1f}%)" for label in labels]]
+    lines += list_table("whole design", ["figure"] + labels, rows, widths)
 
     text = "\n".join(lines)
     print(text)

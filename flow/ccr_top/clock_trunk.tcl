@@ -67,9 +67,11 @@ proc move_loads {iterms net} {
 }
 
 # A line of buffers from $net to $loads, spread evenly from {x0 y0} to {x1 y1} (dbu).
+# A line of one stage starts at its first end, so that the net ahead of it stays short where
+# one driver feeds two lines (the shift lines, whose middles were 1.1 mm apart).
 proc build_line {name master count net loads x0 y0 x1 y1} {
   for {set stage 0} {$stage < $count} {incr stage} {
-    set share [expr {$count > 1 ? double($stage) / ($count - 1) : 0.5}]
+    set share [expr {$count > 1 ? double($stage) / ($count - 1) : 0.0}]
     set x [expr {round($x0 + $share * ($x1 - $x0))}]
     set y [expr {round($y0 + $share * ($y1 - $y0))}]
     set net [add_buffer ${name}_$stage $master $net $x $y]

@@ -26,6 +26,9 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)
 source flow/common/hold_modes.tcl
+# Setup repair can leave a small buffer on a long net, which sign-off's maximum RC (1.12 times
+# the flow's extraction) read at 310 fF against the 300 fF limit, so loads are repaired again.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 # Cells that the repair left alone are locked, so that legalizing moves only new and resized
 # cells and the routes of the rest stay valid.

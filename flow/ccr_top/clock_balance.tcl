@@ -149,8 +149,9 @@ proc shift_arrival {mux} {
   set sinks [tree_sinks [[$mux findITerm X] getNet]]
   expr {[arrival $name/A1] + [mean_arrival $sinks] - [arrival $name/A0]}
 }
-balance_line clk_shift_hclk_line [list shift_arrival $hclk_mux] $leaf_aim
-balance_line clk_shift_rd_line [list shift_arrival $rd_mux] $leaf_aim
+balance_line clk_shift_hclk_line [list shift_arrival $hclk_mux] $leaf_aim \
+  [dict get $::clock_line_least clk_shift_hclk_line]
+balance_line clk_shift_rd_line [list shift_arrival $rd_mux] $leaf_aim [dict get $::clock_line_least clk_shift_rd_line]
 
 # The trunk and the lines stay as built: repair sizes and moves the trees below the taps only.
 foreach inst $::clock_trunk_cells {

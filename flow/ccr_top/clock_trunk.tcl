@@ -67,17 +67,21 @@ proc move_loads {iterms net} {
 }
 
 # A line of buffers from $net to $loads, spread evenly from {x0 y0} to {x1 y1} (dbu).
-# A line of one stage starts at its first end, so that the net ahead of it stays short where
-# one driver feeds two lines (the shift lines, whose middles were 1.1 mm apart).
-proc build_line {name master count net loads x0 y0 x1 y1} {
+# A line spreads its stages from end to end, or with spread "start" from its first end in
+# equal steps, the last stage driving one step to the loads.
+proc build_line {name master count net loads x0 y0 x1 y1 {spread ends}} {
   for {set stage 0} {$stage < $count} {incr stage} {
-    set share [expr {$count > 1 ? double($stage) / ($count - 1) : 0.0}]
+    if {$spread eq "start"} {
+      set share [expr {double($stage) / $count}]
+    } else {
+      set share [expr {$count > 1 ? double($stage) / ($count - 1) : 0.5}]
+    }
     set x [expr {round($x0 + $share * ($x1 - $x0))}]
     set y [expr {round($y0 + $share * ($y1 - $y0))}]
     set net [add_buffer ${name}_$stage $master $net $x $y]
   }
   move_loads $loads $net
-  dict set ::clock_lines $name [list $master $count $x0 $y0 $x1 $y1]
+  dict set ::clock_lines $name [list $master $count $x0 $y0 $x1 $y1 $spread]
   return $net
 }
 
@@ -108,7 +112,7 @@ proc remove_line {name} {
 }
 
 proc rebuild_line {name count} {
-  lassign [dict get $::clock_lines $name] master old x0 y0 x1 y1
+  lassign [dict get $::clock_lines $name] master old x0 y0 x1 y1 spread
   set block [ord::get_db_block]
   if {$old > 0} {
     set loads [loads_of [$block findNet ${name}_[expr {$old - 1}]]]
@@ -116,7 +120,7 @@ proc rebuild_line {name count} {
     set loads [dict get $::clock_line_loads $name]
   }
   set input [remove_line $name]
-  build_line $name $master $count $input $loads $x0 $y0 $x1 $y1
+  build_line $name $master $count $input $loads $x0 $y0 $x1 $y1 $spread
 }
 
 set ::clock_trunk_cells {}
@@ -124,6 +128,7 @@ set ::clock_trunk_nets {}
 set ::clock_lines {}
 set ::clock_line_inputs {}
 set ::clock_line_loads {}
+set ::clock_line_least {}
 set trunk_cell $::env(CLOCK_TRUNK_CELL)
 set delay_cell $::env(CLOCK_DELAY_CELL)
 set segment [dbu $::env(CLOCK_TRUNK_SEGMENT)]
@@ -255,15 +260,19 @@ for {set stage 0} {$stage < $south_stages} {incr stage} {
   set y [expr {$band_bottom - (2 * $stage + 1) * ($band_bottom - $strip_top) / (2 * $south_stages)}]
   set shift_net [add_buffer clk_shift_$stage $trunk_cell $shift_net $channel_x $y]
 }
+# One driver feeds both lines, so each line starts beside it and steps towards its mux; a
+# line of one stage in the middle left that driver 1.6 mm of wire and a 0.25 ns edge, and one
+# stage at the start a 0.23 ns edge at the mux, so a line keeps two stages at least.
 foreach name {clk_shift_hclk_line clk_shift_rd_line} mux [list $hclk_mux $rd_mux] {
   set box [$mux getBBox]
   set mux_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set direction [expr {$mux_x < $channel_x ? -1 : 1}]
-  set stages [expr {int(ceil(double(abs($mux_x - $channel_x)) / $segment))}]
+  set stages [expr {max(2, int(ceil(double(abs($mux_x - $channel_x)) / $segment)))}]
+  dict set ::clock_line_least $name $stages
   dict set ::clock_line_inputs $name $shift_net
   dict set ::clock_line_loads $name [list [$mux findITerm A1]]
   build_line $name $trunk_cell $stages $shift_net [list [$mux findITerm A1]] \
-    [expr {$channel_x + $direction * 6 * $row_height}] $shift_y $mux_x $shift_y
+    [expr {$channel_x + $direction * 6 * $row_height}] $shift_y $mux_x $shift_y start
 }
 
 # ROOT GATE DRIVERS

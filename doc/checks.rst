@@ -54,6 +54,11 @@ unreadable line, a crash) fails too.
        TopMetal2 vias over every quadrant copy
      - the same points
      - quadrant_sources.py (top flow)
+   * - check-ties
+     - loads of every net that a tie cell drives, and the side of each row of blocks that its
+       pins lie on, in the quadrant's and the top's final DEF
+     - 1 to 8 loads, one side of every row
+     - check_ties.py
 
 The limits are the specification's (Targets). The clock limits are typed once, in the
 ``CLOCK_INSERTION`` and ``CLOCK_SKEW`` variables of signoff.mk.
@@ -222,12 +227,22 @@ no limit, so own-checks does not run it. Each instance falls in the first group 
    * - rebuilt logic, setup
      - remap<n>, the gates with which setup repair rebuilds cones of logic
 
+With ``--split`` (as ``make cell-accounting`` runs it) the repair buffers of slew, load and
+fanout are also shown by the step that added them, which names them (fanout<n>, load_slew<n>,
+max_cap<n>, wire<n>), and against the least trees that the fanout limit of 8 asks for. Each
+repair buffer is traced back through the other added buffers to its driver, the driver's load
+count is read from the placed netlist before repair (build/<level>/gplace), and a driver with
+n loads is granted the buffers of a tree of full groups of 8 (465 for 3,252 loads). What a
+driver's tree holds beyond that is counted as slew and load repair, and the largest shares
+are named. ``CELL_RUNS`` takes LABEL=BUILD for each run to show side by side, so that the plan
+can show release 1.0 and 1.1 in one table.
+
 Fill (sg13g2_fill_*), decap (sg13g2_decap_*) and tap cells, and the macros, are counted apart and
 left out of the placed cells. The kit has no tap cell, so that row stays at zero. An instance
 that no group claims is counted as other, and the first eight are named under the table. The
 script fails where a file is missing, where the DEF lists another number of components or nets
 than it declares, where an instance is not placed, and where no instance carries a synthesized
-name. ``CELL_DEF`` and ``CELL_SYNTH`` take LEVEL=PATH in place of the build folder's files. It was
+name. ``CELL_DEF`` and ``CELL_SYNTH`` take LABEL:LEVEL=PATH in place of a run's files. It was
 seen to fail on a copy of the quadrant's DEF with one component line removed, and to count one
 other instance when a hold buffer was renamed.
 
@@ -240,6 +255,25 @@ the vias that the top's grid puts onto the quadrant's TopMetal1 pins (304 on VDD
 which flow/scripts/quadrant_sources.py generates from the routed top's DEF. The check runs the
 same script with ``--check`` and fails where the list differs from the top that was built, where
 the copies of the quadrant get different points, or where the DEF has no via over a copy.
+
+Shared tie cells
+----------------
+
+Place shares the tie cells, so each drives up to 8 constant pins (flow/common/tie_share.tcl).
+check_ties.py reads a final DEF with the LEFs of its cells and blocks, and fails where a tie
+net has no load or more than 8, reaches a port, has more than one tie cell, or has pins both
+south and north of a row of blocks (blocks that overlap in height form one row, and a block's
+pin counts on the side of the edge it lies on). At the top the quadrants form one row and the
+FIFO SRAMs another.
+
+Run records
+-----------
+
+``make record`` writes runs/signoff.csv from the report.json of both levels' last whole
+sign-off runs, with the figures that the sign-off command marks as recorded, six significant
+digits, as its own --record does (for c3 it gave the same bytes). It fails on a missing or
+unreadable report, on a run that left checks out, and on two reports of one level.
+scripts/power_table.py prints the workload power of each level by group from the same reports.
 
 Bad inputs
 ----------
@@ -277,6 +311,11 @@ Each check has been seen to fail on an input kept in tests/cases:
      - check-quadrant-sources
      - ``flow/scripts/quadrant_sources.py --def D --lef L --check signoff/ccr_top.toml``, a
        configuration with no feed points, fails on both supplies
+
+check-ties was seen failing on two copies of the quadrant's final DEF of trial a11, made by
+hand and not kept: one where a tie net of 8 loads took 6 more SRAM pins (14 loads), and one
+where the tie cell of a net on the lower SRAM row's north edge was moved to y = 3.78 um, south
+of that row. record_figures.py failed when given the top's report twice.
 
 ccr_top_clock_slew.sdc reads the top's SDC and then sets 0.02 ns on clk_core and the quadrant
 clocks, which no clock pin can meet. With 0.3 ns in its place, the func session on layout t16

@@ -153,7 +153,13 @@ and w and g are the top's event wiring and gclk insertion, both given below.
      - 0.0
 
 In shift mode every port other than the clocks, por_n and scan_mode has 10 ns in and out at
-both levels, against clk_core at the top and gclk in the quadrant. Clock ports are driven by
+both levels, against clk_core at the top and gclk in the quadrant, with a minimum of 0. The
+top's event inputs are the exception. The front end drives them from the same clock in both
+modes, so they keep the specification's 0.4 ns minimum in shift. Until release 1.1 they had 0
+there, and shift then bound the top's event hold repair (at the fast corner of release 1.0
+the flat event hold was +0.539 ns in func and +0.177 ns in shift). The quadrant keeps 0 in
+shift and 0.4 ns in func on its event inputs, counted from its own mean gclk arrival, as in
+release 1.0 (design review, RV-5). Clock ports are driven by
 sg13g2_buf_8, every other input by sg13g2_buf_4, and every output carries 10 fF.
 
 Clock slew

@@ -228,3 +228,78 @@ fault. Four findings follow.
        being the harder one for hold; rdo_ready's minimum is 0 at every corner. The top
        flow times a report scene under the fast corner's own reading.
      - the flow's fast-budget hold report against sign-off's fast hold (run record t18)
+
+Fourth review
+-------------
+
+The fourth review read the requirements, the plan's section on release 1.1 (area recovery),
+the locked top limits with the new shift-mode event budget, and the constraints, cell
+accounting and run records of release 1.0, looking for what fails if the change is carried
+out. Sharing tie cells showed no fault, given a tie net of at most 8 loads and no tie net
+across an SRAM row. The plan was changed on every finding below. The release run of 1.1 (r11)
+covers each of them (run record, Release 1.1 area recovery). In r11 the own flat timing gives
+event hold at the fast corner of +0.299 ns in func and +0.329 ns in shift, the top keeps its
+2,321 antenna diodes, clk_core insertion is 4.904 ns with 0.394 ns of skew, TopMetal2 keeps
+its spacing, the quadrant's supply points match the new top, and the quadrant's global route
+has no overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-5
+     - The two levels count the event hold minimum from different clocks. The top counts
+       the 0.4 ns from its reference register, which ticks about 0.2 ns before the
+       quadrant's leaves on the worst event path, and the top's buffers fill that gap. If
+       both levels trim to their own budgets, flat event hold falls to about -0.1 to
+       -0.2 ns, or the top's repair puts the delay back and nothing is saved.
+     - serious
+     - The quadrant's event budget stays as in release 1.0 (0.4 ns in func and 0 in shift,
+       from its own mean gclk arrival). Only the top's shift minimum moves to 0.4 ns. The
+       change is accepted on own flat event hold of at least 0 at the fast corner in both
+       modes, with the cells counted after the top was rebuilt on the new quadrant views.
+     - own flat timing (events_to_quadrants, func and shift, fast) and the cell accounting,
+       before and after, in the release run
+   * - RV-6
+     - The top's antenna diodes removed on the strength of LEF gate areas alone. On a
+       quadrant input such as cfg_win, with about 150 um of top route and about 60 um inside
+       the quadrant, the kit's cumulative ratio is about 166 at the top alone and about 232
+       for the whole net, over the limit of 200, and a LEF without the quadrant's metal
+       areas would hide it from the antenna check.
+     - serious
+     - The diodes stay, as the protection of nets across a hardened block's edge. Removing
+       them would need cumulative partial metal areas in the LEF and a GDS-level antenna
+       check that sign-off does not make.
+     - the cell accounting keeps the diodes as a group of their own with this reason
+   * - RV-7
+     - A shallower south strip against the clock tree and the supply grid. The removed top
+       cells are mostly in the north band, so the strip's logic barely shrinks, and a deeper
+       tree under the single south tap would eat into the 5.1 ns insertion and 0.7 ns skew,
+       slide the southmost TopMetal2 pair against the ring (TM2.bR) and move the quadrant's
+       supply points.
+     - minor
+     - The strip keeps its 280 um. Only the quadrant outline changes (three rows less), so the
+       top is 11.34 um shorter, and the quadrant's supply points are regenerated from the new
+       top and held to it by the own check.
+     - own clock tree, TopMetal2 and supply point checks of the release run
+   * - RV-8
+     - Moving the quadrants' south pins to shorten the runs to the shared units. The four
+       quadrants are one block, so a pin move that helps u_quad0 hurts u_quad3, and the far
+       pins sit in the side gaps because the middle gap of the lower SRAM row overflowed
+       (run q01).
+     - minor
+     - The south pins stay where their own routing gaps put them.
+     - no change to the pins; the quadrant's global route has no overflow in the release run
+   * - RV-9
+     - Raising the fanout setting to remove repair buffers. The limit of 8 is the library's,
+       sign-off's electrical check enforces it on every net, and the event registers drive
+       the neighbours' comparators, so their buffers are needed.
+     - serious
+     - The saving is sought on slew and load repair only, and the fanout buffers stay.
+     - sign-off's electrical check, and the cell accounting split into the least trees
+       that the limit asks for and the buffers beyond them

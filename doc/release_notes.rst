@@ -1,12 +1,128 @@
-Firebrick-CCR release 1.0
-=========================
+Firebrick-CCR release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 639f7a0. It holds the same RTL, testbench and function as release 1.0
+and the same targets, signed off at both levels, with the cells that served no function
+removed from the layouts. The whole design places 103,345 cells without fill, against 111,380
+in release 1.0 and the specification's limit of 105,000 for this release.
+
+What changed
+~~~~~~~~~~~~
+
+* Tie cells are shared: each drives up to 8 constant pins along one SRAM edge (1,012 to 132 in
+  a quadrant, 516 to 73 at the top). An own check holds every tie net to 8 loads and to one
+  side of each row of blocks.
+* The router's crosstalk cures are off at both levels, and the quadrant repairs hold only where
+  an end is short of the margin (quadrant hold cells 828 to 385).
+* The top's shift mode gives the event inputs the specification's 0.4 ns minimum, as func
+  does. The quadrant's event budget stays as in release 1.0.
+* The top's repair keeps 60% of the slew limit in hand instead of 80% (its repair buffers of
+  slew, load and fanout 3,182 to 1,751).
+* The quadrant is three rows lower (1,520.16 x 963.90 um, 52.10% utilization) and the top
+  11.34 um shorter (6,201.60 x 1,315.44 um). The south strip and the quadrants' pins are
+  unchanged, and the quadrant's supply feed points follow the new top.
+* The top's clock trunk keeps two stages on each shift line, stepped from their shared driver,
+  and the top's ECO repairs slew and load once more after timing repair.
+* The two levels share their make rules and their hold repair in other modes.
+* ``make signoff`` writes nothing outside build/, so the hand-off manifests name a clean
+  commit. ``make record`` writes runs/signoff.csv and ``make doc-images`` the pictures.
+
+Release run
+~~~~~~~~~~~
+
+Run r11 built commit 639f7a0 from a clean checkout, with build/ linked to an empty folder, by
+``make signoff`` and then ``make handoff``, at eight threads for the flow and twelve for the
+sign-off command. It took 23 minutes and ended with exit status 0, and it left the checkout
+clean, so both manifests name commit 639f7a0 without "-dirty".
+
+.. code-block:: text
+
+   SIGNOFF PASS ccr_quadrant: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   own checks: all 9 pass
+
+The run was made without --record, so the record item compared every figure with
+runs/signoff.csv, which holds the figures of the candidate run c5 of the same commit, and
+passed. c5 and r11 gave the same DEF, netlists and GDS at both levels, the same recorded
+figures, and the same pictures from make doc-images. The lock item is not applicable in a
+checkout outside the project's workspace, which holds the locked limits. In the workspace, at
+commit 639f7a0, the lock item passed on both levels (--only lock).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ccr_quadrant r1
+     - ccr_quadrant r11
+     - ccr_top r1
+     - ccr_top r11
+   * - worst setup slack (ns)
+     - +0.841
+     - +0.799
+     - +0.670
+     - +0.613
+   * - worst hold slack (ns)
+     - +0.078
+     - +0.048
+     - +0.076
+     - +0.110
+   * - placed cells (no fill)
+     - 22,209
+     - 20,946
+     - 22,544
+     - 19,561
+   * - utilization
+     - 52.19%
+     - 52.10%
+     - 81.31%
+     - 80.64%
+   * - die area (um2)
+     - 1,482,521
+     - 1,465,282
+     - 8,228,159
+     - 8,157,833
+   * - static IR drop
+     - 0.046%
+     - 0.040%
+     - 0.041%
+     - 0.053%
+   * - power on the workload (mW)
+     - 31.02
+     - 30.95
+     - 146.00
+     - 144.52
+
+The testbench figures are unchanged (2,140 updates per us, 2,069 clk_rd cycles for a dump,
+176 clk_core cycles from a restart request to RUN, on the RTL and the final netlists). The own
+checks give clk_core 4.904 ns of insertion and 0.394 ns of skew, clk_rd 2.611 ns, flat setup
++0.508 ns and flat hold +0.100 ns, with event hold at the fast corner of +0.299 ns in func and
++0.329 ns in shift. The candidate run c5 of the same commit gave the same layouts and figures.
+
+The kit's extra DRC rules, which sign-off leaves out at a release of over 10,000 cells, were
+run once on the top's GDS of c5 (the same file as r11's) by ``make signoff-top-extra-drc``.
+They had not finished when this note was written, so their outcome is open.
+
+Known limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* About 1,040 hold cells stay on the top's event inputs, most of them the router's padding of
+  narrowly met ends (run record, Release 1.1 area recovery).
+* Crosstalk is analysed nowhere in the project's sign-off, and the router no longer cures it.
+* The top's scan swap and stitch scripts still repeat the quadrant's.
+* The top's IR drop is fed at its own TopMetal2 pins, as in release 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 4831d6e. It holds the photon-coincidence correlator as a hard macro
 (ccr_top) with four hardened quadrant partitions (ccr_quadrant), in IHP SG13G2 at 133 MHz,
 signed off at both levels.
 
 Contents
---------
+~~~~~~~~
 
 * RTL of both levels (rtl/), unchanged since the RTL freeze at commit 1d1086f.
 * The reference model (model/), the testbench (tb/) and its generated expected data
@@ -18,7 +134,7 @@ Contents
   the integration notes (Hand-off files).
 
 Release run
------------
+~~~~~~~~~~~
 
 Run r1 built commit 4831d6e from a clean checkout, with build/ linked to an empty folder, by
 ``make signoff`` and then ``make handoff``, at eight threads for the flow and twelve for the
@@ -86,7 +202,7 @@ rewrites three tracked files (the two layout pictures in doc/img/ and runs/signo
 source file differed from the commit. The rewritten files were committed after the run.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The kit's extra DRC rules are left out at the top, as a release of over 10,000 cells does.
   They ran with no marker on an earlier top layout (t17), and the quadrant runs them.

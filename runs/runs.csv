@@ -37,3 +37,17 @@ r1,both,release 1.0: make signoff and make handoff from a clean checkout of 4831
 r1r,both,sign-off with --release on the build of r1 (SIGNOFF PASS at both levels),10633,6467447,81.31,0.670,0.000,0.076,,0,ccr_top_t18_corner_scaling.rst
 c3,both,make signoff from a clean checkout of f736b19 after the pin order fix (SIGNOFF PASS at both levels; own checks 8 of 8; top DEF and GDS identical to r1),10633,6467447,81.31,0.670,0.000,0.076,,0,ccr_top_t18_corner_scaling.rst
 c4,both,make top from a clean checkout of f736b19 under PYTHONHASHSEED=7 (DEF and GDS identical to c3 and r1),10633,6467447,81.31,,,,,0,ccr_top_t18_corner_scaling.rst
+a1,ccr_quadrant,ECO and GDS (crosstalk cures off; 22 007 placed cells),16944,762635,52.04,0.940,0.000,0.070,0,0,release_1_1_area_recovery.rst
+a2,ccr_quadrant,ECO and GDS (a1 with shared tie cells; 21 203 placed cells),16944,757464,51.69,0.930,0.000,0.080,0,0,release_1_1_area_recovery.rst
+a3,ccr_quadrant,ECO and GDS (a2 with own fanout trees of buf_2 and buf_4 on rst_n and scan_en; 21 477 placed cells; not adopted),16944,757754,51.71,0.570,0.000,0.070,0,0,release_1_1_area_recovery.rst
+a4,ccr_quadrant,ECO and GDS (a2 with own fanout trees of buf_1 and buf_2; 21 167 placed cells; not adopted),16944,755841,51.58,0.760,0.000,0.060,0,0,release_1_1_area_recovery.rst
+a5,ccr_quadrant,ECO and GDS (a2 one row lower; 21 169 placed cells),16944,755849,51.78,0.800,0.000,0.060,0,0,release_1_1_area_recovery.rst
+a6,ccr_top,ECO and GDS on a5 (shift event minimum 0.4 ns; shared ties; 21 676 placed cells),10633,6423962,81.00,0.720,0.000,0.110,,0,release_1_1_area_recovery.rst
+a7,ccr_top,ECO and GDS (a6 with crosstalk cures off; 21 135 placed cells),10633,6418095,80.93,0.910,0.000,0.080,,0,release_1_1_area_recovery.rst
+a8,both,ECO and GDS (hold repaired only under the margin at both levels; quadrant 20 926 and top 23 059 placed cells; top not adopted),10633,6433263,81.12,0.900,0.000,0.110,,0,release_1_1_area_recovery.rst
+a9,ccr_top,ECO and GDS on a8's quadrant (the top keeps the padding of narrow hold ends; 23 260 placed cells),10633,6434725,81.14,0.900,0.000,0.110,,0,release_1_1_area_recovery.rst
+a10,ccr_top,ECO and GDS (a9 with a slew margin of 60 %; 19 722 placed cells),10633,6407074,80.79,0.700,0.000,0.110,,0,release_1_1_area_recovery.rst
+a11,ccr_quadrant,whole sign-off of a8's quadrant with --record (PASS; without --record the record item failed on the 2.9 % smaller cell area),16944,754003,51.65,0.787,0.000,0.046,,0,release_1_1_area_recovery.rst
+a12,both,ECO and GDS (quadrant three rows lower; quadrant 20 946 and top 19 421 placed cells),10633,6357040,80.63,0.920,0.000,0.110,,0,release_1_1_area_recovery.rst
+c5,both,release 1.1 candidate: make signoff with --record from a clean checkout of 1af09d0 with the shift line and ECO load fixes of 07da699 (SIGNOFF PASS at both levels; own checks 9 of 9 after the two fixes),10580,6357527,80.64,0.613,0.000,0.110,,0,release_1_1_area_recovery.rst
+r11,both,release 1.1: make signoff and make handoff from a clean checkout of 639f7a0 without --record (SIGNOFF PASS at both levels with the record item; own checks 9 of 9; layouts identical to c5),10580,6357527,80.64,0.613,0.000,0.110,,0,release_1_1_area_recovery.rst

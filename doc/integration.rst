@@ -8,12 +8,20 @@ neighbour, and feeds its supply on TopMetal2. This note gives what the chip need
 power, clock and time the block. Ports and registers are described in Firebrick-CCR
 interface, and the derivation of every budget in Firebrick-CCR constraints.
 
-Every figure is taken from release run r1 (release 1.0), built from commit 4831d6e in a clean
-clone. That run took both levels to GDS, ran the sign-off command on each with --record, ran
-the project's own checks on the final layouts as the sign-off command extracted them
-(make signoff), and then collected the hand-off (make handoff). Each table names the report
-that it was read from. The manifests give the commit as 4831d6e-dirty, because the run itself
-redraws the two layout pictures under doc/img and writes its figures to runs/signoff.csv.
+Every figure is taken from release run r11 (release 1.1), built from commit 639f7a0 in a clean
+clone. That run took both levels to GDS, ran the sign-off command on each, ran the project's
+own checks on the final layouts as the sign-off command extracted them (make signoff), and then
+collected the hand-off (make handoff). Each table names the report that it was read from. A
+sign-off run writes nothing outside build/, so the checkout stayed clean and the manifests give
+the commit as 639f7a0 without -dirty.
+
+Release 1.1 changes the layout and not the RTL or the function. Tie cells are shared, with at
+most 8 pins each, the router's crosstalk cures are off, the quadrant repairs hold only where an
+end is short of its margin, and the top's slew margin is 60% instead of 80%. The quadrant is
+three rows lower (1,520.16 x 963.90 um) and the top's south strip keeps its 280 um, so the
+block is 11.34 um lower than in release 1.0. The signal pins keep their positions along the
+edges. In shift mode the event inputs now take the specification's minimum of 0.4 ns, as in
+func.
 
 Hand-off files
 --------------
@@ -86,7 +94,7 @@ difference, and when it reads nothing from a file.
 Outline and pins
 ----------------
 
-The block is 6,201.60 x 1,326.78 um (8,228,159 um2), with its origin at the lower left.
+The block is 6,201.60 x 1,315.44 um (8,157,833 um2), with its origin at the lower left.
 Every signal pin is a 0.20 x 0.72 um rectangle at the edge, on Metal2 or Metal4, and
 neighbouring pins are at least 0.96 um apart.
 
@@ -155,7 +163,7 @@ The ring's two 5 um lines of each net are part of the pins.
      - width
    * - VDD
      - TopMetal2
-     - 22 straps and 2 ring lines
+     - 21 straps and 2 ring lines
      - 10 um and 5 um
    * - VSS
      - TopMetal2
@@ -169,10 +177,33 @@ the block the TopMetal2 straps reach the TopMetal1 grid and ring by vias, and ea
 supply pins (19 VDD and 20 VSS straps of TopMetal1, 4 um wide) are joined from the TopMetal2
 straps above by TopVia2 alone.
 
-On the testbench's workload at the typical corner the block draws 146.0 mW in r1. The
-quadrants take 4 x 31.02 mW and the top's own logic and FIFO SRAMs 21.91 mW (power_mw and
-macro_power_mw in each level's report.json). Glitch power is left out, because the activity
-comes from a simulation without cell delays.
+On the testbench's workload at the typical corner the block draws 144.5 mW in r11 (146.0 mW
+in release 1.0). The quadrants take 4 x 30.95 mW and the top's own logic and FIFO SRAMs
+20.70 mW. The groups below are read from each level's report.json. At the top the macro group
+holds the four quadrants and the two FIFO SRAMs. Glitch power is left out, because the
+activity comes from a simulation without cell delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock (mW)
+     - sequential (mW)
+     - combinational (mW)
+     - macro (mW)
+     - total (mW)
+   * - ccr_quadrant
+     - 4.44
+     - 18.49
+     - 3.99
+     - 4.04
+     - 30.95
+   * - ccr_top
+     - 4.61
+     - 10.58
+     - 1.23
+     - 128.10
+     - 144.52
 
 Clocks
 ------
@@ -201,10 +232,12 @@ clk_core, hclk and clk_rd are unrelated. Each quadrant is clocked by its own roo
 latch-based gating cell (u_gate_q0.u_cg to u_gate_q3.u_cg), on whose output the constraints
 define gclk_q0 to gclk_q3 as clk_core divided by 1. A trunk buffer after each gate drives the
 quadrant's gclk pin. hclk and clk_rd reach their trees through the test clock muxes
-u_hclk_mux and u_clk_rd_mux, which pass clk_core in their place when scan_mode is 1.
+u_hclk_mux and u_clk_rd_mux, which pass clk_core in their place when scan_mode is 1. The two
+shift lines from the clk_core trunk to these muxes keep at least two stages each, spaced
+evenly from their shared driver towards each mux.
 
 The port budgets count from the mean clock arrival at each clock's registers. The sign-off runs
-of r1 read these means at every corner (clock_arrival_* in report.json, in ns). At the top they
+of r11 read these means at every corner (clock_arrival_* in report.json, in ns). At the top they
 cover the top's own registers only, and the quadrant's gclk is measured from the quadrant's pin.
 
 .. list-table::
@@ -215,27 +248,27 @@ cover the top's own registers only, and the quadrant's gclk is measured from the
      - typical
      - fast
    * - clk_core
-     - 4.471
+     - 4.492
      - 2.815
-     - 1.937
+     - 1.928
    * - gclk_q0 to gclk_q3
-     - 4.555 to 4.571
-     - 2.842 to 2.852
-     - 1.926 to 1.933
+     - 4.479 to 4.486
+     - 2.796 to 2.800
+     - 1.892 to 1.895
    * - hclk
-     - 0.989
-     - 0.633
-     - 0.437
+     - 1.059
+     - 0.661
+     - 0.440
    * - clk_rd
-     - 2.430
-     - 1.517
-     - 1.028
+     - 2.412
+     - 1.515
+     - 1.034
    * - gclk, inside the quadrant
-     - 0.853
-     - 0.543
-     - 0.367
+     - 0.664
+     - 0.428
+     - 0.296
 
-The hand-off Liberty of r1 gives the insertion from the pin at each corner as below. Each
+The hand-off Liberty of r11 gives the insertion from the pin at each corner as below. Each
 range runs from the smaller of the rise and fall min_clock_tree_path to the larger of the rise
 and fall max_clock_tree_path, at a pin slew of 0 (ccr_top_slow.lib, ccr_top_typ.lib and
 ccr_top_fast.lib). The figures are nominal.
@@ -248,20 +281,20 @@ ccr_top_fast.lib). The figures are nominal.
      - typical (ns)
      - fast (ns)
    * - clk_core
-     - 4.332 to 4.701
-     - 2.734 to 3.012
-     - 1.877 to 2.022
+     - 4.361 to 4.650
+     - 2.741 to 2.986
+     - 1.878 to 2.014
    * - hclk
-     - 0.872 to 0.986
-     - 0.557 to 0.634
-     - 0.381 to 0.431
+     - 0.945 to 1.069
+     - 0.598 to 0.685
+     - 0.402 to 0.457
    * - clk_rd
-     - 2.322 to 2.526
-     - 1.460 to 1.610
-     - 0.991 to 1.077
+     - 2.306 to 2.512
+     - 1.455 to 1.610
+     - 0.993 to 1.079
 
 The own clock check walks the whole block flat at the slow corner with the 5% derates, the
-quadrants' trees included. On r1 it read the following (clock_tree.rpt):
+quadrants' trees included. On r11 it read the following (clock_tree.rpt):
 
 .. list-table::
    :header-rows: 1
@@ -274,29 +307,30 @@ quadrants' trees included. On r1 it read the following (clock_tree.rpt):
      - limit (ns)
    * - clk_core
      - 14,338
-     - 4.998
+     - 4.904
      - 5.1
-     - 0.523
+     - 0.394
      - 0.7
    * - hclk
      - 886
-     - 1.068
+     - 1.146
      - none
-     - 0.121
+     - 0.139
      - 0.6
    * - clk_rd
      - 390
-     - 2.654
+     - 2.611
      - 2.7
-     - 0.178
+     - 0.145
      - 0.6
 
 The constraints hold every pin of the block's clock trees to a transition of 0.22 ns at the
-slow corner and 0.15 ns at the typical and fast corners. On r1 the worst pin of the top is
-0.203, 0.149 and 0.113 ns at the three corners (clk_shift_hclk_line_1_buf/A), and the worst
-pin of the quadrant is 0.191, 0.122 and 0.093 ns (clock_slew.rpt). Note that the top keeps
-only about 1 ps at the typical corner. The clock pins are timed as driven by
-sg13g2_buf_8, and a chip clock with slower edges at the pins is outside what was checked.
+slow corner and 0.15 ns at the typical and fast corners. On r11 the worst pin of the top is
+0.171, 0.109 and 0.074 ns at the three corners (u_gate_q0.u_cg/CLK), and the worst pin of the
+quadrant is 0.159, 0.108 and 0.089 ns (clock_slew.rpt), in both modes. In release 1.0 the
+top's worst pin was on the hclk shift line, with 0.149 ns at the typical corner. The clock pins
+are timed as driven by sg13g2_buf_8, and a chip clock with slower edges at the pins is outside
+what was checked.
 
 The constraints assume two neighbours, whose clock trees are of the same library and follow
 the corner as ours does. Their figures hold at the slow corner and are scaled by s, 0.67 at
@@ -319,9 +353,9 @@ corner):
      - 1.809
      - 1.242
 
-The scaling assumes that our own trees scale no slower than the neighbours'. On r1 the mean
-arrival of clk_core falls to 0.630 of its slow figure at the typical corner and 0.433 at the
-fast corner, and that of clk_rd to 0.624 and 0.423, all below s.
+The scaling assumes that our own trees scale no slower than the neighbours'. On r11 the mean
+arrival of clk_core falls to 0.627 of its slow figure at the typical corner and 0.429 at the
+fast corner, and that of clk_rd to 0.628 and 0.429, all below s.
 
 Port budgets
 ------------
@@ -344,7 +378,7 @@ and nets.
      - clk_core
      - 3.4 + 5.1 s - mean
      - 0.4
-     - 10 / 0
+     - 10 / 0.4
    * - hsel, haddr, htrans, hwrite, hsize, hwdata, hready, hresetn (in)
      - hclk
      - 10.0
@@ -387,7 +421,7 @@ and nets.
      - the same
 
 In shift mode every budget counts against clk_core at 40 ns. The mean arrival is that of each
-corner, so the budgets follow the block's own tree wherever it lands. On r1 the budgets that
+corner, so the budgets follow the block's own tree wherever it lands. On r11 the budgets that
 depend on the corner come to the following delays in ns, as each sign-off session applied them
 (effective.sdc of the func mode at each corner):
 
@@ -399,17 +433,17 @@ depend on the corner come to the following delays in ns, as each sign-off sessio
      - rdo_data, rdo_valid, rdo_last, min
      - rdo_ready, max
    * - slow
-     - 4.029
-     - -0.270
-     - 4.270
+     - 4.008
+     - -0.288
+     - 4.288
    * - typical
      - 4.002
-     - -0.292
-     - 4.292
+     - -0.294
+     - 4.294
    * - fast
-     - 3.809
-     - -0.214
-     - 4.214
+     - 3.818
+     - -0.208
+     - 4.208
 
 The Liberty against flat timing
 -------------------------------
@@ -422,7 +456,7 @@ before the clock edge at the pin and the hold time after it (a negative setup ti
 data may come after the edge), and an output its latest and earliest valid time after the
 edge. The flat side reads the same netlists and extraction that the views were written from,
 so the difference is that of the model alone. The table gives the worst port of each side and
-the largest difference on any one port (ccr_top_view_timing.rpt of r1).
+the largest difference on any one port (ccr_top_view_timing.rpt of r11).
 
 .. list-table::
    :header-rows: 1
@@ -436,53 +470,53 @@ the largest difference on any one port (ccr_top_view_timing.rpt of r1).
    * - events (1,665)
      - setup time
      - slow
-     - -2.372
-     - -2.372
-     - -0.005
+     - -3.243
+     - -3.246
+     - -0.003
    * - events
      - hold time
      - slow
-     - 3.733
-     - 3.738
-     - +0.005
+     - 4.255
+     - 4.258
+     - +0.004
    * - events
      - setup time
      - fast
-     - -1.068
-     - -1.068
-     - -0.004
+     - -1.395
+     - -1.398
+     - -0.003
    * - events
      - hold time
      - fast
-     - 1.624
-     - 1.628
-     - +0.004
+     - 1.846
+     - 1.849
+     - +0.003
    * - rdo_* (66)
      - latest, earliest valid
      - slow
-     - 5.014, 4.080
-     - 5.019, 4.080
-     - +0.005, -0.003
+     - 4.895, 3.974
+     - 4.898, 3.971
+     - +0.004, -0.004
    * - rdo_*
      - latest, earliest valid
      - fast
-     - 2.120, 1.735
-     - 2.122, 1.735
+     - 2.076, 1.696
+     - 2.077, 1.695
      - +0.002, -0.002
    * - hrdata, hreadyout (33)
      - latest, earliest valid
      - slow
-     - 2.330, 1.416
-     - 2.331, 1.416
+     - 2.031, 1.454
+     - 2.031, 1.454
      - +0.001, 0.000
    * - hrdata, hreadyout
      - latest, earliest valid
      - fast
-     - 0.962, 0.601
-     - 0.963, 0.601
+     - 0.846, 0.609
+     - 0.847, 0.609
      - 0.000, 0.000
 
-The Liberty follows flat timing within 5 ps on every port at both corners. The typical
+The Liberty follows flat timing within 4 ps on every port at both corners. The typical
 corner and the other ports were not compared. The model's delays are nominal and its checks
 hold the derates, so the chip's own derates must act on cell delays alone
 (set_timing_derate -cell_delay), as they do in this comparison.
@@ -521,7 +555,7 @@ every reset synchronizer output is held released, and the test clock muxes pass 
 into the hclk and clk_rd trees, so every chain shifts on the clk_core pin. scan_en selects
 shift. The shift clock is 25 MHz (40 ns) at clk_core, and the longest chain takes
 886 x 40 ns = 35.4 us to load. The chains below were traced by the own scan shift check on
-r1 (chains.rpt).
+r11 (chains.rpt). Their lengths are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -562,69 +596,88 @@ quadrant and 1.0% at the top, because the drops of the two levels add.
      - other rail
    * - ccr_quadrant
      - 1.5%
-     - 0.046% (0.550 mV, VDD)
-     - 0.037% (0.447 mV, VSS)
+     - 0.040% (0.484 mV, VDD)
+     - 0.037% (0.440 mV, VSS)
    * - ccr_top
      - 1.0%
-     - 0.041% (0.492 mV, VSS)
-     - 0.035% (0.423 mV, VDD)
+     - 0.053% (0.639 mV, VDD)
+     - 0.031% (0.377 mV, VSS)
    * - block
      - 2.5%
-     - 0.087%
+     - 0.094%
      - sum of the worse rails
 
-The figures are from the ir check of each level's sign-off run in r1. The block uses 0.087% of
+The figures are from the ir check of each level's sign-off run in r11. The block uses 0.094% of
 its 2.5%, which leaves 2.41% unused. The quadrant is fed from ideal sources at the 304 VDD and
-320 VSS vias by which the top's TopMetal2 straps reach its TopMetal1 pins, and the top at its
-own TopMetal2 pin shapes (24 VDD, 23 VSS). The drop of the chip's grid up to those pins comes
-on top of these figures.
+320 VSS vias by which the top's TopMetal2 straps reach its TopMetal1 pins. These points were
+regenerated from the release 1.1 top. The top is fed at its own TopMetal2 pin shapes (23 VDD,
+23 VSS). The drop of the chip's grid up to those pins comes on top of these figures.
 
 What was checked
 ----------------
 
-Both levels pass their whole sign-off runs in r1 (SIGNOFF PASS), with DRC, LVS, antenna, IR
+Both levels pass their whole sign-off runs in r11 (SIGNOFF PASS), with DRC, LVS, antenna, IR
 drop, power, equivalence, the gate-level testbench and timing in both modes at the slow,
-typical and fast corners among the checks. The quadrant passed 28 checks and the top 29. The
-rest had nothing to judge and were not applicable (lock, frozen, rebuilt, faults and record at
-both levels, and levels at the quadrant, which holds no hardened block).
+typical and fast corners among the checks. The quadrant passed 29 checks and the top 30. The
+rest had nothing to judge and were not applicable (lock, frozen, rebuilt and faults at both
+levels, and levels at the quadrant, which holds no hardened block). The table gives the
+release 1.0 figures of r1 below those of r11 (report.json of each run).
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - run
      - worst setup (ns)
      - worst hold (ns)
      - utilization
    * - ccr_quadrant
+     - r11
+     - 0.799, func, slow
+     - 0.048, shift, fast
+     - 52.10%
+   * -
+     - r1
      - 0.841, func, slow
      - 0.078, shift, fast
      - 52.19%
    * - ccr_top
+     - r11
+     - 0.613, func, slow
+     - 0.110, func and shift, fast
+     - 80.64%
+   * -
+     - r1
      - 0.670, func, slow
      - 0.076, func, fast
      - 81.31%
 
 The top's utilization counts the quadrants as macros. Besides sign-off, we checked:
 
-* all eight own checks on the r1 layouts as the sign-off command extracted them (make
+* all nine own checks on the r11 layouts as the sign-off command extracted them (make
   own-checks CHECK_LAYOUT=final). Flat timing has no negative slack in either mode at the slow
-  and fast corners (worst setup 0.670 ns, worst hold 0.075 ns). Clock insertion, skew and slew
+  and fast corners (worst setup 0.508 ns, worst hold 0.100 ns). Clock insertion, skew and slew
   are as given under Clocks. A pattern passes through all 20 scan chains, and the control
   outputs are never unknown after reset on the RTL, the synthesized and the layout netlists.
   TopMetal2 keeps its spacing, the channels are 29.76 um wide, and the quadrant's supply feed
-  points match the top's vias (304 VDD, 320 VSS).
+  points match the top's vias (304 VDD, 320 VSS). Every tie net has 1 to 8 loads and keeps to
+  one side of each row of blocks (132 tie cells for 1,012 pins in the quadrant, 73 for 516 at
+  the top).
 * the hand-off views against each other (ccr_top_views.rpt and ccr_quadrant_views.rpt, both
   VIEWS PASS), and the top's Liberty against flat timing (above).
 
 What was not checked
 --------------------
 
-* The sign-off runs of make signoff were made with --record. On the same build each level was
-  then signed off once more with the sign-off command's --release option, whose bar is that
-  nothing may be open, and both passed.
-* The kit's extra DRC rules were left out at the top, as the sign-off command does for a
-  release of over 10,000 cells. They ran on the quadrant, and on the top's GDS last at run t17,
-  with no marker.
+* The sign-off runs of make signoff were made without --record, so r11 wrote no figures of its
+  own. runs/signoff.csv holds those of candidate run c5 of the same commit, written from c5's
+  two reports by make record. c5 gave the same GDS and DEF of both levels byte for byte, and the
+  record check of each r11 run found its figures equal to the recorded ones. The sign-off
+  command's --release bars were not part of r11.
+* The kit's extra DRC rules were left out of the top's sign-off run, as the sign-off command
+  does for a design of over 10,000 cells. They were run on this top's GDS in a run of their own
+  (make signoff-top-extra-drc). For the outcome see the release notes. The quadrant runs them
+  in its own sign-off.
 * Neither level has metal fill, and DRC did not check density.
 * DRC and LVS take the kit's SRAM as a black box. At the top they also take the quadrant as a
   black box, which passed in its own run.
@@ -632,7 +685,7 @@ What was not checked
   run on the top's GDS. The top puts a diode beside each of the 1,896 quadrant inputs and
   beside each of the 408 cells that quadrant outputs drive.
 * The IR drop of each level is fed from ideal sources (Power integrity), and the top counts
-  each quadrant with the 31.02 mW of the quadrant's own run.
+  each quadrant with the 30.95 mW of the quadrant's own run.
 * Equivalence and the comparison with the RTL hold scan_en and scan_mode at 0, so the scan_out
   ports are not compared there. The scan shift check covers the chains.
 * The crossings check reads structure only. Gray coding, pulse widths and the stability of the
@@ -646,20 +699,18 @@ What was not checked
 Open items
 ----------
 
-signoff/pending is empty. Both levels pass sign-off at every corner in r1 and all eight own
-checks pass, so no miss is listed. The three items that stood there before r1 are closed:
+signoff/pending is empty. Both levels pass sign-off at every corner in r11 and all nine own
+checks pass, so no miss is listed. The items closed before release 1.0 stay closed:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - item
-     - r1
+     - r11
    * - flat timing, func, fast corner
-     - setup +2.595 ns from ev_code_start into the quadrants (flat_timing.rpt), with the
+     - setup +2.849 ns from ev_code_start into the quadrants (flat_timing.rpt), with the
        neighbour clocks scaled by corner. The top's worst setup at the fast corner in sign-off
-       is +2.577 ns.
+       is +2.646 ns.
    * - clk_rd insertion
-     - 2.654 ns against 2.7 ns
-   * - top sign-off record
-     - the top's whole run was made with --record
+     - 2.611 ns against 2.7 ns

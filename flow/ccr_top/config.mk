@@ -107,8 +107,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export HOLD_MODE_SDC_FILES = constraints/ccr_top_shift.sdc
 export HOLD_MODE_MARGIN = 0.1
 export HOLD_MODE_SCAN_EN = 1
-# The event inputs meet hold narrowly after global routing, and without the repair's padding of
-# such ends there, detailed routing left them short and the ECO needed twice the delay cells.
+# The repair's padding of narrowly met ends is kept up to global routing. Without it at every
+# stage (run a9, at a slew margin of 80 %) the ECO put 3,441 delay cells on the event inputs.
+# The ECO itself leaves it out (eco.tcl).
 export HOLD_NARROW_PADDING = 1
 
 # ROUTING

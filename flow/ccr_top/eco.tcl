@@ -25,6 +25,10 @@ global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)
+# The padding of narrowly met ends added about 1,000 delay cells here, nearly all on the event
+# inputs, and left their flat hold where it was (0.30 ns at the fast corner), so the ECO's own
+# passes repair only what is short of the margin.
+set ::env(HOLD_NARROW_PADDING) 0
 source flow/common/hold_modes.tcl
 # Setup repair can leave a small buffer on a long net, which sign-off's maximum RC (1.12 times
 # the flow's extraction) read at 310 fF against the 300 fF limit, so loads are repaired again.

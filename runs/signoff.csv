@@ -17,7 +17,7 @@ ccr_quadrant,wire_length_um,1.05444e+06
 ccr_top,bench_dump_rd_cycles,2069
 ccr_top,bench_restart_cycles,176
 ccr_top,bench_updates_per_us,2140
-ccr_top,cell_area_um2,303865
+ccr_top,cell_area_um2,295183
 ccr_top,core_area_um2,7.88416e+06
 ccr_top,die_area_um2,8.15783e+06
 ccr_top,excepted_endpoints,1068
@@ -25,8 +25,8 @@ ccr_top,exceptions,16
 ccr_top,hold_slack_ns,0.109504
 ccr_top,max_delays_ns,7.5
 ccr_top,period_ns,7.5
-ccr_top,power_mw,144.518
-ccr_top,setup_slack_ns,0.613401
+ccr_top,power_mw,144.296
+ccr_top,setup_slack_ns,0.498783
 ccr_top,synth_cells,10580
 ccr_top,timed_endpoints,17103
-ccr_top,wire_length_um,1.87288e+06
+ccr_top,wire_length_um,1.86856e+06

@@ -293,7 +293,8 @@ insertion this gives 4.6 ns, and the pin to register path keeps 2.7 ns.
 The minimum stays at the specification's 0.4 ns. Counting it from our own mean arrival
 instead of the front end's later launch makes hold pessimistic by 5.1 - mean, which we
 accept because the event registers have short paths from the pins and hold buffers there
-are cheap.
+are cheap. With the same minimum in shift, the top of release 1.1 needs none on the event
+inputs (run r12, flat event hold +0.298 ns at the fast corner).
 
 Events at the quadrant
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -236,10 +236,11 @@ The fourth review read the requirements, the plan's section on release 1.1 (area
 the locked top limits with the new shift-mode event budget, and the constraints, cell
 accounting and run records of release 1.0, looking for what fails if the change is carried
 out. Sharing tie cells showed no fault, given a tie net of at most 8 loads and no tie net
-across an SRAM row. The plan was changed on every finding below. The release run of 1.1 (r11)
-covers each of them (run record, Release 1.1 area recovery). In r11 the own flat timing gives
-event hold at the fast corner of +0.299 ns in func and +0.329 ns in shift, the top keeps its
-2,321 antenna diodes, clk_core insertion is 4.904 ns with 0.394 ns of skew, TopMetal2 keeps
+across an SRAM row. The plan was changed on every finding below. The release run of 1.1 (r12)
+covers each of them (run record, Release 1.1 area recovery). In r12 the own flat timing gives
+event hold at the fast corner of +0.298 ns in func and +0.328 ns in shift with no hold cell on
+the event inputs, the top keeps its 2,321 antenna diodes, clk_core insertion is 4.904 ns with
+0.395 ns of skew, TopMetal2 keeps
 its spacing, the quadrant's supply points match the new top, and the quadrant's global route
 has no overflow.
 

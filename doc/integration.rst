@@ -8,16 +8,17 @@ neighbour, and feeds its supply on TopMetal2. This note gives what the chip need
 power, clock and time the block. Ports and registers are described in Firebrick-CCR
 interface, and the derivation of every budget in Firebrick-CCR constraints.
 
-Every figure is taken from release run r11 (release 1.1), built from commit 639f7a0 in a clean
+Every figure is taken from release run r12 (release 1.1), built from commit 0c9c721 in a clean
 clone. That run took both levels to GDS, ran the sign-off command on each, ran the project's
 own checks on the final layouts as the sign-off command extracted them (make signoff), and then
 collected the hand-off (make handoff). Each table names the report that it was read from. A
 sign-off run writes nothing outside build/, so the checkout stayed clean and the manifests give
-the commit as 639f7a0 without -dirty.
+the commit as 0c9c721 without -dirty.
 
 Release 1.1 changes the layout and not the RTL or the function. Tie cells are shared, with at
 most 8 pins each, the router's crosstalk cures are off, the quadrant repairs hold only where an
-end is short of its margin, and the top's slew margin is 60% instead of 80%. The quadrant is
+end is short of its margin, and the top's slew margin is 60% instead of 80%. The top's ECO no
+longer pads narrowly met hold ends, and no hold cell sits on the event inputs. The quadrant is
 three rows lower (1,520.16 x 963.90 um) and the top's south strip keeps its 280 um, so the
 block is 11.34 um lower than in release 1.0. The signal pins keep their positions along the
 edges. In shift mode the event inputs now take the specification's minimum of 0.4 ns, as in
@@ -177,9 +178,9 @@ the block the TopMetal2 straps reach the TopMetal1 grid and ring by vias, and ea
 supply pins (19 VDD and 20 VSS straps of TopMetal1, 4 um wide) are joined from the TopMetal2
 straps above by TopVia2 alone.
 
-On the testbench's workload at the typical corner the block draws 144.5 mW in r11 (146.0 mW
+On the testbench's workload at the typical corner the block draws 144.3 mW in r12 (146.0 mW
 in release 1.0). The quadrants take 4 x 30.95 mW and the top's own logic and FIFO SRAMs
-20.70 mW. The groups below are read from each level's report.json. At the top the macro group
+20.48 mW. The groups below are read from each level's report.json. At the top the macro group
 holds the four quadrants and the two FIFO SRAMs. Glitch power is left out, because the
 activity comes from a simulation without cell delays.
 
@@ -201,9 +202,9 @@ activity comes from a simulation without cell delays.
    * - ccr_top
      - 4.61
      - 10.58
-     - 1.23
+     - 1.01
      - 128.10
-     - 144.52
+     - 144.30
 
 Clocks
 ------
@@ -237,7 +238,7 @@ shift lines from the clk_core trunk to these muxes keep at least two stages each
 evenly from their shared driver towards each mux.
 
 The port budgets count from the mean clock arrival at each clock's registers. The sign-off runs
-of r11 read these means at every corner (clock_arrival_* in report.json, in ns). At the top they
+of r12 read these means at every corner (clock_arrival_* in report.json, in ns). At the top they
 cover the top's own registers only, and the quadrant's gclk is measured from the quadrant's pin.
 
 .. list-table::
@@ -248,9 +249,9 @@ cover the top's own registers only, and the quadrant's gclk is measured from the
      - typical
      - fast
    * - clk_core
-     - 4.492
-     - 2.815
-     - 1.928
+     - 4.493
+     - 2.816
+     - 1.929
    * - gclk_q0 to gclk_q3
      - 4.479 to 4.486
      - 2.796 to 2.800
@@ -268,7 +269,7 @@ cover the top's own registers only, and the quadrant's gclk is measured from the
      - 0.428
      - 0.296
 
-The hand-off Liberty of r11 gives the insertion from the pin at each corner as below. Each
+The hand-off Liberty of r12 gives the insertion from the pin at each corner as below. Each
 range runs from the smaller of the rise and fall min_clock_tree_path to the larger of the rise
 and fall max_clock_tree_path, at a pin slew of 0 (ccr_top_slow.lib, ccr_top_typ.lib and
 ccr_top_fast.lib). The figures are nominal.
@@ -283,18 +284,18 @@ ccr_top_fast.lib). The figures are nominal.
    * - clk_core
      - 4.361 to 4.650
      - 2.741 to 2.986
-     - 1.878 to 2.014
+     - 1.877 to 2.014
    * - hclk
      - 0.945 to 1.069
      - 0.598 to 0.685
      - 0.402 to 0.457
    * - clk_rd
-     - 2.306 to 2.512
-     - 1.455 to 1.610
+     - 2.306 to 2.511
+     - 1.455 to 1.609
      - 0.993 to 1.079
 
 The own clock check walks the whole block flat at the slow corner with the 5% derates, the
-quadrants' trees included. On r11 it read the following (clock_tree.rpt):
+quadrants' trees included. On r12 it read the following (clock_tree.rpt):
 
 .. list-table::
    :header-rows: 1
@@ -309,23 +310,23 @@ quadrants' trees included. On r11 it read the following (clock_tree.rpt):
      - 14,338
      - 4.904
      - 5.1
-     - 0.394
+     - 0.395
      - 0.7
    * - hclk
      - 886
-     - 1.146
+     - 1.147
      - none
      - 0.139
      - 0.6
    * - clk_rd
      - 390
-     - 2.611
+     - 2.610
      - 2.7
-     - 0.145
+     - 0.144
      - 0.6
 
 The constraints hold every pin of the block's clock trees to a transition of 0.22 ns at the
-slow corner and 0.15 ns at the typical and fast corners. On r11 the worst pin of the top is
+slow corner and 0.15 ns at the typical and fast corners. On r12 the worst pin of the top is
 0.171, 0.109 and 0.074 ns at the three corners (u_gate_q0.u_cg/CLK), and the worst pin of the
 quadrant is 0.159, 0.108 and 0.089 ns (clock_slew.rpt), in both modes. In release 1.0 the
 top's worst pin was on the hclk shift line, with 0.149 ns at the typical corner. The clock pins
@@ -353,7 +354,7 @@ corner):
      - 1.809
      - 1.242
 
-The scaling assumes that our own trees scale no slower than the neighbours'. On r11 the mean
+The scaling assumes that our own trees scale no slower than the neighbours'. On r12 the mean
 arrival of clk_core falls to 0.627 of its slow figure at the typical corner and 0.429 at the
 fast corner, and that of clk_rd to 0.628 and 0.429, all below s.
 
@@ -421,7 +422,7 @@ and nets.
      - the same
 
 In shift mode every budget counts against clk_core at 40 ns. The mean arrival is that of each
-corner, so the budgets follow the block's own tree wherever it lands. On r11 the budgets that
+corner, so the budgets follow the block's own tree wherever it lands. On r12 the budgets that
 depend on the corner come to the following delays in ns, as each sign-off session applied them
 (effective.sdc of the func mode at each corner):
 
@@ -433,11 +434,11 @@ depend on the corner come to the following delays in ns, as each sign-off sessio
      - rdo_data, rdo_valid, rdo_last, min
      - rdo_ready, max
    * - slow
-     - 4.008
+     - 4.007
      - -0.288
      - 4.288
    * - typical
-     - 4.002
+     - 4.001
      - -0.294
      - 4.294
    * - fast
@@ -456,7 +457,7 @@ before the clock edge at the pin and the hold time after it (a negative setup ti
 data may come after the edge), and an output its latest and earliest valid time after the
 edge. The flat side reads the same netlists and extraction that the views were written from,
 so the difference is that of the model alone. The table gives the worst port of each side and
-the largest difference on any one port (ccr_top_view_timing.rpt of r11).
+the largest difference on any one port (ccr_top_view_timing.rpt of r12).
 
 .. list-table::
    :header-rows: 1
@@ -476,8 +477,8 @@ the largest difference on any one port (ccr_top_view_timing.rpt of r11).
    * - events
      - hold time
      - slow
-     - 4.255
-     - 4.258
+     - 4.299
+     - 4.302
      - +0.004
    * - events
      - setup time
@@ -488,8 +489,8 @@ the largest difference on any one port (ccr_top_view_timing.rpt of r11).
    * - events
      - hold time
      - fast
-     - 1.846
-     - 1.849
+     - 1.851
+     - 1.854
      - +0.003
    * - rdo_* (66)
      - latest, earliest valid
@@ -500,20 +501,20 @@ the largest difference on any one port (ccr_top_view_timing.rpt of r11).
    * - rdo_*
      - latest, earliest valid
      - fast
-     - 2.076, 1.696
-     - 2.077, 1.695
+     - 2.076, 1.695
+     - 2.077, 1.694
      - +0.002, -0.002
    * - hrdata, hreadyout (33)
      - latest, earliest valid
      - slow
-     - 2.031, 1.454
-     - 2.031, 1.454
+     - 2.031, 1.419
+     - 2.032, 1.419
      - +0.001, 0.000
    * - hrdata, hreadyout
      - latest, earliest valid
      - fast
-     - 0.846, 0.609
-     - 0.847, 0.609
+     - 0.847, 0.596
+     - 0.847, 0.596
      - 0.000, 0.000
 
 The Liberty follows flat timing within 4 ps on every port at both corners. The typical
@@ -555,7 +556,7 @@ every reset synchronizer output is held released, and the test clock muxes pass 
 into the hclk and clk_rd trees, so every chain shifts on the clk_core pin. scan_en selects
 shift. The shift clock is 25 MHz (40 ns) at clk_core, and the longest chain takes
 886 x 40 ns = 35.4 us to load. The chains below were traced by the own scan shift check on
-r11 (chains.rpt). Their lengths are those of release 1.0.
+r12 (chains.rpt). Their lengths are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -607,7 +608,7 @@ quadrant and 1.0% at the top, because the drops of the two levels add.
      - 0.094%
      - sum of the worse rails
 
-The figures are from the ir check of each level's sign-off run in r11. The block uses 0.094% of
+The figures are from the ir check of each level's sign-off run in r12. The block uses 0.094% of
 its 2.5%, which leaves 2.41% unused. The quadrant is fed from ideal sources at the 304 VDD and
 320 VSS vias by which the top's TopMetal2 straps reach its TopMetal1 pins. These points were
 regenerated from the release 1.1 top. The top is fed at its own TopMetal2 pin shapes (23 VDD,
@@ -616,12 +617,12 @@ regenerated from the release 1.1 top. The top is fed at its own TopMetal2 pin sh
 What was checked
 ----------------
 
-Both levels pass their whole sign-off runs in r11 (SIGNOFF PASS), with DRC, LVS, antenna, IR
+Both levels pass their whole sign-off runs in r12 (SIGNOFF PASS), with DRC, LVS, antenna, IR
 drop, power, equivalence, the gate-level testbench and timing in both modes at the slow,
 typical and fast corners among the checks. The quadrant passed 29 checks and the top 30. The
 rest had nothing to judge and were not applicable (lock, frozen, rebuilt and faults at both
 levels, and levels at the quadrant, which holds no hardened block). The table gives the
-release 1.0 figures of r1 below those of r11 (report.json of each run).
+release 1.0 figures of r1 below those of r12 (report.json of each run).
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +633,7 @@ release 1.0 figures of r1 below those of r11 (report.json of each run).
      - worst hold (ns)
      - utilization
    * - ccr_quadrant
-     - r11
+     - r12
      - 0.799, func, slow
      - 0.048, shift, fast
      - 52.10%
@@ -642,10 +643,10 @@ release 1.0 figures of r1 below those of r11 (report.json of each run).
      - 0.078, shift, fast
      - 52.19%
    * - ccr_top
-     - r11
-     - 0.613, func, slow
+     - r12
+     - 0.499, func, slow
      - 0.110, func and shift, fast
-     - 80.64%
+     - 80.53%
    * -
      - r1
      - 0.670, func, slow
@@ -654,9 +655,9 @@ release 1.0 figures of r1 below those of r11 (report.json of each run).
 
 The top's utilization counts the quadrants as macros. Besides sign-off, we checked:
 
-* all nine own checks on the r11 layouts as the sign-off command extracted them (make
+* all nine own checks on the r12 layouts as the sign-off command extracted them (make
   own-checks CHECK_LAYOUT=final). Flat timing has no negative slack in either mode at the slow
-  and fast corners (worst setup 0.508 ns, worst hold 0.100 ns). Clock insertion, skew and slew
+  and fast corners (worst setup 0.394 ns, worst hold 0.081 ns). Clock insertion, skew and slew
   are as given under Clocks. A pattern passes through all 20 scan chains, and the control
   outputs are never unknown after reset on the RTL, the synthesized and the layout netlists.
   TopMetal2 keeps its spacing, the channels are 29.76 um wide, and the quadrant's supply feed
@@ -669,15 +670,15 @@ The top's utilization counts the quadrants as macros. Besides sign-off, we check
 What was not checked
 --------------------
 
-* The sign-off runs of make signoff were made without --record, so r11 wrote no figures of its
-  own. runs/signoff.csv holds those of candidate run c5 of the same commit, written from c5's
-  two reports by make record. c5 gave the same GDS and DEF of both levels byte for byte, and the
-  record check of each r11 run found its figures equal to the recorded ones. The sign-off
-  command's --release bars were not part of r11.
+* The sign-off runs of make signoff were made without --record, so r12 wrote no figures of its
+  own. runs/signoff.csv holds those of candidate run c6, written from its two reports by make
+  record. c6 was built from the same sources and flow and gave the same GDS and DEF of both
+  levels byte for byte, and the record check of each r12 run found its figures equal to the
+  recorded ones. The sign-off command's --release bars were not part of r12.
 * The kit's extra DRC rules were left out of the top's sign-off run, as the sign-off command
-  does for a design of over 10,000 cells. They were run on this top's GDS in a run of their own
-  (make signoff-top-extra-drc). For the outcome see the release notes. The quadrant runs them
-  in its own sign-off.
+  does for a design of over 10,000 cells. They were run on the r12 top's GDS (the same file as
+  candidate c6's) in a run of their own (make signoff-top-extra-drc): 862 rules in 38 minutes,
+  with no marker. The quadrant runs them in its own sign-off.
 * Neither level has metal fill, and DRC did not check density.
 * DRC and LVS take the kit's SRAM as a black box. At the top they also take the quadrant as a
   black box, which passed in its own run.
@@ -699,7 +700,7 @@ What was not checked
 Open items
 ----------
 
-signoff/pending is empty. Both levels pass sign-off at every corner in r11 and all nine own
+signoff/pending is empty. Both levels pass sign-off at every corner in r12 and all nine own
 checks pass, so no miss is listed. The items closed before release 1.0 stay closed:
 
 .. list-table::
@@ -707,10 +708,10 @@ checks pass, so no miss is listed. The items closed before release 1.0 stay clos
    :widths: 30 70
 
    * - item
-     - r11
+     - r12
    * - flat timing, func, fast corner
      - setup +2.849 ns from ev_code_start into the quadrants (flat_timing.rpt), with the
        neighbour clocks scaled by corner. The top's worst setup at the fast corner in sign-off
        is +2.646 ns.
    * - clk_rd insertion
-     - 2.611 ns against 2.7 ns
+     - 2.610 ns against 2.7 ns

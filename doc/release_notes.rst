@@ -4,9 +4,9 @@ Firebrick-CCR release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit 639f7a0. It holds the same RTL, testbench and function as release 1.0
+Release 1.1 is commit 0c9c721. It holds the same RTL, testbench and function as release 1.0
 and the same targets, signed off at both levels, with the cells that served no function
-removed from the layouts. The whole design places 103,345 cells without fill, against 111,380
+removed from the layouts. The whole design places 102,153 cells without fill, against 111,380
 in release 1.0 and the specification's limit of 105,000 for this release.
 
 What changed
@@ -15,10 +15,11 @@ What changed
 * Tie cells are shared: each drives up to 8 constant pins along one SRAM edge (1,012 to 132 in
   a quadrant, 516 to 73 at the top). An own check holds every tie net to 8 loads and to one
   side of each row of blocks.
-* The router's crosstalk cures are off at both levels, and the quadrant repairs hold only where
-  an end is short of the margin (quadrant hold cells 828 to 385).
+* The router's crosstalk cures are off at both levels. The quadrant repairs hold only where an
+  end is short of the margin (hold cells 828 to 385), and so does the top's ECO.
 * The top's shift mode gives the event inputs the specification's 0.4 ns minimum, as func
-  does. The quadrant's event budget stays as in release 1.0.
+  does, and the event inputs carry no hold cell any more (2,278 in release 1.0). The quadrant's
+  event budget stays as in release 1.0.
 * The top's repair keeps 60% of the slew limit in hand instead of 80% (its repair buffers of
   slew, load and fanout 3,182 to 1,751).
 * The quadrant is three rows lower (1,520.16 x 963.90 um, 52.10% utilization) and the top
@@ -33,10 +34,10 @@ What changed
 Release run
 ~~~~~~~~~~~
 
-Run r11 built commit 639f7a0 from a clean checkout, with build/ linked to an empty folder, by
+Run r12 built commit 0c9c721 from a clean checkout, with build/ linked to an empty folder, by
 ``make signoff`` and then ``make handoff``, at eight threads for the flow and twelve for the
-sign-off command. It took 23 minutes and ended with exit status 0, and it left the checkout
-clean, so both manifests name commit 639f7a0 without "-dirty".
+sign-off command. It took 27 minutes and ended with exit status 0, and it left the checkout
+clean, so both manifests name commit 0c9c721 without "-dirty".
 
 .. code-block:: text
 
@@ -45,25 +46,27 @@ clean, so both manifests name commit 639f7a0 without "-dirty".
    own checks: all 9 pass
 
 The run was made without --record, so the record item compared every figure with
-runs/signoff.csv, which holds the figures of the candidate run c5 of the same commit, and
-passed. c5 and r11 gave the same DEF, netlists and GDS at both levels, the same recorded
+runs/signoff.csv, which holds the figures of the candidate run c6 of the same flow, and
+passed. c6 and r12 gave the same DEF, netlists and GDS at both levels, the same recorded
 figures, and the same pictures from make doc-images. The lock item is not applicable in a
 checkout outside the project's workspace, which holds the locked limits. In the workspace, at
-commit 639f7a0, the lock item passed on both levels (--only lock).
+the release commit, the lock item passed on both levels (--only lock). An earlier build of
+release 1.1 (r11, commit 639f7a0) passed the same way, but its top's ECO padded about 1,000
+narrowly met hold ends that no end needed, so it was not released.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ccr_quadrant r1
-     - ccr_quadrant r11
+     - ccr_quadrant r12
      - ccr_top r1
-     - ccr_top r11
+     - ccr_top r12
    * - worst setup slack (ns)
      - +0.841
      - +0.799
      - +0.670
-     - +0.613
+     - +0.499
    * - worst hold slack (ns)
      - +0.078
      - +0.048
@@ -73,12 +76,12 @@ commit 639f7a0, the lock item passed on both levels (--only lock).
      - 22,209
      - 20,946
      - 22,544
-     - 19,561
+     - 18,369
    * - utilization
      - 52.19%
      - 52.10%
      - 81.31%
-     - 80.64%
+     - 80.53%
    * - die area (um2)
      - 1,482,521
      - 1,465,282
@@ -93,23 +96,31 @@ commit 639f7a0, the lock item passed on both levels (--only lock).
      - 31.02
      - 30.95
      - 146.00
-     - 144.52
+     - 144.30
 
 The testbench figures are unchanged (2,140 updates per us, 2,069 clk_rd cycles for a dump,
 176 clk_core cycles from a restart request to RUN, on the RTL and the final netlists). The own
-checks give clk_core 4.904 ns of insertion and 0.394 ns of skew, clk_rd 2.611 ns, flat setup
-+0.508 ns and flat hold +0.100 ns, with event hold at the fast corner of +0.299 ns in func and
-+0.329 ns in shift. The candidate run c5 of the same commit gave the same layouts and figures.
+checks give clk_core 4.904 ns of insertion and 0.395 ns of skew, clk_rd 2.610 ns, flat setup
++0.394 ns and flat hold +0.081 ns, with event hold at the fast corner of +0.298 ns in func and
++0.328 ns in shift.
 
 The kit's extra DRC rules, which sign-off leaves out at a release of over 10,000 cells, were
-run once on the top's GDS of c5 (the same file as r11's) by ``make signoff-top-extra-drc``.
-They had not finished when this note was written, so their outcome is open.
+run on the top's GDS of c6 (the same file as r12's, by its md5 sum) by ``make
+signoff-top-extra-drc``. All 862 rules ran in 38 minutes with no marker. The same rules had
+passed on the top of r11 (c5's file) too.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2296 s
+           note: black boxes, not checked inside: ccr_quadrant
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
 
 Known limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* About 1,040 hold cells stay on the top's event inputs, most of them the router's padding of
-  narrowly met ends (run record, Release 1.1 area recovery).
+* The top keeps the router's padding of narrowly met hold ends up to global routing (run
+  record, Release 1.1 area recovery).
 * Crosstalk is analysed nowhere in the project's sign-off, and the router no longer cures it.
 * The top's scan swap and stitch scripts still repeat the quadrant's.
 * The top's IR drop is fed at its own TopMetal2 pins, as in release 1.0.

@@ -50,4 +50,9 @@ a10,ccr_top,ECO and GDS (a9 with a slew margin of 60 %; 19 722 placed cells),106
 a11,ccr_quadrant,whole sign-off of a8's quadrant with --record (PASS; without --record the record item failed on the 2.9 % smaller cell area),16944,754003,51.65,0.787,0.000,0.046,,0,release_1_1_area_recovery.rst
 a12,both,ECO and GDS (quadrant three rows lower; quadrant 20 946 and top 19 421 placed cells),10633,6357040,80.63,0.920,0.000,0.110,,0,release_1_1_area_recovery.rst
 c5,both,release 1.1 candidate: make signoff with --record from a clean checkout of 1af09d0 with the shift line and ECO load fixes of 07da699 (SIGNOFF PASS at both levels; own checks 9 of 9 after the two fixes),10580,6357527,80.64,0.613,0.000,0.110,,0,release_1_1_area_recovery.rst
-r11,both,release 1.1: make signoff and make handoff from a clean checkout of 639f7a0 without --record (SIGNOFF PASS at both levels with the record item; own checks 9 of 9; layouts identical to c5),10580,6357527,80.64,0.613,0.000,0.110,,0,release_1_1_area_recovery.rst
+r11,both,make signoff and make handoff from a clean checkout of 639f7a0 without --record (SIGNOFF PASS at both levels with the record item; own checks 9 of 9; layouts identical to c5; superseded by r12),10580,6357527,80.64,0.613,0.000,0.110,,0,release_1_1_area_recovery.rst
+x1,ccr_top,the kit's extra DRC rules on c5's top GDS (the same file as r11's) with make signoff-top-extra-drc (PASS: 862 rules; no marker; 32 min),10580,6357527,80.64,,,,,0,release_1_1_area_recovery.rst
+a13,ccr_top,ECO and GDS on r11's routed top without the padding of narrow hold ends in the ECO (18 369 placed cells; flat event hold +0.308 ns func and +0.338 ns shift at the fast corner on the flow's extraction),10580,6348845,80.53,1.000,0.000,0.110,,0,release_1_1_area_recovery.rst
+c6,both,release 1.1 candidate: c5's build with the top rebuilt on 149df06; top sign-off with --record and own checks (SIGNOFF PASS at both levels; own checks 9 of 9),10580,6348845,80.53,0.499,0.000,0.110,,0,release_1_1_area_recovery.rst
+r12,both,release 1.1: make signoff and make handoff from a clean checkout of 0c9c721 without --record (SIGNOFF PASS at both levels with the record item; own checks 9 of 9; layouts identical to c6; manifests at a clean commit; 27 min),10580,6348845,80.53,0.499,0.000,0.110,,0,release_1_1_area_recovery.rst
+x2,ccr_top,the kit's extra DRC rules on c6's top GDS (the same file as r12's) with make signoff-top-extra-drc (PASS: 862 rules; no marker; 38 min),10580,6348845,80.53,,,,,0,release_1_1_area_recovery.rst

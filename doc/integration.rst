@@ -674,7 +674,8 @@ What was not checked
   own. runs/signoff.csv holds those of candidate run c6, written from its two reports by make
   record. c6 was built from the same sources and flow and gave the same GDS and DEF of both
   levels byte for byte, and the record check of each r12 run found its figures equal to the
-  recorded ones. The sign-off command's --release bars were not part of r12.
+  recorded ones. On the same build each level then passed sign-off once more with the sign-off
+  command's --release bars, under which nothing may be open (run r12r).
 * The kit's extra DRC rules were left out of the top's sign-off run, as the sign-off command
   does for a design of over 10,000 cells. They were run on the r12 top's GDS (the same file as
   candidate c6's) in a run of their own (make signoff-top-extra-drc): 862 rules in 38 minutes,

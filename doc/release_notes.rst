@@ -45,6 +45,14 @@ clean, so both manifests name commit 0c9c721 without "-dirty".
    SIGNOFF PASS ccr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
    own checks: all 9 pass
 
+On the same build the sign-off command was run once more on each level with --release (r12r),
+whose bars fail any open item:
+
+.. code-block:: text
+
+   SIGNOFF PASS ccr_quadrant: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
 The run was made without --record, so the record item compared every figure with
 runs/signoff.csv, which holds the figures of the candidate run c6 of the same flow, and
 passed. c6 and r12 gave the same DEF, netlists and GDS at both levels, the same recorded

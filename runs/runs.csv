@@ -56,3 +56,4 @@ a13,ccr_top,ECO and GDS on r11's routed top without the padding of narrow hold e
 c6,both,release 1.1 candidate: c5's build with the top rebuilt on 149df06; top sign-off with --record and own checks (SIGNOFF PASS at both levels; own checks 9 of 9),10580,6348845,80.53,0.499,0.000,0.110,,0,release_1_1_area_recovery.rst
 r12,both,release 1.1: make signoff and make handoff from a clean checkout of 0c9c721 without --record (SIGNOFF PASS at both levels with the record item; own checks 9 of 9; layouts identical to c6; manifests at a clean commit; 27 min),10580,6348845,80.53,0.499,0.000,0.110,,0,release_1_1_area_recovery.rst
 x2,ccr_top,the kit's extra DRC rules on c6's top GDS (the same file as r12's) with make signoff-top-extra-drc (PASS: 862 rules; no marker; 38 min),10580,6348845,80.53,,,,,0,release_1_1_area_recovery.rst
+r12r,both,sign-off with --release on the build of r12 (SIGNOFF PASS at both levels),10580,6348845,80.53,0.499,0.000,0.110,,0,release_1_1_area_recovery.rst

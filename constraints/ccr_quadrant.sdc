@@ -1,5 +1,17 @@
+# PERIOD
+# clk_core's period: the specification's 7.5 ns, unless the flow or a sign-off mode sets
+# CORE_PERIOD (6.667 ns for the 150 MHz grade). Budgets that are shares of the period follow it.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 7.5
+}
+set half_period [expr {$core_period / 2.0}]
+
 # CLOCK
-create_clock -name gclk -period 7.5 [get_ports gclk]
+create_clock -name gclk -period $core_period [get_ports gclk]
 set_clock_uncertainty -setup 0.2 [get_clocks gclk]
 set_clock_uncertainty -hold 0.05 [get_clocks gclk]
 
@@ -77,13 +89,13 @@ set_input_delay {*}[at_mean_arrival gclk] -min 0.0 [get_ports rst_n]
 # South edge, register to register with the top, half the period each side
 set south_inputs [get_ports {cfg_* ctl_clear dmp_rd dmp_pair dmp_addr* st_sel*}]
 set south_outputs [get_ports {ctl_clear_done dmp_data* st_data*}]
-set_input_delay {*}[at_mean_arrival gclk] -max 3.75 $south_inputs
+set_input_delay {*}[at_mean_arrival gclk] -max $half_period $south_inputs
 set_input_delay {*}[at_mean_arrival gclk] -min 0.0 $south_inputs
-set_output_delay {*}[at_mean_arrival gclk] -max 3.75 $south_outputs
+set_output_delay {*}[at_mean_arrival gclk] -max $half_period $south_outputs
 set_output_delay {*}[at_mean_arrival gclk] -min 0.0 $south_outputs
 
 # Scan, idle in this mode
-set_input_delay {*}[at_mean_arrival gclk] -max 3.75 [get_ports {scan_en scan_in*}]
+set_input_delay {*}[at_mean_arrival gclk] -max $half_period [get_ports {scan_en scan_in*}]
 set_input_delay {*}[at_mean_arrival gclk] -min 0.0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}[at_mean_arrival gclk] -max 3.75 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival gclk] -max $half_period [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival gclk] -min 0.0 [get_ports scan_out*]

@@ -1,5 +1,17 @@
+# PERIOD
+# clk_core's period: the specification's 7.5 ns, unless the flow or a sign-off mode sets
+# CORE_PERIOD (6.667 ns for the 150 MHz grade). Budgets that are shares of the period follow it.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 7.5
+}
+set half_period [expr {$core_period / 2.0}]
+
 # CLOCKS
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 create_clock -name clk_rd -period 10.0 [get_ports clk_rd]
 
@@ -99,9 +111,9 @@ set_input_delay {*}[at_mean_arrival clk_rd] -min 0.0 [get_ports rdo_ready]
 # on the hclk tree and chain 19 on the clk_rd tree, so each end is timed against its own clock.
 set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
-set_input_delay {*}[at_mean_arrival clk_core] -max 3.75 $core_scan_in
+set_input_delay {*}[at_mean_arrival clk_core] -max $half_period $core_scan_in
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $core_scan_in
-set_output_delay {*}[at_mean_arrival clk_core] -max 3.75 $core_scan_out
+set_output_delay {*}[at_mean_arrival clk_core] -max $half_period $core_scan_out
 set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $core_scan_out
 set_input_delay {*}[at_mean_arrival hclk] -max 10.0 [get_ports {scan_in[18]}]
 set_input_delay {*}[at_mean_arrival hclk] -min 0.0 [get_ports {scan_in[18]}]
@@ -115,20 +127,20 @@ set_output_delay {*}[at_mean_arrival clk_rd] -min 0.0 [get_ports {scan_out[19]}]
 # ASYNCHRONOUS INPUTS
 # por_n is asserted at any time and released through a synchronizer in each domain.
 # The bound keeps its release within one clk_core cycle of every synchronizer.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports por_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports por_n]
 set_false_path -hold -from [get_ports por_n] ;# no clock launches por_n
 
 # CROSSINGS
 # Commands, commits and the status snapshot cross between hclk and clk_core as held data
 # behind toggle synchronizers. The bound keeps the data ahead of its toggle.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core] ;# no hold check between unrelated clocks
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk] ;# no hold check between unrelated clocks
 
 # The readout FIFO pointers cross as Gray code. Bounding them to the faster period keeps
 # at most one bit in flight at any capture edge.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rd]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rd]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rd] ;# no hold check between unrelated clocks
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_rd] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_rd] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_rd] -to [get_clocks clk_core] ;# no hold check between unrelated clocks

@@ -1,3 +1,14 @@
+# PERIOD
+# clk_core's period: the specification's 7.5 ns, unless the flow or a sign-off mode sets
+# CORE_PERIOD (6.667 ns for the 150 MHz grade). In shift only the bound on por_n follows it.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 7.5
+}
+
 # CLOCK
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
@@ -59,5 +70,5 @@ set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 [all_outputs]
 
 # ASYNCHRONOUS INPUTS
 # por_n stays asynchronous in shift and keeps the functional bound
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports por_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports por_n]
 set_false_path -hold -from [get_ports por_n] ;# no clock launches por_n

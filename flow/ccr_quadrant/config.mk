@@ -3,6 +3,9 @@ export DESIGN_NAME = ccr_quadrant
 export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export SDC_FILE ?= constraints/ccr_quadrant.sdc
 export CLOCK_PORT = gclk
+# The layout is built to the 150 MHz grade (clk_core and the quadrant clock at 6.667 ns), and
+# signed off at that period and at the specification's 7.5 ns. The SDC reads CORE_PERIOD.
+export CORE_PERIOD = 6.667
 
 # SYNTHESIS
 # Synthesis maps to plain flops only, and the scan stage swaps them.

@@ -2,6 +2,9 @@
 export DESIGN_NAME = ccr_top
 export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export SDC_FILE ?= constraints/ccr_top.sdc
+# The layout is built to the 150 MHz grade (clk_core and the quadrant clock at 6.667 ns), and
+# signed off at that period and at the specification's 7.5 ns. The SDC reads CORE_PERIOD.
+export CORE_PERIOD = 6.667
 export CLOCK_PORT = clk_core
 
 # QUADRANT VIEWS

@@ -9,6 +9,10 @@ PNR_RUN = laypnr -threads $(NUM_CORES) -no_init -no_splash -exit
 # register clock slew as options of its own.
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 
+# Settings that only the router has, sourced by the floorplan stage of both levels
+export FLOORPLAN_HOOK_TCL = tools/hooks/floorplan.tcl
+TOOL_HOOK_FILES = $(FLOORPLAN_HOOK_TCL)
+
 # EQUIVALENCE
 EQ_TOOL_FILES = tools/eqcheck.yaml.in
 comma := ,

@@ -1,12 +1,9 @@
 source flow/common/open.tcl
 source $::env(FLOORPLAN_PLAN)
 
-# NOISE CURES
-# Left alone, repair also buffers reset nets and nets into or over blocks for crosstalk, which
-# no limit of the specification or sign-off asks for. The setting is kept in the database.
-if {[info exists ::env(NOISE_CURES)] && !$::env(NOISE_CURES)} {
-  set_signoff_parts -noise_cures 0
-}
+# ROUTER SETTINGS
+# Crosstalk cures (NOISE_CURES) and other settings that only the router has
+source $::env(FLOORPLAN_HOOK_TCL)
 
 # DIE AND ROWS
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite

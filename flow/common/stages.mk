@@ -50,7 +50,7 @@ FINAL_GDS = $(RESULT)/final/$(DESIGN_NAME).gds
 # STAMPS
 LEVEL_VARS := $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' flow/$(DESIGN)/config.mk)
 FLOW_FILES = $(LEVEL_MAKEFILE) flow/common/stages.mk tools/flow.mk flow/$(DESIGN)/config.mk flow/common/open.tcl \
-             flow/common/save.tcl flow/scripts/stamp.py
+             flow/common/save.tcl flow/scripts/stamp.py $(TOOL_HOOK_FILES)
 
 # A stage is redone only when the content of its inputs or the value of a setting changes.
 stamp = @mkdir -p $(STAMPS) && $(PYTHON) flow/scripts/stamp.py $@ $(FLOW_FILES) $(SDC_FILE) $(1) \

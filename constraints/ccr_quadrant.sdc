@@ -47,6 +47,14 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports gclk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n ev_* cfg_* ctl_clear dmp_rd dmp_pair dmp_addr* st_sel* scan_en scan_mode scan_in*}]
 set_load 0.010 [all_outputs]
 
+# The south outputs drive the top's wires to the readout, the status logic and the next
+# chain. Their loads come from the routed top at each corner, the largest of the four copies
+# rounded up, and their edges are held to what the top's first stage takes without loss.
+set top_loads [get_ports {ctl_clear_done dmp_data* st_data*}]
+set_load [dict get {slow 0.22 typical 0.22 fast 0.17} $budget_role] $top_loads
+set_load [dict get {slow 0.11 typical 0.11 fast 0.09} $budget_role] [get_ports scan_out*]
+set_max_transition [dict get {slow 0.4 typical 0.27 fast 0.27} $budget_role] [get_ports {ctl_clear_done dmp_data* st_data* scan_out*}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

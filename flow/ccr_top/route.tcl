@@ -1,5 +1,6 @@
 set ::SCAN_EN 0
 source flow/common/open.tcl
+source flow/common/extract_wires.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 source flow/ccr_top/route_adjust.tcl
 set reports $::env(REPORTS_DIR)
@@ -24,9 +25,7 @@ source flow/common/check_supply.tcl
 source flow/common/save.tcl
 
 # REPORTS ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_OUT).spef
-read_spef $::env(STAGE_OUT).spef
+extract_wires $::env(STAGE_OUT).spef
 source flow/ccr_top/scenes.tcl
 read_spef $::env(STAGE_OUT).spef
 source flow/common/report_stage.tcl

@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/common/extract_wires.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/common/route_adjust.tcl
 set reports $::env(REPORTS_DIR)
@@ -35,9 +36,7 @@ source flow/common/check_supply.tcl
 source flow/common/save.tcl
 
 # REPORTS ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_OUT).spef
-read_spef $::env(STAGE_OUT).spef
+extract_wires $::env(STAGE_OUT).spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source flow/common/report_stage.tcl

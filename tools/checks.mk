@@ -9,3 +9,6 @@ CHECK_TIMER = laypnr -threads $(CHECK_THREADS) -no_init -no_splash -exit
 CHECK_RTL_SIM = poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1
 CHECK_GATE_SIM = poppy sim -nospecify --threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1
 CHECK_SIM_CACHE = --cache
+
+# The router's own settings for the crosstalk delta sessions
+export CROSSTALK_HOOK_TCL = tools/hooks/crosstalk.tcl

@@ -170,6 +170,55 @@ check-clock-slew: $(SLEW_SESSIONS:%=$(SLEW_DIR)/%.done)
 	$(PYTHON) scripts/check_clock_slew.py --session $(foreach session,$(SLEW_SESSIONS),$(session)=$(SLEW_DIR)/$(session)) \
 	  --report $(CHECK_DIR)/clock_slew.rpt
 
+# CROSSTALK
+# Sign-off times no crosstalk, so each level is timed as sign-off times it (the export's netlist,
+# the sign-off extraction of the corner, the quadrant's views inside the top, the mode's SDC and
+# variables), once with the router's crosstalk terms and once without. Every end is judged on
+# sign-off's slack less that difference. The sign-off runs in SIGNOFF_QUADRANT and SIGNOFF_TOP
+# must have been made at CORE_PERIOD, which the judge holds against the clocks they timed. The
+# helpers of the clock slew check name the files of each level and corner.
+CORE_PERIOD ?= 7.5
+XTALK_DIR = $(CHECK_DIR)/crosstalk/$(CORE_PERIOD)
+XTALK_SESSIONS = $(SLEW_SESSIONS)
+XTALK_RUNS = on off
+XTALK_SANITY = tests/cases/crosstalk_sanity
+
+$(XTALK_DIR)/%.delta: $$(SLEW_SIGNOFF_$$(call slew_level,$$*))/layout/final.v \
+                      $$(call slew_spef,$$(call slew_level,$$*),$$(call slew_corner,$$*)) \
+                      $$(call slew_libs,$$(call slew_level,$$*),$$(call slew_corner,$$*)) \
+                      $$(SLEW_SDC_$$(call slew_level,$$*)_$$(call slew_mode,$$*)) scripts/crosstalk_delta.tcl \
+                      $(CROSSTALK_HOOK_TCL)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "checks: crosstalk delta of $(call slew_level,$*), $(call slew_mode,$*) mode at the $(call slew_corner,$*) corner"
+	@XTALK_OUT=$@.part XTALK_SESSION=$* XTALK_TOP=$(call slew_level,$*) XTALK_NETLIST=$< XTALK_RUNS="$(XTALK_RUNS)" \
+	  XTALK_LIBS="$(call slew_libs,$(call slew_level,$*),$(call slew_corner,$*))" \
+	  XTALK_SPEF=$(call slew_spef,$(call slew_level,$*),$(call slew_corner,$*)) \
+	  XTALK_SDC=$(SLEW_SDC_$(call slew_level,$*)_$(call slew_mode,$*)) \
+	  XTALK_VARS="SCAN_EN $(SLEW_SCAN_EN_$(call slew_mode,$*)) CORE_PERIOD $(CORE_PERIOD) \
+	    SIGNOFF_CORNER $(SLEW_PVT_$(call slew_corner,$*)) SIGNOFF_ROLE $(SLEW_ROLE_$(call slew_corner,$*)) \
+	    SIGNOFF_MODE $(call slew_mode,$*)" \
+	  $(CHECK_TIMER) scripts/crosstalk_delta.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@mv $@.part $@
+
+# A small case with a coupled pair of wires and a path without wire: the delta must be zero
+# there and with the terms off twice, and not zero behind the coupled wire.
+$(XTALK_DIR)/sanity.delta: $(XTALK_SANITY).v $(XTALK_SANITY).spef $(XTALK_SANITY).sdc scripts/crosstalk_delta.tcl \
+                           $(CROSSTALK_HOOK_TCL)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@XTALK_OUT=$@.part XTALK_SESSION=sanity XTALK_TOP=crosstalk_sanity XTALK_NETLIST=$(XTALK_SANITY).v \
+	  XTALK_RUNS="off on off" XTALK_LIBS="$(call slew_libs,ccr_quadrant,slow)" XTALK_SPEF=$(XTALK_SANITY).spef \
+	  XTALK_SDC=$(XTALK_SANITY).sdc XTALK_VARS="" \
+	  $(CHECK_TIMER) scripts/crosstalk_delta.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@mv $@.part $@
+
+check-crosstalk: $(XTALK_DIR)/sanity.delta $(XTALK_SESSIONS:%=$(XTALK_DIR)/%.delta)
+	$(PYTHON) scripts/check_crosstalk.py --grade "clk_core $(CORE_PERIOD) ns" \
+	  --sanity $(XTALK_DIR)/sanity.delta --quiet quiet_capture/D q_quiet --coupled victim_capture/D \
+	  --session $(foreach session,$(XTALK_SESSIONS),$(session)=$(XTALK_DIR)/$(session).delta,$(SLEW_SIGNOFF_$(call slew_level,$(session)))/timing/$(call slew_mode,$(session))/$(SLEW_PVT_$(call slew_corner,$(session)))/sta.tsv) \
+	  --report $(XTALK_DIR)/crosstalk.rpt
+
 # CELL ACCOUNTING
 # Placed instances of each level by the step that made them, against the specification's
 # estimate for the whole design, with the repair buffers split against the least trees that the
@@ -282,7 +331,7 @@ check-ties:
 	$(PYTHON) scripts/check_ties.py --def $(TOP_DEF) --lef $(TIE_LEFS) --max-fanout 8
 
 # ALL
-OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-scan-shift check-reset-x check-tm2 check-channels \
+OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-crosstalk check-scan-shift check-reset-x check-tm2 check-channels \
              check-quadrant-sources check-ties
 
 own-checks:

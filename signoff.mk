@@ -201,21 +201,21 @@ $(XTALK_DIR)/%.delta: $$(SLEW_SIGNOFF_$$(call slew_level,$$*))/layout/final.v \
 	  $(CHECK_TIMER) scripts/crosstalk_delta.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	@mv $@.part $@
 
-# A small case with a coupled pair of wires and a path without wire: the delta must be zero
-# there and with the terms off twice, and not zero behind the coupled wire.
-$(XTALK_DIR)/sanity.delta: $(XTALK_SANITY).v $(XTALK_SANITY).spef $(XTALK_SANITY).sdc scripts/crosstalk_delta.tcl \
-                           $(CROSSTALK_HOOK_TCL)
+# A small case with a coupled pair of wires and a path without wire, at each corner: the delta
+# must be zero there and with the terms off twice, and not zero behind the coupled wire.
+$(XTALK_DIR)/sanity/%.delta: $(XTALK_SANITY).v $(XTALK_SANITY).spef $(XTALK_SANITY).sdc scripts/crosstalk_delta.tcl \
+                              $(CROSSTALK_HOOK_TCL)
 	@mkdir -p $(@D)
 	@rm -f $@
-	@XTALK_OUT=$@.part XTALK_SESSION=sanity XTALK_TOP=crosstalk_sanity XTALK_NETLIST=$(XTALK_SANITY).v \
-	  XTALK_RUNS="off on off" XTALK_LIBS="$(call slew_libs,ccr_quadrant,slow)" XTALK_SPEF=$(XTALK_SANITY).spef \
+	@XTALK_OUT=$@.part XTALK_SESSION=sanity/$* XTALK_TOP=crosstalk_sanity XTALK_NETLIST=$(XTALK_SANITY).v \
+	  XTALK_RUNS="off on off" XTALK_LIBS="$(call slew_libs,ccr_quadrant,$*)" XTALK_SPEF=$(XTALK_SANITY).spef \
 	  XTALK_SDC=$(XTALK_SANITY).sdc XTALK_VARS="" \
 	  $(CHECK_TIMER) scripts/crosstalk_delta.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	@mv $@.part $@
 
-check-crosstalk: $(XTALK_DIR)/sanity.delta $(XTALK_SESSIONS:%=$(XTALK_DIR)/%.delta)
+check-crosstalk: $(SLEW_CORNERS:%=$(XTALK_DIR)/sanity/%.delta) $(XTALK_SESSIONS:%=$(XTALK_DIR)/%.delta)
 	$(PYTHON) scripts/check_crosstalk.py --grade "clk_core $(CORE_PERIOD) ns" \
-	  --sanity $(XTALK_DIR)/sanity.delta --quiet quiet_capture/D q_quiet --coupled victim_capture/D \
+	  --sanity $(SLEW_CORNERS:%=$(XTALK_DIR)/sanity/%.delta) --quiet quiet_capture/D q_quiet --coupled victim_capture/D \
 	  --session $(foreach session,$(XTALK_SESSIONS),$(session)=$(XTALK_DIR)/$(session).delta,$(SLEW_SIGNOFF_$(call slew_level,$(session)))/timing/$(call slew_mode,$(session))/$(SLEW_PVT_$(call slew_corner,$(session)))/sta.tsv) \
 	  --report $(XTALK_DIR)/crosstalk.rpt
 

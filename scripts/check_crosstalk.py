@@ -170,20 +170,20 @@ def sanity(path, quiet, coupled, problems):
     same = max(abs(first[key][1] - second[key][1]) for key in first)
     lines.append(f"terms off in both runs: largest difference {same:.6f} ns over {len(first)} ends")
     if same > 1e-6 or set(first) != set(second):
-        problems.append("sanity: two runs with the terms off differ")
+        problems.append(f"sanity: two runs with the terms off differ in {path}")
     for side in (SETUP_SIDE, HOLD_SIDE):
         for pin in quiet + coupled:
             key = (side, pin)
             if key not in on or key not in first:
-                problems.append(f"sanity: {side} end {pin} is not timed")
+                problems.append(f"sanity: {side} end {pin} is not timed in {path}")
                 continue
             delta = first[key][1] - on[key][1]
             kind = "no wire" if pin in quiet else "coupled"
             lines.append(f"{side} {pin} ({kind}): delta {delta:.6f} ns")
             if pin in quiet and abs(delta) > 1e-6:
-                problems.append(f"sanity: {side} delta at {pin}, which has no wire, is {delta:.6f} ns")
+                problems.append(f"sanity: {side} delta at {pin}, which has no wire, is {delta:.6f} ns in {path}")
             if pin in coupled and delta < 0.001:
-                problems.append(f"sanity: {side} delta at {pin}, behind a coupled wire, is only {delta:.6f} ns")
+                problems.append(f"sanity: {side} delta at {pin}, behind a coupled wire, is only {delta:.6f} ns in {path}")
     return lines
 
 
@@ -200,7 +200,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--session", nargs="+", required=True, metavar="LEVEL/MODE/CORNER=DELTA,STA",
                         help="delta file of a session and the sign-off timing file of the same level, mode and corner")
-    parser.add_argument("--sanity", metavar="DELTA", help="delta file of the sanity session")
+    parser.add_argument("--sanity", nargs="*", default=[], metavar="DELTA", help="delta files of the sanity sessions")
     parser.add_argument("--quiet", nargs="*", default=[], help="ends of the sanity case behind no wire")
     parser.add_argument("--coupled", nargs="*", default=[], help="ends of the sanity case behind a coupled wire")
     parser.add_argument("--grade", default="", help="name of the speed grade, for the report")
@@ -213,10 +213,12 @@ def main():
 
     if args.sanity:
         lines.append("SANITY")
+    for path in args.sanity:
         try:
-            lines += sanity(args.sanity, args.quiet, args.coupled, problems)
+            lines += [f"{path}:"] + ["  " + line for line in sanity(path, args.quiet, args.coupled, problems)]
         except Unreadable as error:
             problems.append(f"sanity: {error}")
+    if args.sanity:
         lines.append("")
 
     summary = [("level", "mode", "corner", "check", "ends", "sign-off", "delta", "judged", "worst end")]

@@ -31,6 +31,12 @@ unreadable line, a crash) fails too.
        corners, on the final layouts with the sign-off extraction
      - the SDC's clock-path maximum transition
      - clock_slew.tcl, clock_tree.tcl, check_clock_slew.py
+   * - check-crosstalk
+     - setup, hold, recovery and removal slack of every end of each level as sign-off times it,
+       less the crosstalk delta that the router finds on the same extraction, in both modes at
+       the slow, typical and fast corners
+     - no negative slack
+     - crosstalk_delta.tcl, check_crosstalk.py
    * - check-scan-shift
      - a random pattern shifted through each of the 20 chains comes out after exactly the
        chain's length
@@ -164,6 +170,128 @@ This check does not follow ``CHECK_LAYOUT``. It always reads the sign-off runs' 
 ``SIGNOFF_QUADRANT`` and ``SIGNOFF_TOP``, because only they carry a typical corner, and it fails
 when they are missing. ``SLEW_SDC_<level>_<mode>`` (``SLEW_SDC_ccr_top_func`` and so on) replaces
 a mode's SDC. The twelve sessions take about 30 seconds.
+
+Crosstalk
+---------
+
+Sign-off times each level without crosstalk, and since release 1.1 the router no longer cures
+nets against it. The router can still time crosstalk, but its own slack is not sign-off's (on
+r12 it reads no end below +1.00 ns at the slow corner, where sign-off reads the top at
++0.499 ns), so we take from it only the difference that crosstalk makes to each end. The
+judged slack of an end is sign-off's slack less that delta, and it must not be negative:
+
+* setup, recovery and output setup: sign-off's slack less the late delta;
+* hold, removal and output hold: sign-off's slack less the early delta.
+
+Each level, mode and corner is timed as in the clock slew sessions (the export's netlist, the
+sign-off extraction of the corner, the quadrant's timing view inside the top, the mode's SDC
+and variables), with the sign-off command's on-chip variation and its recovery, removal and
+clock gating checks. ``CORE_PERIOD`` goes in with the mode's variables. The router's sign-off
+aim is then turned on and every constrained end is listed twice, once with the aim's crosstalk
+terms and once without. The delta of an end is its slack without the terms less its slack with
+them, each the worst over the end's path groups.
+
+The aim has more than crosstalk in it. Its fitted terms (a factor on late data of 0.94 below
+1.2 V, stacked inputs, early edges, further hold checks) go out with the crosstalk terms, so
+they are kept off in both runs. The run without crosstalk then equals the router's plain
+timing end by end. Both runs give common-path credit only between like clock edges, as the
+aim does once its crosstalk terms are off, although on these layouts it changes no end. The
+router's own settings are in its hook (tools/README.rst).
+
+A sanity session times a small case (tests/cases/crosstalk_sanity) at each corner, three
+times: without the terms, with them, and without them again. Two of its paths end behind a
+coupled pair of wires, and one path and an output port have no wire at all. The check fails
+unless both runs without the terms agree everywhere, the delta at the wireless ends is zero,
+and the delta behind the coupled wire is at least 1 ps. With the fitted terms left on in the
+run with crosstalk, the wireless hold end took 4 to 5 ps of delta at the three corners and the
+sanity part failed.
+
+The judge reads sign-off's timing file of each session (timing/MODE/CORNER/sta.tsv). It holds
+one line per end and path group for every constrained end, and ends with an end mark. The check
+fails where a file is missing or cut short, where a line cannot be read, where the router
+times an end that sign-off's file lacks or the other way round, where an end has another kind
+of check in the two, and where the clocks or their periods differ from those that sign-off
+timed (a ``CORE_PERIOD`` that does not match the sign-off run). An end that gains slack with
+crosstalk keeps sign-off's slack and is counted in the report. The report
+(build/checks/crosstalk/PERIOD/crosstalk.rpt) gives the sanity figures, the worst judged end and
+the largest delta of each session and side, the worst end of each kind of check with sign-off's
+slack, the delta and the judged slack, and the worst ends below zero.
+
+``SIGNOFF_QUADRANT``, ``SIGNOFF_TOP`` and ``CORE_PERIOD`` choose the grade, for example
+``make check-crosstalk SIGNOFF_QUADRANT=build/signoff/ccr_quadrant_150
+SIGNOFF_TOP=build/signoff/ccr_top_150 CORE_PERIOD=6.667``. Outputs of each period go to a
+folder of their own. The 12 sessions and the sanity sessions took 34 s at two sessions side by
+side with 3 threads each.
+
+Figures
+~~~~~~~
+
+On release run r12 at 7.5 ns, and on the timing runs of the same layout at 6.667 ns (p0), the
+check fails at both grades. The worst judged slack of each level, over both modes and all
+three corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - level
+     - grade
+     - setup side
+     - ends below 0
+     - hold side
+     - ends below 0
+   * - ccr_quadrant
+     - 7.5 ns
+     - +0.326 (slow)
+     - 0
+     - -0.048 (slow)
+     - 10
+   * - ccr_top
+     - 7.5 ns
+     - -3.004 (slow)
+     - 420
+     - -0.052 (slow)
+     - 4
+   * - ccr_quadrant
+     - 6.667 ns
+     - -0.549 (slow)
+     - 168
+     - -0.048 (slow)
+     - 10
+   * - ccr_top
+     - 6.667 ns
+     - -4.068 (slow)
+     - 687
+     - -0.052 (slow)
+     - 4
+
+Ends below zero are counted over all sessions, so an end that fails in both modes counts twice.
+The top's worst ends are the readout FIFO's write data and the rate estimator's inputs, fed from
+the quadrants' dmp_data and st_data ports over the longest wires of the top. There the router
+puts up to 4.0 ns of late delta at the slow corner. The worst hold ends are SRAM inputs at both
+levels (u_zone0.u_hist.u_sram.u_mem/B_DIN[30] in the quadrant,
+u_readout.u_fifo.u_sram_hi.u_mem/B_ADDR[0] at the top), short by 6 to 52 ps. The run record
+Release 1.2 crosstalk check gives every session.
+
+What the check leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Glitch noise. A quiet net that a neighbour pulls, such as a reset, a clock gate enable or a
+  scan enable, is not analysed. Only the delay of switching nets is.
+* Neighbours and their timing windows. The router's delta follows each net's share of wire
+  capacitance as if every neighbour switched against it in the same window. Coupling pairs make
+  no difference to its timing: with the pairs of the sign-off extraction kept
+  (``-keep_capacitive_coupling``), with the router's own extraction and its pairs, and with the
+  routing database's wires removed, the delta of every quadrant end came out the same. The
+  delta is therefore an upper bound, and large on long wires.
+* Couplings across the partition boundary. Inside the top the quadrants are timing views, and
+  the top's extraction holds the top's nets alone. Top nets over a quadrant and the quadrant's
+  own nets below them couple in neither level's extraction.
+* The delay model is the router's, not sign-off's. Only the difference is taken from it, on
+  sign-off's netlist and extraction.
+* Terms that the aim adds with its crosstalk and that are not crosstalk stay in the delta, such
+  as the cost of slow edges at output ports below 1.2 V. They can only lower the judged slack.
+* Slews and their limits do not change with the terms, so the slew checks are not repeated.
 
 Scan shift
 ----------
@@ -301,6 +429,9 @@ Each check has been seen to fail on an input kept in tests/cases:
      - check-clock-slew
      - ``make check-clock-slew SLEW_SDC_ccr_top_func=tests/cases/ccr_top_clock_slew.sdc`` with a
        CHECK_DIR of its own
+   * - crosstalk_victim.tsv
+     - check-crosstalk
+     - ``scripts/check_crosstalk.py --session crosstalk_sanity/func/slow=tests/cases/crosstalk_sanity.delta,tests/cases/crosstalk_victim.tsv --report R``
    * - scan_chains_short.hex
      - check-scan-shift
      - ``make check-scan-shift SHIFT_TABLE=tests/cases/scan_chains_short.hex``
@@ -323,6 +454,12 @@ failed with 16 pins over at the slow corner, at the root gate outputs (0.357 ns)
 constraints/ccr_quadrant.sdc that ends in ``set_max_transition -clock_path 0.02 [all_clocks]``,
 given as ``SLEW_SDC_ccr_quadrant_func``, failed in the three sessions that read it, with 4,395,
 4,394 and 4,390 of the 4,395 tree pins of layout q11 over the limit.
+
+crosstalk_victim.tsv is a sign-off timing file for the sanity case, made from its run without
+the terms, with the victim path's setup slack set to 0.200 ns and the output port q_quiet's hold
+line left out. crosstalk_sanity.delta is the slow-corner sanity session. The judge fails with
+the victim end at -0.297 ns (a delta of 0.497 ns) and with q_quiet timed by the router and
+missing from sign-off.
 
 In clock_tree_skew.tree a quadrant sink and a south-strip sink are 0.40 ns apart at nominal
 and share only the first 0.7 ns of trunk, so the derates bring their skew to 0.725 ns. A clk_rd

@@ -11,6 +11,8 @@ export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 
 # Settings that only the router has, sourced by the floorplan stage of both levels
 export FLOORPLAN_HOOK_TCL = tools/hooks/floorplan.tcl
+# and the crosstalk terms under which the ECO of both levels repairs
+export CROSSTALK_HOOK_TCL = tools/hooks/crosstalk.tcl
 TOOL_HOOK_FILES = $(FLOORPLAN_HOOK_TCL)
 
 # EQUIVALENCE

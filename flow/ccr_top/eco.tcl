@@ -1,6 +1,7 @@
 set ::SCAN_EN 0
 source flow/common/open.tcl
 source flow/common/extract_wires.tcl
+source $::env(CROSSTALK_HOOK_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 source flow/ccr_top/route_adjust.tcl
 set reports $::env(REPORTS_DIR)
@@ -18,19 +19,25 @@ source flow/common/eco_nets.tcl
 set before [eco_snapshot $block]
 
 # REPAIR
+# The ECO repairs under the router's crosstalk terms, so that every end keeps its slack once
+# the crosstalk delta is taken off. The wires are extracted as sign-off extracts them, so the
+# hold margin is the ECO's own. Padding of narrowly met ends added about 700 delay cells on
+# the event inputs here and left their flat hold where it was, so only ends short of the
+# margin are repaired.
+set ::env(HOLD_NARROW_PADDING) 0
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+set ::env(HOLD_MODE_MARGIN) $::env(ECO_HOLD_MARGIN)
+crosstalk_repair_begin
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)
-# The padding of narrowly met ends added about 1,000 delay cells here, nearly all on the event
-# inputs, and left their flat hold where it was (0.30 ns at the fast corner), so the ECO's own
-# passes repair only what is short of the margin.
-set ::env(HOLD_NARROW_PADDING) 0
 source flow/common/hold_modes.tcl
-# Setup repair can leave a small buffer on a long net, which sign-off's maximum RC (1.12 times
-# the flow's extraction) read at 310 fF against the 300 fF limit, so loads are repaired again.
+# Setup repair can leave a small buffer on a long net just over the 300 fF limit, so loads
+# are repaired again.
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+crosstalk_repair_end
 
 # Cells that the repair left alone are locked, so that legalizing moves only new and resized
 # cells and the routes of the rest stay valid.

@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/common/extract_wires.tcl
+source $::env(CROSSTALK_HOOK_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/common/route_adjust.tcl
 set reports $::env(REPORTS_DIR)
@@ -17,12 +18,19 @@ source flow/common/eco_nets.tcl
 set before [eco_snapshot $block]
 
 # REPAIR
+# The ECO repairs under the router's crosstalk terms, so that every end keeps its slack once
+# the crosstalk delta is taken off. The wires are extracted as sign-off extracts them, so the
+# hold margin is the ECO's own.
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+set ::env(HOLD_MODE_MARGIN) $::env(ECO_HOLD_MARGIN)
+crosstalk_repair_begin
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)
 source flow/common/hold_modes.tcl
+crosstalk_repair_end
 
 # Cells that the repair left alone are locked, so that legalizing moves only new and resized
 # cells and the routes of the rest stay valid.

@@ -180,7 +180,7 @@ $(ROUTE_DB): $(STAMPS)/route.hash
 eco: $(FINAL_DB)
 
 $(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(STAGE_SCRIPT_DIR)/eco.tcl flow/common/eco_nets.tcl $(ECO_INPUTS) flow/common/extract_wires.tcl flow/common/extract.tcl \
+	$(call stamp,$(ROUTE_DB) $(STAGE_SCRIPT_DIR)/eco.tcl flow/common/eco_nets.tcl $(ECO_INPUTS) flow/common/extract_wires.tcl flow/common/extract.tcl $(CROSSTALK_HOOK_TCL) \
 	  flow/common/hold_modes.tcl $(HOLD_MODE_SDC_FILES) flow/common/report_stage.tcl flow/common/check_supply.tcl \
 	  $(STAGE_SCRIPT_DIR)/route_adjust.tcl flow/scripts/summary.py flow/scripts/drc_count.py)
 

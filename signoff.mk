@@ -182,16 +182,20 @@ XTALK_DIR = $(CHECK_DIR)/crosstalk/$(CORE_PERIOD)
 XTALK_SESSIONS = $(SLEW_SESSIONS)
 XTALK_RUNS = on off
 XTALK_SANITY = tests/cases/crosstalk_sanity
+# The routed databases give the router each wire's neighbours. Sign-off read their DEF.
+XTALK_DB_ccr_quadrant = build/ccr_quadrant/final/ccr_quadrant.odb
+XTALK_DB_ccr_top = build/ccr_top/final/ccr_top.odb
 
 $(XTALK_DIR)/%.delta: $$(SLEW_SIGNOFF_$$(call slew_level,$$*))/layout/final.v \
                       $$(call slew_spef,$$(call slew_level,$$*),$$(call slew_corner,$$*)) \
                       $$(call slew_libs,$$(call slew_level,$$*),$$(call slew_corner,$$*)) \
                       $$(SLEW_SDC_$$(call slew_level,$$*)_$$(call slew_mode,$$*)) scripts/crosstalk_delta.tcl \
-                      $(CROSSTALK_HOOK_TCL)
+                      $(CROSSTALK_HOOK_TCL) $$(XTALK_DB_$$(call slew_level,$$*))
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "checks: crosstalk delta of $(call slew_level,$*), $(call slew_mode,$*) mode at the $(call slew_corner,$*) corner"
 	@XTALK_OUT=$@.part XTALK_SESSION=$* XTALK_TOP=$(call slew_level,$*) XTALK_NETLIST=$< XTALK_RUNS="$(XTALK_RUNS)" \
+	  XTALK_DB=$(XTALK_DB_$(call slew_level,$*)) \
 	  XTALK_LIBS="$(call slew_libs,$(call slew_level,$*),$(call slew_corner,$*))" \
 	  XTALK_SPEF=$(call slew_spef,$(call slew_level,$*),$(call slew_corner,$*)) \
 	  XTALK_SDC=$(SLEW_SDC_$(call slew_level,$*)_$(call slew_mode,$*)) \

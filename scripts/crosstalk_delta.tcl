@@ -5,8 +5,15 @@ source $::env(CROSSTALK_HOOK_TCL)
 foreach lib $::env(XTALK_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(XTALK_NETLIST)
-link_design $::env(XTALK_TOP)
+# The routed database gives the router each wire's neighbours, so their timing windows count.
+# Without it every neighbour is taken to switch against the net, which read up to 1.7 ns more
+# delta on the top's long AHB and status wires.
+if {[info exists ::env(XTALK_DB)]} {
+  read_db $::env(XTALK_DB)
+} else {
+  read_verilog $::env(XTALK_NETLIST)
+  link_design $::env(XTALK_TOP)
+}
 read_spef $::env(XTALK_SPEF)
 
 # CONSTRAINTS

@@ -120,8 +120,11 @@ export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN = 0.1
-# Hold margin of the ECO, which times sign-off's extraction with the crosstalk terms
-export ECO_HOLD_MARGIN = 0.05
+# Hold margin of the repairs under the router's crosstalk terms (global routes and ECO), whose
+# slack already holds what neighbours take
+export CROSSTALK_HOLD_MARGIN = 0.02
+# Area that setup repair may spend for 1 % of period under those terms, in per cent
+export CROSSTALK_AREA_PER_PERIOD = 10
 
 # REPAIR
 # No buffers for crosstalk, which no limit asks for (see the floorplan stage)

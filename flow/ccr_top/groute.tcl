@@ -1,5 +1,6 @@
 set ::SCAN_EN 0
 source flow/common/open.tcl
+source $::env(CROSSTALK_HOOK_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 source flow/ccr_top/route_adjust.tcl
 set reports $::env(REPORTS_DIR)
@@ -15,12 +16,20 @@ global_connect
 global_route -congestion_iterations 30 -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# Under the router's crosstalk terms, so that long and slow nets are cut and sharpened before
+# they are routed. Those terms already hold what neighbours take from hold, so the hold margin
+# is the smaller one kept for them, and narrowly met ends are not padded.
+set ::env(HOLD_NARROW_PADDING) 0
+set ::env(HOLD_SLACK_MARGIN) $::env(CROSSTALK_HOLD_MARGIN)
+set ::env(HOLD_MODE_MARGIN) $::env(CROSSTALK_HOLD_MARGIN)
+crosstalk_repair_begin
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)
 source flow/common/hold_modes.tcl
+crosstalk_repair_end
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
 

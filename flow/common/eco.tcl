@@ -12,6 +12,8 @@ set block [ord::get_db_block]
 extract_wires $::env(STAGE_OUT)_before.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+# Port drivers and loads of the SDC reach the wires only when these are read after them
+read_spef $::env(STAGE_OUT)_before.spef
 
 # CELLS BEFORE THE ECO
 source flow/common/eco_nets.tcl
@@ -19,10 +21,10 @@ set before [eco_snapshot $block]
 
 # REPAIR
 # The ECO repairs under the router's crosstalk terms, so that every end keeps its slack once
-# the crosstalk delta is taken off. The wires are extracted as sign-off extracts them, so the
-# hold margin is the ECO's own.
-set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
-set ::env(HOLD_MODE_MARGIN) $::env(ECO_HOLD_MARGIN)
+# the crosstalk delta is taken off. Those terms already hold what neighbours take from hold,
+# so the hold margin is the smaller one kept for them.
+set ::env(HOLD_SLACK_MARGIN) $::env(CROSSTALK_HOLD_MARGIN)
+set ::env(HOLD_MODE_MARGIN) $::env(CROSSTALK_HOLD_MARGIN)
 crosstalk_repair_begin
 remove_fillers
 global_route -start_incremental

@@ -161,7 +161,7 @@ $(CTS_DB): $(STAMPS)/cts.hash
 route: $(ROUTE_DB)
 
 $(STAMPS)/route.hash: $(ROUTE_IN_DB) FORCE
-	$(call stamp,$(ROUTE_IN_DB) $(STAGE_SCRIPT_DIR)/route.tcl $(ROUTE_INPUTS) flow/common/extract_wires.tcl flow/common/extract.tcl flow/common/report_stage.tcl \
+	$(call stamp,$(ROUTE_IN_DB) $(STAGE_SCRIPT_DIR)/route.tcl $(ROUTE_INPUTS) flow/common/extract_wires.tcl flow/common/extract.tcl $(CROSSTALK_HOOK_TCL) flow/common/report_stage.tcl \
 	  flow/common/hold_modes.tcl $(HOLD_MODE_SDC_FILES) flow/common/check_supply.tcl \
 	  $(STAGE_SCRIPT_DIR)/route_adjust.tcl flow/scripts/summary.py flow/scripts/drc_count.py)
 

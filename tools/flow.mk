@@ -15,6 +15,11 @@ export FLOORPLAN_HOOK_TCL = tools/hooks/floorplan.tcl
 export CROSSTALK_HOOK_TCL = tools/hooks/crosstalk.tcl
 TOOL_HOOK_FILES = $(FLOORPLAN_HOOK_TCL)
 
+# With some end short of the hold margin, the repair would also pad every end that meets it
+# narrowly (2,558 delay cells for 9 such ends at the top). Without padding, only the ends that
+# miss the margin are repaired.
+export HOLD_TOOL_ARGS = -hold_missed_only
+
 # EQUIVALENCE
 EQ_TOOL_FILES = tools/eqcheck.yaml.in
 comma := ,

@@ -38,14 +38,14 @@ if {[info exists ::clock_tree_built]} {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # HOLD REPAIR
-# Hold is repaired only where an end is short of the margin. Called with every end met, the
-# repair pads the ends that meet narrowly against crosstalk and variation, which neither the
-# specification nor sign-off times; HOLD_NARROW_PADDING = 1 keeps that padding.
+# Hold is repaired only at the ends that are short of the margin. Left to itself, the repair
+# also pads the ends that meet narrowly, against crosstalk and variation that the margin and
+# the crosstalk terms already cover; HOLD_NARROW_PADDING = 1 keeps that padding.
 proc repair_hold {margin} {
   if {[info exists ::env(HOLD_NARROW_PADDING)] && $::env(HOLD_NARROW_PADDING)} {
     repair_timing -hold -hold_margin $margin
   } elseif {[worst_slack -min] < $margin} {
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$::env(HOLD_TOOL_ARGS)
   } else {
     puts "hold: worst slack [format %.3f [worst_slack -min]] ns, no end under the margin of $margin ns"
   }

@@ -72,8 +72,10 @@ EXTRA_DRC_DIR = build/signoff/ccr_top_extra_drc
 
 signoff-top-extra-drc:
 	@mkdir -p build/extra_drc
-	sed 's/^extra_rules = false/extra_rules = true/' signoff/ccr_top.toml > build/extra_drc/ccr_top.toml
-	@grep -q '^extra_rules = true' build/extra_drc/ccr_top.toml
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/ccr_top_common.toml > build/extra_drc/ccr_top_common.toml
+	sed 's|"signoff/ccr_top_common.toml"|"build/extra_drc/ccr_top_common.toml"|' signoff/ccr_top.toml > build/extra_drc/ccr_top.toml
+	@grep -q '^extra_rules = true' build/extra_drc/ccr_top_common.toml
+	@grep -q '"build/extra_drc/ccr_top_common.toml"' build/extra_drc/ccr_top.toml
 	signoff run build/extra_drc/ccr_top.toml --only drc -j 4 --out $(EXTRA_DRC_DIR)
 
 record:

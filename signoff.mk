@@ -267,10 +267,11 @@ check-channels:
 	$(PYTHON) flow/scripts/check_channels.py --def $(TOP_DEF) --lef $(QUADRANT_VIEWS)/ccr_quadrant.lef
 
 # QUADRANT SUPPLY FEED POINTS
-# The quadrant's drop is fed at the top's TopMetal2 vias, listed in its sign-off configuration.
+# The quadrant's drop is fed at the top's TopMetal2 vias, listed in the part of its sign-off
+# configuration that both speed grades include.
 check-quadrant-sources:
 	$(PYTHON) flow/scripts/quadrant_sources.py --def $(TOP_DEF) --lef $(QUADRANT_VIEWS)/ccr_quadrant.lef \
-	  --check signoff/ccr_quadrant.toml
+	  --check signoff/ccr_quadrant_common.toml
 
 # SHARED TIE CELLS
 # At most 8 pins a tie cell, the library's fanout limit, and no tie net across a row of SRAMs.

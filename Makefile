@@ -14,7 +14,7 @@ include signoff.mk
 include tests/rtl_checks.mk
 include handoff.mk
 
-.PHONY: all cases bench quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff \
+.PHONY: all cases bench grade-designs check-grade-designs quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff \
         signoff-top-extra-drc doc-images record clean
 
 all: model bench quadrant top
@@ -25,6 +25,19 @@ cases:
 
 bench:
 	signoff run signoff/ccr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# 150 MHZ GRADE DESIGN FILES
+# Written from the specification's design files and the grade's locked clock period.
+grade_design = $(PYTHON) -B scripts/grade_design.py --design $(2) --limits signoff/$(1)_150.limits.toml \
+                 --clock $(3) --output designs/$(1)_150.json $(4)
+
+grade-designs:
+	$(call grade_design,ccr_top,design.json,clk_core)
+	$(call grade_design,ccr_quadrant,designs/ccr_quadrant.json,gclk)
+
+check-grade-designs:
+	$(call grade_design,ccr_top,design.json,clk_core,--check)
+	$(call grade_design,ccr_quadrant,designs/ccr_quadrant.json,gclk,--check)
 
 # LAYOUT
 quadrant:

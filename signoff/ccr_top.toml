@@ -13,8 +13,11 @@ sdc = ["constraints/ccr_top_shift.sdc"]
 vars = { SCAN_EN = "1", CORE_PERIOD = "7.5" }
 
 # QUADRANT
+# The levels check reads this grade's quadrant run. Without the report it would take the
+# quadrant run of either grade that finished last.
 [[macro]]
 name = "ccr_quadrant"
 lef = "build/ccr_quadrant/views/ccr_quadrant.lef"
 gds = "build/ccr_quadrant/final/ccr_quadrant.gds"
 lib = { slow = "build/ccr_quadrant/views/ccr_quadrant_slow.lib", typical = "build/ccr_quadrant/views/ccr_quadrant_typ.lib", fast = "build/ccr_quadrant/views/ccr_quadrant_fast.lib" }
+report = "build/signoff/ccr_quadrant/report.json"

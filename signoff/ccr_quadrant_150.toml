@@ -1,0 +1,13 @@
+include = ["signoff/ccr_quadrant_150.limits.toml", "signoff/ccr_quadrant_common.toml"]
+design = "designs/ccr_quadrant_150.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ccr_quadrant.sdc"]
+vars = { SCAN_EN = "0", CORE_PERIOD = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccr_quadrant_shift.sdc"]
+vars = { SCAN_EN = "1", CORE_PERIOD = "6.667" }

@@ -198,6 +198,32 @@ tools/ says which simulator that is. Together the runs take about 11 s in Verila
 internal signals described below. The four-state simulator has no target for these checks
 yet, and they were run in it by hand with the file list of ``make sim``.
 
+150 MHz grade
+~~~~~~~~~~~~~
+
+The sign-off command appends the design file's clk_core period to every run as
+``+period_ns``, and the testbench takes the first ``+period_ns`` on its command line. In the
+grade's design file (designs/ccr_top_150.json) every entry but ``+test=workload`` therefore
+starts with ``+period_ns=7.5``. Only the workload runs at the grade's ratios, with clk_core at
+6.667 ns against the same 20 ns hclk and 10 ns clk_rd, and it gives the grade's
+updates_per_us (at least 2,394). ``signoff run signoff/ccr_top_150.toml --only
+lock,design,bench`` runs the grade's entries.
+
+The other runs are written for clk_core, hclk and clk_rd at 7.5, 20 and 10 ns, and their
+expected results do not hold at other ratios:
+
+* +test=control holds the first cycle in RUN to 156 or 157 steps after the QCMD write. The
+  five hclk cycles of staging are 13 or 14 steps only at 7.5 ns. At 6.667 ns they take 15
+  or 16, and every probe lands at 159.
+* +test=stream converts clk_rd time to clk_core steps at 10 / 7.5 when the cases are made
+  (tests/gen_cases.py), so its stalls meet other beats and the expected overrun bits and
+  dump contents no longer match.
+* +test=review and +test=ahb read FRAME_NUM one frame late at 6.667 ns, and +test=ahb also
+  sees dumps end up to 2,154 clk_rd cycles after the frame end.
+
++test=limits, +test=sweep and both +test=resets runs still pass at 6.667 ns. These were run
+with the testbench that sign-off built for the grade, given ``+period_ns=6.667`` alone.
+
 Checks on internal signals
 --------------------------
 

@@ -57,3 +57,5 @@ c6,both,release 1.1 candidate: c5's build with the top rebuilt on 149df06; top s
 r12,both,release 1.1: make signoff and make handoff from a clean checkout of 0c9c721 without --record (SIGNOFF PASS at both levels with the record item; own checks 9 of 9; layouts identical to c6; manifests at a clean commit; 27 min),10580,6348845,80.53,0.499,0.000,0.110,,0,release_1_1_area_recovery.rst
 x2,ccr_top,the kit's extra DRC rules on c6's top GDS (the same file as r12's) with make signoff-top-extra-drc (PASS: 862 rules; no marker; 38 min),10580,6348845,80.53,,,,,0,release_1_1_area_recovery.rst
 r12r,both,sign-off with --release on the build of r12 (SIGNOFF PASS at both levels),10580,6348845,80.53,0.499,0.000,0.110,,0,release_1_1_area_recovery.rst
+g1,ccr_top,RTL testbench at the 150 MHz grade with signoff/ccr_top_150.toml and --only (design and bench PASS; updates_per_us 2407 at clk_core 6.668 ns; dump_rd_cycles 2068; restart_cycles 180; eight cases at 7.5 ns),,,,,,,,,release_1_2_grade_bench.rst
+g2,ccr_top,RTL testbench at 133 MHz with signoff/ccr_top.toml and --only for comparison with g1 (design and bench PASS; updates_per_us 2140; dump_rd_cycles 2069; restart_cycles 176),,,,,,,,,release_1_2_grade_bench.rst

@@ -1,6 +1,7 @@
 # PROJECT'S OWN SIGN-OFF CHECKS
 # CHECK_LAYOUT=final reads the routed levels as the sign-off command extracted them, so a whole
 # sign-off run of both levels must come first. The default reads the placed databases.
+# CORE_PERIOD is clk_core's period in every timing session, 7.5 ns unless a speed grade sets it.
 
 PYTHON ?= python3
 CHECK_THREADS ?= 3
@@ -8,11 +9,28 @@ include tools/checks.mk
 
 .SECONDEXPANSION:
 
+# SPEED GRADES
+# One layout is signed off at the specification's 133 MHz and at 150 MHz. The runs, checks and
+# hand-off files of a grade carry its suffix.
+GRADES = 133 150
+GRADE_SUFFIX_133 =
+GRADE_SUFFIX_150 = _150
+GRADE_PERIOD_133 = 7.5
+GRADE_PERIOD_150 = 6.667
+
 CHECK_DIR ?= build/checks
 CHECK_LAYOUT ?= placed
 QUADRANT_VIEWS ?= build/ccr_quadrant/views
 SIGNOFF_QUADRANT ?= build/signoff/ccr_quadrant
 SIGNOFF_TOP ?= build/signoff/ccr_top
+CORE_PERIOD ?= 7.5
+
+# A session is made again when the period differs from that of its last run
+$(CHECK_DIR)/core_period: FORCE
+	@mkdir -p $(@D)
+	@echo $(CORE_PERIOD) | cmp -s - $@ || echo $(CORE_PERIOD) > $@
+
+FORCE:
 
 # LIBRARIES
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -86,7 +104,8 @@ flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
 $(CHECK_DIR)/flat/%.done: $(LAYOUT_NETLISTS) $$(QUADRANT_SPEF_$$(call flat_corner,$$*)) \
-                          $$(TOP_SPEF_$$(call flat_corner,$$*)) $$(FLAT_SDC_$$(call flat_mode,$$*)) $(FLAT_SCRIPTS)
+                          $$(TOP_SPEF_$$(call flat_corner,$$*)) $$(FLAT_SDC_$$(call flat_mode,$$*)) $(FLAT_SCRIPTS) \
+                          $(CHECK_DIR)/core_period
 	@mkdir -p $(@D)
 	@rm -f $@ $(@D)/$*.slack $(@D)/$*.tree $(@D)/$*.paths
 	@echo "checks: flat timing, $(call flat_mode,$*) mode at the $(call flat_corner,$*) corner"
@@ -95,13 +114,13 @@ $(CHECK_DIR)/flat/%.done: $(LAYOUT_NETLISTS) $$(QUADRANT_SPEF_$$(call flat_corne
 	  FLAT_INSTANCES="u_quad0 u_quad1 u_quad2 u_quad3" FLAT_BLOCK_CLOCK=gclk \
 	  FLAT_BLOCK_SPEF=$(QUADRANT_SPEF_$(call flat_corner,$*)) FLAT_TOP_SPEF=$(TOP_SPEF_$(call flat_corner,$*)) \
 	  FLAT_SDC=$(FLAT_SDC_$(call flat_mode,$*)) FLAT_SCAN_EN=$(FLAT_SCAN_EN_$(call flat_mode,$*)) \
-	  FLAT_ROLE=$(FLAT_ROLE_$(call flat_corner,$*)) \
+	  FLAT_ROLE=$(FLAT_ROLE_$(call flat_corner,$*)) FLAT_CORE_PERIOD=$(CORE_PERIOD) \
 	  $(CHECK_TIMER) scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
 	@touch $@
 
 check-flat-timing: $(FLAT_SESSIONS:%=$(CHECK_DIR)/flat/%.done)
 	$(PYTHON) scripts/check_flat_timing.py --slack $(FLAT_SESSIONS:%=$(CHECK_DIR)/flat/%.slack) \
-	  --report $(CHECK_DIR)/flat_timing.rpt
+	  --core-period $(CORE_PERIOD) --report $(CHECK_DIR)/flat_timing.rpt
 
 # CLOCK TREE
 # The specification's limits: clk_core at most 5.1 ns from the pin to every sink and 0.7 ns of
@@ -153,7 +172,8 @@ slew_spef = $(SLEW_SIGNOFF_$(1))/parasitics/$(SLEW_PVT_$(2)).spef
 $(SLEW_DIR)/%.done: $$(SLEW_SIGNOFF_$$(call slew_level,$$*))/layout/final.v \
                     $$(call slew_spef,$$(call slew_level,$$*),$$(call slew_corner,$$*)) \
                     $$(call slew_libs,$$(call slew_level,$$*),$$(call slew_corner,$$*)) \
-                    $$(SLEW_SDC_$$(call slew_level,$$*)_$$(call slew_mode,$$*)) scripts/clock_slew.tcl scripts/clock_tree.tcl
+                    $$(SLEW_SDC_$$(call slew_level,$$*)_$$(call slew_mode,$$*)) scripts/clock_slew.tcl scripts/clock_tree.tcl \
+                    $(CHECK_DIR)/core_period
 	@mkdir -p $(@D)
 	@rm -f $@ $(SLEW_DIR)/$*.sdc $(SLEW_DIR)/$*.tree $(SLEW_DIR)/$*.limits $(SLEW_DIR)/$*.annotation
 	@echo "checks: clock slew of $(call slew_level,$*), $(call slew_mode,$*) mode at the $(call slew_corner,$*) corner"
@@ -161,7 +181,7 @@ $(SLEW_DIR)/%.done: $$(SLEW_SIGNOFF_$$(call slew_level,$$*))/layout/final.v \
 	  SLEW_LIBS="$(call slew_libs,$(call slew_level,$*),$(call slew_corner,$*))" \
 	  SLEW_SPEF=$(call slew_spef,$(call slew_level,$*),$(call slew_corner,$*)) \
 	  SLEW_SDC=$(SLEW_SDC_$(call slew_level,$*)_$(call slew_mode,$*)) \
-	  SLEW_VARS="SCAN_EN $(SLEW_SCAN_EN_$(call slew_mode,$*)) SIGNOFF_MODE $(call slew_mode,$*) \
+	  SLEW_VARS="SCAN_EN $(SLEW_SCAN_EN_$(call slew_mode,$*)) CORE_PERIOD $(CORE_PERIOD) SIGNOFF_MODE $(call slew_mode,$*) \
 	    SIGNOFF_CORNER $(SLEW_PVT_$(call slew_corner,$*)) SIGNOFF_ROLE $(SLEW_ROLE_$(call slew_corner,$*))" \
 	  $(CHECK_TIMER) scripts/clock_slew.tcl > $(SLEW_DIR)/$*.log 2>&1 || { tail -n 20 $(SLEW_DIR)/$*.log; exit 1; }
 	@touch $@
@@ -295,4 +315,10 @@ own-checks:
 	else echo "own checks: FAIL in$$failed"; fi; \
 	exit $$status
 
-.PHONY: own-checks $(OWN_CHECKS)
+# Every check at each grade, on that grade's sign-off runs
+own-checks-133 own-checks-150: own-checks-%:
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final CORE_PERIOD=$(GRADE_PERIOD_$*) \
+	  CHECK_DIR=build/checks$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
+	  SIGNOFF_TOP=build/signoff/ccr_top$(GRADE_SUFFIX_$*)
+
+.PHONY: own-checks own-checks-133 own-checks-150 $(OWN_CHECKS) FORCE

@@ -82,6 +82,44 @@ Each variable that names an input (``QUADRANT_NETLIST``, ``QUADRANT_SPEF_slow``,
 from another stage. Outputs go to build/checks. The timer and the simulator take
 ``CHECK_THREADS`` threads (3 by default). A whole run takes about a minute on the placed layouts.
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout is signed off at the specification's 133 MHz and at the 150 MHz grade, and
+``make signoff`` runs every own check at both periods, each on the sign-off runs of its grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 36 30
+
+   * - target
+     - CORE_PERIOD
+     - sign-off runs read
+     - outputs
+   * - own-checks-133
+     - 7.5
+     - build/signoff/ccr_quadrant, build/signoff/ccr_top
+     - build/checks
+   * - own-checks-150
+     - 6.667
+     - build/signoff/ccr_quadrant_150, build/signoff/ccr_top_150
+     - build/checks_150
+
+Both run ``make own-checks CHECK_LAYOUT=final`` with ``CORE_PERIOD``, ``CHECK_DIR``,
+``SIGNOFF_QUADRANT`` and ``SIGNOFF_TOP`` set as above. ``CORE_PERIOD`` is 7.5 when it is not
+given. The SDC files read the period from the Tcl variable CORE_PERIOD, as the sign-off modes
+set it. The flat sessions get it through ``FLAT_CORE_PERIOD`` and the clock slew sessions
+through ``SLEW_VARS``, which set it in Tcl before the SDC is read. The Tcl variable wins over
+the environment in the SDC, so a CORE_PERIOD left in the shell (the flow exports 6.667) does
+not reach the checks. A session is run again when the period differs from the one in
+``CHECK_DIR``/core_period. The flat sessions write the period of every clock as read, and
+check_flat_timing.py fails when clk_core in a func session is not at ``CORE_PERIOD``
+(``--core-period``) or has no period line.
+
+The checks that time nothing (scan shift, control outputs after reset, TopMetal2, channels,
+feed points and tie cells) read the same layout at both grades and give the same results.
+They are run twice so that the outputs of each grade are complete on their own.
+
 Flat timing
 -----------
 
@@ -139,6 +177,8 @@ in Tcl and in the environment:
      - value
    * - SCAN_EN
      - 0 in func, 1 in shift
+   * - CORE_PERIOD
+     - the grade's clk_core period, 7.5 or 6.667 ns
    * - SIGNOFF_MODE
      - func or shift
    * - SIGNOFF_CORNER
@@ -289,7 +329,8 @@ Each check has been seen to fail on an input kept in tests/cases:
      - run
    * - flat_negative_removal.slack
      - check-flat-timing
-     - ``scripts/check_flat_timing.py --slack tests/cases/flat_negative_removal.slack --report R``
+     - ``scripts/check_flat_timing.py --slack tests/cases/flat_negative_removal.slack --core-period 7.5
+       --report R``, which also fails for the missing period line
    * - flat_one_net.spef
      - check-flat-timing
      - ``make check-flat-timing QUADRANT_SPEF_slow=tests/cases/flat_one_net.spef`` with a CHECK_DIR of

@@ -404,6 +404,10 @@ flow sets it the same way from the clock tree on and repairs hold under both SDC
 tree at its full insertion, a free scan_en would reach the hclk registers' scan enables as a
 clk_core input in functional mode and fail a path that no mode has.
 
+Sign-off's modes also set CORE_PERIOD in Tcl and in the environment: 7.5 ns for the
+specification's 133 MHz and 6.667 ns for the 150 MHz grade. Both grades' runs read the same
+SDC files, each at its own period.
+
 With several corners loaded in one session, mean_clock_arrival needs the corner that the
 budgets follow. A flow that loads slow and fast together must therefore set the Tcl
 variable budget_corner to the slow corner's name before it reads the SDC. Sign-off loads
@@ -468,7 +472,9 @@ Sign-off configuration
 signoff/ccr_quadrant.toml and signoff/ccr_top.toml include the locked limits and add the
 parts that follow the implementation:
 
-* the two modes, each with its SDC and its SCAN_EN value;
+* the two modes, each with its SDC and its SCAN_EN and CORE_PERIOD values. The grade's
+  configurations (signoff/ccr_quadrant_150.toml and signoff/ccr_top_150.toml) differ from
+  these only in their locked limits, their design files and CORE_PERIOD = 6.667;
 * the quadrant's port budgets from the table above, which the locked quadrant limits leave
   to the project;
 * the SRAM at both levels, and at the top the quadrant's LEF, GDS and slow, typical and fast

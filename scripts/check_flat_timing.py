@@ -20,15 +20,17 @@ REQUIRED = {
     },
 }
 KINDS = ["setup", "hold", "recovery", "removal"]
+CORE_CLOCK = "clk_core"
 
 
 def read_session(path, faults):
     session = None
     slacks = {}
+    periods = {}
     unannotated = None
     if not os.path.isfile(path):
         faults.append(f"{path} is missing; the flat session did not run")
-        return None, slacks, unannotated
+        return None, slacks, periods, unannotated
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if not words:
@@ -42,6 +44,11 @@ def read_session(path, faults):
                 slacks[(words[1], words[2])] = (float(words[3]), words[4], words[5])
             except ValueError:
                 faults.append(f"{path}:{number}: unreadable slack: {line.strip()}")
+        elif words[0] == "period" and len(words) == 3:
+            try:
+                periods[words[1]] = float(words[2])
+            except ValueError:
+                faults.append(f"{path}:{number}: unreadable period: {line.strip()}")
         elif words[0] in ("paths", "clock_slew_limit"):
             continue
         else:
@@ -50,25 +57,35 @@ def read_session(path, faults):
         faults.append(f"{path}: no session line")
     if unannotated is None:
         faults.append(f"{path}: no parasitic annotation count")
-    return session, slacks, unannotated
+    return session, slacks, periods, unannotated
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slack", nargs="+", required=True, help="one result file for each mode and corner")
+    parser.add_argument("--core-period", type=float, required=True, help="clk_core's period in func mode, in ns")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     faults = []
     lines = []
     for path in args.slack:
-        session, slacks, unannotated = read_session(path, faults)
+        session, slacks, periods, unannotated = read_session(path, faults)
         if session is None:
             continue
         mode, corner = session
         if mode not in REQUIRED:
             faults.append(f"{path}: unknown mode {mode}")
             continue
+        # The speed grade reaches the SDC only through CORE_PERIOD, so the period as read is checked
+        if mode == "func":
+            period = periods.get(CORE_CLOCK)
+            if period is None:
+                faults.append(f"{mode} {corner}: no period of {CORE_CLOCK} in {path}")
+            elif abs(period - args.core_period) > 0.0005:
+                faults.append(f"{mode} {corner}: {CORE_CLOCK} is timed at {period:g} ns, not {args.core_period:g} ns")
+            else:
+                lines.append(f"{mode:5} {corner:4} {CORE_CLOCK} at {period:g} ns")
         if unannotated and unannotated[0]:
             faults.append(f"{mode} {corner}: {unannotated[0]} driven nets have no parasitics, such as "
                           + " ".join(unannotated[1]))

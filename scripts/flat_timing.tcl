@@ -35,6 +35,7 @@ proc set_max_transition {args} {
 }
 
 set ::SCAN_EN $::env(FLAT_SCAN_EN)
+set ::CORE_PERIOD $::env(FLAT_CORE_PERIOD)
 set ::SIGNOFF_ROLE $::env(FLAT_ROLE)
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -106,6 +107,9 @@ proc worst_by_kind {name delay ends} {
 set results [open $out.slack w]
 puts $results "session $::env(FLAT_MODE) $::env(FLAT_CORNER)"
 puts $results [string trim "unannotated [llength $missing] [lrange $missing 0 4]"]
+foreach clock [all_clocks] {
+  puts $results [format "period %s %.4f" [get_name $clock] [get_property $clock period]]
+}
 foreach delay {max min} {
   worst_by_kind all $delay [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1]
 }

@@ -67,17 +67,25 @@ doc-images:
 
 # SIGN-OFF
 # A sign-off run writes nothing outside build/, so the checkout stays clean for the hand-off.
-# make record then writes the figures of both levels' last whole runs to runs/signoff.csv.
+# make record then writes the figures of all four last whole runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?= -j 12
+SIGNOFF_QUADRANT_RUNS = ccr_quadrant ccr_quadrant_150
+SIGNOFF_TOP_RUNS = ccr_top ccr_top_150
+SIGNOFF_RUNS = $(SIGNOFF_QUADRANT_RUNS) $(SIGNOFF_TOP_RUNS)
 
+signoff-run-%:
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
+
+# The runs go one at a time and in order, the quadrant's before the top's. A run that fails does
+# not stop the later ones (-k), so one pass shows everything that is still open.
 signoff-quadrant: quadrant
-	signoff run signoff/ccr_quadrant.toml $(SIGNOFF_FLAGS) --out build/signoff/ccr_quadrant
+	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_QUADRANT_RUNS:%=signoff-run-%)
 
 signoff-top: top signoff-quadrant
-	signoff run signoff/ccr_top.toml $(SIGNOFF_FLAGS) --out build/signoff/ccr_top
+	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%)
 
-signoff: signoff-top
-	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final
+signoff: top
+	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_RUNS:%=signoff-run-%) $(GRADES:%=own-checks-%)
 
 # The kit's extra DRC rules on the top's GDS, which sign-off leaves out above 10,000 cells.
 # They take hours on one core, so they run on their own, after a whole sign-off of the top.
@@ -92,8 +100,8 @@ signoff-top-extra-drc:
 	signoff run build/extra_drc/ccr_top.toml --only drc -j 4 --out $(EXTRA_DRC_DIR)
 
 record:
-	$(PYTHON) -B scripts/record_figures.py --report build/signoff/ccr_quadrant/report.json \
-	  build/signoff/ccr_top/report.json --output runs/signoff.csv
+	$(PYTHON) -B scripts/record_figures.py --report $(SIGNOFF_RUNS:%=build/signoff/%/report.json) \
+	  --output runs/signoff.csv
 
 clean:
 	rm -rf build/*

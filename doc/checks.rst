@@ -309,10 +309,11 @@ FIFO SRAMs another.
 Run records
 -----------
 
-``make record`` writes runs/signoff.csv from the report.json of both levels' last whole
-sign-off runs, with the figures that the sign-off command marks as recorded, six significant
-digits, as its own --record does (for c3 it gave the same bytes). It fails on a missing or
-unreadable report, on a run that left checks out, and on two reports of one level.
+``make record`` writes runs/signoff.csv from the report.json of the last whole sign-off runs of
+both levels at both grades (ccr_quadrant, ccr_quadrant_150, ccr_top and ccr_top_150), with the
+figures that the sign-off command marks as recorded, six significant digits, as its own
+--record does (for c3 it gave the same bytes). It fails on a missing or unreadable report, on a
+run that left checks out, and on two reports of one configuration.
 scripts/power_table.py prints the workload power of each level by group from the same reports.
 
 Bad inputs

@@ -1,6 +1,7 @@
 # HAND-OFF
-# Both levels are collected from the final layouts and the last sign-off run, so make signoff
-# comes first. Only the top's LEF and Liberty and their timing against flat are made here.
+# Both levels are collected from the final layouts and the last sign-off runs of both speed
+# grades, so make signoff comes first. Only the top's LEF and Liberty, their timing against flat
+# and the constraints of each grade are made here.
 
 PYTHON ?= python3
 HANDOFF_DIR ?= build/handoff
@@ -13,11 +14,32 @@ HANDOFF_PVT_fast = fast_1p32V_m40C
 HANDOFF_SRAM_PVT_slow = slow_1p08V_125C
 HANDOFF_SRAM_PVT_typ = typ_1p20V_25C
 HANDOFF_SRAM_PVT_fast = fast_1p32V_m55C
-HANDOFF_SIGNOFF = $(SIGNOFF_QUADRANT)/report.json $(SIGNOFF_TOP)/report.json
+HANDOFF_SIGNOFF = $(foreach grade,$(GRADES),build/signoff/ccr_quadrant$(GRADE_SUFFIX_$(grade))/report.json \
+                    build/signoff/ccr_top$(GRADE_SUFFIX_$(grade))/report.json)
+
+# CONSTRAINTS OF EACH GRADE
+# Each mode's SDC with clk_core's period written in, so that it reads the same without
+# CORE_PERIOD. The names carry the grade's suffix after the level (ccr_top_150_shift.sdc).
+HANDOFF_SDC_DIR = $(HANDOFF_DIR)/sdc
+
+$(HANDOFF_SDC_DIR)/133/%.sdc: constraints/%.sdc scripts/handoff_sdc.py
+	@$(PYTHON) -B scripts/handoff_sdc.py --sdc $< --period $(GRADE_PERIOD_133) --output $@
+
+$(HANDOFF_SDC_DIR)/150/%.sdc: constraints/%.sdc scripts/handoff_sdc.py
+	@$(PYTHON) -B scripts/handoff_sdc.py --sdc $< --period $(GRADE_PERIOD_150) --output $@
+
+# $(1): level, $(2): its SDC of each mode
+handoff_sdc = $(foreach grade,$(GRADES),$(foreach sdc,$(2),handoff:$(HANDOFF_SDC_DIR)/$(grade)/$(sdc).sdc:$(patsubst \
+                $(1)%,$(1)$(GRADE_SUFFIX_$(grade))%,$(sdc)).sdc))
+HANDOFF_SDC_ccr_quadrant = ccr_quadrant ccr_quadrant_shift
+HANDOFF_SDC_ccr_top = ccr_top ccr_top_shift
+handoff_sdc_files = $(foreach grade,$(GRADES),$(HANDOFF_SDC_$(1):%=$(HANDOFF_SDC_DIR)/$(grade)/%.sdc))
 
 # TOP'S TIMING AND LEF VIEWS
 # Written as the quadrant's are: one session a corner on the routed top with its extraction,
-# from an SDC without set_driving_cell, and the LEF in the slow corner's session.
+# from an SDC without set_driving_cell, and the LEF in the slow corner's session. The views and
+# their timing against flat read the 133 MHz constraints.
+VIEW_SDC_SOURCE = $(HANDOFF_SDC_DIR)/133/ccr_top.sdc
 TOP_VIEW_DIR = $(HANDOFF_DIR)/views
 TOP_VIEW_DB = build/ccr_top/final/ccr_top.odb
 TOP_VIEW_SPEF = build/ccr_top/final/ccr_top.spef
@@ -32,11 +54,11 @@ define top_view
 	  > $(TOP_VIEW_DIR)/views_$(1).log 2>&1 || { tail -n 30 $(TOP_VIEW_DIR)/views_$(1).log; exit 1; }
 endef
 
-$(TOP_VIEW_DIR)/ccr_top.lef: $(TOP_VIEW_DB) $(TOP_VIEW_SPEF) constraints/ccr_top.sdc flow/common/views.tcl \
+$(TOP_VIEW_DIR)/ccr_top.lef: $(TOP_VIEW_DB) $(TOP_VIEW_SPEF) $(VIEW_SDC_SOURCE) flow/common/views.tcl \
                              $(foreach corner,$(HANDOFF_CORNERS),$(call top_view_libs,$(corner)))
 	@mkdir -p $(@D)
 	@echo "ccr_top: views from $(TOP_VIEW_DB)"
-	@sed '/set_driving_cell/d' constraints/ccr_top.sdc > $(@D)/ccr_top.sdc
+	@sed '/set_driving_cell/d' $(VIEW_SDC_SOURCE) > $(@D)/ccr_top.sdc
 	$(call top_view,slow,VIEW_LEF=$@.tmp)
 	$(call top_view,typ)
 	$(call top_view,fast)
@@ -58,12 +80,12 @@ VIEW_TIMING_REPORT = $(VIEW_TIMING_DIR)/ccr_top_view_timing.rpt
 # $(1): flat or view, $(2): corner, $(3): more settings
 define view_timing
 	@env VIEW_TIMING_SIDE=$(1) VIEW_TIMING_CORNER=$(2) VIEW_TIMING_OUT=$(VIEW_TIMING_DIR)/$(1)_$(2) \
-	  VIEW_TIMING_LIBS="$(CHECK_LIBS_$(2))" VIEW_TIMING_SDC=constraints/ccr_top.sdc \
+	  VIEW_TIMING_LIBS="$(CHECK_LIBS_$(2))" VIEW_TIMING_SDC=$(VIEW_SDC_SOURCE) \
 	  VIEW_TIMING_GROUPS='$(VIEW_TIMING_GROUPS)' FLAT_TOP=ccr_top $(3) $(HANDOFF_PNR_RUN) flow/ccr_top/view_timing.tcl \
 	  > $(VIEW_TIMING_DIR)/$(1)_$(2).log 2>&1 || { tail -n 20 $(VIEW_TIMING_DIR)/$(1)_$(2).log; exit 1; }
 endef
 
-$(VIEW_TIMING_DIR)/flat_%.ports: $(VIEW_TIMING_NETLISTS) $(VIEW_TIMING_BLOCK_SPEF) $(TOP_VIEW_SPEF) constraints/ccr_top.sdc \
+$(VIEW_TIMING_DIR)/flat_%.ports: $(VIEW_TIMING_NETLISTS) $(VIEW_TIMING_BLOCK_SPEF) $(TOP_VIEW_SPEF) $(VIEW_SDC_SOURCE) \
                                  flow/ccr_top/view_timing.tcl
 	@mkdir -p $(@D)
 	@echo "ccr_top: flat timing of the port paths at the $* corner"
@@ -96,8 +118,7 @@ HANDOFF_ITEMS_ccr_quadrant = \
   signoff-quadrant:$(SIGNOFF_QUADRANT)/layout/final.v:ccr_quadrant.v \
   signoff-quadrant:$(SIGNOFF_QUADRANT)/layout/final.pg.v:ccr_quadrant_pg.v \
   $(call handoff_spef,signoff-quadrant,$(SIGNOFF_QUADRANT),ccr_quadrant) \
-  source:constraints/ccr_quadrant.sdc:ccr_quadrant.sdc \
-  source:constraints/ccr_quadrant_shift.sdc:ccr_quadrant_shift.sdc
+  $(call handoff_sdc,ccr_quadrant,$(HANDOFF_SDC_ccr_quadrant))
 
 HANDOFF_ITEMS_ccr_top = \
   top:build/ccr_top/final/ccr_top.gds:ccr_top.gds \
@@ -110,11 +131,13 @@ HANDOFF_ITEMS_ccr_top = \
   signoff-top:$(SIGNOFF_TOP)/layout/final.v:ccr_top.v \
   signoff-top:$(SIGNOFF_TOP)/layout/final.pg.v:ccr_top_pg.v \
   $(call handoff_spef,signoff-top,$(SIGNOFF_TOP),ccr_top) \
-  source:constraints/ccr_top.sdc:ccr_top.sdc \
-  source:constraints/ccr_top_shift.sdc:ccr_top_shift.sdc
+  $(call handoff_sdc,ccr_top,$(HANDOFF_SDC_ccr_top))
 
-# The top's views read the quadrant's, which must be those that the top's sign-off judged.
-HANDOFF_READ_ccr_top = $(QUADRANT_VIEWS)/ccr_quadrant.lef $(foreach corner,$(HANDOFF_CORNERS),$(QUADRANT_VIEWS)/ccr_quadrant_$(corner).lib)
+# The top's views read the quadrant's, which must be those that the top's sign-off judged, and
+# each grade's constraints are written from the SDC files that sign-off read.
+HANDOFF_READ_ccr_quadrant = $(HANDOFF_SDC_ccr_quadrant:%=constraints/%.sdc)
+HANDOFF_READ_ccr_top = $(QUADRANT_VIEWS)/ccr_quadrant.lef $(foreach corner,$(HANDOFF_CORNERS),$(QUADRANT_VIEWS)/ccr_quadrant_$(corner).lib) \
+                       $(HANDOFF_SDC_ccr_top:%=constraints/%.sdc)
 
 # The views are checked against each other in the hand-off folder, and only then is the
 # manifest written. $(1): level
@@ -129,10 +152,10 @@ define handoff_level
 	  --item $(HANDOFF_ITEMS_$(1)) handoff:$(HANDOFF_DIR)/$(1)/$(1)_views.rpt:$(1)_views.rpt
 endef
 
-handoff-ccr_quadrant:
+handoff-ccr_quadrant: $(call handoff_sdc_files,ccr_quadrant)
 	$(call handoff_level,ccr_quadrant)
 
-handoff-ccr_top: $(TOP_VIEW_DIR)/ccr_top.lef $(VIEW_TIMING_REPORT)
+handoff-ccr_top: $(TOP_VIEW_DIR)/ccr_top.lef $(VIEW_TIMING_REPORT) $(call handoff_sdc_files,ccr_top)
 	$(call handoff_level,ccr_top)
 
 handoff: handoff-ccr_quadrant handoff-ccr_top

@@ -69,8 +69,11 @@ sign-off reads them. The chip needs only ccr_top.
      - the sign-off command's extraction at each corner, named as in ccr_top.v
      - make signoff-top
    * - ccr_top.sdc, ccr_top_shift.sdc
-     - constraints of the func and shift modes
-     - constraints/
+     - constraints of the func and shift modes at 133 MHz, with clk_core's period written in
+     - make handoff
+   * - ccr_top_150.sdc, ccr_top_150_shift.sdc
+     - the same at the 150 MHz grade
+     - make handoff
    * - ccr_top_views.rpt, ccr_top_view_timing.rpt
      - the views checked against each other, and the Liberty against flat timing
      - make handoff

@@ -1,5 +1,5 @@
-150 MHz grade: the workload on the RTL (g1, g2)
-===============================================
+150 MHz grade: the workload on the RTL and the first sign-off (g1 to g3)
+========================================================================
 
 Before any layout work for the 150 MHz grade we ran the testbench on the RTL under the new
 sign-off configurations, to see whether the design as it stands reaches the grade's
@@ -77,3 +77,40 @@ Not checked
   cases stay at 7.5 ns in the grade.
 * The four-state simulator and the checks on internal signals (rtl-checks) still run every
   case at 7.5 ns only.
+
+Both grades on the release 1.1 layout (g3)
+------------------------------------------
+
+g3 ran the four configurations on release run r12's layout, which was built to 7.5 ns, one
+after the other as ``make signoff`` runs them, and then ``make own-checks-133`` and
+``make own-checks-150`` (the configurations of 0ade3f8 and the own checks of 84edf67). It
+tries the configurations and own checks of both grades and gives the slack
+that the layout work for the grade starts from. At 133 MHz both levels pass and the own
+checks pass 9 of 9. At 150 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - worst setup slack (ns)
+     - failed
+   * - ccr_quadrant_150
+     - FAIL
+     - -0.034 (u_zone3 SRAM A_DOUT[15] to u_dump.dmp_data[47])
+     - slack, record
+   * - ccr_top_150
+     - FAIL
+     - -0.334 (u_quad0/dmp_data[16] to u_readout.wr_data[16])
+     - slack, levels, record
+   * - own-checks-150
+     - 8 of 9 pass
+     - -0.439 flat, on the same path
+     - check-flat-timing
+
+The top's levels item names the quadrant run of its own grade
+(``build/signoff/ccr_quadrant_150/report.json says FAIL``), while the 133 MHz top passes
+levels on its quadrant run. record fails at the grade until runs/signoff.csv holds rows for
+ccr_quadrant_150 and ccr_top_150, which ``make record`` writes from the grade's release runs.
+Every flat session at the grade reports clk_core at 6.667 ns, and the clock slew sessions'
+SDC as read has clk_core, gclk and the por_n bound at 6.6670.

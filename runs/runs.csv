@@ -59,3 +59,4 @@ x2,ccr_top,the kit's extra DRC rules on c6's top GDS (the same file as r12's) wi
 r12r,both,sign-off with --release on the build of r12 (SIGNOFF PASS at both levels),10580,6348845,80.53,0.499,0.000,0.110,,0,release_1_1_area_recovery.rst
 g1,ccr_top,RTL testbench at the 150 MHz grade with signoff/ccr_top_150.toml and --only (design and bench PASS; updates_per_us 2407 at clk_core 6.668 ns; dump_rd_cycles 2068; restart_cycles 180; eight cases at 7.5 ns),,,,,,,,,release_1_2_grade_bench.rst
 g2,ccr_top,RTL testbench at 133 MHz with signoff/ccr_top.toml and --only for comparison with g1 (design and bench PASS; updates_per_us 2140; dump_rd_cycles 2069; restart_cycles 176),,,,,,,,,release_1_2_grade_bench.rst
+g3,both,sign-off of both grades on r12's layout (built to 7.5 ns): the four configurations one after the other and own checks at both periods (133 MHz SIGNOFF PASS at both levels and own checks 9 of 9; 150 MHz FAIL on slack with quadrant -0.034 ns and top -0.334 ns and on levels and record; own checks 8 of 9 with flat setup -0.439 ns),10580,6348845,80.53,-0.334,,0.110,,0,release_1_2_grade_bench.rst

@@ -354,6 +354,11 @@ Each check has been seen to fail on an input kept in tests/cases:
      - ``flow/scripts/quadrant_sources.py --def D --lef L --check signoff/ccr_top.toml``, a
        configuration with no feed points, fails on both supplies
 
+check_flat_timing.py failed with ``--core-period 7.5`` on the flat sessions of run g3 at the
+150 MHz grade (clk_core is timed at 6.667 ns, not 7.5 ns). On a copy of that run's
+``CHECK_DIR``, ``make check-flat-timing CORE_PERIOD=7.5`` ran all four flat sessions again,
+while check-clock-tree and check-clock-slew at 6.667 ns ran no session.
+
 check-ties was seen failing on two copies of the quadrant's final DEF of trial a11, made by
 hand and not kept: one where a tie net of 8 loads took 6 more SRAM pins (14 loads), and one
 where the tie cell of a net on the lower SRAM row's north edge was moved to y = 3.78 um, south

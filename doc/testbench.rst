@@ -209,6 +209,12 @@ starts with ``+period_ns=7.5``. Only the workload runs at the grade's ratios, wi
 updates_per_us (at least 2,394). ``signoff run signoff/ccr_top_150.toml --only
 lock,design,bench`` runs the grade's entries.
 
+``make grade-designs`` writes both of the grade's design files from design.json,
+designs/ccr_quadrant.json and the grade's locked clock period (scripts/grade_design.py), and
+``make check-grade-designs``, which CI runs, fails when a committed file differs from what
+they give. It was seen to fail after a run was added to design.json and after the quadrant's
+file was edited by hand.
+
 The other runs are written for clk_core, hclk and clk_rd at 7.5, 20 and 10 ns, and their
 expected results do not hold at other ratios:
 

@@ -14,7 +14,7 @@ include signoff.mk
 include tests/rtl_checks.mk
 include handoff.mk
 
-.PHONY: all cases bench quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff \
+.PHONY: all cases bench grade-designs check-grade-designs quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff \
         signoff-top-extra-drc doc-images record clean
 
 all: model bench quadrant top
@@ -25,6 +25,19 @@ cases:
 
 bench:
 	signoff run signoff/ccr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# 150 MHZ GRADE DESIGN FILES
+# Written from the specification's design files and the grade's locked clock period.
+grade_design = $(PYTHON) -B scripts/grade_design.py --design $(2) --limits signoff/$(1)_150.limits.toml \
+                 --clock $(3) --output designs/$(1)_150.json $(4)
+
+grade-designs:
+	$(call grade_design,ccr_top,design.json,clk_core)
+	$(call grade_design,ccr_quadrant,designs/ccr_quadrant.json,gclk)
+
+check-grade-designs:
+	$(call grade_design,ccr_top,design.json,clk_core,--check)
+	$(call grade_design,ccr_quadrant,designs/ccr_quadrant.json,gclk,--check)
 
 # LAYOUT
 quadrant:
@@ -54,17 +67,25 @@ doc-images:
 
 # SIGN-OFF
 # A sign-off run writes nothing outside build/, so the checkout stays clean for the hand-off.
-# make record then writes the figures of both levels' last whole runs to runs/signoff.csv.
+# make record then writes the figures of all four last whole runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?= -j 12
+SIGNOFF_QUADRANT_RUNS = ccr_quadrant ccr_quadrant_150
+SIGNOFF_TOP_RUNS = ccr_top ccr_top_150
+SIGNOFF_RUNS = $(SIGNOFF_QUADRANT_RUNS) $(SIGNOFF_TOP_RUNS)
 
+signoff-run-%:
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
+
+# The runs go one at a time and in order, the quadrant's before the top's. A run that fails does
+# not stop the later ones (-k), so one pass shows everything that is still open.
 signoff-quadrant: quadrant
-	signoff run signoff/ccr_quadrant.toml $(SIGNOFF_FLAGS) --out build/signoff/ccr_quadrant
+	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_QUADRANT_RUNS:%=signoff-run-%)
 
 signoff-top: top signoff-quadrant
-	signoff run signoff/ccr_top.toml $(SIGNOFF_FLAGS) --out build/signoff/ccr_top
+	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%)
 
-signoff: signoff-top
-	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final
+signoff: top
+	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_RUNS:%=signoff-run-%) $(GRADES:%=own-checks-%)
 
 # The kit's extra DRC rules on the top's GDS, which sign-off leaves out above 10,000 cells.
 # They take hours on one core, so they run on their own, after a whole sign-off of the top.
@@ -72,13 +93,15 @@ EXTRA_DRC_DIR = build/signoff/ccr_top_extra_drc
 
 signoff-top-extra-drc:
 	@mkdir -p build/extra_drc
-	sed 's/^extra_rules = false/extra_rules = true/' signoff/ccr_top.toml > build/extra_drc/ccr_top.toml
-	@grep -q '^extra_rules = true' build/extra_drc/ccr_top.toml
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/ccr_top_common.toml > build/extra_drc/ccr_top_common.toml
+	sed 's|"signoff/ccr_top_common.toml"|"build/extra_drc/ccr_top_common.toml"|' signoff/ccr_top.toml > build/extra_drc/ccr_top.toml
+	@grep -q '^extra_rules = true' build/extra_drc/ccr_top_common.toml
+	@grep -q '"build/extra_drc/ccr_top_common.toml"' build/extra_drc/ccr_top.toml
 	signoff run build/extra_drc/ccr_top.toml --only drc -j 4 --out $(EXTRA_DRC_DIR)
 
 record:
-	$(PYTHON) -B scripts/record_figures.py --report build/signoff/ccr_quadrant/report.json \
-	  build/signoff/ccr_top/report.json --output runs/signoff.csv
+	$(PYTHON) -B scripts/record_figures.py --report $(SIGNOFF_RUNS:%=build/signoff/%/report.json) \
+	  --output runs/signoff.csv
 
 clean:
 	rm -rf build/*

@@ -197,7 +197,6 @@ check-clock-slew: $(SLEW_SESSIONS:%=$(SLEW_DIR)/%.done)
 # sign-off's slack less that difference. The sign-off runs in SIGNOFF_QUADRANT and SIGNOFF_TOP
 # must have been made at CORE_PERIOD, which the judge holds against the clocks they timed. The
 # helpers of the clock slew check name the files of each level and corner.
-CORE_PERIOD ?= 7.5
 XTALK_DIR = $(CHECK_DIR)/crosstalk/$(CORE_PERIOD)
 XTALK_SESSIONS = $(SLEW_SESSIONS)
 XTALK_RUNS = on off

@@ -42,19 +42,22 @@ handoff_sdc_files = $(foreach grade,$(GRADES),$(HANDOFF_SDC_$(1):%=$(HANDOFF_SDC
 VIEW_SDC_SOURCE = $(HANDOFF_SDC_DIR)/133/ccr_top.sdc
 TOP_VIEW_DIR = $(HANDOFF_DIR)/views
 TOP_VIEW_DB = build/ccr_top/final/ccr_top.odb
-TOP_VIEW_SPEF = build/ccr_top/final/ccr_top.spef
+# Each corner reads the extraction that its corner is timed on, as the flow writes it.
+SPEF_SUFFIX_slow = _slow
+SPEF_SUFFIX_fast = _fast
+top_view_spef = build/ccr_top/final/ccr_top$(SPEF_SUFFIX_$(1)).spef
 top_view_libs = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_PVT_$(1)).lib \
                 $(CHECK_SRAM_DIR)/lib/$(CHECK_SRAM)_$(HANDOFF_SRAM_PVT_$(1)).lib $(QUADRANT_VIEWS)/ccr_quadrant_$(1).lib
 
 # $(1): corner, $(2): more settings
 define top_view
 	@env NUM_CORES=$(HANDOFF_THREADS) DESIGN_NAME=ccr_top VIEW_CORNER=$(1) VIEW_LIB_FILES="$(call top_view_libs,$(1))" \
-	  STAGE_IN_DB=$(TOP_VIEW_DB) VIEW_SPEF=$(TOP_VIEW_SPEF) VIEW_SDC=$(TOP_VIEW_DIR)/ccr_top.sdc \
+	  STAGE_IN_DB=$(TOP_VIEW_DB) VIEW_SPEF=$(call top_view_spef,$(1)) VIEW_SDC=$(TOP_VIEW_DIR)/ccr_top.sdc \
 	  VIEWS_DIR=$(TOP_VIEW_DIR) PLATFORM_DIR=$(CHECK_PLATFORM) $(2) $(HANDOFF_PNR_RUN) flow/common/views.tcl \
 	  > $(TOP_VIEW_DIR)/views_$(1).log 2>&1 || { tail -n 30 $(TOP_VIEW_DIR)/views_$(1).log; exit 1; }
 endef
 
-$(TOP_VIEW_DIR)/ccr_top.lef: $(TOP_VIEW_DB) $(TOP_VIEW_SPEF) $(VIEW_SDC_SOURCE) flow/common/views.tcl \
+$(TOP_VIEW_DIR)/ccr_top.lef: $(TOP_VIEW_DB) $(foreach corner,$(HANDOFF_CORNERS),$(call top_view_spef,$(corner))) $(VIEW_SDC_SOURCE) flow/common/views.tcl \
                              $(foreach corner,$(HANDOFF_CORNERS),$(call top_view_libs,$(corner)))
 	@mkdir -p $(@D)
 	@echo "ccr_top: views from $(TOP_VIEW_DB)"
@@ -74,7 +77,7 @@ VIEW_TIMING_GROUPS = events clk_core in {ev_valid* ev_time* ev_code_start} \
                      stream clk_rd out {rdo_data* rdo_valid rdo_last} \
                      ahb hclk out {hrdata* hreadyout}
 VIEW_TIMING_NETLISTS = build/ccr_quadrant/final/ccr_quadrant.v build/ccr_top/final/ccr_top.v
-VIEW_TIMING_BLOCK_SPEF = build/ccr_quadrant/final/ccr_quadrant.spef
+block_view_spef = build/ccr_quadrant/final/ccr_quadrant$(SPEF_SUFFIX_$(1)).spef
 VIEW_TIMING_REPORT = $(VIEW_TIMING_DIR)/ccr_top_view_timing.rpt
 
 # $(1): flat or view, $(2): corner, $(3): more settings
@@ -85,12 +88,12 @@ define view_timing
 	  > $(VIEW_TIMING_DIR)/$(1)_$(2).log 2>&1 || { tail -n 20 $(VIEW_TIMING_DIR)/$(1)_$(2).log; exit 1; }
 endef
 
-$(VIEW_TIMING_DIR)/flat_%.ports: $(VIEW_TIMING_NETLISTS) $(VIEW_TIMING_BLOCK_SPEF) $(TOP_VIEW_SPEF) $(VIEW_SDC_SOURCE) \
+$(VIEW_TIMING_DIR)/flat_%.ports: $(VIEW_TIMING_NETLISTS) $$(call block_view_spef,$$*) $$(call top_view_spef,$$*) $(VIEW_SDC_SOURCE) \
                                  flow/ccr_top/view_timing.tcl
 	@mkdir -p $(@D)
 	@echo "ccr_top: flat timing of the port paths at the $* corner"
 	$(call view_timing,flat,$*,FLAT_NETLISTS="$(VIEW_TIMING_NETLISTS)" FLAT_INSTANCES="u_quad0 u_quad1 u_quad2 u_quad3" \
-	  FLAT_BLOCK_SPEF=$(VIEW_TIMING_BLOCK_SPEF) FLAT_TOP_SPEF=$(TOP_VIEW_SPEF))
+	  FLAT_BLOCK_SPEF=$(call block_view_spef,$*) FLAT_TOP_SPEF=$(call top_view_spef,$*))
 
 $(VIEW_TIMING_DIR)/view_%.rpt: $(VIEW_TIMING_DIR)/flat_%.ports $(TOP_VIEW_DIR)/ccr_top.lef flow/ccr_top/view_timing.tcl
 	@echo "ccr_top: port paths through the $* view"

@@ -242,6 +242,24 @@ check-crosstalk: $(SLEW_CORNERS:%=$(XTALK_DIR)/sanity/%.delta) $(XTALK_SESSIONS:
 	  --session $(foreach session,$(XTALK_SESSIONS),$(session)=$(XTALK_DIR)/$(session).delta,$(SLEW_SIGNOFF_$(call slew_level,$(session)))/timing/$(call slew_mode,$(session))/$(SLEW_PVT_$(call slew_corner,$(session)))/sta.tsv) \
 	  --report $(XTALK_DIR)/crosstalk.rpt
 
+# QUADRANT BUDGETS FROM THE ROUTED TOP
+# The top's event wiring, its earliest clock at a quadrant's gclk pin and the load on each
+# group of quadrant outputs, at each corner of the top's sign-off extraction. The quadrant's
+# SDC takes its event budget and output loads from these, rounded against the quadrant.
+BUDGET_CORNERS = slow typ fast
+
+$(CHECK_DIR)/budgets/%.txt: $(SIGNOFF_TOP)/layout/final.v $$(call slew_spef,ccr_top,$$*) $$(call slew_libs,ccr_top,$$*) \
+                          constraints/ccr_top.sdc scripts/quadrant_budgets.tcl
+	@mkdir -p $(@D)
+	@BUDGET_OUT=$@ BUDGET_NETLIST=$< BUDGET_SPEF=$(call slew_spef,ccr_top,$*) BUDGET_ROLE=$(SLEW_ROLE_$*) CORE_PERIOD=$(CORE_PERIOD) \
+	  BUDGET_LIBS="$(call slew_libs,ccr_top,$*)" \
+	  $(CHECK_TIMER) scripts/quadrant_budgets.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
+
+quadrant-budgets: $(BUDGET_CORNERS:%=$(CHECK_DIR)/budgets/%.txt)
+	@cat $^
+
+.PHONY: quadrant-budgets
+
 # CELL ACCOUNTING
 # Placed instances of each level by the step that made them, against the specification's
 # estimate for the whole design, with the repair buffers split against the least trees that the

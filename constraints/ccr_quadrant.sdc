@@ -33,6 +33,12 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # corner, scaled to the other corners by the library's edge rates.
 set_max_transition -clock_path [dict get {slow 0.22 typical 0.15 fast 0.15} $budget_role] [all_clocks]
 
+# DATA SLEW
+# Data edges are held well inside the library's 2.5 ns, because the routed top and quadrant
+# carried 1.0 to 1.4 ns edges on long nets, and neighbours that switch with them moved those
+# ends by up to 3 ns. The other corners follow by the library's edge rates.
+set_max_transition [dict get {slow 0.5 typical 0.4 fast 0.35} $budget_role] [current_design]
+
 # TEST CONTROLS
 # scan_mode is low outside test, as the top drives it
 set_case_analysis 0 [get_ports scan_mode]
@@ -52,7 +58,7 @@ set_load 0.010 [all_outputs]
 # rounded up, and their edges are held to what the top's first stage takes without loss.
 set top_loads [get_ports {ctl_clear_done dmp_data* st_data*}]
 set_load [dict get {slow 0.22 typical 0.22 fast 0.17} $budget_role] $top_loads
-set_load [dict get {slow 0.11 typical 0.11 fast 0.09} $budget_role] [get_ports scan_out*]
+set_load [dict get {slow 0.14 typical 0.14 fast 0.11} $budget_role] [get_ports scan_out*]
 set_max_transition [dict get {slow 0.4 typical 0.27 fast 0.27} $budget_role] [get_ports {ctl_clear_done dmp_data* st_data* scan_out*}]
 
 # DERATES

@@ -32,6 +32,12 @@ if {[info exists ::SIGNOFF_ROLE]} {
 # corner, scaled to the other corners by the library's edge rates.
 set_max_transition -clock_path [dict get {slow 0.22 typical 0.15 fast 0.15} $budget_role] [all_clocks]
 
+# DATA SLEW
+# Data edges are held well inside the library's 2.5 ns, because the routed top and quadrant
+# carried 1.0 to 1.4 ns edges on long nets, and neighbours that switch with them moved those
+# ends by up to 3 ns. The other corners follow by the library's edge rates.
+set_max_transition [dict get {slow 0.5 typical 0.4 fast 0.35} $budget_role] [current_design]
+
 # TEST CONTROLS
 # Scan mode forces the root gates on, holds every reset synchronizer released and
 # switches the hclk and clk_rd trees to clk_core, so every chain shifts on clk_core

@@ -35,7 +35,10 @@ VIEWS_DIR = $(RESULT)/views
 VIEW_SOURCE ?= final
 VIEW_DB = $(RESULT)/$(VIEW_SOURCE)/$(DESIGN_NAME).odb
 VIEW_LEF = $(VIEWS_DIR)/$(DESIGN_NAME).lef
-VIEW_SPEF = $(if $(filter place,$(VIEW_SOURCE)),,VIEW_SPEF=$(RESULT)/$(VIEW_SOURCE)/$(DESIGN_NAME).spef)
+# Each corner's view reads the extraction that its corner is timed on.
+VIEW_SPEF_slow = _slow
+VIEW_SPEF_fast = _fast
+view_spef = $(if $(filter place,$(VIEW_SOURCE)),,VIEW_SPEF=$(RESULT)/$(VIEW_SOURCE)/$(DESIGN_NAME)$(VIEW_SPEF_$(1)).spef)
 slow_VIEW_LIBS = $(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES)
 typ_VIEW_LIBS = $(TYP_LIB_FILES) $(MACRO_TYP_LIB_FILES)
 fast_VIEW_LIBS = $(FAST_LIB_FILES) $(MACRO_FAST_LIB_FILES)
@@ -43,7 +46,7 @@ fast_VIEW_LIBS = $(FAST_LIB_FILES) $(MACRO_FAST_LIB_FILES)
 # $(1): corner, $(2): more settings
 define view_corner
 	@env VIEW_CORNER=$(1) VIEW_LIB_FILES="$($(1)_VIEW_LIBS)" STAGE_IN_DB=$(VIEW_DB) VIEWS_DIR=$(VIEWS_DIR) \
-	  VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEW_SPEF) $(2) $(PNR_RUN) flow/common/views.tcl \
+	  VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME).sdc $(call view_spef,$(1)) $(2) $(PNR_RUN) flow/common/views.tcl \
 	  > $(LOGS)/views_$(1).log 2>&1 || { tail -n 30 $(LOGS)/views_$(1).log; exit 1; }
 	@printf '$(1) view: clock tree path from %s ns\n' \
 	  "$$(grep -A3 max_clock_tree_path $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).lib | sed -n 's/.*values("\([0-9.]*\)[",].*/\1/p')"

@@ -68,13 +68,10 @@ export PLACE_DENSITY = 0.6
 export PORT_BUFFER_CELL = sg13g2_buf_4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-# Sign-off extracts the slow corner with maximum RC, so repair keeps 0.1 ns of setup in hand.
-# Slews and loads keep margins below the cells' limits of 2.5 ns and 0.3 pF, because slow
-# edges on long nets in the middle of the strip moved by half a nanosecond at sign-off. A slew
-# margin of 80 % (edges of 0.5 ns) put about 1,900 buffers on nets of a few loads; 60 % keeps
-# edges within 1 ns.
+# Repair keeps 0.1 ns of setup in hand. The SDC holds data edges to 0.5 ns at the slow corner,
+# and repair keeps a little inside that and more inside the cells' 0.3 pF.
 export SETUP_SLACK_MARGIN = 0.1
-export REPAIR_SLEW_MARGIN = 60
+export REPAIR_SLEW_MARGIN = 10
 export REPAIR_CAP_MARGIN = 20
 export ROUTE_ADJUST_METAL2 = 0.5
 export ROUTE_ADJUST_METAL3 = 0.2

@@ -14,7 +14,7 @@ extract_wires $::env(STAGE_OUT)_before.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 # Port drivers and loads of the SDC reach the wires only when these are read after them
-read_spef $::env(STAGE_OUT)_before.spef
+read_wires $::env(STAGE_OUT)_before.spef
 
 # CELLS BEFORE THE ECO
 source flow/common/eco_nets.tcl
@@ -83,6 +83,6 @@ source flow/common/save.tcl
 # REPORTS ON EXTRACTED WIRES
 extract_wires $::env(STAGE_OUT).spef
 source flow/ccr_top/scenes.tcl
-read_spef $::env(STAGE_OUT).spef
+read_wires $::env(STAGE_OUT).spef
 source flow/common/report_stage.tcl
 source flow/ccr_top/report_clocks.tcl

@@ -27,6 +27,6 @@ source flow/common/save.tcl
 # REPORTS ON EXTRACTED WIRES
 extract_wires $::env(STAGE_OUT).spef
 source flow/ccr_top/scenes.tcl
-read_spef $::env(STAGE_OUT).spef
+read_wires $::env(STAGE_OUT).spef
 source flow/common/report_stage.tcl
 source flow/ccr_top/report_clocks.tcl

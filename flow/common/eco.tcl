@@ -13,7 +13,7 @@ extract_wires $::env(STAGE_OUT)_before.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 # Port drivers and loads of the SDC reach the wires only when these are read after them
-read_spef $::env(STAGE_OUT)_before.spef
+read_wires $::env(STAGE_OUT)_before.spef
 
 # CELLS BEFORE THE ECO
 source flow/common/eco_nets.tcl
@@ -32,6 +32,8 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)
 source flow/common/hold_modes.tcl
+# Delay cells before an SRAM pin can leave its edge over the data slew limit
+repair_design
 crosstalk_repair_end
 
 # Cells that the repair left alone are locked, so that legalizing moves only new and resized

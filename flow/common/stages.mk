@@ -12,6 +12,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SC_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
+# Capacitance of the slow and fast corners against the extraction, as sign-off times them
+export SPEF_CAP_SCALE = slow 1.12 fast 0.88
+
 # SRAM
 export SRAM_MACRO = RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

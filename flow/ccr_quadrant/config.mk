@@ -60,6 +60,9 @@ export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SETUP_SLACK_MARGIN = 0.0
+# Repair keeps edges a little inside the SDC's 0.5 ns, which the ECO's rerouted nets can
+# otherwise pass by a few per cent at sign-off
+export REPAIR_SLEW_MARGIN = 10
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on clock nets, so leaf clusters take 8 pins at most. The
@@ -67,6 +70,9 @@ export SETUP_SLACK_MARGIN = 0.0
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.2
 export CTS_MAX_SLEW = 0.15
+# The dump registers are clocked one buffer later than their leaves (see the clock tree stage)
+export USEFUL_SKEW_PINS = u_dump.dmp_data*/CLK
+export USEFUL_SKEW_CELL = sg13g2_buf_2
 # Hold into the SRAMs needs margin at the fast corner. Shift mode gets less, because its hold
 # cells land on the event inputs, where a delay cell costs about 2.5 times as much setup at
 # the slow corner as it gives hold at the fast one.

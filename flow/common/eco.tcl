@@ -28,12 +28,12 @@ set ::env(HOLD_MODE_MARGIN) $::env(CROSSTALK_HOLD_MARGIN)
 crosstalk_repair_begin
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)
 source flow/common/hold_modes.tcl
 # Delay cells before an SRAM pin can leave its edge over the data slew limit
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 crosstalk_repair_end
 
 # Cells that the repair left alone are locked, so that legalizing moves only new and resized

@@ -15,7 +15,7 @@ buffer_ports
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 source flow/common/report_tree.tcl
 
 # TIMING REPAIR
@@ -25,7 +25,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # Timing repair moves drivers of the SRAM pins, so slew and capacitance are repaired again.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -32,13 +32,13 @@ set ::env(HOLD_MODE_MARGIN) $::env(CROSSTALK_HOLD_MARGIN)
 crosstalk_repair_begin
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_electrical -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)
 source flow/common/hold_modes.tcl
 # Setup repair can leave a small buffer on a long net just over the 300 fF limit, so loads
 # are repaired again.
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_electrical -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 crosstalk_repair_end
 
 # Cells that the repair left alone are locked, so that legalizing moves only new and resized

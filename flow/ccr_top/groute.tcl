@@ -25,7 +25,7 @@ set ::env(HOLD_MODE_MARGIN) $::env(CROSSTALK_HOLD_MARGIN)
 crosstalk_repair_begin
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_electrical -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)
 source flow/common/hold_modes.tcl

@@ -16,13 +16,9 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 
 # ELECTRICAL REPAIR
 # scan_mode is held by case analysis in both modes, but it still runs from the south edge to
-# the root gates in the north band and to every quadrant, and sign-off holds its edges to the
-# data slew limit like any other net's. Repair skips a constant net, so the case analysis is
-# lifted while its nets are buffered.
+# the root gates in the north band and to every quadrant, so its nets are buffered too.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_mode]
-repair_design -case_ports -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-set_case_analysis 0 [get_ports scan_mode]
+repair_electrical -case_ports -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 report_net -connections $::env(SCAN_ENABLE_PORT) > $reports/scan_enable.rpt
 
 # TIMING REPAIR

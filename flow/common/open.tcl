@@ -50,3 +50,18 @@ proc repair_hold {margin} {
     puts "hold: worst slack [format %.3f [worst_slack -min]] ns, no end under the margin of $margin ns"
   }
 }
+
+# ELECTRICAL REPAIR
+# Repair skips nets that case analysis holds constant, but sign-off holds their edges to the
+# data slew limit like any other net's. scan_mode's case analysis is therefore lifted while
+# repair runs, so that its nets to the root gates and the quadrants are buffered as well.
+proc repair_electrical {args} {
+  set port [get_ports -quiet scan_mode]
+  if {$port ne ""} {
+    unset_case_analysis $port
+  }
+  repair_design {*}$args
+  if {$port ne ""} {
+    set_case_analysis 0 $port
+  }
+}

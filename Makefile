@@ -84,8 +84,17 @@ signoff-quadrant: quadrant
 signoff-top: top signoff-quadrant
 	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%)
 
+# In make signoff the two quadrant runs go side by side on half the threads each, then the two
+# tops one at a time, then the own checks of both grades side by side.
+SIGNOFF_PAIR_FLAGS ?= -j 6
+
 signoff: top
-	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_RUNS:%=signoff-run-%) $(GRADES:%=own-checks-%)
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 -k $(SIGNOFF_QUADRANT_RUNS:%=signoff-run-%) SIGNOFF_FLAGS="$(SIGNOFF_PAIR_FLAGS)" \
+	  || status=1; \
+	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%) || status=1; \
+	$(MAKE) --no-print-directory -j2 -k $(GRADES:%=own-checks-%) || status=1; \
+	exit $$status
 
 # The kit's extra DRC rules on the top's GDS, which sign-off leaves out above 10,000 cells.
 # They take hours on one core, so they run on their own, after a whole sign-off of the top.

@@ -389,6 +389,101 @@ would drive scan_out[19] as an unlisted crossing in functional mode, where scan_
 does not block it. In shift mode every port has 10 ns in and out against the 40 ns
 clk_core.
 
+The 150 MHz grade
+-----------------
+
+Every SDC reads clk_core's period from CORE_PERIOD: the specification's 7.5 ns where nothing
+sets it, 6.667 ns where the flow or a sign-off mode of the grade does. The flow builds both
+levels at 6.667 ns, and sign-off reads the same layout at both periods. Only the figures that
+are shares of the period, or bounds tied to it, follow it. The front end's launch, its 3.4 ns,
+the AHB-Lite and readout budgets and the neighbours' clock trees do not depend on our clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 7.5 ns
+     - 6.667 ns
+   * - top event inputs, path from pin to register at a mean of 3.9 ns
+     - 7.5 - 0.2 - 4.6 = 2.7
+     - 6.667 - 0.2 - 4.6 = 1.867
+   * - quadrant event inputs, input delay 3.4 + 5.1 + w - g - mean at a mean of 2.2 ns,
+       and the path that it leaves
+     - 4.1, 3.2
+     - 4.1, 2.367
+   * - quadrant south edge and scan ports, half the period each side
+     - 3.75, path 3.55
+     - 3.333, path 3.133
+   * - top scan ports on clk_core
+     - 3.75
+     - 3.333
+   * - rst_n at the quadrant, recovery left to the distribution
+     - 7.5 - 1.5 - 0.2 = 5.8
+     - 6.667 - 1.5 - 0.2 = 4.967
+   * - crossing bound and por_n bound (set_max_delay)
+     - 7.5
+     - 6.667
+
+The event budget at the quadrant still rests on w and g measured on the routed top. We
+measured them again on the 6.667 ns top with make quadrant-budgets, which times the top on
+sign-off's extraction at each corner. The figures in use stay on the side of the quadrant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - w measured (b7)
+     - w used
+     - g measured (b7)
+     - g used
+   * - slow
+     - 0.787
+     - 1.3
+     - 3.647
+     - 3.5
+   * - typical
+     - 0.503
+     - 0.8
+     - 2.281
+     - 2.2
+   * - fast
+     - 0.360
+     - 0.6
+     - 1.547
+     - 1.5
+
+Quadrant output loads
+~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.1 the quadrant closed its outputs against the 10 fF that every output gets.
+At the top the dump pins drove up to 0.19 pF, so the quadrant's output buffer gave a 1.2 ns
+edge and the top's first stage lost 2 ns (design review, RV-13). The quadrant's SDC now loads
+each group of outputs with the largest top load of the four copies at each corner, rounded up,
+and holds their edges to 0.4 ns at the slow corner (0.27 ns at the others). The top then buffers
+the quadrant's nets near the pins, and its loads stay inside the budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - load used, slow / typical / fast (pF)
+     - top's largest load in b7, slow / typical / fast (pF)
+   * - ctl_clear_done, dmp_data, st_data
+     - 0.22 / 0.22 / 0.17
+     - 0.210 / 0.189 / 0.167
+   * - scan_out
+     - 0.14 / 0.14 / 0.11
+     - 0.132 / 0.119 / 0.105
+
+Data slew
+~~~~~~~~~
+
+Every SDC holds data edges to 0.5 ns at the slow corner, 0.4 ns at typical and 0.35 ns at
+fast, well inside the library's 2.5 ns. Release 1.1's layouts carried 1.0 to 1.4 ns edges on
+long nets, and the crosstalk check found those ends moved by up to 3 ns. The figures at the
+other corners follow the cells' edge rates against slow (about 0.7 at typical and 0.55 at fast)
+with some room, because the flow repairs at the slow corner only.
+
 Modes and test controls
 -----------------------
 

@@ -304,3 +304,62 @@ has no overflow.
      - The saving is sought on slew and load repair only, and the fanout buffers stay.
      - sign-off's electrical check, and the cell accounting split into the least trees
        that the limit asks for and the buffers beyond them
+
+Fifth review
+------------
+
+The fifth review read the requirements, the plan's section on release 1.2 (the 150 MHz
+grade), the four locked limits files, the locked testbench with its case generator, the
+released constraints and run records, and sign-off's documentation, and recomputed the
+budgets at 6.667 ns. It found no fault in the SRAM read, the increment loop, the event inputs,
+rst_n at the quadrant pins, the crossings or the root gate enable, and found one layout
+signable under both sets of limits. The plan was changed on every finding below. The release
+run of 1.2 covers each of them (run records, Release 1.2 speed grade and Release 1.2
+crosstalk check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-10
+     - The locked testbench cannot pass at the grade's clock ratio. Sign-off appends the
+       design file's period to every run. At 6.667 ns with hclk still at 20 ns, the control
+       case sees the first accepted cycle after a restart at 158 steps against its window of
+       156 to 157, and the stream case, which converts clk_rd time at 10 / 7.5, starts a frame
+       after a stalled dump one code period late.
+     - serious
+     - The grade's design files state 6.667 ns and run the workload at it. Every other run
+       carries +period_ns=7.5 ahead of the appended period. The testbench notes and the README
+       say that only the workload runs at the grade's ratios.
+     - the grade's bench item (clk_core applied, updates_per_us at least 2,394; run g1 on the
+       RTL and the release run on the final netlists)
+   * - RV-11
+     - A top configuration takes whichever quadrant run finished last. With the order
+       ccr_quadrant, ccr_quadrant_150, ccr_top, the 133 MHz top would count 150 MHz quadrants
+       in its power and take their verdict in its levels item.
+     - serious
+     - Each top configuration names its own grade's quadrant report under [[macro]]
+       ccr_quadrant.
+     - the levels and power items of ccr_top and ccr_top_150 in the release run
+   * - RV-12
+     - The router's slack cannot decide crosstalk. On r12 its timing after the ECO had no end
+       below +1.00 ns at the slow corner, while sign-off read the same top at +0.499 ns.
+     - serious
+     - The router gives only each end's crosstalk delta, its timing with the crosstalk terms on
+       and off. Each end is judged on sign-off's slack less that delta, setup and hold, at
+       every corner, mode and grade.
+     - the own check check-crosstalk, seen failing on a doctored input, in the release run
+   * - RV-13
+     - The plan's starting slacks were the router's. Sign-off on r12 reads the quadrant at
+       -0.034 ns and the top at -0.334 ns at 6.667 ns, on the dump data, where the quadrant's
+       pin drives 0.172 pF with a 1.08 ns edge because the quadrant closed against 10 fF, and
+       a 0.71 ns delay cell sits after the merge.
+     - serious
+     - The plan starts from sign-off and flat timing. The quadrant takes its output loads and
+       edges from the routed top, and the flow times on sign-off's extraction.
+     - the path table before the fixes and the figures of each run in the run record

@@ -70,9 +70,6 @@ export REPAIR_SLEW_MARGIN = 10
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.2
 export CTS_MAX_SLEW = 0.15
-# The SRAMs are clocked two tree stages ahead of their leaves (see the clock tree stage)
-export EARLY_CLOCK_PINS = u_zone*.u_hist.u_sram.u_mem/A_CLK u_zone*.u_hist.u_sram.u_mem/B_CLK
-export EARLY_CLOCK_STAGES = 2
 # Hold into the SRAMs needs margin at the fast corner. Shift mode gets less, because its hold
 # cells land on the event inputs, where a delay cell costs about 2.5 times as much setup at
 # the slow corner as it gives hold at the fast one.

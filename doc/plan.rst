@@ -74,7 +74,7 @@ Frames, dump and restart budgets
 
 The dump starts 16 clk_core cycles after the frame's end, once every queue and pipeline
 has drained. Its first beat reaches the stream about 20 clk_rd cycles after the frame's
-end (16 clk_core cycles, three cycles of quadrant read latency, the FIFO write, two
+end (16 clk_core cycles, four cycles of quadrant read latency, the FIFO write, two
 synchronizer stages of the Gray pointer, the SRAM read and the output register). The
 write side delivers up to 1.33 beats per clk_rd cycle, so the FIFO does not run dry and the
 2,049 beats follow one a cycle. The last beat is therefore accepted about 2,070 clk_rd
@@ -207,6 +207,56 @@ data with a toggle and an acknowledge), the status snapshot (clk_core to hclk, t
 scheme), the FIFO's Gray pointers (clk_core and clk_rd) and the resets. Every crossing has a
 set_max_delay of at most 7.5 ns.
 
+The 150 MHz grade
+-----------------
+
+Release 1.2 builds one layout to a 150 MHz grade and signs it off at 6.667 ns and at the
+specification's 7.5 ns. clk_core and the quadrant clocks run at 6.667 ns, every other clock
+and the neighbours' figures stay as they are, and so do the clock insertion and skew limits.
+The budgets at the slow corner become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 7.5 ns
+     - 6.667 ns
+   * - event pin to quadrant input register, after a launch at 5.1 ns of insertion
+     - 3.9 ns
+     - 6.667 - 3.4 - 0.2 = 3.067 ns
+   * - SRAM clock to read data register
+     - about 5.3 ns of 7.3 ns
+     - about 5.3 ns of 6.467 ns
+   * - read data register through increment and forwarding to port B
+     - one cycle
+     - one cycle
+   * - quadrant rst_n from the top synchronizer to its flops
+     - 5.8 ns of recovery
+     - 4.967 ns of recovery
+   * - quadrant south ports, register to register with the top
+     - 3.75 ns each side
+     - 3.333 ns each side
+   * - crossings (set_max_delay)
+     - 7.5 ns
+     - 6.667 ns
+   * - rdo_ready, AHB-Lite
+     - 5.7 and 9.5 ns
+     - unchanged
+
+The throughput target rises with the clock to 2,394 updates per us, and the restart (270
+cycles) and dump (2,100 clk_rd cycles) bounds stay in cycles. The increment loop keeps one
+cycle, and the SRAM read keeps its register at the pins. The SRAMs may be clocked ahead of that
+register, never after it.
+
+Release 1.1 read about -0.03 ns in the quadrant and -0.33 ns at the top at 6.667 ns, all on the
+dump data, because the quadrant closed its outputs against 10 fF and its pins then drove the
+top's 0.19 pF wires with 1.2 ns edges. The quadrant now takes its output loads and edges from
+the routed top, the flow times on sign-off's extraction and capacitance scale, data edges are
+held to 0.5 ns, repair works under the router's crosstalk terms, and the SRAMs are clocked two
+tree stages ahead of their leaves (constraints notes, The 150 MHz grade; run record, Release
+1.2 speed grade). Power rises with the clock and should stay within 7.5 / 6.667 = 1.125 times
+the 133 MHz figure of the same layout.
+
 Quadrant ports
 --------------
 
@@ -299,7 +349,7 @@ Alignment at the quadrant pins:
 * cfg_acc, cfg_win, cfg_kcode and cfg_bin_shift in cycle c apply to the events that were at
   the quadrant's ev pins in cycle c - 2. The top computes them from its own registered copy
   of ev_code_start, one cycle after the pins, and drives them from registers.
-* A dump read at the pins in cycle c returns dmp_data in cycle c + 3, and the word is
+* A dump read at the pins in cycle c returns dmp_data in cycle c + 4, and the word is
   cleared through port B in the cycle after the read. The top issues dump reads only in
   the readout gap, starting 16 cycles after the frame's end, when every queue has drained.
 * st_data in cycle c + 2 holds the counter selected by st_sel in cycle c.

@@ -8,7 +8,7 @@ module ccr_hist (
   input  logic [6:0]  clear_index,
   input  logic        dump_rd,
   input  logic [7:0]  dump_addr,
-  output logic [31:0] rd_data           // port A data straight from the macro
+  output logic [31:0] rd_data           // port A data, registered at the macro pins
 );
 
   // STAGE 1
@@ -52,9 +52,11 @@ module ccr_hist (
       valid_2 <= valid_1;
       word_2  <= word_1;
       half_2  <= half_1;
-      read_2  <= rd_data;
+      read_2  <= a_rdata;
     end
   end
+
+  assign rd_data = read_2;
 
   // FORWARDING
   // The read of this word missed the writes of the last two cycles, and a read that
@@ -143,6 +145,7 @@ module ccr_hist (
   end
 
   // SRAM
+  logic [31:0] a_rdata;
   logic [31:0] b_rdata_unused;
 
   ccr_sram_2p u_sram (
@@ -151,7 +154,7 @@ module ccr_hist (
     .a_we    (a_we),
     .a_addr  (a_addr),
     .a_wdata (32'd0),
-    .a_rdata (rd_data),
+    .a_rdata (a_rdata),
     .clk_b   (clk),
     .b_en    (b_en),
     .b_we    (1'b1),

@@ -8,7 +8,7 @@ module ccr_quad_dump (
   input  logic [2:0]   st_sel,
   output logic [3:0]   zone_dump_rd,
   output logic [7:0]   zone_dump_addr,
-  input  logic [127:0] zone_rd_data,      // zone z at [32z+31:32z], straight from the macros
+  input  logic [127:0] zone_rd_data,      // zone z at [32z+31:32z], from the zones' read registers
   input  logic [127:0] zone_singles,
   input  logic [127:0] zone_drops,
   output logic [63:0]  dmp_data,
@@ -43,21 +43,22 @@ module ccr_quad_dump (
   assign zone_dump_addr  = addr_q;
 
   // DUMP DATA
-  // Taken from the macro outputs in the cycle after the read, to give dmp_data three
-  // cycles after the pins.
-  logic read_data;
-  logic pair_data;
+  // Taken from the zones' read registers two cycles after the read, to give dmp_data four
+  // cycles after the pins. The registers sit at the macro pins, so the merge of the zones and
+  // its wires across the quadrant get a cycle of their own.
+  logic [1:0] read_data;
+  logic [1:0] pair_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data <= 1'b0;
-      pair_data <= 1'b0;
+      read_data <= '0;
+      pair_data <= '0;
       dmp_data  <= '0;
     end else begin
-      read_data <= read_q;
-      pair_data <= pair_q;
-      if (read_data) begin
-        dmp_data <= pair_data ? zone_rd_data[127:64] : zone_rd_data[63:0];
+      read_data <= {read_data[0], read_q};
+      pair_data <= {pair_data[0], pair_q};
+      if (read_data[1]) begin
+        dmp_data <= pair_data[1] ? zone_rd_data[127:64] : zone_rd_data[63:0];
       end
     end
   end

@@ -44,6 +44,7 @@ module ccr_readout (
   beat_tag_t   tag2;
   beat_tag_t   tag3;
   beat_tag_t   tag4;
+  beat_tag_t   tag5;
   logic        wr_en;
   logic [63:0] wr_data;
 
@@ -75,6 +76,7 @@ module ccr_readout (
       tag2      <= '0;
       tag3      <= '0;
       tag4      <= '0;
+      tag5      <= '0;
     end else begin
       if (dump_start) begin
         issuing <= 1'b1;
@@ -102,6 +104,7 @@ module ccr_readout (
       tag2 <= tag1;
       tag3 <= tag2;
       tag4 <= tag3;
+      tag5 <= tag4;
     end
   end
 
@@ -117,7 +120,8 @@ module ccr_readout (
       watch[q] = (issuing & ~status_beat & (slot == 2'(q)))
                | (tag1.valid & tag1.read & (tag1.quad == 2'(q)))
                | (tag2.valid & tag2.read & (tag2.quad == 2'(q)))
-               | (tag3.valid & tag3.read & (tag3.quad == 2'(q)));
+               | (tag3.valid & tag3.read & (tag3.quad == 2'(q)))
+               | (tag4.valid & tag4.read & (tag4.quad == 2'(q)));
     end
   end
 
@@ -138,7 +142,7 @@ module ccr_readout (
   logic        status_done;
 
   always_comb begin
-    case (tag4.quad)
+    case (tag5.quad)
       2'd0:    returned = dmp_data0;
       2'd1:    returned = dmp_data1;
       2'd2:    returned = dmp_data2;
@@ -147,7 +151,7 @@ module ccr_readout (
   end
 
   assign status_word = {43'd0, dump_overrun | overrun, lost, frame_num};
-  assign status_done = tag4.valid & tag4.status;
+  assign status_done = tag5.valid & tag5.status;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,10 +161,10 @@ module ccr_readout (
       dump_overrun <= 1'b0;
       frame_num    <= 16'd0;
     end else begin
-      wr_en <= tag4.valid;
-      if (tag4.status) begin
+      wr_en <= tag5.valid;
+      if (tag5.status) begin
         wr_data <= status_word;
-      end else if (tag4.read & ~lost[tag4.quad]) begin
+      end else if (tag5.read & ~lost[tag5.quad]) begin
         wr_data <= returned;
       end else begin
         wr_data <= 64'd0;

@@ -118,8 +118,9 @@ export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN = 0.1
 # Hold margin of the repairs under the router's crosstalk terms (global routes and ECO), whose
-# slack already holds what neighbours take
-export CROSSTALK_HOLD_MARGIN = 0.02
+# slack already holds what neighbours take. At 0.02 ns three shift-mode ends at the slow corner
+# came out 8 ps short in the crosstalk check (x5).
+export CROSSTALK_HOLD_MARGIN = 0.05
 # Area that setup repair may spend for 1 % of period under those terms, in per cent
 export CROSSTALK_AREA_PER_PERIOD = 10
 

@@ -223,10 +223,13 @@ judged slack of an end is sign-off's slack less that delta, and it must not be n
 * setup, recovery and output setup: sign-off's slack less the late delta;
 * hold, removal and output hold: sign-off's slack less the early delta.
 
-Each level, mode and corner is timed as in the clock slew sessions (the export's netlist, the
-sign-off extraction of the corner, the quadrant's timing view inside the top, the mode's SDC
-and variables), with the sign-off command's on-chip variation and its recovery, removal and
-clock gating checks. ``CORE_PERIOD`` goes in with the mode's variables. The router's sign-off
+Each level, mode and corner is timed on the level's routed database with the sign-off
+extraction of the corner, the quadrant's timing view inside the top, and the mode's SDC and
+variables, with the sign-off command's on-chip variation and its recovery, removal and clock
+gating checks. The database gives the router each wire's neighbours, whose timing windows then
+count. Timed on the export's netlist alone, as the first version of the check did, the router
+takes every neighbour to switch against the net and read up to 1.7 ns more delta on the top's
+AHB-Lite read paths (b3). ``CORE_PERIOD`` goes in with the mode's variables. The router's sign-off
 aim is then turned on and every constrained end is listed twice, once with the aim's crosstalk
 terms and once without. The delta of an end is its slack without the terms less its slack with
 them, each the worst over the end's path groups.

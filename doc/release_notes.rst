@@ -1,6 +1,42 @@
 Firebrick-CCR release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit RELEASE_COMMIT. It adds a 150 MHz speed grade to the specification's
+133 MHz: one layout, built to clk_core and the quadrant clocks at 6.667 ns, is signed off at
+6.667 ns under the grade's locked limits and at 7.5 ns under the specification's. Every other
+figure of the specification is kept.
+
+What changed
+~~~~~~~~~~~~
+
+* Constraints: every SDC reads clk_core's period from CORE_PERIOD (7.5 ns unless set), and
+  the shares of the period and the crossing and por_n bounds follow it. Data edges are held
+  to 0.5 ns at the slow corner, and the quadrant's south outputs take the routed top's loads
+  and a 0.4 ns edge limit instead of 10 fF (constraints notes, The 150 MHz grade).
+* RTL: the quadrant's dump data leave one cycle later, from the zones' read registers at the
+  SRAM pins, and the readout captures them one cycle later. A dump read at the quadrant's
+  pins now returns its word four cycles later instead of three. The merge of the zones' SRAM
+  outputs was the one path that layout could not close against the crosstalk delta. The
+  locked testbench passes unchanged at both grades, and the dump takes one clk_rd cycle
+  more (2,070 at 133 MHz).
+* Flow: the routed stages extract with OpenROAD's extractor and the kit's rules and time each
+  corner on sign-off's capacitance scale (1.12 slow, 0.88 fast), as sign-off does. The
+  router's own extraction read the top's long wires about 10% light and the slow corner
+  another 12% light. Repairs on global routes and in the ECO run under the router's crosstalk
+  terms, hold repair pads only the ends that miss its margin, and the top buffers its
+  scan_mode nets too.
+* Checks: a new own check judges every end on sign-off's slack less the router's crosstalk
+  delta (check-crosstalk), and every own check runs at both periods. make quadrant-budgets
+  measures the quadrant's event budget and output loads on the routed top.
+* Sign-off: ccr_quadrant_150 and ccr_top_150 include the grade's locked limits and read the
+  same files as ccr_quadrant and ccr_top, and each top names its own grade's quadrant run.
+  Only the workload runs at the grade's clock ratios (testbench notes). make signoff runs
+  all four and the own checks of both grades, make record records all four, and make handoff
+  writes the SDCs of both modes at both grades.
+
 Release 1.1
 -----------
 

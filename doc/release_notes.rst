@@ -4,7 +4,7 @@ Firebrick-CCR release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit RELEASE_COMMIT. It adds a 150 MHz speed grade to the specification's
+Release 1.2 is commit 3004dce. It adds a 150 MHz speed grade to the specification's
 133 MHz: one layout, built to clk_core and the quadrant clocks at 6.667 ns, is signed off at
 6.667 ns under the grade's locked limits and at 7.5 ns under the specification's. Every other
 figure of the specification is kept.
@@ -36,6 +36,32 @@ What changed
   Only the workload runs at the grade's clock ratios (testbench notes). make signoff runs
   all four and the own checks of both grades, make record records all four, and make handoff
   writes the SDCs of both modes at both grades.
+
+Release run
+~~~~~~~~~~~
+
+Run r13 built commit 3004dce from a clean checkout, with build/ linked to an empty folder, by
+``make signoff`` and then ``make handoff``, at eight threads for the flow, six for each of the
+two quadrant sign-off runs side by side and twelve for each top's. It took 43 minutes
+and ended with exit status 0, and it left the checkout clean, so both manifests name commit
+3004dce without "-dirty".
+
+.. code-block:: text
+
+   SIGNOFF PASS ccr_quadrant: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_quadrant_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_150: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   own checks: all 10 pass (7.5 ns)
+   own checks: all 10 pass (6.667 ns)
+
+The run was made without --record, so the record item compared every figure with
+runs/signoff.csv, which holds the figures of the candidate run c3 (commit d5d0842, with the
+same flow inputs), and passed. c3 and r13 gave the same DEF, netlists and GDS at both levels.
+The lock item is not applicable in a checkout outside the project's workspace, which holds the
+locked limits. The path table at 6.667 ns, each fix with its figures before and after, and
+what failed are in the run records Release 1.2 speed grade and Release 1.2 crosstalk check,
+the cells by group in the plan (Cell accounting).
 
 Release 1.1
 -----------

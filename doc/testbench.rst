@@ -385,3 +385,15 @@ the bit one cycle later, still two cycles before the read reaches the FIFO, so n
 changes. The check on the lost slot would see the late bit, but no run produces that cycle,
 which needs the command crossing and a stalled stream aligned to one clk_core cycle, and the
 mutant stays listed.
+
+Release 1.2 changed the dump path (a register stage on the quadrant's dump data and one more
+tag in the readout), so the draws of its sign-off runs (candidate c3 and the release run)
+differ in number from those above. The top catches 27 of 30 and 20 of 20, the quadrant 28 of
+30 and 15 of 20. The survivors are the same faults as before under new numbers (top 12, 16
+and 27; quadrant 2, 91, 101, 105, 108 and 109 for the earlier 2, 91, 101, 105, 109 and 110),
+with one new one. Top mutant 0 is now set aside by the sign-off command.
+
+* Quadrant 30 sets bit 45 of u_dump.dmp_data whenever no dump read returns, in the register's
+  hold path. The readout takes dmp_data only in the cycle after a read returns it, so the value
+  between reads is never seen. A forced bit on the data path itself, with the read enable
+  kept, failed every run of the testbench when it was made by hand (x5).

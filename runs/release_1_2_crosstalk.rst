@@ -1,5 +1,5 @@
-Release 1.2 crosstalk check (r12, p0)
-=====================================
+Release 1.2 crosstalk check (r12, p0, b3 to r13)
+================================================
 
 Release 1.1 turned the router's crosstalk cures off, and the sign-off command times no
 crosstalk, so the design review asked for a crosstalk check of our own (RV-12). check-crosstalk
@@ -136,12 +136,49 @@ u_zone2.u_hist.write_1_data[27] with a delta of 1.231 ns), and the top's worst e
 -4.068 ns with 687 ends below zero. The hold figures are those of 7.5 ns, since the hold
 checks do not depend on the period.
 
-The router's delta is an upper bound. It prices each net's share of wire capacitance as if
-every neighbour switched against it in the same window, and coupling pairs do not change it.
-A failing end here does not prove a failure on silicon, but no end can be signed off on the
-slack that sign-off alone gives. Cures are the router's crosstalk cures on the top's long
-nets (release 1.1 turned them off) or wider spacing and shielding of the dmp_data and
-st_data routes, and a hold margin at the SRAM inputs.
+These first figures timed the export's netlist without the routed database. The router then
+prices each net's share of wire capacitance as if every neighbour switched against it in the
+same window, and coupling pairs do not change it. A failing end here does not prove a failure
+on silicon, but no end can be signed off on the slack that sign-off alone gives.
+
+The routed database
+-------------------
+
+From b4 on the check times each level on its routed database, which gives the router the
+neighbours of every wire and their timing windows. On b3's top the worst end
+(u_ahb.hrdata[0], from hsel) read -3.465 ns on the netlist alone and -2.594 ns on the database,
+while its sign-off slack stayed at +1.095 ns. The sanity sessions pass either way, since the
+small case has no database and keeps the netlist.
+
+The layouts of release 1.2 were then repaired under the same crosstalk terms (run record,
+Release 1.2 speed grade). On the release layout the check passes at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - side
+     - 7.5 ns, worst judged end
+     - 6.667 ns, worst judged end
+   * - ccr_quadrant
+     - setup
+     - +0.920 (ev_time_q[10], func, slow)
+     - +0.087 (ev_time_q[10], func, slow)
+   * - ccr_quadrant
+     - hold
+     - +0.028 (u_zone3 SRAM A_ADDR[0], func, fast)
+     - +0.028 (the same end)
+   * - ccr_top
+     - setup
+     - +0.775 (u_quad2/scan_in[0], func, slow)
+     - +0.138 (u_rate_est.data[11], func, slow; delta 1.777 ns)
+   * - ccr_top
+     - hold
+     - +0.048 (u_quad2/ev_time[219], func, slow; delta 0.254 ns)
+     - +0.048 (the same end)
+
+These figures come from candidate c3 and were the same in the release run (release notes,
+Release 1.2).
 
 Runtime
 -------
@@ -153,9 +190,7 @@ The 12 sessions of a grade and the three sanity sessions took 34 s at 6.667 ns a
 Not run
 -------
 
-* The check did not run inside ``make signoff``. It was run on its own on r12's build.
-* At 6.667 ns only timing was signed off (p0), and the layout is still the 7.5 ns one. The
-  150 MHz layout and its sign-off configurations ccr_quadrant_150 and ccr_top_150 are still to
-  come, and the check must run again on them.
-* Glitch noise, couplings between top wires over a quadrant and the quadrant's own wires, and
-  the effect of timing windows are not checked (Firebrick-CCR own sign-off checks, Crosstalk).
+* On r12 and p0 the check ran on its own. Since release 1.2 it runs in ``make signoff`` with
+  the other own checks, at both periods.
+* Glitch noise and couplings between top wires over a quadrant and the quadrant's own wires
+  are not checked (Firebrick-CCR own sign-off checks, Crosstalk).

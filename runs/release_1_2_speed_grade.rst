@@ -196,3 +196,59 @@ b6a's quadrant one delay cell before an SRAM pin gave 0.575 ns. The top's place 
 buffers the scan_mode nets with the case analysis lifted, and the quadrant's ECO repairs
 edges again after its hold repair. Those two runs were made from a working tree (b6 in
 runs.csv), whose settings landed in b7's commit.
+
+Power
+-----
+
+The sign-off command's power check runs the workload at each grade's own period on the same
+layout, at the typical corner (scripts/power_table.py, release run). Each top counts its
+quadrants with its own grade's quadrant run, as the configurations name it (design review,
+RV-11), so the top's macro group holds the four quadrants and the two FIFO SRAMs.
+
+.. list-table:: workload power, mW
+   :header-rows: 1
+
+   * - level
+     - clock
+     - sequential
+     - combinational
+     - macro
+     - total
+   * - ccr_quadrant, 133 MHz
+     - 4.47
+     - 18.54
+     - 4.15
+     - 4.04
+     - 31.20
+   * - ccr_quadrant, 150 MHz
+     - 5.03
+     - 20.85
+     - 4.68
+     - 4.58
+     - 35.14
+   * - ccr_top, 133 MHz
+     - 4.66
+     - 10.60
+     - 1.34
+     - 129.07
+     - 145.67
+   * - ccr_top, 150 MHz
+     - 5.07
+     - 11.50
+     - 1.53
+     - 145.64
+     - 163.74
+
+The block draws 1.124 times as much at 150 MHz, within the period ratio of 1.125. The quadrant
+alone draws 1.126 times as much. Its clock, sequential and combinational groups rise by 12.5
+to 12.6%, but its SRAMs by 13.5%, and we did not trace that difference. At 133 MHz the block
+draws 145.7 mW against release 1.1's 144.3 mW on the same workload, from the cells that the
+slew limit and the crosstalk repairs added (plan, Cell accounting).
+
+Not run
+-------
+
+* No trial of the speed grade ran the kit's extra DRC rules on the top. The quadrant runs
+  them in every sign-off.
+* b2 was not signed off; its change was judged on b3 with the next one.
+* The crosstalk check reads the router's model only (run record, Release 1.2 crosstalk check).

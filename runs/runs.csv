@@ -60,3 +60,18 @@ r12r,both,sign-off with --release on the build of r12 (SIGNOFF PASS at both leve
 g1,ccr_top,RTL testbench at the 150 MHz grade with signoff/ccr_top_150.toml and --only (design and bench PASS; updates_per_us 2407 at clk_core 6.668 ns; dump_rd_cycles 2068; restart_cycles 180; eight cases at 7.5 ns),,,,,,,,,release_1_2_grade_bench.rst
 g2,ccr_top,RTL testbench at 133 MHz with signoff/ccr_top.toml and --only for comparison with g1 (design and bench PASS; updates_per_us 2140; dump_rd_cycles 2069; restart_cycles 176),,,,,,,,,release_1_2_grade_bench.rst
 g3,both,sign-off of both grades on r12's layout (built to 7.5 ns): the four configurations one after the other and own checks at both periods (133 MHz SIGNOFF PASS at both levels and own checks 9 of 9; 150 MHz FAIL on slack with quadrant -0.034 ns and top -0.334 ns and on levels and record; own checks 8 of 9 with flat setup -0.439 ns),10580,6348845,80.53,-0.334,,0.110,,0,release_1_2_grade_bench.rst
+p0,both,sign-off's slack group at 6.667 ns on r12's layouts (quadrant -0.034 ns; top -0.334 ns; own flat -0.439 ns; all on the dump data),10580,6348845,80.53,-0.334,,0.110,,0,release_1_2_speed_grade.rst
+b0,both,both levels rebuilt at 6.667 ns with release 1.1's settings (7f260c2); slack group at 6.667 ns (quadrant +0.094 ns; top -0.312 ns; router's own report +0.153 ns on the same end),10737,,80.59,-0.312,,0.109,,0,release_1_2_speed_grade.rst
+b1,both,quadrant outputs loaded from the routed top (cde207c); slack at 6.667 ns (quadrant +0.095 ns; top +0.240 ns); crosstalk judged -1.458 / -2.640 ns on the netlist alone,,,80.58,0.240,,0.106,,0,release_1_2_speed_grade.rst
+b2,both,routed stages on OpenROAD's extraction (7006d29); flow only,,,80.51,,,,,0,release_1_2_speed_grade.rst
+b3,both,ECO under the router's crosstalk terms (5545c28); slack at 6.667 ns (quadrant +0.023 ns; top +0.465 ns); crosstalk judged -0.457 / -2.594 ns; top 21470 cells,,,80.91,0.465,,0.109,,0,release_1_2_speed_grade.rst
+b4,both,repair on global routes under the crosstalk terms too (d520e53); slack (quadrant +0.079 ns; top +0.655 ns); crosstalk judged -0.414 / -0.544 ns; top 24619 cells with 5328 delay cells on the event inputs,,,81.22,0.655,,0.092,,0,release_1_2_speed_grade.rst
+b5,both,hold repair of missing ends only and a spacing rule on long late nets (c53d52a); slack (quadrant +0.106 ns; top +0.842 ns); crosstalk judged -0.327 / -0.707 ns,,,80.66,0.842,,0.067,,0,release_1_2_speed_grade.rst
+b6a,both,data edges held to 0.5 ns at the slow corner (working tree on 88cb32b); crosstalk judged -0.098 / -0.362 ns; electrical failed at both levels,,,80.91,0.944,,0.068,,0,release_1_2_speed_grade.rst
+b6b,both,data edges held to 0.8 ns at the slow corner (working tree on 88cb32b); crosstalk judged -0.016 / -0.380 ns with 59 hold ends failing; top electrical failed,,,80.75,0.783,,0.056,,0,release_1_2_speed_grade.rst
+b7,both,0.5 ns edges and sign-off's capacitance scale per corner (96695a5); slack (quadrant +0.075 ns; top +0.936 ns); crosstalk met at the top and -0.075 ns in the quadrant's dump path; quadrant electrical failed by 0.059 ns,,,80.94,0.936,,0.058,,0,release_1_2_speed_grade.rst
+b8,both,dump registers clocked one buffer later (3d2a511); crosstalk judged -0.183 ns in the quadrant; top electrical failed on a constant scan_mode net,,,80.92,0.724,,0.062,,0,release_1_2_speed_grade.rst
+b9,ccr_quadrant,SRAM clock pins moved two tree stages up (9c282db); the flow's setup read -0.51 ns after the tree; stopped,,,,-0.51,,,,,release_1_2_speed_grade.rst
+x5,both,register stage on the quadrant's dump data (c339b74 and the RTL change); bench PASS at both grades; slack (quadrant +0.149 ns; top +1.040 ns); crosstalk setup met; 3 top hold ends at -0.008 ns,,,81.02,1.040,,0.054,,0,release_1_2_speed_grade.rst
+c3,both,candidate: make signoff from a clean checkout of d5d0842 (45 min): every item of the four configurations passed but record and levels through it; own checks 10 of 10 at both periods,10769,,81.05,1.031,,0.076,,0,release_1_2_speed_grade.rst
+r13,both,release 1.2: make signoff and make handoff from a clean checkout of 3004dce without --record (SIGNOFF PASS on ccr_quadrant; ccr_quadrant_150; ccr_top and ccr_top_150 with the record item; own checks 10 of 10 at both periods; layouts identical to c3; manifests at a clean commit; 43 min),10769,6348845,81.05,1.031,0.000,0.076,,0,release_1_2_signoff.rst

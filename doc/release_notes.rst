@@ -56,8 +56,8 @@ and ended with exit status 0, and it left the checkout clean, so both manifests 
    own checks: all 10 pass (6.667 ns)
 
 The run was made without --record, so the record item compared every figure with
-runs/signoff.csv, which holds the figures of the candidate run c3 (commit d5d0842, with the
-same flow inputs), and passed. c3 and r13 gave the same DEF, netlists and GDS at both levels.
+runs/signoff.csv, which holds the figures of the candidate run c7 (commit d5d0842, with the
+same flow inputs; the commit that records its figures calls it c3), and passed. c7 and r13 gave the same DEF, netlists and GDS at both levels.
 The lock item is not applicable in a checkout outside the project's workspace, which holds the
 locked limits. The path table at 6.667 ns, each fix with its figures before and after, and
 what failed are in the run records Release 1.2 speed grade and Release 1.2 crosstalk check,

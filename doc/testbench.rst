@@ -387,7 +387,7 @@ which needs the command crossing and a stalled stream aligned to one clk_core cy
 mutant stays listed.
 
 Release 1.2 changed the dump path (a register stage on the quadrant's dump data and one more
-tag in the readout), so the draws of its sign-off runs (candidate c3 and the release run)
+tag in the readout), so the draws of its sign-off runs (candidate c7 and the release run)
 differ in number from those above. The top catches 27 of 30 and 20 of 20, the quadrant 28 of
 30 and 15 of 20. The survivors are the same faults as before under new numbers (top 12, 16
 and 27; quadrant 2, 91, 101, 105, 108 and 109 for the earlier 2, 91, 101, 105, 109 and 110),

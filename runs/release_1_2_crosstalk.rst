@@ -177,7 +177,7 @@ Release 1.2 speed grade). On the release layout the check passes at both grades:
      - +0.048 (u_quad2/ev_time[219], func, slow; delta 0.254 ns)
      - +0.048 (the same end)
 
-These figures come from candidate c3 and were the same in the release run (release notes,
+These figures come from candidate c7 and were the same in the release run (release notes,
 Release 1.2).
 
 Runtime

@@ -245,6 +245,16 @@ to 12.6%, but its SRAMs by 13.5%, and we did not trace that difference. At 133 M
 draws 145.7 mW against release 1.1's 144.3 mW on the same workload, from the cells that the
 slew limit and the crosstalk repairs added (plan, Cell accounting).
 
+Candidate and release
+---------------------
+
+c7 built d5d0842 from a clean checkout with ``make signoff`` in 45 minutes (the commit that
+records its figures calls it c3). All four configurations passed every item but record, and
+the tops' levels through it, and the own checks passed 10 of 10 at both periods. Its figures
+and pictures were committed (3174d62), and the release run r13 built 3004dce, which adds only
+documents, in 43 minutes with make handoff. It gave c7's layouts byte for byte and SIGNOFF
+PASS on all four configurations (run record, Release 1.2 sign-off).
+
 Not run
 -------
 

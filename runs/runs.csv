@@ -73,5 +73,5 @@ b7,both,0.5 ns edges and sign-off's capacitance scale per corner (96695a5); slac
 b8,both,dump registers clocked one buffer later (3d2a511); crosstalk judged -0.183 ns in the quadrant; top electrical failed on a constant scan_mode net,,,80.92,0.724,,0.062,,0,release_1_2_speed_grade.rst
 b9,ccr_quadrant,SRAM clock pins moved two tree stages up (9c282db); the flow's setup read -0.51 ns after the tree; stopped,,,,-0.51,,,,,release_1_2_speed_grade.rst
 x5,both,register stage on the quadrant's dump data (c339b74 and the RTL change); bench PASS at both grades; slack (quadrant +0.149 ns; top +1.040 ns); crosstalk setup met; 3 top hold ends at -0.008 ns,,,81.02,1.040,,0.054,,0,release_1_2_speed_grade.rst
-c3,both,candidate: make signoff from a clean checkout of d5d0842 (45 min): every item of the four configurations passed but record and levels through it; own checks 10 of 10 at both periods,10769,,81.05,1.031,,0.076,,0,release_1_2_speed_grade.rst
-r13,both,release 1.2: make signoff and make handoff from a clean checkout of 3004dce without --record (SIGNOFF PASS on ccr_quadrant; ccr_quadrant_150; ccr_top and ccr_top_150 with the record item; own checks 10 of 10 at both periods; layouts identical to c3; manifests at a clean commit; 43 min),10769,6348845,81.05,1.031,0.000,0.076,,0,release_1_2_signoff.rst
+c7,both,candidate: make signoff from a clean checkout of d5d0842 (45 min): every item of the four configurations passed but record and levels through it; own checks 10 of 10 at both periods,10769,6390330,81.05,1.031,,0.076,,0,release_1_2_speed_grade.rst
+r13,both,release 1.2: make signoff and make handoff from a clean checkout of 3004dce without --record (SIGNOFF PASS on ccr_quadrant; ccr_quadrant_150; ccr_top and ccr_top_150 with the record item; own checks 10 of 10 at both periods; layouts identical to c7; manifests at a clean commit; 43 min),10769,6390330,81.05,1.031,0.000,0.076,,0,release_1_2_signoff.rst

@@ -8,30 +8,45 @@ neighbour, and feeds its supply on TopMetal2. This note gives what the chip need
 power, clock and time the block. Ports and registers are described in Firebrick-CCR
 interface, and the derivation of every budget in Firebrick-CCR constraints.
 
-Every figure is taken from release run r12 (release 1.1), built from commit 0c9c721 in a clean
-clone. That run took both levels to GDS, ran the sign-off command on each, ran the project's
-own checks on the final layouts as the sign-off command extracted them (make signoff), and then
-collected the hand-off (make handoff). Each table names the report that it was read from. A
-sign-off run writes nothing outside build/, so the checkout stayed clean and the manifests give
-the commit as 0c9c721 without -dirty.
+Every figure is taken from release run r13 (release 1.2), built from commit 3004dce in a clean
+clone. That run took both levels to GDS once, ran the sign-off command on each level at both
+speed grades (ccr_quadrant and ccr_top at 7.5 ns, ccr_quadrant_150 and ccr_top_150 at
+6.667 ns), ran the project's own checks at both periods on the final layouts as the sign-off
+command extracted them (make signoff), and then collected the hand-off (make handoff). Each
+table names the report that it was read from. Where a figure is the same at both grades, it is
+given once. A sign-off run writes nothing outside build/, so the checkout stayed clean and the
+manifests give the commit as 3004dce without -dirty.
 
-Release 1.1 changes the layout and not the RTL or the function. Tie cells are shared, with at
-most 8 pins each, the router's crosstalk cures are off, the quadrant repairs hold only where an
-end is short of its margin, and the top's slew margin is 60% instead of 80%. The top's ECO no
-longer pads narrowly met hold ends, and no hold cell sits on the event inputs. The quadrant is
-three rows lower (1,520.16 x 963.90 um) and the top's south strip keeps its 280 um, so the
-block is 11.34 um lower than in release 1.0. The signal pins keep their positions along the
-edges. In shift mode the event inputs now take the specification's minimum of 0.4 ns, as in
-func.
+Release 1.2 adds a 150 MHz speed grade to the specification's 133 MHz. There is one layout,
+built with clk_core and the quadrant clocks at 6.667 ns, and it is signed off at 6.667 ns and
+at 7.5 ns. For the chip the changes are these:
+
+* The hand-off carries the constraints of both grades, ccr_top.sdc and ccr_top_shift.sdc at
+  7.5 ns and ccr_top_150.sdc and ccr_top_150_shift.sdc at 6.667 ns. Only the figures that are
+  shares of clk_core's period or bounds tied to it differ between them: the budgets of the scan
+  ports on clk_core, the bound on por_n and the bounds on the crossings.
+* Every SDC holds data edges to 0.5 ns at the slow corner, at the block's ports as well as
+  inside (Port budgets).
+* The quadrant's SDC loads its outputs with the largest loads that the routed top puts on them
+  instead of 10 fF (0.22 pF on dmp_data, st_data and ctl_clear_done and 0.14 pF on scan_out at
+  the slow corner), and holds their edges to 0.4 ns. This changes the quadrant's constraints
+  and layout only. The block's own outputs still carry 10 fF.
+* The dump path of the RTL takes one register stage more. A dump read at the quadrant's pins
+  now returns its word four cycles later instead of three. This is not visible at the block's
+  ports, except that a dump takes one clk_rd cycle more (2,070 cycles at 133 MHz instead of
+  2,069).
+
+The outline, the signal and supply pins and the keep-outs are those of release 1.1.
 
 Hand-off files
 --------------
 
 make handoff collects each level into build/handoff/LEVEL (HANDOFF_DIR sets the folder)
-once make signoff has run. Only the top's LEF and Liberty are written there. Everything else
-is copied from the final layouts and from the last sign-off run. A file that a sign-off run
-read must still be the file that it judged, and so must the quadrant's views from which the
-top's are written, or the target fails. The quadrant's files are included because the top's
+once make signoff has run. Only the top's LEF and Liberty, their timing against flat and the
+constraints of each grade are written there. Everything else is copied from the final layouts
+and from the last sign-off runs. A file that a sign-off run read must still be the file that it
+judged, and so must the quadrant's views from which the top's are written, or the target
+fails. The quadrant's files are included because the top's
 sign-off reads them. The chip needs only ccr_top.
 
 .. list-table::
@@ -51,7 +66,8 @@ sign-off reads them. The chip needs only ccr_top.
      - abstract: outline, signal pins, supply pins and obstructions
      - make handoff
    * - ccr_top_slow.lib, ccr_top_typ.lib, ccr_top_fast.lib
-     - timing model, one session per corner, from the routed top with the flow's extraction
+     - timing model, one session per corner under the 133 MHz constraints, from the routed top
+       with the flow's extraction of that corner
      - make handoff
    * - ccr_top_CORNER_latency.rpt
      - clock latency of the top's own sinks in each view's session
@@ -79,15 +95,16 @@ sign-off reads them. The chip needs only ccr_top.
      - make handoff
    * - manifest.tsv
      - every file with the make target that made it, the commit (with -dirty for a changed
-       tree) and its sha256, headed by the verdict of each sign-off run read
+       tree) and its sha256, headed by the verdict of each of the four sign-off runs
      - make handoff
 
 The flow writes no power-aware netlist of its own. ccr_top_pg.v is the one that the sign-off
-command writes from the final layout. The sign-off command's LVS compares the extracted GDS
-with the layout database and not with this netlist, which is handed off for the chip's own LVS
-and simulation. The SDC files
-source the sign-off command's helper (sdc.tcl) for at_mean_arrival and mean_clock_arrival,
-which count the port budgets from the mean clock arrival at the block's registers.
+command writes from the final layout. The netlists and SPEF files are those of the 133 MHz
+sign-off run, and the 150 MHz run writes the same files from the same layout. The sign-off
+command's LVS compares the extracted GDS with the layout database and not with this netlist,
+which is handed off for the chip's own LVS and simulation. The SDC files source the sign-off
+command's helper (sdc.tcl) for at_mean_arrival and mean_clock_arrival, which count the port
+budgets from the mean clock arrival at the block's registers.
 
 scripts/check_views.py checks the views against each other before the manifest is written:
 the LEF's pins, their layers, their sides and every shape against the routed DEF, every
@@ -98,9 +115,10 @@ difference, and when it reads nothing from a file.
 Outline and pins
 ----------------
 
-The block is 6,201.60 x 1,315.44 um (8,157,833 um2), with its origin at the lower left.
-Every signal pin is a 0.20 x 0.72 um rectangle at the edge, on Metal2 or Metal4, and
-neighbouring pins are at least 0.96 um apart.
+The block is 6,201.60 x 1,315.44 um (8,157,833 um2), with its origin at the lower left. The
+figures of this section are read from ccr_top.lef and ccr_top.def. Every signal pin is a 0.20 x
+0.72 um rectangle at the edge, on Metal2 or Metal4, and neighbouring pins are at least 0.96 um
+apart.
 
 .. list-table::
    :header-rows: 1
@@ -181,33 +199,52 @@ the block the TopMetal2 straps reach the TopMetal1 grid and ring by vias, and ea
 supply pins (19 VDD and 20 VSS straps of TopMetal1, 4 um wide) are joined from the TopMetal2
 straps above by TopVia2 alone.
 
-On the testbench's workload at the typical corner the block draws 144.3 mW in r12 (146.0 mW
-in release 1.0). The quadrants take 4 x 30.95 mW and the top's own logic and FIFO SRAMs
-20.48 mW. The groups below are read from each level's report.json. At the top the macro group
-holds the four quadrants and the two FIFO SRAMs. Glitch power is left out, because the
-activity comes from a simulation without cell delays.
+On the testbench's workload at the typical corner the block draws 145.7 mW at 133 MHz (144.3 mW
+in release 1.1) and 163.7 mW at 150 MHz, where the workload runs clk_core at the grade's period
+and hclk and clk_rd at 20 ns and 10 ns as before. At 133 MHz the quadrants take 4 x 31.20 mW
+and the top's own logic and FIFO SRAMs 20.88 mW, and at 150 MHz 4 x 35.14 mW and 23.19 mW. The
+groups below are read from the report.json of each sign-off run. At the top the macro group
+holds the four quadrants and the two FIFO SRAMs. Glitch power is left out, because the activity
+comes from a simulation without cell delays.
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - grade
      - clock (mW)
      - sequential (mW)
      - combinational (mW)
      - macro (mW)
      - total (mW)
    * - ccr_quadrant
-     - 4.44
-     - 18.49
-     - 3.99
+     - 133 MHz
+     - 4.47
+     - 18.54
+     - 4.15
      - 4.04
-     - 30.95
+     - 31.20
+   * - ccr_quadrant
+     - 150 MHz
+     - 5.03
+     - 20.85
+     - 4.68
+     - 4.58
+     - 35.14
    * - ccr_top
-     - 4.61
-     - 10.58
-     - 1.01
-     - 128.10
-     - 144.30
+     - 133 MHz
+     - 4.66
+     - 10.60
+     - 1.34
+     - 129.07
+     - 145.67
+   * - ccr_top
+     - 150 MHz
+     - 5.07
+     - 11.50
+     - 1.53
+     - 145.64
+     - 163.74
 
 Clocks
 ------
@@ -221,7 +258,7 @@ Clocks
      - uncertainty, setup / hold
    * - clk_core
      - clk_core, north
-     - 7.5 ns / 40 ns
+     - 7.5 ns, 6.667 ns at 150 MHz / 40 ns
      - 0.2 / 0.05 ns
    * - hclk
      - hclk, south
@@ -241,8 +278,9 @@ shift lines from the clk_core trunk to these muxes keep at least two stages each
 evenly from their shared driver towards each mux.
 
 The port budgets count from the mean clock arrival at each clock's registers. The sign-off runs
-of r12 read these means at every corner (clock_arrival_* in report.json, in ns). At the top they
-cover the top's own registers only, and the quadrant's gclk is measured from the quadrant's pin.
+of r13 read these means at every corner (clock_arrival_* in report.json, in ns), with the same
+figures at both grades. At the top they cover the top's own registers only, and the quadrant's
+gclk is measured from the quadrant's pin.
 
 .. list-table::
    :header-rows: 1
@@ -252,27 +290,27 @@ cover the top's own registers only, and the quadrant's gclk is measured from the
      - typical
      - fast
    * - clk_core
-     - 4.493
-     - 2.816
-     - 1.929
+     - 4.409
+     - 2.770
+     - 1.900
    * - gclk_q0 to gclk_q3
-     - 4.479 to 4.486
-     - 2.796 to 2.800
-     - 1.892 to 1.895
+     - 4.379 to 4.419
+     - 2.731 to 2.756
+     - 1.847 to 1.863
    * - hclk
-     - 1.059
-     - 0.661
-     - 0.440
+     - 0.993
+     - 0.631
+     - 0.433
    * - clk_rd
-     - 2.412
-     - 1.515
-     - 1.034
+     - 2.460
+     - 1.537
+     - 1.040
    * - gclk, inside the quadrant
-     - 0.664
-     - 0.428
-     - 0.296
+     - 0.648
+     - 0.425
+     - 0.302
 
-The hand-off Liberty of r12 gives the insertion from the pin at each corner as below. Each
+The hand-off Liberty of r13 gives the insertion from the pin at each corner as below. Each
 range runs from the smaller of the rise and fall min_clock_tree_path to the larger of the rise
 and fall max_clock_tree_path, at a pin slew of 0 (ccr_top_slow.lib, ccr_top_typ.lib and
 ccr_top_fast.lib). The figures are nominal.
@@ -285,20 +323,20 @@ ccr_top_fast.lib). The figures are nominal.
      - typical (ns)
      - fast (ns)
    * - clk_core
-     - 4.361 to 4.650
-     - 2.741 to 2.986
-     - 1.877 to 2.014
+     - 4.343 to 4.629
+     - 2.716 to 2.958
+     - 1.840 to 2.004
    * - hclk
-     - 0.945 to 1.069
-     - 0.598 to 0.685
-     - 0.402 to 0.457
+     - 0.939 to 1.077
+     - 0.595 to 0.696
+     - 0.406 to 0.477
    * - clk_rd
-     - 2.306 to 2.511
-     - 1.455 to 1.609
-     - 0.993 to 1.079
+     - 2.392 to 2.651
+     - 1.493 to 1.662
+     - 1.006 to 1.094
 
 The own clock check walks the whole block flat at the slow corner with the 5% derates, the
-quadrants' trees included. On r12 it read the following (clock_tree.rpt):
+quadrants' trees included. On r13 it read the following at both periods (clock_tree.rpt):
 
 .. list-table::
    :header-rows: 1
@@ -310,31 +348,30 @@ quadrants' trees included. On r12 it read the following (clock_tree.rpt):
      - skew with common-path credit (ns)
      - limit (ns)
    * - clk_core
-     - 14,338
-     - 4.904
+     - 14,351
+     - 4.781
      - 5.1
-     - 0.395
+     - 0.357
      - 0.7
    * - hclk
      - 886
-     - 1.147
+     - 1.090
      - none
-     - 0.139
+     - 0.133
      - 0.6
    * - clk_rd
      - 390
-     - 2.610
+     - 2.698
      - 2.7
-     - 0.144
+     - 0.211
      - 0.6
 
 The constraints hold every pin of the block's clock trees to a transition of 0.22 ns at the
-slow corner and 0.15 ns at the typical and fast corners. On r12 the worst pin of the top is
-0.171, 0.109 and 0.074 ns at the three corners (u_gate_q0.u_cg/CLK), and the worst pin of the
-quadrant is 0.159, 0.108 and 0.089 ns (clock_slew.rpt), in both modes. In release 1.0 the
-top's worst pin was on the hclk shift line, with 0.149 ns at the typical corner. The clock pins
-are timed as driven by sg13g2_buf_8, and a chip clock with slower edges at the pins is outside
-what was checked.
+slow corner and 0.15 ns at the typical and fast corners. On r13 the worst pin of the top is
+0.188, 0.125 and 0.085 ns at the three corners (u_gate_q3.u_cg/CLK), and the worst pin of the
+quadrant is 0.150, 0.108 and 0.089 ns (clock_slew.rpt), in both modes and at both periods. The
+clock pins are timed as driven by sg13g2_buf_8, and a chip clock with slower edges at the pins
+is outside what was checked.
 
 The constraints assume two neighbours, whose clock trees are of the same library and follow
 the corner as ours does. Their figures hold at the slow corner and are scaled by s, 0.67 at
@@ -357,9 +394,9 @@ corner):
      - 1.809
      - 1.242
 
-The scaling assumes that our own trees scale no slower than the neighbours'. On r12 the mean
-arrival of clk_core falls to 0.627 of its slow figure at the typical corner and 0.429 at the
-fast corner, and that of clk_rd to 0.628 and 0.429, all below s.
+The scaling assumes that our own trees scale no slower than the neighbours'. On r13 the mean
+arrival of clk_core falls to 0.628 of its slow figure at the typical corner and 0.431 at the
+fast corner, and that of clk_rd to 0.625 and 0.423, all below s.
 
 Port budgets
 ------------
@@ -367,7 +404,9 @@ Port budgets
 Delays are in ns and count from the mean clock arrival at the block's registers of that
 clock (mean below), at each corner. Inputs are driven by sg13g2_buf_4 and clocks by
 sg13g2_buf_8, and every output carries 10 fF. The 5% early and late derates apply to cells
-and nets.
+and nets. Data edges are held to 0.5 ns at the slow corner, 0.4 ns at typical and 0.35 ns at
+fast, so an input driven with slower edges at the pin is outside what was checked. Where a
+budget depends on the grade, the table gives it at 133 MHz and then at 150 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +444,7 @@ and nets.
      - 10 / 0
    * - scan_en, scan_in[17:0] (in), scan_out[17:0] (out)
      - clk_core
-     - 3.75
+     - 3.75, 3.333
      - 0.0
      - 10 / 0
    * - scan_in[18] (in), scan_out[18] (out)
@@ -420,14 +459,14 @@ and nets.
      - 10 / 0
    * - por_n (in)
      - none
-     - 7.5 to every synchronizer, clock latency ignored
+     - 7.5, 6.667 to every synchronizer, clock latency ignored
      - not checked
      - the same
 
 In shift mode every budget counts against clk_core at 40 ns. The mean arrival is that of each
-corner, so the budgets follow the block's own tree wherever it lands. On r12 the budgets that
-depend on the corner come to the following delays in ns, as each sign-off session applied them
-(effective.sdc of the func mode at each corner):
+corner, so the budgets follow the block's own tree wherever it lands. On r13 the budgets that
+depend on the corner come to the following delays in ns at both grades, as each sign-off
+session applied them (effective.sdc of the func mode at each corner):
 
 .. list-table::
    :header-rows: 1
@@ -437,30 +476,30 @@ depend on the corner come to the following delays in ns, as each sign-off sessio
      - rdo_data, rdo_valid, rdo_last, min
      - rdo_ready, max
    * - slow
-     - 4.007
-     - -0.288
-     - 4.288
+     - 4.091
+     - -0.240
+     - 4.240
    * - typical
-     - 4.001
-     - -0.294
-     - 4.294
+     - 4.047
+     - -0.272
+     - 4.272
    * - fast
-     - 3.818
-     - -0.208
-     - 4.208
+     - 3.846
+     - -0.202
+     - 4.202
 
 The Liberty against flat timing
 -------------------------------
 
-make handoff times the port paths of three interfaces through the top's Liberty and flat,
-with both netlists linked and the quadrant's extraction read under each copy, as the flat
-timing check does. Both sides take the SDC's clocks, case analysis, derates and output load,
-and each port is timed from a delay of 0 at its clock's edge. An input gives the setup time
-before the clock edge at the pin and the hold time after it (a negative setup time means the
-data may come after the edge), and an output its latest and earliest valid time after the
-edge. The flat side reads the same netlists and extraction that the views were written from,
-so the difference is that of the model alone. The table gives the worst port of each side and
-the largest difference on any one port (ccr_top_view_timing.rpt of r12).
+make handoff times the port paths of three interfaces through the top's Liberty and flat, with
+both netlists linked and the quadrant's extraction read under each copy, as the flat timing
+check does. Both sides take the clocks, case analysis, derates and output load of the 133 MHz
+SDC, and each port is timed from a delay of 0 at its clock's edge. An input gives the setup
+time before the clock edge at the pin and the hold time after it (a negative setup time means
+the data may come after the edge), and an output its latest and earliest valid time after the
+edge. The flat side reads the same netlists and extraction that the views were written from, so
+the difference is that of the model alone. The table gives the worst port of each side and the
+largest difference on any one port (ccr_top_view_timing.rpt of r13).
 
 .. list-table::
    :header-rows: 1
@@ -474,61 +513,63 @@ the largest difference on any one port (ccr_top_view_timing.rpt of r12).
    * - events (1,665)
      - setup time
      - slow
-     - -3.243
-     - -3.246
-     - -0.003
+     - -3.326
+     - -3.334
+     - -0.009
    * - events
      - hold time
      - slow
-     - 4.299
-     - 4.302
-     - +0.004
+     - 4.240
+     - 4.250
+     - +0.010
    * - events
      - setup time
      - fast
-     - -1.395
-     - -1.398
-     - -0.003
+     - -1.411
+     - -1.415
+     - -0.006
    * - events
      - hold time
      - fast
+     - 1.847
      - 1.851
-     - 1.854
-     - +0.003
+     - +0.007
    * - rdo_* (66)
      - latest, earliest valid
      - slow
-     - 4.895, 3.974
-     - 4.898, 3.971
+     - 4.696, 3.670
+     - 4.698, 3.670
      - +0.004, -0.004
    * - rdo_*
      - latest, earliest valid
      - fast
-     - 2.076, 1.695
-     - 2.077, 1.694
-     - +0.002, -0.002
+     - 1.956, 1.520
+     - 1.958, 1.520
+     - +0.002, -0.001
    * - hrdata, hreadyout (33)
      - latest, earliest valid
      - slow
-     - 2.031, 1.419
-     - 2.032, 1.419
+     - 2.042, 1.365
+     - 2.043, 1.365
      - +0.001, 0.000
    * - hrdata, hreadyout
      - latest, earliest valid
      - fast
-     - 0.847, 0.596
-     - 0.847, 0.596
+     - 0.810, 0.579
+     - 0.810, 0.579
      - 0.000, 0.000
 
-The Liberty follows flat timing within 4 ps on every port at both corners. The typical
-corner and the other ports were not compared. The model's delays are nominal and its checks
-hold the derates, so the chip's own derates must act on cell delays alone
-(set_timing_derate -cell_delay), as they do in this comparison.
-The model writer leaves out path exceptions with -through or -to. In this SDC those are the
-crossings between the block's own clocks, which reach no port. por_n appears in the Liberty
-with setup arcs to all three clocks, from its 7.5 ns bound. It is asynchronous, and the chip
-should time it as the constraints do. haddr[0], haddr[1] and htrans[0] are not read and have
-no arc, and scan_mode has none, since the constraints hold it at 0.
+The Liberty follows flat timing within 10 ps on every port at both corners, and within 4 ps
+outside the event inputs. The typical corner and the other ports were not compared. The model's
+delays are nominal and its checks hold the derates, so the chip's own derates must act on cell
+delays alone (set_timing_derate -cell_delay), as they do in this comparison.
+The views are written under the 133 MHz constraints. Apart from por_n's, their arcs do not
+depend on clk_core's period, so the same Liberty serves both grades. The model writer leaves
+out path exceptions with -through or -to. In this SDC those are the crossings between the
+block's own clocks, which reach no port. por_n appears in the Liberty with setup arcs to all
+three clocks, from the 133 MHz bound of 7.5 ns. It is asynchronous, and the chip should time it
+as the constraints of its grade do (6.667 ns at 150 MHz). haddr[0], haddr[1] and htrans[0] are
+not read and have no arc, and scan_mode has none, since the constraints hold it at 0.
 
 Resets
 ------
@@ -545,7 +586,8 @@ Resets
      - power-on reset, active low, asserted at any time and released through a two-flop
        synchronizer in each of the seven clock domains
      - 60 ns (three hclk cycles) with every clock running
-     - bound of 7.5 ns to every synchronizer, no hold check
+     - bound of one clk_core period (7.5 ns, 6.667 ns at 150 MHz) to every synchronizer, no
+       hold check
    * - hresetn
      - AHB-Lite bus reset, asserted asynchronously and released on an hclk edge
      - two hclk cycles
@@ -559,7 +601,8 @@ every reset synchronizer output is held released, and the test clock muxes pass 
 into the hclk and clk_rd trees, so every chain shifts on the clk_core pin. scan_en selects
 shift. The shift clock is 25 MHz (40 ns) at clk_core, and the longest chain takes
 886 x 40 ns = 35.4 us to load. The chains below were traced by the own scan shift check on
-r12 (chains.rpt). Their lengths are those of release 1.0.
+r13 (chains.rpt). The RTL change of the dump path adds two flops to each quadrant and five to
+the top against release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -569,11 +612,11 @@ r12 (chains.rpt). Their lengths are those of release 1.0.
      - clock in function
      - where
    * - 0 to 15
-     - 813
+     - 813 (even), 814 (odd)
      - gclk_q0 to gclk_q3, four chains each
      - u_quad0 (0 to 3) to u_quad3 (12 to 15)
    * - 16, 17
-     - 639, 649
+     - 643, 650
      - clk_core
      - top
    * - 18
@@ -596,36 +639,46 @@ quadrant and 1.0% at the top, because the drops of the two levels add.
 
    * - level
      - share
-     - worse rail
-     - other rail
+     - worse rail, 133 MHz
+     - other rail, 133 MHz
+     - worse rail, 150 MHz
+     - other rail, 150 MHz
    * - ccr_quadrant
      - 1.5%
-     - 0.040% (0.484 mV, VDD)
-     - 0.037% (0.440 mV, VSS)
+     - 0.052% (0.629 mV, VDD)
+     - 0.041% (0.495 mV, VSS)
+     - 0.059% (0.708 mV, VDD)
+     - 0.046% (0.557 mV, VSS)
    * - ccr_top
      - 1.0%
-     - 0.053% (0.639 mV, VDD)
-     - 0.031% (0.377 mV, VSS)
+     - 0.047% (0.559 mV, VDD)
+     - 0.032% (0.380 mV, VSS)
+     - 0.052% (0.629 mV, VDD)
+     - 0.036% (0.427 mV, VSS)
    * - block
      - 2.5%
-     - 0.094%
+     - 0.099%
+     - sum of the worse rails
+     - 0.111%
      - sum of the worse rails
 
-The figures are from the ir check of each level's sign-off run in r12. The block uses 0.094% of
-its 2.5%, which leaves 2.41% unused. The quadrant is fed from ideal sources at the 304 VDD and
-320 VSS vias by which the top's TopMetal2 straps reach its TopMetal1 pins. These points were
-regenerated from the release 1.1 top. The top is fed at its own TopMetal2 pin shapes (23 VDD,
-23 VSS). The drop of the chip's grid up to those pins comes on top of these figures.
+The figures are from the ir check of each sign-off run in r13, each on the power of its own
+grade. The block uses 0.099% of its 2.5% at 133 MHz and 0.111% at 150 MHz, which leaves
+2.40% and 2.39% unused. The quadrant is fed from ideal sources at the 304 VDD and 320 VSS vias
+by which the top's TopMetal2 straps reach its TopMetal1 pins. The top is fed at its own
+TopMetal2 pin shapes (23 VDD, 23 VSS). The drop of the chip's grid up to those pins comes on
+top of these figures.
 
 What was checked
 ----------------
 
-Both levels pass their whole sign-off runs in r12 (SIGNOFF PASS), with DRC, LVS, antenna, IR
-drop, power, equivalence, the gate-level testbench and timing in both modes at the slow,
-typical and fast corners among the checks. The quadrant passed 29 checks and the top 30. The
-rest had nothing to judge and were not applicable (lock, frozen, rebuilt and faults at both
-levels, and levels at the quadrant, which holds no hardened block). The table gives the
-release 1.0 figures of r1 below those of r12 (report.json of each run).
+Both levels pass their whole sign-off runs at both grades in r13 (SIGNOFF PASS), with DRC,
+LVS, antenna, IR drop, power, equivalence, the gate-level testbench and timing in both modes at
+the slow, typical and fast corners among the checks. The quadrant passed 29 checks and the top
+30 in each run. The rest had nothing to judge and were not applicable (lock, frozen, rebuilt
+and faults at both levels, and levels at the quadrant, which holds no hardened block). The
+table gives the release 1.1 figures of r12 below those of r13 (report.json of each run). Hold
+and utilization do not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -636,53 +689,66 @@ release 1.0 figures of r1 below those of r12 (report.json of each run).
      - worst hold (ns)
      - utilization
    * - ccr_quadrant
+     - r13, 133 MHz
+     - 0.982, func, slow
+     - 0.030, shift, fast
+     - 52.82%
+   * -
+     - r13, 150 MHz
+     - 0.149, func, slow
+     - 0.030, shift, fast
+     - 52.82%
+   * -
      - r12
      - 0.799, func, slow
      - 0.048, shift, fast
      - 52.10%
-   * -
-     - r1
-     - 0.841, func, slow
-     - 0.078, shift, fast
-     - 52.19%
    * - ccr_top
+     - r13, 133 MHz
+     - 1.448, func, slow
+     - 0.076, func and shift, fast
+     - 81.05%
+   * -
+     - r13, 150 MHz
+     - 1.031, func, slow
+     - 0.076, func and shift, fast
+     - 81.05%
+   * -
      - r12
      - 0.499, func, slow
      - 0.110, func and shift, fast
      - 80.53%
-   * -
-     - r1
-     - 0.670, func, slow
-     - 0.076, func, fast
-     - 81.31%
 
 The top's utilization counts the quadrants as macros. Besides sign-off, we checked:
 
-* all nine own checks on the r12 layouts as the sign-off command extracted them (make
-  own-checks CHECK_LAYOUT=final). Flat timing has no negative slack in either mode at the slow
-  and fast corners (worst setup 0.394 ns, worst hold 0.081 ns). Clock insertion, skew and slew
-  are as given under Clocks. A pattern passes through all 20 scan chains, and the control
-  outputs are never unknown after reset on the RTL, the synthesized and the layout netlists.
-  TopMetal2 keeps its spacing, the channels are 29.76 um wide, and the quadrant's supply feed
-  points match the top's vias (304 VDD, 320 VSS). Every tie net has 1 to 8 loads and keeps to
-  one side of each row of blocks (132 tie cells for 1,012 pins in the quadrant, 73 for 516 at
-  the top).
+* all ten own checks at both periods on the r13 layouts as the sign-off command extracted them
+  (make own-checks-133 and own-checks-150). Flat timing has no negative slack in either mode at
+  the slow and fast corners (worst setup 1.063 ns at 7.5 ns and 0.230 ns at 6.667 ns, worst
+  hold 0.066 ns). Clock insertion, skew and slew are as given under Clocks. A pattern passes
+  through all 20 scan chains, and the control outputs are never unknown after reset on the RTL,
+  the synthesized and the layout netlists. TopMetal2 keeps its spacing, the channels are
+  29.76 um wide, and the quadrant's supply feed points match the top's vias (304 VDD, 320 VSS).
+  Every tie net has 1 to 8 loads and keeps to one side of each row of blocks (132 tie cells for
+  1,012 pins in the quadrant, 73 for 516 at the top).
+* crosstalk at both periods (crosstalk.rpt). Every end of both levels, in both modes and at
+  every corner, still meets setup and hold after the router's crosstalk delta is taken from
+  its sign-off slack. At 6.667 ns the worst setup ends are left with 0.087 ns in the quadrant
+  and 0.138 ns at the top, and the worst hold ends with 0.028 ns and 0.048 ns.
 * the hand-off views against each other (ccr_top_views.rpt and ccr_quadrant_views.rpt, both
   VIEWS PASS), and the top's Liberty against flat timing (above).
 
 What was not checked
 --------------------
 
-* The sign-off runs of make signoff were made without --record, so r12 wrote no figures of its
-  own. runs/signoff.csv holds those of candidate run c6, written from its two reports by make
-  record. c6 was built from the same sources and flow and gave the same GDS and DEF of both
-  levels byte for byte, and the record check of each r12 run found its figures equal to the
-  recorded ones. On the same build each level then passed sign-off once more with the sign-off
-  command's --release bars, under which nothing may be open (run r12r).
-* The kit's extra DRC rules were left out of the top's sign-off run, as the sign-off command
-  does for a design of over 10,000 cells. They were run on the r12 top's GDS (the same file as
-  candidate c6's) in a run of their own (make signoff-top-extra-drc): 862 rules in 38 minutes,
-  with no marker. The quadrant runs them in its own sign-off.
+* The sign-off runs of make signoff were made without --record, so r13 wrote no figures of its
+  own. runs/signoff.csv holds those of candidate run c7, written from its four reports by make
+  record. c7 was built from commit d5d0842 with the same flow inputs and gave the same GDS and
+  DEF of both levels byte for byte, and the record check of each r13 run found its figures
+  equal to the recorded ones. The sign-off command's --release bars were not part of r13.
+* The kit's extra DRC rules were left out of the top's sign-off runs, as the sign-off command
+  does for a design of over 10,000 cells. They are run on this top's GDS in a run of their own
+  (make signoff-top-extra-drc), whose outcome the release notes give. The quadrant runs them in
+  its own sign-off.
 * Neither level has metal fill, and DRC did not check density.
 * DRC and LVS take the kit's SRAM as a black box. At the top they also take the quadrant as a
   black box, which passed in its own run.
@@ -690,32 +756,37 @@ What was not checked
   run on the top's GDS. The top puts a diode beside each of the 1,896 quadrant inputs and
   beside each of the 408 cells that quadrant outputs drive.
 * The IR drop of each level is fed from ideal sources (Power integrity), and the top counts
-  each quadrant with the 30.95 mW of the quadrant's own run.
+  each quadrant with the power of the quadrant's run at the same grade (31.20 mW at 133 MHz,
+  35.14 mW at 150 MHz).
 * Equivalence and the comparison with the RTL hold scan_en and scan_mode at 0, so the scan_out
   ports are not compared there. The scan shift check covers the chains.
 * The crossings check reads structure only. Gray coding, pulse widths and the stability of the
   held data are left to the testbench, and the por_n crossing is listed with its reason and
   not verified.
-* The Liberty views carry the flow's single extraction at every corner. The SPEF files are
-  the sign-off command's, one for each corner.
+* The Liberty views carry the flow's extraction, scaled as sign-off scales it at the slow and
+  fast corners (1.12 and 0.88), and were written and compared with flat timing under the
+  133 MHz constraints only. The SPEF files are the sign-off command's, one for each corner.
+* The sign-off command does not analyse crosstalk. The own crosstalk check judges every end on
+  sign-off's slack less the router's crosstalk delta.
 * The block was not abutted to chip wiring, and the chip's grid was not checked against the
   TopMetal2 pins.
 
 Open items
 ----------
 
-signoff/pending is empty. Both levels pass sign-off at every corner in r12 and all nine own
-checks pass, so no miss is listed. The items closed before release 1.0 stay closed:
+signoff/pending is empty. Both levels pass sign-off at every corner and at both grades in r13,
+and all ten own checks pass at both periods, so no miss is listed. The items closed before
+release 1.0 stay closed:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - item
-     - r12
+     - r13
    * - flat timing, func, fast corner
-     - setup +2.849 ns from ev_code_start into the quadrants (flat_timing.rpt), with the
-       neighbour clocks scaled by corner. The top's worst setup at the fast corner in sign-off
-       is +2.646 ns.
+     - setup +2.857 ns at 7.5 ns and +2.024 ns at 6.667 ns from ev_code_start into the
+       quadrants (flat_timing.rpt), with the neighbour clocks scaled by corner. The top's worst
+       setup at the fast corner in sign-off is +2.759 ns and +2.028 ns.
    * - clk_rd insertion
-     - 2.610 ns against 2.7 ns
+     - 2.698 ns against 2.7 ns

@@ -425,31 +425,31 @@ the AHB-Lite and readout budgets and the neighbours' clock trees do not depend o
      - 6.667
 
 The event budget at the quadrant still rests on w and g measured on the routed top. We
-measured them again on the 6.667 ns top with make quadrant-budgets, which times the top on
-sign-off's extraction at each corner. The figures in use stay on the side of the quadrant:
+measured them again on the 6.667 ns top of release run r13 with make quadrant-budgets, which
+times the top on sign-off's extraction at each corner. The figures in use stay on the side of the quadrant:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - w measured (b7)
+     - w measured (r13)
      - w used
-     - g measured (b7)
+     - g measured (r13)
      - g used
    * - slow
-     - 0.787
+     - 0.666
      - 1.3
-     - 3.647
+     - 3.637
      - 3.5
    * - typical
-     - 0.503
+     - 0.445
      - 0.8
-     - 2.281
+     - 2.271
      - 2.2
    * - fast
-     - 0.360
+     - 0.322
      - 0.6
-     - 1.547
+     - 1.538
      - 1.5
 
 Quadrant output loads
@@ -458,22 +458,23 @@ Quadrant output loads
 Up to release 1.1 the quadrant closed its outputs against the 10 fF that every output gets.
 At the top the dump pins drove up to 0.19 pF, so the quadrant's output buffer gave a 1.2 ns
 edge and the top's first stage lost 2 ns (design review, RV-13). The quadrant's SDC now loads
-each group of outputs with the largest top load of the four copies at each corner, rounded up,
-and holds their edges to 0.4 ns at the slow corner (0.27 ns at the others). The top then buffers
-the quadrant's nets near the pins, and its loads stay inside the budget:
+each group of outputs with the largest top load of the four copies at each corner, rounded up
+(measured on release 1.1's top r12, and for scan_out on trial b6a), and holds their edges to
+0.4 ns at the slow corner (0.27 ns at the others). The top then buffers the quadrant's nets
+near the pins, and on the release top its loads stay inside the budget:
 
 .. list-table::
    :header-rows: 1
 
    * - outputs
      - load used, slow / typical / fast (pF)
-     - top's largest load in b7, slow / typical / fast (pF)
+     - top's largest load in r13, slow / typical / fast (pF)
    * - ctl_clear_done, dmp_data, st_data
      - 0.22 / 0.22 / 0.17
-     - 0.210 / 0.189 / 0.167
+     - 0.207 / 0.185 / 0.164
    * - scan_out
      - 0.14 / 0.14 / 0.11
-     - 0.132 / 0.119 / 0.105
+     - 0.133 / 0.119 / 0.105
 
 Data slew
 ~~~~~~~~~

@@ -71,8 +71,8 @@ The delay cell on the shared end. In r12 and b0 a 0.71 to 0.80 ns delay cell sat
 merge on every failing u_readout.wr_data end. Sign-off's hold on those ends at the fast corner
 was still +0.53 ns with it, so it came from the router's padding of ends that met hold
 narrowly, not from the near quadrants. Once hold repair padded only the ends that miss its
-margin (b5), no delay cell was left on any of the 64 wr_data ends, and none had to move onto
-the near quadrants' branches. The merge and the FIFO stay where timing-driven placement puts
+margin (b5), no delay cell was left on any of the 64 wr_data ends (counted in b7 and r13),
+and none had to move onto the near quadrants' branches. The merge and the FIFO stay where timing-driven placement puts
 them in the south strip. With the quadrant's outputs driven from their own loads and the
 register stage below, the release top closes that path by more than 1 ns at 6.667 ns.
 

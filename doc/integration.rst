@@ -744,11 +744,12 @@ What was not checked
   own. runs/signoff.csv holds those of candidate run c7, written from its four reports by make
   record. c7 was built from commit d5d0842 with the same flow inputs and gave the same GDS and
   DEF of both levels byte for byte, and the record check of each r13 run found its figures
-  equal to the recorded ones. The sign-off command's --release bars were not part of r13.
+  equal to the recorded ones. The sign-off command's --release bars, run on the same build
+  (r13r), passed on all four configurations.
 * The kit's extra DRC rules were left out of the top's sign-off runs, as the sign-off command
   does for a design of over 10,000 cells. They are run on this top's GDS in a run of their own
-  (make signoff-top-extra-drc), whose outcome the release notes give. The quadrant runs them in
-  its own sign-off.
+  (make signoff-top-extra-drc), which on r13's GDS ran 862 rules with no marker (x3). The
+  quadrant runs them in its own sign-off.
 * Neither level has metal fill, and DRC did not check density.
 * DRC and LVS take the kit's SRAM as a black box. At the top they also take the quadrant as a
   black box, which passed in its own run.

@@ -55,6 +55,11 @@ and ended with exit status 0, and it left the checkout clean, so both manifests 
    own checks: all 10 pass (7.5 ns)
    own checks: all 10 pass (6.667 ns)
 
+On the same build the sign-off command was run once more on each configuration with
+--release (r13r), whose bars fail any open item, and gave SIGNOFF PASS on all four with the
+same counts. The kit's extra DRC rules ran on r13's top GDS in a run of their own (x3, make
+signoff-top-extra-drc): 862 rules, no marker, 37 minutes.
+
 The run was made without --record, so the record item compared every figure with
 runs/signoff.csv, which holds the figures of the candidate run c7 (commit d5d0842, with the
 same flow inputs; the commit that records its figures calls it c3), and passed. c7 and r13 gave the same DEF, netlists and GDS at both levels.

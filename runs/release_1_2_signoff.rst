@@ -63,3 +63,20 @@ ccr_top_150:
    PASS  levels      1 of 1 items passed
    SIGNOFF PASS ccr_top_150: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
+On the same build each configuration was signed off once more with --release (r13r), whose
+bars fail any open item:
+
+.. code-block:: text
+
+   SIGNOFF PASS ccr_quadrant: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_quadrant_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_150: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The kit's extra DRC rules, which the top's sign-off leaves out, ran on r13's top GDS in a run
+of their own (x3, make signoff-top-extra-drc) with the quadrant and the SRAMs as black boxes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2199 s
+         deck pass ran 862 KLayout rules

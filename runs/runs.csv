@@ -75,3 +75,5 @@ b9,ccr_quadrant,SRAM clock pins moved two tree stages up (9c282db); the flow's s
 x5,both,register stage on the quadrant's dump data (c339b74 and the RTL change); bench PASS at both grades; slack (quadrant +0.149 ns; top +1.040 ns); crosstalk setup met; 3 top hold ends at -0.008 ns,,,81.02,1.040,,0.054,,0,release_1_2_speed_grade.rst
 c7,both,candidate: make signoff from a clean checkout of d5d0842 (45 min): every item of the four configurations passed but record and levels through it; own checks 10 of 10 at both periods,10769,6390330,81.05,1.031,,0.076,,0,release_1_2_speed_grade.rst
 r13,both,release 1.2: make signoff and make handoff from a clean checkout of 3004dce without --record (SIGNOFF PASS on ccr_quadrant; ccr_quadrant_150; ccr_top and ccr_top_150 with the record item; own checks 10 of 10 at both periods; layouts identical to c7; manifests at a clean commit; 43 min),10769,6390330,81.05,1.031,0.000,0.076,,0,release_1_2_signoff.rst
+r13r,both,sign-off with --release on the build of r13 (SIGNOFF PASS on all four configurations),10769,6390330,81.05,1.031,0.000,0.076,,0,release_1_2_signoff.rst
+x3,ccr_top,the kit's extra DRC rules on r13's top GDS with make signoff-top-extra-drc (PASS: 862 rules; no marker; 37 min),10769,6390330,81.05,,,,,0,release_1_2_signoff.rst

@@ -314,11 +314,11 @@ registers and reach the clk_core side only when COMMIT is written.
    * - 0x020
      - IRQ_STATUS
      - RW1C
-     - [0] FRAME_DONE, [1] OVERRUN; writing 1 clears the bit and, for [1], STATUS.OVERRUN
+     - [0] FRAME_DONE, [1] OVERRUN, [2] RESTART_DONE (release 1.3); writing 1 clears the bit and, for [1], STATUS.OVERRUN
    * - 0x024
      - IRQ_ENABLE
      - RW
-     - [0] FRAME_DONE, [1] OVERRUN; irq is the OR of the enabled status bits
+     - [0] FRAME_DONE, [1] OVERRUN, [2] RESTART_DONE (release 1.3); irq is the OR of the enabled status bits
    * - 0x040 + 4z
      - ZONE_CFG[z], z = 0 to 15
      - RW, committed
@@ -348,6 +348,46 @@ hardware set and a write of 1 to clear meet in one cycle, the set wins. irq is d
 a register one hclk cycle after IRQ_STATUS. STATUS.OVERRUN is software-visible state and is
 reset by hresetn as well as por_n. The committed fields are read back as written, and the
 substitutions (W = 0 as 1, k code 3 as 4) apply where they are used.
+
+Restart done
+------------
+
+RESTART_DONE (IRQ_STATUS[2] and IRQ_ENABLE[2]) was added in release 1.3. Releases 1.0 to 1.2
+read both bits as 0. It tells firmware that a quadrant is back in RUN after a restart, so
+that it does not have to poll STATUS.
+
+* RESTART_DONE is set, as FRAME_DONE is, by a status snapshot that shows a quadrant in RUN
+  which the previous snapshot showed in STOP, RESET or CLEAR. It is one bit
+  for the four quadrants, and STATUS tells which quadrants are in RUN.
+* The previous state of each quadrant is kept in a flag that por_n alone resets (to not
+  RUN) and that follows the snapshots only while the registers' synchronized reset is
+  released. After por_n every quadrant goes through RESET and CLEAR to RUN, so the first
+  snapshot that shows a quadrant in RUN after both resets are released sets RESTART_DONE,
+  whichever reset is released last.
+* A restart keeps its quadrant out of RUN for over 0.9 us, and the snapshot lags the
+  clk_core side by at most about 12 hclk cycles, so every restart is seen. A STOP alone
+  never sets the bit. Restarts that are merged into one set it once, and restarts of two
+  quadrants whose returns are seen in one snapshot set it once.
+* hresetn alone never sets RESTART_DONE, and it clears the bit with the other
+  software-visible registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - por_n and hresetn released together
+     - set once the quadrants reach RUN after power-on
+   * - hresetn released after the quadrants reach RUN (for example 2 us after por_n)
+     - set by the first snapshot after the registers' reset ends
+   * - hresetn pulsed while every quadrant stays in RUN
+     - not set
+   * - a restart that leaves RUN before an hresetn pulse and returns during it or after it
+     - set by the first snapshot after the registers' reset ends
+   * - a restart that leaves RUN and returns entirely while hresetn is held
+     - not reported
+   * - a hardware set and a write of 1 to IRQ_STATUS[2] in one cycle
+     - the set wins, as for the other two bits
 
 Commands and commits
 --------------------

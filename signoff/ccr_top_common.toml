@@ -1,8 +1,3 @@
-[files]
-synth = "build/ccr_top/synth/ccr_top.v"
-def = "build/ccr_top/final/ccr_top.def"
-gds = "build/ccr_top/final/ccr_top.gds"
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"

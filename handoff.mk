@@ -14,8 +14,9 @@ HANDOFF_PVT_fast = fast_1p32V_m40C
 HANDOFF_SRAM_PVT_slow = slow_1p08V_125C
 HANDOFF_SRAM_PVT_typ = typ_1p20V_25C
 HANDOFF_SRAM_PVT_fast = fast_1p32V_m55C
+HANDOFF_TOP_RUN ?= ccr_top
 HANDOFF_SIGNOFF = $(foreach grade,$(GRADES),build/signoff/ccr_quadrant$(GRADE_SUFFIX_$(grade))/report.json \
-                    build/signoff/ccr_top$(GRADE_SUFFIX_$(grade))/report.json)
+                    build/signoff/$(HANDOFF_TOP_RUN)$(GRADE_SUFFIX_$(grade))/report.json)
 
 # CONSTRAINTS OF EACH GRADE
 # Each mode's SDC with clk_core's period written in, so that it reads the same without
@@ -41,11 +42,11 @@ handoff_sdc_files = $(foreach grade,$(GRADES),$(HANDOFF_SDC_$(1):%=$(HANDOFF_SDC
 # their timing against flat read the 133 MHz constraints.
 VIEW_SDC_SOURCE = $(HANDOFF_SDC_DIR)/133/ccr_top.sdc
 TOP_VIEW_DIR = $(HANDOFF_DIR)/views
-TOP_VIEW_DB = build/ccr_top/final/ccr_top.odb
+TOP_VIEW_DB = $(TOP_BUILD)/final/ccr_top.odb
 # Each corner reads the extraction that its corner is timed on, as the flow writes it.
 SPEF_SUFFIX_slow = _slow
 SPEF_SUFFIX_fast = _fast
-top_view_spef = build/ccr_top/final/ccr_top$(SPEF_SUFFIX_$(1)).spef
+top_view_spef = $(TOP_BUILD)/final/ccr_top$(SPEF_SUFFIX_$(1)).spef
 top_view_libs = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_PVT_$(1)).lib \
                 $(CHECK_SRAM_DIR)/lib/$(CHECK_SRAM)_$(HANDOFF_SRAM_PVT_$(1)).lib $(QUADRANT_VIEWS)/ccr_quadrant_$(1).lib
 
@@ -76,7 +77,7 @@ VIEW_TIMING_CORNERS = slow fast
 VIEW_TIMING_GROUPS = events clk_core in {ev_valid* ev_time* ev_code_start} \
                      stream clk_rd out {rdo_data* rdo_valid rdo_last} \
                      ahb hclk out {hrdata* hreadyout}
-VIEW_TIMING_NETLISTS = build/ccr_quadrant/final/ccr_quadrant.v build/ccr_top/final/ccr_top.v
+VIEW_TIMING_NETLISTS = build/ccr_quadrant/final/ccr_quadrant.v $(TOP_BUILD)/final/ccr_top.v
 block_view_spef = build/ccr_quadrant/final/ccr_quadrant$(SPEF_SUFFIX_$(1)).spef
 VIEW_TIMING_REPORT = $(VIEW_TIMING_DIR)/ccr_top_view_timing.rpt
 
@@ -124,13 +125,13 @@ HANDOFF_ITEMS_ccr_quadrant = \
   $(call handoff_sdc,ccr_quadrant,$(HANDOFF_SDC_ccr_quadrant))
 
 HANDOFF_ITEMS_ccr_top = \
-  top:build/ccr_top/final/ccr_top.gds:ccr_top.gds \
-  top:build/ccr_top/final/ccr_top.def:ccr_top.def \
+  top:$(TOP_BUILD)/final/ccr_top.gds:ccr_top.gds \
+  top:$(TOP_BUILD)/final/ccr_top.def:ccr_top.def \
   handoff:$(TOP_VIEW_DIR)/ccr_top.lef:ccr_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),handoff:$(TOP_VIEW_DIR)/ccr_top_$(corner).lib:ccr_top_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),handoff:$(TOP_VIEW_DIR)/ccr_top_$(corner)_latency.rpt:ccr_top_$(corner)_latency.rpt) \
   handoff:$(VIEW_TIMING_REPORT):ccr_top_view_timing.rpt \
-  top:build/ccr_top/final/ccr_top.v:ccr_top_physical.v \
+  top:$(TOP_BUILD)/final/ccr_top.v:ccr_top_physical.v \
   signoff-top:$(SIGNOFF_TOP)/layout/final.v:ccr_top.v \
   signoff-top:$(SIGNOFF_TOP)/layout/final.pg.v:ccr_top_pg.v \
   $(call handoff_spef,signoff-top,$(SIGNOFF_TOP),ccr_top) \
@@ -161,6 +162,19 @@ handoff-ccr_quadrant: $(call handoff_sdc_files,ccr_quadrant)
 handoff-ccr_top: $(TOP_VIEW_DIR)/ccr_top.lef $(VIEW_TIMING_REPORT) $(call handoff_sdc_files,ccr_top)
 	$(call handoff_level,ccr_top)
 
-handoff: handoff-ccr_quadrant handoff-ccr_top
+handoff: handoff-ccr_quadrant handoff-ccr_top handoff-eco1
 
 .PHONY: handoff-ccr_quadrant handoff-ccr_top
+
+# RELEASE 1.3
+# The ECO top's views, beside release 1.2's quadrant, in a folder of their own. The top's LEF
+# must equal release 1.2's, since the change keeps every pin and the outline.
+ECO1_HANDOFF_DIR = build/handoff_eco1
+ECO1_HANDOFF = HANDOFF_DIR=$(ECO1_HANDOFF_DIR) HANDOFF_TOP_RUN=ccr_top_eco1 TOP_BUILD=build/eco1/ccr_top \
+               SIGNOFF_TOP=build/signoff/ccr_top_eco1
+
+handoff-eco1:
+	$(MAKE) --no-print-directory handoff-ccr_quadrant handoff-ccr_top $(ECO1_HANDOFF)
+	$(PYTHON) -B scripts/check_rebuild.py --sums eco/restart_done/release_1_2_top_lef.sha256
+
+.PHONY: handoff-eco1

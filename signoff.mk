@@ -24,6 +24,9 @@ QUADRANT_VIEWS ?= build/ccr_quadrant/views
 SIGNOFF_QUADRANT ?= build/signoff/ccr_quadrant
 SIGNOFF_TOP ?= build/signoff/ccr_top
 CORE_PERIOD ?= 7.5
+# The top's build folder and design file: the ECO top's checks name their own.
+TOP_BUILD ?= build/ccr_top
+TOP_DESIGN ?= design.json
 
 # A session is made again when the period differs from that of its last run
 $(CHECK_DIR)/core_period: FORCE
@@ -55,14 +58,14 @@ TOP_SPEF_slow = $(SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef
 TOP_SPEF_fast = $(SIGNOFF_TOP)/parasitics/fast_1p32V_m40C.spef
 else ifeq ($(CHECK_LAYOUT),routed)
 QUADRANT_NETLIST = build/ccr_quadrant/final/ccr_quadrant.v
-TOP_NETLIST = build/ccr_top/final/ccr_top.v
+TOP_NETLIST = $(TOP_BUILD)/final/ccr_top.v
 QUADRANT_SPEF_slow = build/ccr_quadrant/final/ccr_quadrant.spef
 QUADRANT_SPEF_fast = $(QUADRANT_SPEF_slow)
-TOP_SPEF_slow = build/ccr_top/final/ccr_top.spef
+TOP_SPEF_slow = $(TOP_BUILD)/final/ccr_top.spef
 TOP_SPEF_fast = $(TOP_SPEF_slow)
 else ifeq ($(CHECK_LAYOUT),placed)
 PLACED_DB_ccr_quadrant ?= build/ccr_quadrant/place/ccr_quadrant.odb
-PLACED_DB_ccr_top ?= build/ccr_top/place/ccr_top.odb
+PLACED_DB_ccr_top ?= $(TOP_BUILD)/place/ccr_top.odb
 QUADRANT_NETLIST = $(CHECK_DIR)/placed/ccr_quadrant.v
 TOP_NETLIST = $(CHECK_DIR)/placed/ccr_top.v
 QUADRANT_SPEF_slow = $(CHECK_DIR)/placed/ccr_quadrant.spef
@@ -73,13 +76,13 @@ else
 $(error CHECK_LAYOUT is placed, routed or final, not $(CHECK_LAYOUT))
 endif
 ifeq ($(CHECK_LAYOUT),placed)
-TOP_DEF ?= build/ccr_top/place/ccr_top.def
+TOP_DEF ?= $(TOP_BUILD)/place/ccr_top.def
 TOP_LAYOUT = --def $(TOP_DEF) --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_SRAM_DIR)/lef/$(CHECK_SRAM).lef
 else
-TOP_DEF ?= build/ccr_top/final/ccr_top.def
-TOP_LAYOUT = --gds build/ccr_top/final/ccr_top.gds
+TOP_DEF ?= $(TOP_BUILD)/final/ccr_top.def
+TOP_LAYOUT = --gds $(TOP_BUILD)/final/ccr_top.gds
 endif
-SYNTH_NETLISTS = build/ccr_quadrant/synth/ccr_quadrant.v build/ccr_top/synth/ccr_top.v
+SYNTH_NETLISTS = build/ccr_quadrant/synth/ccr_quadrant.v $(TOP_BUILD)/synth/ccr_top.v
 LAYOUT_NETLISTS = $(QUADRANT_NETLIST) $(TOP_NETLIST)
 
 # The placed databases come from the router, so the same tool estimates their wires.
@@ -203,7 +206,7 @@ XTALK_RUNS = on off
 XTALK_SANITY = tests/cases/crosstalk_sanity
 # The routed databases give the router each wire's neighbours. Sign-off read their DEF.
 XTALK_DB_ccr_quadrant = build/ccr_quadrant/final/ccr_quadrant.odb
-XTALK_DB_ccr_top = build/ccr_top/final/ccr_top.odb
+XTALK_DB_ccr_top = $(TOP_BUILD)/final/ccr_top.odb
 
 $(XTALK_DIR)/%.delta: $$(SLEW_SIGNOFF_$$(call slew_level,$$*))/layout/final.v \
                       $$(call slew_spef,$$(call slew_level,$$*),$$(call slew_corner,$$*)) \
@@ -313,10 +316,10 @@ check-scan-shift: $(SHIFT_DIR)/files.f $(SHIFT_DIR)/chains.hex
 # tree, so it takes the cells from Liberty as the scan check does.
 XCHECK_DIR = $(CHECK_DIR)/xcheck
 XCHECK_ARGS ?=
-XCHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
 XCHECK_CELLS = $(CHECK_SRAM_MODELS) -v $(CHECK_CELLS_DIR)/verilog/sg13g2_udp.v -v $(CHECK_CELLS_DIR)/verilog/sg13g2_stdcell.v
 
-$(XCHECK_DIR)/rtl.f: design.json tests/ccr_xcheck_tb.sv
+$(XCHECK_DIR)/rtl.f: $(TOP_DESIGN) tests/ccr_xcheck_tb.sv
 	@mkdir -p $(@D)
 	@printf '%s\n' +define+FUNCTIONAL $(XCHECK_CELLS) $(XCHECK_RTL) tests/ccr_xcheck_tb.sv > $@
 
@@ -391,4 +394,10 @@ own-checks-133 own-checks-150: own-checks-%:
 	  CHECK_DIR=build/checks$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
 	  SIGNOFF_TOP=build/signoff/ccr_top$(GRADE_SUFFIX_$*)
 
-.PHONY: own-checks own-checks-133 own-checks-150 $(OWN_CHECKS) FORCE
+# and on the ECO top, with release 1.2's quadrant
+own-checks-eco1-133 own-checks-eco1-150: own-checks-eco1-%:
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final CORE_PERIOD=$(GRADE_PERIOD_$*) \
+	  CHECK_DIR=build/checks_eco1$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
+	  SIGNOFF_TOP=build/signoff/ccr_top_eco1$(GRADE_SUFFIX_$*) TOP_BUILD=build/eco1/ccr_top TOP_DESIGN=designs/ccr_top_eco1.json
+
+.PHONY: own-checks own-checks-133 own-checks-150 own-checks-eco1-133 own-checks-eco1-150 $(OWN_CHECKS) FORCE

@@ -109,6 +109,16 @@ module ccr_xcheck_tb;
     end
   endtask
 
+  // Interrupt registers read over the bus, every bit of which must be known
+  task automatic read_known(input logic [11:0] addr, input string name);
+    logic [31:0] value;
+    ahb(1'b0, addr, 32'h0, value);
+    if ($isunknown(value)) begin
+      unknowns++;
+      $display("%0.2f ns: %s reads %b", $realtime, name, value);
+    end
+  endtask
+
   always @(negedge clk_core) sample("clk_core");
   always @(negedge hclk) sample("hclk");
   always @(negedge clk_rd) sample("clk_rd");
@@ -179,8 +189,11 @@ module ccr_xcheck_tb;
     hresetn = 1'b1;
     repeat (20) @(posedge hclk);
 
-    // One short frame and its dump
-    ahb(1'b1, REG_IRQ_ENABLE, 32'h3, rdata);
+    read_known(REG_IRQ_STATUS, "IRQ_STATUS");
+    read_known(REG_IRQ_ENABLE, "IRQ_ENABLE");
+
+    // One short frame and its dump, with every interrupt source enabled
+    ahb(1'b1, REG_IRQ_ENABLE, 32'h7, rdata);
     ahb(1'b1, REG_FRAME, {8'd0, 8'd8, 16'd1}, rdata);
     ahb(1'b1, REG_CTRL, 32'h1, rdata);
     ahb(1'b1, REG_COMMIT, 32'h1, rdata);
@@ -192,7 +205,7 @@ module ccr_xcheck_tb;
     disable fork;
     ahb(1'b1, REG_CTRL, 32'h0, rdata);
     ahb(1'b1, REG_COMMIT, 32'h1, rdata);
-    ahb(1'b1, REG_IRQ_STATUS, 32'h3, rdata);
+    ahb(1'b1, REG_IRQ_STATUS, 32'h7, rdata);
 
     // A restart of one quadrant, a bus reset alone, and a read back
     ahb(1'b1, REG_QCMD, 32'h8, rdata);
@@ -204,6 +217,8 @@ module ccr_xcheck_tb;
     hresetn = 1'b1;
     repeat (5) @(posedge hclk);
     ahb(1'b0, REG_STATUS, 32'h0, rdata);
+    read_known(REG_IRQ_STATUS, "IRQ_STATUS");
+    read_known(REG_IRQ_ENABLE, "IRQ_ENABLE");
     repeat (20) @(posedge hclk);
 
     // VERDICT

@@ -25,6 +25,9 @@ def patched(design, source, plusargs):
         if args in runs:
             fail(f"the run '{args}' is already in the design file")
         runs.append(args)
+    # The bench runs from the project's root and reads its cases from +cases
+    cases = os.path.join(source, "tests", "cases")
+    design["bench"]["plusargs"] = [f"{args} +cases={cases}" for args in runs]
     return json.dumps(design, indent=2) + "\n"
 
 

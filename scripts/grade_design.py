@@ -42,12 +42,12 @@ def grade(design, clock, period):
     found[0]["target_ns"] = period
 
     plusargs = design["bench"]["plusargs"]
-    if WORKLOAD not in plusargs:
+    if not any(WORKLOAD in args.split() for args in plusargs):
         fail(f"the bench has no {WORKLOAD} run")
     for index, args in enumerate(plusargs):
         if "+period_ns=" in args:
             fail(f"the bench run '{args}' sets its own period")
-        if args != WORKLOAD:
+        if WORKLOAD not in args.split():
             plusargs[index] = f"{BASE_PERIOD} {args}"
     return json.dumps(design, indent=2) + "\n"
 

@@ -78,17 +78,22 @@ $(ECO1_RESULT)/stamps/eco.hash: $(ECO1_LOGIC).tcl check-release-1-2 FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) flow/scripts/stamp.py $@ $(ECO1_STAGE_INPUTS)
 
-$(ECO1_FINAL)/ccr_top.odb: $(ECO1_RESULT)/stamps/eco.hash
-	@mkdir -p $(@D) $(ECO1_RESULT)/logs
+# The stage's product is named by a file of its own, so that the checks, which read the ECO
+# database under other settings, never make it.
+ECO1_DONE = $(ECO1_RESULT)/stamps/eco.done
+
+$(ECO1_DONE): $(ECO1_RESULT)/stamps/eco.hash
+	@mkdir -p $(ECO1_FINAL) $(ECO1_RESULT)/logs
 	@echo "eco1: ECO stage on $(ECO1_START_DB)"
 	@$(TOP_FLOW) run-tcl TCL=$(ECO1_DIR)/eco.tcl BUILD_DIR=$(ECO1_BUILD) NUM_CORES=$(NUM_CORES) \
 	  STAGE_IN_DB=$(ECO1_START_DB) STAGE_OUT=$(ECO1_FINAL)/ccr_top ECO_LOGIC_TCL=$(ECO1_LOGIC).tcl \
 	  CLOCK_TREE_BUILT=1 STAGE_NAME=$(ECO1_NAME) > $(ECO1_RESULT)/logs/$(ECO1_NAME).log 2>&1 \
 	  || { tail -n 30 $(ECO1_RESULT)/logs/$(ECO1_NAME).log; exit 1; }
 	@grep -h "^$(ECO1_NAME): [0-9]\|^$(ECO1_NAME): leaf\|^hold:" $(ECO1_RESULT)/logs/$(ECO1_NAME).log
+	@touch $@
 
 # GDS and picture of the ECO top, by the top's own rules on the ECO's database
-eco1-gds: $(ECO1_FINAL)/ccr_top.odb
+eco1-gds: $(ECO1_DONE)
 	$(TOP_FLOW) gds BUILD_DIR=$(ECO1_BUILD) -o $(ECO1_FINAL)/ccr_top.odb
 
 

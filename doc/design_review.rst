@@ -363,3 +363,60 @@ crosstalk check).
      - The plan starts from sign-off and flat timing. The quadrant takes its output loads and
        edges from the routed top, and the flow times on sign-off's extraction.
      - the path table before the fixes and the figures of each run in the run record
+
+Sixth review
+------------
+
+The sixth review read the requirements, the plan's section on release 1.3 (the restart-done
+interrupt as a functional ECO of the released top) and sign-off's documentation of the frozen
+and equivalence checks, and worked restarts, resets and the physical ECO through them. It found
+no fault in the restart window against the snapshot's lag, STOP alone, merged restarts,
+hresetn alone, a set against a clear, the read path and irq within hclk's budget, the
+crossings, scan shift, the frozen table's kinds or the equivalence of the patched netlist. The
+plan was changed on each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-14
+     - The power-on interrupt is lost when hresetn is released after the quadrants reach RUN.
+       With por_n released at 0 and hresetn at 2 us, a snapshot shows RUN after about 1 us, the
+       previous-state flops (reset by por_n only) load RUN while IRQ_STATUS is still held by
+       hresetn, and every later snapshot equals the previous one, so RESTART_DONE is never set
+       and boot firmware that waits for it hangs. A bench that releases both resets together
+       cannot see it.
+     - serious
+     - The previous-state flops are reset to not RUN by por_n and load only while the
+       registers' synchronized reset is released, so the first RUN seen after both releases
+       sets the bit. A quadrant that leaves RUN and returns entirely while hresetn is held is not
+       reported, and the interface notes say so (Restart done).
+     - the patched bench's restart_resets run: hresetn released 2 us after por_n, a restart in
+       flight across an hresetn pulse, and hresetn alone; the mutants on the patched RTL
+   * - RV-15
+     - A checksum gate on the rebuilt release 1.2 GDS fails if the writer stamps the date.
+       GDSII carries its write time in BGNLIB and BGNSTR, so a rebuild on a later day would
+       differ from r13 with the scripts unchanged, and the quadrant's byte-for-byte claim would
+       fail the same way.
+     - moderate
+     - Release 1.2's runs c7 and r13 wrote byte-identical GDS, DEF and netlists, and the GDS
+       writer stamps no date, so checksums stay the gate. The comparison reads the date records
+       of both GDS files, and a GDS that differs only in them is compared with its dates zeroed,
+       which is stricter than a zero-difference XOR.
+     - check-release-1-2 in make signoff, seen failing on a changed GDS and passing a dated
+       copy, and its lines in the release run
+   * - RV-16
+     - The ECO's acceptance left out the crosstalk judgement. The ECO places cells in the south
+       strip and routes nets there again. A moved net beside a wire from the quadrants' dump
+       data to the readout becomes a new aggressor on the path with the least margin at
+       150 MHz, which SIGNOFF PASS on ccr_top_eco1_150 cannot see.
+     - serious
+     - The crosstalk judgement runs on the ECO top at both grades, both modes and every corner,
+       and is part of the acceptance.
+     - check-crosstalk on the ECO top (make own-checks-eco1-133 and own-checks-eco1-150) in
+       the release run

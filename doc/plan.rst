@@ -745,3 +745,101 @@ more in each quadrant and 255 more at the top. The rest, group by group against 
   385 to 194, because hold repair now pads only the ends that miss its margin.
 * The quadrant's port buffers fell from 573 to 488 and its logic rebuilt for setup from 96 to
   5. Tie cells, antenna diodes and the clock trees are within a few per cent of release 1.1.
+
+Release 1.3: restart-done interrupt
+-----------------------------------
+
+Release 1.3 adds one interrupt source, RESTART_DONE (IRQ_STATUS[2] and IRQ_ENABLE[2]), which
+tells firmware that a restarted quadrant is back in RUN (interface notes, Restart done). It is
+made in ccr_ahb_slave from the hclk copy of the status snapshot that FRAME_DONE and OVERRUN
+already use, so no crossing, port, clock, mode or constraint is added. The change is delivered
+as a functional ECO of the released top:
+
+* rtl/, the reference model, tb/ and tests/cases stay as release 1.2 has them. The change is a
+  patch set in eco/restart_done that make applies to a copy in build/eco/restart_done.
+* make rebuilds release 1.2 from the locked RTL and the unchanged scripts and compares the GDS,
+  DEF and final netlists of both levels and the quadrant's LEF and Liberty with release 1.2's
+  checksums (check-release-1-2). The GDS writer stamps no date, so the checksums are the gate,
+  and a GDS that differs only in its date records would be compared with those zeroed.
+* The quadrant is not touched. Its GDS, LEF and views are release 1.2's, byte for byte.
+
+Method
+~~~~~~
+
+Synthesis of the whole patched top renames and regroups logic far from ccr_ahb_slave, so the
+change is spliced in by hand. The added logic is written as a module of its own
+(restart_done_logic) whose inputs are the released top's registers and ports and the two
+released next-state nets that it extends, the read data bit 2 and irq. It is synthesized on its
+own into 45 cells, 6 of them registers. The released read data and irq are 0 wherever the new
+bit adds to them, so each new next state is the released one ORed with the new term, and no
+released cell changes. The ECO stage (eco/restart_done/eco.tcl) then works on the rebuilt 1.2
+top as follows:
+
+* Every object is found by query. A register that resets to 1 is kept by synthesis as its
+  complement, because the library's flops reset only to 0, so its value is read behind the
+  inverter on its output. Bus inputs are read behind their port buffers.
+* The six registers become scan flops under the names that synthesis of the patched RTL gives
+  them (u_ahb.irq_status[2], u_ahb.irq_enable[2] and u_ahb.last_run[0] to [3]), so that the
+  equivalence check pairs them. Each is stitched into the hclk chain just ahead of the nearest
+  ccr_ahb_slave flop on it and takes that flop's scan enable.
+* Every leaf of the hclk tree already drives the library's limit of eight flops, so the new
+  flops hang on a new leaf, a copy of the nearest leaf's inverter on the same branch.
+* Each new cell starts at the mean place of the cells on its nets and is legalized into free
+  sites with every released cell locked. No released cell moves.
+* Repair runs under the terms and margins of the released top's own ECO stage, with every
+  released cell and every net that no new cell touches held. Only nets that the change loads
+  past a limit and ends that it pushed under a margin are repaired.
+* The nets of the new cells are routed again incrementally. The supply grid is not touched.
+
+Change list and frozen figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's own goals were set from the change's netlist difference: synthesis of the patched RTL
+gives 55 cells more than synthesis of the released RTL, and repair may add a fifth to that, so
+at most 66 cells are added. No released cell may be removed, resized or moved. The added logic
+has 87 nets, and the router may move about one neighbour for each, so at most 174 nets are
+routed again. The goals were written after the first exploratory runs of the stage (run
+record, Release 1.3 ECO) and before the first sign-off of the ECO top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells added by the ECO (release run r14)
+     - count
+   * - registers, as scan flops on the hclk chain
+     - 6
+   * - logic of the change
+     - 39
+   * - hclk leaf
+     - 1
+   * - repair buffers for fanout
+     - 3
+   * - repair buffers for slew
+     - 12
+   * - hold buffers
+     - 1
+   * - **added**
+     - **62**
+
+.. list-table::
+   :header-rows: 1
+
+   * - frozen figure (sign-off of ccr_top_eco1)
+     - goal
+     - r14
+   * - ports, pins, pin order, outline, placement of every start cell
+     - kept
+     - kept
+   * - cells_added
+     - at most 66
+     - 62
+   * - cells_removed, cells_resized, cells_moved
+     - 0
+     - 0, 0, 0
+   * - nets_rerouted
+     - at most 174
+     - 141
+
+The hclk chain grows from 886 to 892 flops. hclk's insertion rises from 1.090 to 1.126 ns at
+the new leaf and its skew from 0.133 to 0.157 ns, within 0.6 ns. The whole design places
+106,855 cells, 62 more than release 1.2.

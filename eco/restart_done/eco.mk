@@ -83,7 +83,7 @@ $(ECO1_RESULT)/stamps/eco.hash: $(ECO1_LOGIC).tcl check-release-1-2 FORCE
 ECO1_DONE = $(ECO1_RESULT)/stamps/eco.done
 
 $(ECO1_DONE): $(ECO1_RESULT)/stamps/eco.hash
-	@mkdir -p $(ECO1_FINAL) $(ECO1_RESULT)/logs
+	@mkdir -p $(ECO1_FINAL) $(ECO1_RESULT)/logs $(ECO1_RESULT)/reports
 	@echo "eco1: ECO stage on $(ECO1_START_DB)"
 	@$(TOP_FLOW) run-tcl TCL=$(ECO1_DIR)/eco.tcl BUILD_DIR=$(ECO1_BUILD) NUM_CORES=$(NUM_CORES) \
 	  STAGE_IN_DB=$(ECO1_START_DB) STAGE_OUT=$(ECO1_FINAL)/ccr_top ECO_LOGIC_TCL=$(ECO1_LOGIC).tcl \

@@ -86,7 +86,7 @@
  // Five hclk cycles of staging take 13 or 14 steps by phase, and 143 more follow: four to
 --- a/tb/ccr_tb_restart.svh
 +++ b/tb/ccr_tb_restart.svh
-@@ -0,0 +1,600 @@
+@@ -0,0 +1,604 @@
 +// RESTART_DONE
 +// IRQ_STATUS[2] is set by the status snapshot that first shows a quadrant back in RUN, and
 +// STATUS always shows the latest snapshot. Reads therefore go in pairs, IRQ_STATUS and then
@@ -626,6 +626,10 @@
 +  if (together == 0 && record[17]) begin
 +    ahb_expect_error(1'b1, REG_IRQ_ENABLE, 32'h4, 3'd2, 1'b1,
 +                     "IRQ_ENABLE write in the first hclk cycle after power-on reset");
++    if (ahb_waits != 1) begin
++      fail($sformatf("%s: ERROR after %0d wait states, expected the two-cycle response", what,
++                     ahb_waits));
++    end
 +  end
 +  if (together > 0) begin
 +    if ($realtime - started < real'(together) * hclk_period) begin

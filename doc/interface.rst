@@ -365,11 +365,20 @@ that it does not have to poll STATUS.
   snapshot that shows a quadrant in RUN after both resets are released sets RESTART_DONE,
   whichever reset is released last.
 * A restart keeps its quadrant out of RUN for over 0.9 us, and the snapshot lags the
-  clk_core side by at most about 12 hclk cycles, so every restart is seen. A STOP alone
+  clk_core side by about 12 hclk cycles, so every restart is seen. The testbench allows 24
+  hclk cycles from the STATUS read that first shows the quadrant back in RUN to the set. A STOP alone
   never sets the bit. Restarts that are merged into one set it once, and restarts of two
   quadrants whose returns are seen in one snapshot set it once.
 * hresetn alone never sets RESTART_DONE, and it clears the bit with the other
   software-visible registers.
+* irq follows IRQ_STATUS and IRQ_ENABLE one hclk cycle after either changes, so it also
+  follows a write of IRQ_ENABLE one cycle after the register takes it.
+* Leaving and returning to RUN are counted as the snapshots show them, not as the quadrant
+  makes them, so a restart whose leaving RUN no snapshot shows before hresetn falls, and which
+  returns while hresetn is held, is not reported.
+* FRAME_DONE is made differently across hresetn: the frame number that it compares with follows
+  the snapshots while hresetn is held, so a dump that completes while hresetn is held never
+  sets FRAME_DONE.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +391,8 @@ that it does not have to poll STATUS.
      - set by the first snapshot after the registers' reset ends
    * - hresetn pulsed while every quadrant stays in RUN
      - not set
-   * - a restart that leaves RUN before an hresetn pulse and returns during it or after it
+   * - a restart that a snapshot shows out of RUN before an hresetn pulse, and that returns
+       during the pulse or after it
      - set by the first snapshot after the registers' reset ends
    * - a restart that leaves RUN and returns entirely while hresetn is held
      - not reported

@@ -397,3 +397,64 @@ with one new one. Top mutant 0 is now set aside by the sign-off command.
   hold path. The readout takes dmp_data only in the cycle after a read returns it, so the value
   between reads is never seen. A forced bit on the data path itself, with the read enable
   kept, failed every run of the testbench when it was made by hand (x5).
+
+Release 1.3 patched testbench
+-----------------------------
+
+Release 1.3 adds RESTART_DONE (IRQ_STATUS[2], IRQ_ENABLE[2]) as a patch set, so the testbench
+above stays as released and the patch in eco/restart_done adds to it (tb.patch, with the model
+and generator in model.patch and the cases in cases.patch). The ECO top's design file
+(designs/ccr_top_eco1.json) runs the nine released runs and two new ones on the patched RTL,
+each with ``+cases`` naming the patched copy's cases, because the bench runs from the project's
+root. No released expected file changes. The patched model has a class of its own for
+IRQ_STATUS, IRQ_ENABLE and irq, one call per hclk cycle, whose four new self-tests follow the
+rows of the interface notes' table (Restart done), and the generator plays each new schedule
+through it.
+
+A set bit can only be judged against the snapshot that set it, so the new runs read
+IRQ_STATUS and STATUS in pairs: the bit is wrong when set in a pair whose STATUS shows no
+quadrant back in RUN, and wrong when clear 24 hclk cycles after STATUS showed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - what it checks
+   * - +test=restart_irq
+     - IRQ_STATUS reads exactly 0x4 after power-on with both resets released together. A
+       RESTART of each quadrant alone sets the bit once STATUS shows it back in RUN, and not
+       before, and it stays clear for 8 to 24 more read pairs after a clear. A STOP alone does
+       not set it. A RESTART from STOP, a second RESTART 40 cycles into the first (merged) and
+       a RESTART of two quadrants in one write each set it once. A RESTART in the readout gap
+       sets it and the quadrant's slot is zero. Writes of 0 and 0x3 leave bit 2, a write of
+       0x4 leaves FRAME_DONE, and IRQ_ENABLE reads back 0x4, 0x7 and 0. irq stays low with
+       the enable at 0x3, follows an enable written while the bit is set, and falls exactly one
+       cycle after a clear. Nine restarts each meet a write of 1 aimed at the edge of the set,
+       found from irq: where the write lands on that edge the bit stays set, and at least one
+       trial must land there.
+   * - +test=restart_resets (random start)
+     - hresetn alone clears the bit, IRQ_ENABLE and irq, holds irq low and never sets the bit.
+       A restart that STATUS shows out of RUN before a 2-cycle hresetn pulse and that returns
+       after it is reported, and one that returns during an 80-cycle pulse is reported within
+       24 hclk cycles of the release. A restart that leaves and returns while hresetn is held
+       for 2 us is not reported, and a probe zone in the frame data shows that it took place.
+       Three por_n pulses mid-run follow, with both resets released together, with por_n alone
+       and with hresetn released 2 us after por_n, and after each the bit is set within 24 hclk
+       cycles of STATUS showing every quadrant in RUN. The access in the first hclk cycle after
+       each reset ends gets the released outcome: ERROR in exactly two cycles after por_n alone,
+       wait states and then OKAY after hresetn.
+
+Both new runs fail on the released RTL, at step 20 with ``read 0x020 gave 0x00000000,
+expected 0x00000004``, and the nine released runs pass on the patched RTL with the patched
+bench. Twenty-three mutants of the new logic made by hand (the previous RUN flags' enable,
+reset and reset value, the set without them, inverted or for one quadrant, RUN decoded
+wrongly, the clear of bit 2 lost or taken from bit 1, the clear winning over the set, bit 2 of
+IRQ_ENABLE not written or not read, irq ignoring bit 2 or unmasked) were each caught. The
+check of the two-cycle ERROR after por_n alone also catches control mutant 91 of the released
+draw (hpor_rst_n stuck at 1 in the ERROR path), which the released bench let through.
+
+Not covered: the patched bench does not run on netlists outside the sign-off command's
+gatesim item, two quadrants returning in one snapshot cannot be told apart from the pins, the
+exact snapshot that sets the bit is only bounded (24 hclk cycles), and the first access when
+both resets end together is left out, since which of them ends last is not defined there.

@@ -27,3 +27,8 @@ report = "build/signoff/ccr_quadrant_150/report.json"
 synth = "build/ccr_top/synth/ccr_top.v"
 def = "build/ccr_top/final/ccr_top.def"
 gds = "build/ccr_top/final/ccr_top.gds"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"

@@ -55,10 +55,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# POWER AND GOALS
-[power]
-mode = "func"
-workload = "test=workload"
+# GOALS
 
 [[goal]]
 figure = "clock_latency_ns"

@@ -26,3 +26,9 @@ report = "build/signoff/ccr_quadrant/report.json"
 synth = "build/eco1/ccr_top/synth/ccr_top.v"
 def = "build/eco1/ccr_top/final/ccr_top.def"
 gds = "build/eco1/ccr_top/final/ccr_top.gds"
+
+# POWER
+# The workload run, named as sign-off names it with the patched copy's cases
+[power]
+mode = "func"
+workload = "test=workload,cases=cases"

@@ -44,6 +44,10 @@ read_wires $::env(STAGE_OUT)_before.spef
 write_slacks $reports/restart_done_before.tsv
 set before [eco_snapshot $block]
 
+# Fill comes out before the edits, and the router keeps the routes as they stand from here.
+remove_fillers
+global_route -start_incremental
+
 # OBJECTS BY QUERY
 # Names are compared without the escapes that the database keeps in bus indices.
 set inst_by_name {}
@@ -87,19 +91,21 @@ proc driver_of {net} {
 }
 
 # The library's flops reset only to 0, so synthesis keeps a register that resets to 1
-# ($_DFF*_??1*) as its complement, and the true value is the output of the inverter on Q.
+# ($_DFF*_??1*) as its complement. Its true value is taken from an inverter of the change's
+# own on Q, so that the released inverter there, which may drive a port, keeps its load.
 proc register_signal {name} {
   set flop [released_flop $name]
   set q [pin_net $flop Q]
   if {![regexp {\$_[A-Z]+_[PN][PN]1} [$flop getName]]} {
     return $q
   }
-  foreach iterm [$q getITerms] {
-    if {[string match "sg13g2_inv_*" [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-      return [pin_net [$iterm getInst] Y]
-    }
-  }
-  error "restart_done: $name is kept as its complement, and no inverter reads it"
+  set label [string map {. _ \\ {} [ _ ] {}} $name]
+  set inverter [odb::dbInst_create $::block [$::db findMaster sg13g2_inv_1] "restart_done_${label}_inv"]
+  set true_net [odb::dbNet_create $::block "restart_done_${label}"]
+  [$inverter findITerm A] connect $q
+  [$inverter findITerm Y] connect $true_net
+  lappend ::complement_inverters $inverter
+  return $true_net
 }
 
 # An input port is read behind its port buffer, which hold repair may have made a delay cell.
@@ -125,6 +131,7 @@ proc port_signal {name} {
 }
 
 # SIGNALS THAT THE CHANGE READS
+set complement_inverters {}
 set hrdata_flop [released_flop u_ahb.hrdata\[2\]]
 set irq_flop [released_flop u_ahb.irq]
 set signal [dict create \
@@ -167,11 +174,9 @@ set register_name {
 # take the prefix restart_done_.
 source $::env(ECO_LOGIC_TCL)
 set scan_twin [dict create {*}$::env(SCAN_FLOP_MAP)]
-set new_cells {}
+set new_cells $complement_inverters
 set new_flops {}
 set net_of $signal
-remove_fillers
-global_route -start_incremental
 
 foreach {wire cell_name net_name} $register_name {
   dict set net_of $wire [odb::dbNet_create $block $net_name]

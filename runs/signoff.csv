@@ -61,3 +61,35 @@ ccr_top_150,setup_slack_ns,1.03112
 ccr_top_150,synth_cells,10769
 ccr_top_150,timed_endpoints,17128
 ccr_top_150,wire_length_um,1.88901e+06
+ccr_top_eco1,bench_dump_rd_cycles,2070
+ccr_top_eco1,bench_restart_cycles,176
+ccr_top_eco1,bench_updates_per_us,2140
+ccr_top_eco1,cell_area_um2,337602
+ccr_top_eco1,core_area_um2,7.88416e+06
+ccr_top_eco1,die_area_um2,8.15783e+06
+ccr_top_eco1,excepted_endpoints,1068
+ccr_top_eco1,exceptions,16
+ccr_top_eco1,hold_slack_ns,0.075527
+ccr_top_eco1,max_delays_ns,7.5
+ccr_top_eco1,period_ns,7.5
+ccr_top_eco1,power_mw,145.696
+ccr_top_eco1,setup_slack_ns,1.44751
+ccr_top_eco1,synth_cells,10824
+ccr_top_eco1,timed_endpoints,17158
+ccr_top_eco1,wire_length_um,1.89722e+06
+ccr_top_eco1_150,bench_dump_rd_cycles,2068
+ccr_top_eco1_150,bench_restart_cycles,180
+ccr_top_eco1_150,bench_updates_per_us,2407
+ccr_top_eco1_150,cell_area_um2,337602
+ccr_top_eco1_150,core_area_um2,7.88416e+06
+ccr_top_eco1_150,die_area_um2,8.15783e+06
+ccr_top_eco1_150,excepted_endpoints,1068
+ccr_top_eco1_150,exceptions,16
+ccr_top_eco1_150,hold_slack_ns,0.075527
+ccr_top_eco1_150,max_delays_ns,6.667
+ccr_top_eco1_150,period_ns,6.667
+ccr_top_eco1_150,power_mw,163.771
+ccr_top_eco1_150,setup_slack_ns,1.03101
+ccr_top_eco1_150,synth_cells,10824
+ccr_top_eco1_150,timed_endpoints,17158
+ccr_top_eco1_150,wire_length_um,1.89722e+06

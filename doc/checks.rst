@@ -44,7 +44,8 @@ unreadable line, a crash) fails too.
      - scan_chains.py, tests/ccr_shift_tb.sv
    * - check-reset-x
      - hreadyout, hresp, irq, rdo_valid, rdo_last and each quadrant's ctl_clear_done are never
-       X or Z once reset has acted
+       X or Z once reset has acted, and IRQ_STATUS and IRQ_ENABLE read after each reset have
+       no unknown bit
      - none unknown
      - tests/ccr_xcheck_tb.sv
    * - check-tm2
@@ -110,9 +111,20 @@ One layout is signed off at the specification's 133 MHz and at the 150 MHz grade
      - 6.667
      - build/signoff/ccr_quadrant_150, build/signoff/ccr_top_150
      - build/checks_150
+   * - own-checks-eco1-133
+     - 7.5
+     - build/signoff/ccr_quadrant, build/signoff/ccr_top_eco1
+     - build/checks_eco1
+   * - own-checks-eco1-150
+     - 6.667
+     - build/signoff/ccr_quadrant_150, build/signoff/ccr_top_eco1_150
+     - build/checks_eco1_150
 
-Both run ``make own-checks CHECK_LAYOUT=final`` with ``CORE_PERIOD``, ``CHECK_DIR``,
-``SIGNOFF_QUADRANT`` and ``SIGNOFF_TOP`` set as above. ``CORE_PERIOD`` is 7.5 when it is not
+Each runs ``make own-checks CHECK_LAYOUT=final`` with ``CORE_PERIOD``, ``CHECK_DIR``,
+``SIGNOFF_QUADRANT`` and ``SIGNOFF_TOP`` set as above. The checks of release 1.3's ECO top also
+set ``TOP_BUILD`` to build/eco1/ccr_top, where the ECO stage writes the top's database, DEF,
+GDS and netlists, and ``TOP_DESIGN`` to its design file, whose patched RTL the reset check
+simulates. ``CORE_PERIOD`` is 7.5 when it is not
 given. The SDC files read the period from the Tcl variable CORE_PERIOD, as the sign-off modes
 set it. The flat sessions get it through ``FLAT_CORE_PERIOD`` and the clock slew sessions
 through ``SLEW_VARS``, which set it in Tcl before the SDC is read. The Tcl variable wins over
@@ -354,13 +366,27 @@ zero-delay clock tree can take its neighbour's new value.
 Control outputs after reset
 ---------------------------
 
-The testbench holds por_n and hresetn low with every clock running, releases them, runs one
-short frame with sparse random events until its dump has left on the stream, restarts u_quad1,
-pulses hresetn alone and reads STATUS. From the end of the specification's shortest por_n pulse
+The testbench holds por_n and hresetn low with every clock running, releases them, reads
+IRQ_STATUS and IRQ_ENABLE, runs one short frame with every interrupt enabled and sparse random
+events until its dump has left on the stream, restarts u_quad1, pulses hresetn alone and reads
+STATUS, IRQ_STATUS and IRQ_ENABLE. A read with an unknown bit counts as an unknown output. From the end of the specification's shortest por_n pulse
 (60 ns) on, the control outputs are sampled at every falling edge of clk_core, hclk and clk_rd.
 The run is repeated on the RTL, on the synthesized netlists with the kit's cell models, and on
 the layout's netlists with the cells from Liberty as above. A run that never sees the dump end is
 too short to judge and fails.
+
+Release 1.2 rebuilt
+-------------------
+
+Release 1.3 is an ECO on release 1.2's routed top, which make rebuilds from the locked RTL and
+the unchanged scripts. ``make check-release-1-2`` compares the rebuild with the SHA-256 sums of
+release 1.2 in eco/restart_done/release_1_2.sha256: the GDS, DEF and flow netlist of both
+levels and the quadrant's LEF and Liberty views. scripts/check_rebuild.py also reads the date
+records (BGNLIB, BGNSTR) of both GDS files and says whether they are zero. A GDS that differs
+only in them is hashed again with its dates zeroed and passes if that equals the release's,
+which holds dates of zero. Every other difference, a missing file or a line that it cannot
+read fails. The ECO stage waits for it. After make handoff, the same script holds the ECO
+top's LEF to release 1.2's (eco/restart_done/release_1_2_top_lef.sha256).
 
 Cell accounting
 ---------------
@@ -492,6 +518,11 @@ check_flat_timing.py failed with ``--core-period 7.5`` on the flat sessions of r
 150 MHz grade (clk_core is timed at 6.667 ns, not 7.5 ns). On a copy of that run's
 ``CHECK_DIR``, ``make check-flat-timing CORE_PERIOD=7.5`` ran all four flat sessions again,
 while check-clock-tree and check-clock-slew at 6.667 ns ran no session.
+
+check_rebuild.py was seen failing on a copy of release run r13's top GDS with one byte near
+its end changed, and passing a copy with a year written into its first BGNLIB record as equal
+once its dates are zeroed. The two copies were made by hand in a scratch folder and are not
+kept, because each is 60 MB.
 
 check-ties was seen failing on two copies of the quadrant's final DEF of trial a11, made by
 hand and not kept: one where a tie net of 8 loads took 6 more SRAM pins (14 loads), and one

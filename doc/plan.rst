@@ -776,8 +776,8 @@ released cell changes. The ECO stage (eco/restart_done/eco.tcl) then works on th
 top as follows:
 
 * Every object is found by query. A register that resets to 1 is kept by synthesis as its
-  complement, because the library's flops reset only to 0, so its value is read behind the
-  inverter on its output. Bus inputs are read behind their port buffers.
+  complement, because the library's flops reset only to 0, so its value is read through an
+  inverter of the change's own on its output. Bus inputs are read behind their port buffers.
 * The six registers become scan flops under the names that synthesis of the patched RTL gives
   them (u_ahb.irq_status[2], u_ahb.irq_enable[2] and u_ahb.last_run[0] to [3]), so that the
   equivalence check pairs them. Each is stitched into the hclk chain just ahead of the nearest
@@ -810,6 +810,8 @@ record, Release 1.3 ECO) and before the first sign-off of the ECO top.
      - 6
    * - logic of the change
      - 39
+   * - inverter on the complement register of hreadyout
+     - 1
    * - hclk leaf
      - 1
    * - repair buffers for fanout
@@ -819,7 +821,7 @@ record, Release 1.3 ECO) and before the first sign-off of the ECO top.
    * - hold buffers
      - 1
    * - **added**
-     - **62**
+     - **63**
 
 .. list-table::
    :header-rows: 1
@@ -832,14 +834,14 @@ record, Release 1.3 ECO) and before the first sign-off of the ECO top.
      - kept
    * - cells_added
      - at most 66
-     - 62
+     - 63
    * - cells_removed, cells_resized, cells_moved
      - 0
      - 0, 0, 0
    * - nets_rerouted
      - at most 174
-     - 141
+     - 140
 
 The hclk chain grows from 886 to 892 flops. hclk's insertion rises from 1.090 to 1.126 ns at
 the new leaf and its skew from 0.133 to 0.157 ns, within 0.6 ns. The whole design places
-106,855 cells, 62 more than release 1.2.
+106,856 cells, 63 more than release 1.2.

@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--margin", type=float, default=15.0, help="um around the added cells")
     parser.add_argument("--width", type=int, default=1400)
+    parser.add_argument("--show", nargs="*", default=["189/4"],
+                        help="layers drawn besides the outlines, LAYER/DATATYPE (cell boundaries)")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -58,6 +60,16 @@ def main():
     properties.dither_pattern = 0
     properties.width = 2
     view.insert_layer(view.end_layers(), properties)
+
+    # Only cell boundaries and the outlines are drawn, so that single cells show.
+    shown = set(args.show) | {"1000/0"}
+    layer = view.begin_layers()
+    while not layer.at_end():
+        node = layer.current()
+        info = layout.get_info(node.layer_index()) if node.layer_index() >= 0 else None
+        if info is not None:
+            node.visible = f"{info.layer}/{info.datatype}" in shown
+        layer.next()
 
     view.zoom_box(region.enlarged(args.margin, args.margin))
     height = int(args.width * (region.height() + 2 * args.margin) / (region.width() + 2 * args.margin))

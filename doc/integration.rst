@@ -38,6 +38,35 @@ at 7.5 ns. For the chip the changes are these:
 
 The outline, the signal and supply pins and the keep-outs are those of release 1.1.
 
+Release 1.3
+-----------
+
+Release 1.3 adds RESTART_DONE (IRQ_STATUS[2], IRQ_ENABLE[2]) by a functional ECO of the
+routed release 1.2 top (interface notes, Restart done). For the chip:
+
+* No pin, port, outline, keep-out, supply pin, clock, mode or constraint changed. The ECO top's
+  LEF is release 1.2's byte for byte (sha256 441f0917...), and so are the SDC files of both
+  modes at both grades. The quadrant's GDS, LEF and views are release 1.2's.
+* irq can now also rise for RESTART_DONE, once firmware sets IRQ_ENABLE[2]. Both new bits
+  reset to 0, so software written for release 1.2 sees no change.
+* The new views are the ECO top's: ccr_top.gds, ccr_top.def, the netlists, the SPEF files of
+  each corner and the Liberty of each corner, collected by make handoff into
+  build/handoff_eco1/ccr_top with release 1.2's quadrant beside them in
+  build/handoff_eco1/ccr_quadrant.
+* The scan chain on hclk (scan_in[18] to scan_out[18]) holds 892 flops instead of 886. The
+  chip's scan patterns must take the new length.
+* Boundary timing moved a little, because the router moved wires beside the change. The
+  latest valid time of the AHB outputs after hclk rose from 2.042 to 2.092 ns at the slow
+  corner and from 0.810 to 0.828 ns at the fast corner (hrdata[1]), and the earliest by 2 ps
+  or less. The event inputs and the stream outputs read as in release 1.2
+  (ccr_top_view_timing.rpt of r13 and r14). Every port budget is met with more than 8 ns to
+  spare on the AHB outputs, and the ECO top's Liberty carries the new figures.
+
+Every figure in the sections below is release 1.2's (run r13) unless it names release 1.3's
+run r14. The ECO top measured the same worst setup and hold slack as release 1.2 at both
+grades, the same clk_core and clk_rd insertion and skew, and hclk insertion and skew of
+1.144 and 0.178 ns against 1.090 and 0.133 ns.
+
 Hand-off files
 --------------
 

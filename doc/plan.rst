@@ -842,6 +842,6 @@ record, Release 1.3 ECO) and before the first sign-off of the ECO top.
      - at most 174
      - 140
 
-The hclk chain grows from 886 to 892 flops. hclk's insertion rises from 1.090 to 1.126 ns at
-the new leaf and its skew from 0.133 to 0.157 ns, within 0.6 ns. The whole design places
+The hclk chain grows from 886 to 892 flops. hclk's insertion rises from 1.090 to 1.144 ns at
+the new leaf and its skew from 0.133 to 0.178 ns, within 0.6 ns. The whole design places
 106,856 cells, 63 more than release 1.2.

@@ -1,6 +1,68 @@
 Firebrick-CCR release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 6e24245. It adds one interrupt source, RESTART_DONE (IRQ_STATUS[2] and
+IRQ_ENABLE[2]), which is set when a status snapshot shows a quadrant back in RUN after STOP,
+RESET or CLEAR (interface notes, Restart done). The change is a functional ECO of release
+1.2's routed top, and every other figure of release 1.2 is kept at both grades.
+
+What changed
+~~~~~~~~~~~~
+
+* Nothing under rtl/, tb/, tests/cases or model/ changed, and rtl/ is now locked with the
+  testbench. The change is a patch set in eco/restart_done (RTL of ccr_ahb_slave, model, case
+  generator, testbench and cases) that make applies to a copy in build/eco/restart_done.
+* make rebuilds release 1.2 from the unchanged scripts and compares the GDS, DEF and netlists of
+  both levels and the quadrant's views with release 1.2's checksums before the ECO starts.
+* The ECO stage (eco/restart_done/eco.tcl) splices the added logic, synthesized on its own, into
+  the rebuilt top by query: 63 cells, six of them scan flops on the hclk chain and one a new
+  hclk leaf, no released cell moved, resized or removed, 111 nets routed again by the stage and
+  140 changed by the router in all (plan, Release 1.3).
+* Sign-off: ccr_top_eco1 and ccr_top_eco1_150 include the same locked limits as ccr_top and
+  ccr_top_150, read the patched copy and the ECO top, and carry a [frozen] table against the
+  rebuilt 1.2 top and the ECO's own goals. Each top configuration now names its own files and
+  power workload. make signoff runs six configurations and the own checks of both tops at both
+  periods, and make handoff adds the ECO top's views in build/handoff_eco1.
+* Testbench: two new runs on the patched RTL (testbench notes, Release 1.3 patched testbench).
+  The reset check of the own checks also reads IRQ_STATUS and IRQ_ENABLE after each reset.
+* CI applies the patch set and runs lock, design and the patched bench of ccr_top_eco1.
+
+Release run
+~~~~~~~~~~~
+
+Run r14 built commit 6e24245 from a clean checkout, with build/ linked to an empty folder, by
+``make signoff`` and then ``make handoff``, at eight threads for the flow and the ECO stage,
+six for each of the two quadrant sign-off runs side by side and twelve for each top's. It took
+64 minutes and ended with exit status 0, and it left the checkout clean, so every manifest
+names commit 6e24245 without "-dirty".
+
+.. code-block:: text
+
+   rebuild: 10 of 10 files as released
+   SIGNOFF PASS ccr_quadrant: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_quadrant_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_150: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_eco1: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS ccr_top_eco1_150: 31 passed; not applicable: lock, rebuilt, faults
+   own checks: all 10 pass (7.5 ns, released top)
+   own checks: all 10 pass (6.667 ns, released top)
+   own checks: all 10 pass (7.5 ns, ECO top)
+   own checks: all 10 pass (6.667 ns, ECO top)
+   PASS  build/handoff_eco1/views/ccr_top.lef: sha256 441f091772cadc08 as released
+
+The run was made without --record, so the record item compared every figure with
+runs/signoff.csv, which holds release 1.2's figures for the four released configurations and
+those of the candidate run c1 for the two ECO configurations, and passed. c1's ECO top had one
+cell fewer (run record, Release 1.3 ECO). The ECO top of r14 is byte for byte the one that the
+workspace's run e7 made. The lock item is not applicable in a checkout outside the project's
+workspace, which holds the locked files. The kit's extra DRC rules were not run on the ECO
+top. Excerpts of the six reports are in the run record Release 1.3 sign-off, the change list
+and the figures before and after in the run record Release 1.3 ECO.
+
 Release 1.2
 -----------
 

@@ -77,3 +77,13 @@ c7,both,candidate: make signoff from a clean checkout of d5d0842 (45 min): every
 r13,both,release 1.2: make signoff and make handoff from a clean checkout of 3004dce without --record (SIGNOFF PASS on ccr_quadrant; ccr_quadrant_150; ccr_top and ccr_top_150 with the record item; own checks 10 of 10 at both periods; layouts identical to c7; manifests at a clean commit; 43 min),10769,6390330,81.05,1.031,0.000,0.076,,0,release_1_2_signoff.rst
 r13r,both,sign-off with --release on the build of r13 (SIGNOFF PASS on all four configurations),10769,6390330,81.05,1.031,0.000,0.076,,0,release_1_2_signoff.rst
 x3,ccr_top,the kit's extra DRC rules on r13's top GDS with make signoff-top-extra-drc (PASS: 862 rules; no marker; 37 min),10769,6390330,81.05,,,,,0,release_1_2_signoff.rst
+rb,both,release 1.2 rebuilt from a clean clone of bbcd85b with make top (4 min): GDS; DEF; netlists and the quadrant's LEF and Liberty equal r13's by sha256 (10 of 10),10769,,,,,,,,release_1_3_eco.rst
+e1,ccr_top,release 1.3 ECO stage on the rebuilt top; repair with the flow's margins and nothing held: 156 cells added (98 hold pads on ends the change did not touch); 303 nets routed again,10824,,,1.03,0.000,0.08,,0,release_1_3_eco.rst
+e2,ccr_top,ECO stage with repair held to the change: 58 cells added; 105 nets; shift-mode hold -0.06 ns at the fast corner on the scan inputs of the new flops (stage timing),10824,,,1.03,,-0.06,,0,release_1_3_eco.rst
+e3,ccr_top,ECO stage with hold repaired in every mode: 60 cells added; 107 nets; equiv and rtl FAIL on u_ahb.hrdata[2]; irq_enable[2]; irq_status[2] (hreadyout read from its complement register),10824,,,1.03,,0.08,,0,release_1_3_eco.rst
+e4,ccr_top,ECO stage reading complement registers through their inverter: equiv; rtl; frozen; slack and layout checks PASS; electrical FAIL port_buffers (7 haddr ports read before their buffers),10824,,,1.448,,0.076,,0,release_1_3_eco.rst
+e5,ccr_top,ECO stage passing antenna diodes on port nets: stopped on hwdata[2]'s delay-cell port buffer,10824,,,,,,,,release_1_3_eco.rst
+e6,ccr_top,ECO stage taking delay cells as port buffers: 62 cells added; 110 nets; 141 rerouted; both ECO configurations PASS every item but the bench items; own checks 10 of 10 at both periods,10824,,,1.448,0.000,0.076,,0,release_1_3_eco.rst
+c1,both,candidate: make signoff and make handoff from a clean clone of fbc4cdb: PASS on the four released configurations; both ECO configurations FAIL power; ir (workload name) and record (no rows); own checks 10 of 10 on both tops at both periods; top LEF equal to release 1.2's,10824,,,1.448,0.000,0.076,,0,release_1_3_eco.rst
+e7,ccr_top,ECO stage with an inverter of its own on hreadyout's complement register: 63 cells added; 111 nets; 140 rerouted; the same layout as r14,10824,,,1.448,0.000,0.076,,0,release_1_3_eco.rst
+r14,both,release 1.3: make signoff and make handoff from a clean checkout of 6e24245 without --record (64 min): release 1.2 rebuilt equal by sha256 (10 of 10); SIGNOFF PASS on ccr_quadrant; ccr_quadrant_150; ccr_top; ccr_top_150 and on ccr_top_eco1 and ccr_top_eco1_150 (63 cells added; none moved; 140 nets rerouted); own checks 10 of 10 on both tops at both periods; top LEF equal to release 1.2's; manifests at a clean commit,10824,,,1.031,0.000,0.076,,0,release_1_3_signoff.rst

@@ -137,6 +137,8 @@ cover the ECO's acceptance:
    own checks: all 10 pass
 
 The crosstalk judgement covers RV-16: no end of the ECO top falls below 0 at either grade in
-either mode at any corner once the router's crosstalk delta is taken off, and the dump data
-wires from the quadrants to the readout keep their margin at 6.667 ns (the top's worst end
-there is u_rate_est.data[11], as in release 1.2).
+either mode at any corner once the router's crosstalk delta is taken off. On the dump data
+from the quadrants to the readout, the worst end at 6.667 ns (u_readout.wr_data[13]) reads
+0.187 ns of setup slack in the router's timing with the crosstalk terms on, against 0.191 ns
+on release 1.2's top (the sessions' .delta files), and the top's worst judged end stays
+u_rate_est.data[11], as in release 1.2.

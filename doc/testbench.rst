@@ -458,3 +458,16 @@ Not covered: the patched bench does not run on netlists outside the sign-off com
 gatesim item, two quadrants returning in one snapshot cannot be told apart from the pins, the
 exact snapshot that sets the bit is only bounded (24 hclk cycles), and the first access when
 both resets end together is left out, since which of them ends last is not defined there.
+
+In release run r14 the ECO top's sign-off ran coverage and mutants on the patched RTL. Lines
+(833 of 833) and branches (295 of 295) are all covered. The default draw caught 26 of 30
+general mutants (one proved equivalent) and 20 of 20 control mutants, with two of the drawn
+mutants in the new logic (bit 2 of the status clear stuck at 0 and irq_status[0] stuck at 1),
+both caught. The four survivors are outside the change and are those of the released draw
+under their numbers there: top mutant 0 (the readout's first in-flight tag, which the sign-off
+command set aside in release 1.2's draw), 12 (the root gate's test pin), 16 (u_rst_q1's
+output held released) and 28 (a queue's valid flag never reset). Two more draws on the patched
+RTL (seeds 2 and 3) caught every mutant of the new logic that they drew. With seed 3 the
+general draw caught 24 of 30, under the bar of 85%, where the released RTL with the released
+bench catches 25 of 30 of the same draw. The difference is mutant 0, which the sign-off command
+set aside there without a proof, and the draw is not the one that sign-off uses.

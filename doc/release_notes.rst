@@ -54,6 +54,10 @@ names commit 6e24245 without "-dirty".
    own checks: all 10 pass (6.667 ns, ECO top)
    PASS  build/handoff_eco1/views/ccr_top.lef: sha256 441f091772cadc08 as released
 
+On the same build the sign-off command was run once more on both ECO configurations with
+--release (r14r), whose bars fail any open item, and gave SIGNOFF PASS on both with the same
+counts.
+
 The run was made without --record, so the record item compared every figure with
 runs/signoff.csv, which holds release 1.2's figures for the four released configurations and
 those of the candidate run c1 for the two ECO configurations, and passed. c1's ECO top had one

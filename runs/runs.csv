@@ -87,3 +87,4 @@ e6,ccr_top,ECO stage taking delay cells as port buffers: 62 cells added; 110 net
 c1,both,candidate: make signoff and make handoff from a clean clone of fbc4cdb: PASS on the four released configurations; both ECO configurations FAIL power; ir (workload name) and record (no rows); own checks 10 of 10 on both tops at both periods; top LEF equal to release 1.2's,10824,,,1.448,0.000,0.076,,0,release_1_3_eco.rst
 e7,ccr_top,ECO stage with an inverter of its own on hreadyout's complement register: 63 cells added; 111 nets; 140 rerouted; the same layout as r14,10824,,,1.448,0.000,0.076,,0,release_1_3_eco.rst
 r14,both,release 1.3: make signoff and make handoff from a clean checkout of 6e24245 without --record (64 min): release 1.2 rebuilt equal by sha256 (10 of 10); SIGNOFF PASS on ccr_quadrant; ccr_quadrant_150; ccr_top; ccr_top_150 and on ccr_top_eco1 and ccr_top_eco1_150 (63 cells added; none moved; 140 nets rerouted); own checks 10 of 10 on both tops at both periods; top LEF equal to release 1.2's; manifests at a clean commit,10824,,,1.031,0.000,0.076,,0,release_1_3_signoff.rst
+r14r,ccr_top,sign-off with --release of ccr_top_eco1 and ccr_top_eco1_150 on r14's build (SIGNOFF PASS on both; 31 items each),10824,,,1.031,0.000,0.076,,0,release_1_3_signoff.rst

@@ -406,7 +406,10 @@ above stays as released and the patch in eco/restart_done adds to it (tb.patch, 
 and generator in model.patch and the cases in cases.patch). The ECO top's design file
 (designs/ccr_top_eco1.json) runs the nine released runs and two new ones on the patched RTL,
 each with ``+cases`` naming the patched copy's cases, because the bench runs from the project's
-root. No released expected file changes. The patched model has a class of its own for
+root. No released expected file changes. scripts/eco_design.py writes that design file from
+design.json and eco/restart_done/plusargs.txt (make grade-designs), and make
+check-grade-designs, which CI runs, was seen to fail when a run was added to the list of new
+runs without writing the file again. The patched model has a class of its own for
 IRQ_STATUS, IRQ_ENABLE and irq, one call per hclk cycle, whose four new self-tests follow the
 rows of the interface notes' table (Restart done), and the generator plays each new schedule
 through it.

@@ -21,6 +21,11 @@ outside RUN in the frame end cycle as not read. Frame.kept holds the quadrants w
 kept W and k. m.zone_act gives the (W, k) in use per zone, and m.accepted the accepted
 channels of the last cycle. zone_accept() and neighbor_counts() evaluate one zone for one
 cycle in plain Python, and split_dump() unpacks a frame's beats.
+
+Interrupts holds IRQ_STATUS, IRQ_ENABLE and irq on the hclk side, and clock() is one hclk
+cycle. Its states are the quadrant states (RUN, STOP, RESET, CLEAR) of a status snapshot
+that arrives in that cycle, and bus_reset holds the registers' synchronized hresetn.
+power_on() stands for por_n.
 """
 
 import dataclasses
@@ -477,3 +482,54 @@ class CcrModel:
         self._gap_over = False
         self._codes = 0
         self._state = "gap"
+
+
+# INTERRUPTS
+RUN, STOP, RESET, CLEAR = range(4)
+FRAME_DONE = 1
+OVERRUN = 2
+RESTART_DONE = 4
+IRQ_BITS = FRAME_DONE | OVERRUN | RESTART_DONE
+
+
+class Interrupts:
+    def __init__(self):
+        self.power_on()
+
+    def power_on(self):
+        self.status = 0
+        self.enable = 0
+        self.irq = False
+        self._last_run = (False,) * QUADRANTS
+
+    def clock(self, states=None, frame_done=False, overrun=False, clear=0, enable=None,
+              bus_reset=False):
+        """One hclk cycle: the sets of a snapshot, a write of IRQ_STATUS or IRQ_ENABLE."""
+        irq = bool(self.status & self.enable)
+        sets = (FRAME_DONE if frame_done else 0) | (OVERRUN if overrun else 0)
+        if states is not None:
+            if len(states) != QUADRANTS:
+                raise ValueError("a snapshot needs one state per quadrant")
+            run = tuple(state == RUN for state in states)
+            if any(now and not before for now, before in zip(run, self._last_run)):
+                sets |= RESTART_DONE
+
+            # the previous states stay as they were while the registers are in reset
+            if not bus_reset:
+                self._last_run = run
+
+        if bus_reset:
+            self.status = 0
+            self.enable = 0
+            self.irq = False
+            return
+
+        # a set wins over a clear in the same cycle
+        self.status = (self.status & ~clear & IRQ_BITS) | sets
+        if enable is not None:
+            self.enable = enable & IRQ_BITS
+        self.irq = irq
+
+    @property
+    def restart_done(self):
+        return bool(self.status & RESTART_DONE)

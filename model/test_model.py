@@ -6,7 +6,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.ccr_model import (  # noqa: E402
-    PAIRS, CcrModel, Config, neighbor_counts, neighbors, split_dump, zone_accept,
+    CLEAR, FRAME_DONE, OVERRUN, PAIRS, RESET, RESTART_DONE, RUN, STOP, CcrModel, Config,
+    Interrupts, neighbor_counts, neighbors, split_dump, zone_accept,
 )
 
 ALL_RUN = (True, True, True, True)
@@ -405,6 +406,137 @@ def test_config_checked():
         check("k field range", False)
     except ValueError:
         check("k field range", True)
+
+
+# RESTART_DONE
+ALL_IN_RUN = (RUN,) * 4
+
+
+def snapshots(interrupts, *states, bus_reset=False):
+    for state in states:
+        interrupts.clock(states=state, bus_reset=bus_reset)
+
+
+def quadrant(index, state):
+    states = list(ALL_IN_RUN)
+    states[index] = state
+    return tuple(states)
+
+
+def powered():
+    interrupts = Interrupts()
+    snapshots(interrupts, (RESET,) * 4, (CLEAR,) * 4, ALL_IN_RUN, ALL_IN_RUN)
+    return interrupts
+
+
+def test_restart_done_resets():
+    interrupts = Interrupts()
+    snapshots(interrupts, (RESET,) * 4, (CLEAR,) * 4)
+    check("not set before RUN", not interrupts.restart_done)
+    snapshots(interrupts, ALL_IN_RUN)
+    check("both resets released together", interrupts.status == RESTART_DONE)
+
+    interrupts = Interrupts()
+    snapshots(interrupts, (RESET,) * 4, (CLEAR,) * 4, ALL_IN_RUN, ALL_IN_RUN, bus_reset=True)
+    check("nothing while hresetn holds", interrupts.status == 0)
+    snapshots(interrupts, ALL_IN_RUN)
+    check("hresetn released after RUN", interrupts.status == RESTART_DONE)
+
+    interrupts = powered()
+    interrupts.clock(enable=RESTART_DONE)
+    snapshots(interrupts, ALL_IN_RUN, bus_reset=True)
+    check("hresetn clears the bit and the enable", interrupts.status == 0 and interrupts.enable == 0)
+    snapshots(interrupts, ALL_IN_RUN, ALL_IN_RUN)
+    check("hresetn alone sets nothing", interrupts.status == 0 and not interrupts.irq)
+
+    interrupts = powered()
+    interrupts.power_on()
+    snapshots(interrupts, ALL_IN_RUN)
+    check("por_n clears the previous states", interrupts.restart_done)
+
+
+def test_restart_done_commands():
+    for index in range(4):
+        interrupts = powered()
+        interrupts.clock(clear=RESTART_DONE)
+        snapshots(interrupts, quadrant(index, STOP), quadrant(index, RESET), quadrant(index, CLEAR))
+        check(f"u_quad{index} not set outside RUN", not interrupts.restart_done)
+        snapshots(interrupts, ALL_IN_RUN)
+        check(f"u_quad{index} restart", interrupts.restart_done)
+        interrupts.clock(clear=RESTART_DONE)
+        snapshots(interrupts, ALL_IN_RUN, ALL_IN_RUN)
+        check(f"u_quad{index} set once", not interrupts.restart_done)
+
+    interrupts = powered()
+    interrupts.clock(clear=RESTART_DONE)
+    snapshots(interrupts, quadrant(2, STOP), quadrant(2, STOP))
+    check("STOP alone", not interrupts.restart_done)
+    snapshots(interrupts, quadrant(2, RESET), quadrant(2, CLEAR), ALL_IN_RUN)
+    check("restart from STOP", interrupts.restart_done)
+
+    interrupts = powered()
+    interrupts.clock(clear=RESTART_DONE)
+    snapshots(interrupts, (STOP, RUN, RUN, STOP), (CLEAR, RUN, RUN, CLEAR), ALL_IN_RUN)
+    interrupts.clock(clear=RESTART_DONE)
+    snapshots(interrupts, ALL_IN_RUN)
+    check("two returns in one snapshot set it once", not interrupts.restart_done)
+
+
+def test_restart_done_hresetn():
+    # a restart that leaves RUN before the pulse and returns after it
+    interrupts = powered()
+    interrupts.clock(clear=RESTART_DONE)
+    snapshots(interrupts, quadrant(1, STOP))
+    snapshots(interrupts, quadrant(1, RESET), bus_reset=True)
+    snapshots(interrupts, quadrant(1, CLEAR))
+    check("return after the pulse, not yet", not interrupts.restart_done)
+    snapshots(interrupts, ALL_IN_RUN)
+    check("return after the pulse", interrupts.restart_done)
+
+    # and one that returns during it
+    interrupts = powered()
+    snapshots(interrupts, quadrant(1, STOP))
+    snapshots(interrupts, quadrant(1, CLEAR), ALL_IN_RUN, bus_reset=True)
+    check("return during the pulse, not in reset", not interrupts.restart_done)
+    snapshots(interrupts, ALL_IN_RUN)
+    check("return during the pulse, first snapshot after it", interrupts.restart_done)
+
+    # a restart entirely inside the pulse is not reported
+    interrupts = powered()
+    interrupts.clock(clear=RESTART_DONE)
+    snapshots(interrupts, quadrant(3, STOP), quadrant(3, CLEAR), ALL_IN_RUN, bus_reset=True)
+    snapshots(interrupts, ALL_IN_RUN, ALL_IN_RUN)
+    check("restart inside the pulse", not interrupts.restart_done)
+
+
+def test_irq_register():
+    interrupts = powered()
+    check("RESTART_DONE alone, irq off", interrupts.status == RESTART_DONE and not interrupts.irq)
+    interrupts.clock(enable=FRAME_DONE | OVERRUN)
+    interrupts.clock()
+    check("other enables, irq off", not interrupts.irq)
+    interrupts.clock(enable=0xFFFF_FFFF)
+    check("IRQ_ENABLE keeps three bits", interrupts.enable == 7)
+    check("irq a cycle after the enable", not interrupts.irq)
+    interrupts.clock()
+    check("enable written while set", interrupts.irq)
+
+    interrupts.clock(clear=0)
+    interrupts.clock(clear=FRAME_DONE | OVERRUN)
+    check("a write of 0 or of other bits leaves it", interrupts.restart_done)
+    interrupts.clock(clear=RESTART_DONE)
+    check("a write of 1 clears it, irq a cycle later", not interrupts.restart_done and interrupts.irq)
+    interrupts.clock()
+    check("irq falls", not interrupts.irq)
+
+    interrupts.clock(states=quadrant(0, STOP))
+    interrupts.clock(states=ALL_IN_RUN, clear=RESTART_DONE)
+    check("a set wins over a clear in its cycle", interrupts.restart_done)
+    interrupts.clock(clear=RESTART_DONE)
+    check("and the next clear takes it", not interrupts.restart_done and interrupts.irq)
+
+    interrupts.clock(frame_done=True, overrun=True, clear=RESTART_DONE)
+    check("FRAME_DONE and OVERRUN", interrupts.status == FRAME_DONE | OVERRUN)
 
 
 # RANDOM AGAINST THE RULE

@@ -114,6 +114,7 @@ module ccr_tb;
   `include "ccr_tb_events.svh"
   `include "ccr_tb_sink.svh"
   `include "ccr_tb_ahb.svh"
+  `include "ccr_tb_restart.svh"
 
   // CLOCK GENERATION
   initial begin
@@ -257,6 +258,11 @@ module ccr_tb;
 
   task automatic load_case();
     string path;
+    string case_dir;
+    // The cases are read from tests/cases unless +cases names the folder of a patched copy.
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
     for (int i = 0; i < EXP_DEPTH; i++) begin
       expected[i] = 64'd0;
     end
@@ -268,14 +274,14 @@ module ccr_tb;
       end_rd_edge[i] = 0;
       end_step[i] = 0;
     end
-    path = {"tests/cases/", case_name, "_sched.hex"};
+    path = {case_dir, "/", case_name, "_sched.hex"};
     $readmemh(path, sched);
-    path = {"tests/cases/", case_name, "_frames.hex"};
+    path = {case_dir, "/", case_name, "_frames.hex"};
     $readmemh(path, frame_info);
-    path = {"tests/cases/", case_name, "_exp.hex"};
+    path = {case_dir, "/", case_name, "_exp.hex"};
     $readmemh(path, expected);
     if (sched[0][95:88] !== OP_HEADER) begin
-      fail($sformatf("no schedule in tests/cases for %s", case_name));
+      fail($sformatf("no schedule in %s for %s", case_dir, case_name));
       $error("bench failed");
       $finish;
     end
@@ -718,7 +724,14 @@ module ccr_tb;
       OP_STOP_CLEAR: stop_in_clear(int'(record[65:64]), int'(record[15:0]), int'(record[31:16]));
       OP_HRESET: do_hreset(record);
       OP_HRESET_AFTER: do_hreset_after(record);
-      OP_POR: do_por(record);
+      OP_POR: begin
+        if (record[19]) begin
+          por_restart_done(record);
+        end else begin
+          do_por(record);
+        end
+      end
+      OP_RESTART_DONE: restart_done_op(record);
       OP_AHBCHK: begin
         case (int'(record[87:64]))
           1: check_registers();

@@ -16,6 +16,18 @@ localparam logic [7:0] OP_WRITE2       = 8'h0D;
 localparam logic [7:0] OP_RESTART2     = 8'h0E;
 localparam logic [7:0] OP_HEADER       = 8'h0F;
 localparam logic [7:0] OP_STOP_CLEAR   = 8'h10;
+localparam logic [7:0] OP_RESTART_DONE = 8'h11;
+
+// RESTART_DONE OPERATIONS
+localparam int RD_COMMAND      = 1;
+localparam int RD_HRESET       = 2;
+localparam int RD_HRESET_ALONE = 3;
+localparam int RD_REGISTERS    = 4;
+localparam int RD_SAME_CYCLE   = 5;
+
+localparam int RD_RETURNS_AFTER  = 0;
+localparam int RD_RETURNS_DURING = 1;
+localparam int RD_RETURNS_WITHIN = 2;
 
 // READY PATTERNS
 localparam int READY_HIGH        = 0;
@@ -57,6 +69,7 @@ localparam int DUMP_RD_LIMIT = 2100;
 localparam int RESTART_LIMIT = 1000;  // bench timeout; the specification's 270 is a figure
 localparam int RESTART_TARGET = 270;
 localparam int RESTART_JITTER = 12;   // STATUS polling and the snapshot crossing
+localparam int RD_SET_LIMIT   = 24;   // hclk cycles for RESTART_DONE to follow RUN in STATUS
 
 // First accepted cycle after a restart, counted from the step at the end of its QCMD write.
 // Five hclk cycles of staging take 13 or 14 steps by phase, and 143 more follow: four to

@@ -55,6 +55,14 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_ENABLE_PORT = scan_en
 export SYNC_FIRST_STAGE = *.meta*
 
+# SPARE CELLS
+# Clusters on the spare map's grid, placed after tie sharing. The clock driver is the tree's
+# leaf inverter.
+export SPARE_MAP = flow/ccr_quadrant/spare_map.txt
+export SPARE_CLOCK_CELL = sg13g2_inv_2
+export SPARE_TIE_CELL = sg13g2_tielo
+export SPARE_MACRO_CLEARANCE = 10
+
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = Metal2

@@ -63,6 +63,14 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAIN_CLOCKS = 16 clk_core 17 clk_core 18 hclk 19 clk_rd
 
+# SPARE CELLS
+# Clusters on the spare map's grid, placed after tie sharing. The clock driver is the tree's
+# leaf inverter. The clearance keeps the clusters off the FIFO SRAMs' pin edges.
+export SPARE_MAP = flow/ccr_top/spare_map.txt
+export SPARE_CLOCK_CELL = sg13g2_inv_4
+export SPARE_TIE_CELL = sg13g2_tielo
+export SPARE_MACRO_CLEARANCE = 10
+
 # PLACEMENT
 export PLACE_DENSITY = 0.6
 export PORT_BUFFER_CELL = sg13g2_buf_4

@@ -42,6 +42,7 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+source flow/common/spare_protect.tcl
 check_placement -verbose
 source flow/common/check_supply.tcl
 

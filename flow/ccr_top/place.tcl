@@ -8,6 +8,11 @@ if {[info exists ::env(TIE_MAX_FANOUT)]} {
   source flow/common/tie_share.tcl
 }
 
+# SPARE CELLS
+source flow/common/spares.tcl
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
+  > $reports/check_setup_spares.rpt
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, the events into the quadrants too. At the
 # fast corner the event budget counts from that corner's short tree, so the smallest buffer

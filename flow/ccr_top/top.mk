@@ -50,7 +50,7 @@ endef
 groute: $(GROUTE_DB)
 
 $(STAMPS)/groute.hash: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) flow/ccr_top/groute.tcl flow/ccr_top/quadrant_antennas.tcl $(CROSSTALK_HOOK_TCL) flow/common/hold_modes.tcl \
+	$(call stamp,$(CTS_DB) flow/ccr_top/groute.tcl flow/ccr_top/quadrant_antennas.tcl flow/common/spare_protect.tcl $(CROSSTALK_HOOK_TCL) flow/common/hold_modes.tcl \
 	  $(HOLD_MODE_SDC_FILES) flow/common/report_stage.tcl flow/ccr_top/report_clocks.tcl flow/common/check_supply.tcl \
 	  flow/ccr_top/route_adjust.tcl flow/scripts/summary.py)
 

@@ -8,6 +8,11 @@ if {[info exists ::env(TIE_MAX_FANOUT)]} {
   source flow/common/tie_share.tcl
 }
 
+# SPARE CELLS
+source flow/common/spares.tcl
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
+  > $reports/check_setup_spares.rpt
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that its load and drive do not
 # depend on the logic behind it.

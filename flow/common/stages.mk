@@ -139,10 +139,13 @@ place: $(PLACE_DB)
 
 $(STAMPS)/place.hash: $(GPLACE_DB) FORCE
 	$(call stamp,$(GPLACE_DB) $(STAGE_SCRIPT_DIR)/place.tcl flow/common/tie_share.tcl flow/common/check_supply.tcl \
-	  $(STAGE_SCRIPT_DIR)/route_adjust.tcl)
+	  $(STAGE_SCRIPT_DIR)/route_adjust.tcl flow/common/spares.tcl flow/common/spare_protect.tcl $(SPARE_MAP) \
+	  flow/scripts/check_reports.py)
 
 $(PLACE_DB): $(STAMPS)/place.hash
 	$(call pnr_stage,$(STAGE_SCRIPT_DIR)/place.tcl,place,STAGE_IN_DB=$(GPLACE_DB))
+	@$(PYTHON) flow/scripts/check_reports.py --log $(LOGS)/place.log --reports $(REPORTS_DIR) \
+	  --setup-report check_setup_spares.rpt --tied-spares $(REPORTS_DIR)/spare_flops.rpt
 	$(after_place)
 
 # CLOCK TREE WITH TIMING REPAIR

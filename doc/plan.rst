@@ -449,7 +449,8 @@ Each quadrant has four chains on gclk. The top adds two on clk_core, one on the 
 and one on the clk_rd tree, 20 in all. In shift mode scan_mode forces the root gates on,
 holds the reset synchronizer outputs released and selects clk_core into the hclk and clk_rd
 trees, so every chain shifts on the clk_core pin and no chain mixes clock trees. No chain
-ends on a synchronizer's first stage.
+ends on a synchronizer's first stage. Spare cells (instances named spare_*) are left out of the
+scan swap and the chains, so a spare flop never joins a chain, whichever stage inserts it.
 
 Cell accounting
 ---------------

@@ -107,7 +107,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.hash
 scan: $(SCAN_DB)
 
 $(STAMPS)/scan.hash: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(STAGE_SCRIPT_DIR)/scan_swap.tcl)
+	$(call stamp,$(FLOORPLAN_DB) $(STAGE_SCRIPT_DIR)/scan_swap.tcl flow/common/scan_procedures.tcl)
 
 $(SCAN_DB): $(STAMPS)/scan.hash
 	$(call pnr_stage,$(STAGE_SCRIPT_DIR)/scan_swap.tcl,scan,STAGE_IN_DB=$(FLOORPLAN_DB))
@@ -127,6 +127,7 @@ gplace: $(GPLACE_DB)
 
 $(STAMPS)/gplace.hash: $(PDN_DB) FORCE
 	$(call stamp,$(PDN_DB) $(STAGE_SCRIPT_DIR)/global_place.tcl $(STAGE_SCRIPT_DIR)/scan_stitch.tcl \
+	  flow/common/scan_procedures.tcl \
 	  flow/common/checks.tcl flow/common/check_supply.tcl $(STAGE_SCRIPT_DIR)/route_adjust.tcl \
 	  flow/scripts/check_reports.py)
 

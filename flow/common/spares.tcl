@@ -172,11 +172,12 @@ proc make_cluster {id mix box} {
     }
   }
 
-  # Every input on one of the cluster's own ties, at most TIE_MAX_FANOUT each, in turn
+  # Every input on one of the cluster's own ties, at most TIE_MAX_FANOUT each, in turn. A net
+  # may not share an instance's name in the netlist, so tie<k> drives the net low<k>.
   set tie_nets {}
   foreach tie $cells {
-    if {[string match spare_${id}_tie* [$tie getName]]} {
-      set net [odb::dbNet_create $block [$tie getName]]
+    if {[regexp "^spare_${id}_tie(\\d+)$" [$tie getName] -> number]} {
+      set net [odb::dbNet_create $block spare_${id}_low$number]
       [$tie findITerm L_LO] connect $net
       lappend tie_nets $net
     }

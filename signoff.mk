@@ -35,6 +35,15 @@ $(CHECK_DIR)/core_period: FORCE
 
 FORCE:
 
+# MARGINS
+# Room kept for a later metal-only change (plan, Margins for a metal-only change): clock
+# insertion and skew 50 ps inside their limits, clock-path slew 20 ps inside, and setup at
+# least +0.05 ns and hold at least +0.02 ns flat and at each level's sign-off.
+MARGIN_CLOCK = 0.05
+MARGIN_CLOCK_SLEW = 0.02
+MARGIN_SETUP = 0.05
+MARGIN_HOLD = 0.02
+
 # LIBRARIES
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -123,7 +132,8 @@ $(CHECK_DIR)/flat/%.done: $(LAYOUT_NETLISTS) $$(QUADRANT_SPEF_$$(call flat_corne
 
 check-flat-timing: $(FLAT_SESSIONS:%=$(CHECK_DIR)/flat/%.done)
 	$(PYTHON) scripts/check_flat_timing.py --slack $(FLAT_SESSIONS:%=$(CHECK_DIR)/flat/%.slack) \
-	  --core-period $(CORE_PERIOD) --report $(CHECK_DIR)/flat_timing.rpt
+	  --core-period $(CORE_PERIOD) --setup-margin $(MARGIN_SETUP) --hold-margin $(MARGIN_HOLD) \
+	  --report $(CHECK_DIR)/flat_timing.rpt
 
 # CLOCK TREE
 # The specification's limits: clk_core at most 5.1 ns from the pin to every sink and 0.7 ns of
@@ -134,7 +144,7 @@ CLOCK_SKEW = clk_core=0.7 hclk=0.6 clk_rd=0.6
 
 check-clock-tree: $(CHECK_DIR)/flat/func_slow.done
 	$(PYTHON) scripts/check_clock_tree.py --tree $(CHECK_DIR)/flat/func_slow.tree \
-	  --insertion $(CLOCK_INSERTION) --skew $(CLOCK_SKEW) --report $(CHECK_DIR)/clock_tree.rpt
+	  --insertion $(CLOCK_INSERTION) --skew $(CLOCK_SKEW) --margin $(MARGIN_CLOCK) --report $(CHECK_DIR)/clock_tree.rpt
 
 # CLOCK SLEW
 # Each level is timed on its own as the sign-off command times it, whatever CHECK_LAYOUT says:
@@ -191,7 +201,7 @@ $(SLEW_DIR)/%.done: $$(SLEW_SIGNOFF_$$(call slew_level,$$*))/layout/final.v \
 
 check-clock-slew: $(SLEW_SESSIONS:%=$(SLEW_DIR)/%.done)
 	$(PYTHON) scripts/check_clock_slew.py --session $(foreach session,$(SLEW_SESSIONS),$(session)=$(SLEW_DIR)/$(session)) \
-	  --report $(CHECK_DIR)/clock_slew.rpt
+	  --margin $(MARGIN_CLOCK_SLEW) --report $(CHECK_DIR)/clock_slew.rpt
 
 # CROSSTALK
 # Sign-off times no crosstalk, so each level is timed as sign-off times it (the export's netlist,
@@ -375,9 +385,23 @@ check-ties:
 	$(PYTHON) scripts/check_ties.py --def $(QUADRANT_DEF) --lef $(TIE_LEFS) --max-fanout 8
 	$(PYTHON) scripts/check_ties.py --def $(TOP_DEF) --lef $(TIE_LEFS) --max-fanout 8
 
+# SIGN-OFF MARGINS
+# The worst setup and hold slack of every mode and corner in each level's sign-off run, against
+# the margins above. The selftest reads a report whose shift hold at the fast corner is 12 ps.
+check-signoff-margins:
+	$(PYTHON) scripts/check_signoff_margins.py --run $(SIGNOFF_QUADRANT) $(SIGNOFF_TOP) \
+	  --setup-margin $(MARGIN_SETUP) --hold-margin $(MARGIN_HOLD) --report $(CHECK_DIR)/signoff_margins.rpt
+
+check-signoff-margins-selftest:
+	@mkdir -p build/selftest
+	@! $(PYTHON) scripts/check_signoff_margins.py --run tests/margins/hold_short --setup-margin $(MARGIN_SETUP) \
+	  --hold-margin $(MARGIN_HOLD) --report build/selftest/signoff_margins.rpt > build/selftest/signoff_margins.log 2>&1
+	@grep -q "hold slack 0.012 ns in shift_fast_1p32V_m40C, under" build/selftest/signoff_margins.log
+	@echo "check-signoff-margins: fails on a hold slack of 12 ps as it must"
+
 # ALL
 OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-crosstalk check-scan-shift check-reset-x check-tm2 check-channels \
-             check-quadrant-sources check-ties
+             check-quadrant-sources check-ties check-signoff-margins
 
 own-checks:
 	@status=0; failed=""; \
@@ -400,4 +424,4 @@ own-checks-eco1-133 own-checks-eco1-150: own-checks-eco1-%:
 	  CHECK_DIR=build/checks_eco1$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
 	  SIGNOFF_TOP=build/signoff/ccr_top_eco1$(GRADE_SUFFIX_$*) TOP_BUILD=build/eco1/ccr_top TOP_DESIGN=designs/ccr_top_eco1.json
 
-.PHONY: own-checks own-checks-133 own-checks-150 own-checks-eco1-133 own-checks-eco1-150 $(OWN_CHECKS) FORCE
+.PHONY: check-signoff-margins check-signoff-margins-selftest own-checks own-checks-133 own-checks-150 own-checks-eco1-133 own-checks-eco1-150 $(OWN_CHECKS) FORCE

@@ -86,7 +86,7 @@ def read_unannotated(path):
     return names
 
 
-def judge(name, prefix):
+def judge(name, prefix, margin=0.0):
     """One mode and corner of one level: (summary row, faults)."""
     clock_limits = read_clock_limits(prefix + ".sdc")
     tree = read_tree(prefix + ".tree")
@@ -123,8 +123,9 @@ def judge(name, prefix):
     measured = [(pin, clock) + limits[pin] for _, pin, clock in tree if pin in limits]
     if not measured:
         return [name, "0", "-", "-", "-", "-"], faults + [f"{name}: no clock tree pin measured"]
-    over = sorted((row for row in measured if row[4] or row[3] > row[2]), key=lambda row: row[2] - row[3])
-    faults += [f"{name}: {pin} ({clock}) slew {slew:.4f} ns over {limit:.4f} ns"
+    over = sorted((row for row in measured if row[4] or row[3] > row[2] - margin), key=lambda row: row[2] - row[3])
+    inside = f" less {margin:g} ns" if margin else ""
+    faults += [f"{name}: {pin} ({clock}) slew {slew:.4f} ns over {limit:.4f} ns{inside}"
                for pin, clock, limit, slew, _ in over[:LISTED]]
     if len(over) > LISTED:
         faults.append(f"{name}: {len(over) - LISTED} more pins over their limit")
@@ -145,6 +146,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--session", nargs="+", required=True,
                         help="LEVEL/MODE/CORNER=PREFIX of each slew session's results")
+    parser.add_argument("--margin", type=float, default=0.0, help="ns that every slew keeps inside its limit")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -154,7 +156,7 @@ def main():
         name, _, prefix = entry.partition("=")
         if not prefix:
             fail(f"session {entry} is not NAME=PREFIX")
-        row, found = judge(name, prefix)
+        row, found = judge(name, prefix, args.margin)
         rows.append(row)
         faults += found
 
@@ -164,7 +166,8 @@ def main():
     print("\n".join(lines))
     if faults:
         fail(f"{len(faults)} faults in {len(rows)} sessions")
-    print(f"check_clock_slew.py: every clock tree pin within its clock-path limit in all {len(rows)} sessions")
+    kept = f", {args.margin:g} ns inside" if args.margin else ""
+    print(f"check_clock_slew.py: every clock tree pin within its clock-path limit{kept} in all {len(rows)} sessions")
 
 
 if __name__ == "__main__":

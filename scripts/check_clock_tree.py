@@ -81,12 +81,14 @@ def main():
     parser.add_argument("--tree", required=True, help="clock tree walk of the session that the limits apply to")
     parser.add_argument("--insertion", nargs="*", default=[], help="CLOCK=NS, latest arrival at any sink")
     parser.add_argument("--skew", nargs="*", default=[], help="CLOCK=NS, with common-path credit")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="ns that insertion and skew keep inside each limit")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     pins = read_tree(args.tree)
-    insertion_limits = limits(args.insertion, "--insertion")
-    skew_limits = limits(args.skew, "--skew")
+    insertion_limits = {clock: limit - args.margin for clock, limit in limits(args.insertion, "--insertion").items()}
+    skew_limits = {clock: limit - args.margin for clock, limit in limits(args.skew, "--skew").items()}
     roots = {pins[pin][2]: pin for pin in pins if pins[pin][0] == "root"}
     faults = []
     lines = []
@@ -118,9 +120,9 @@ def main():
             skew = 0.0
             lines.append("  skew 0.000 ns, a single sink")
         if clock in insertion_limits and insertion > insertion_limits[clock]:
-            faults.append(f"{clock}: insertion {insertion:.3f} ns over {insertion_limits[clock]:g} ns at {latest}")
+            faults.append(f"{clock}: insertion {insertion:.3f} ns over {insertion_limits[clock]:.3g} ns at {latest}")
         if clock in skew_limits and skew > skew_limits[clock]:
-            faults.append(f"{clock}: skew {skew:.3f} ns over {skew_limits[clock]:g} ns "
+            faults.append(f"{clock}: skew {skew:.3f} ns over {skew_limits[clock]:.3g} ns "
                           f"({late_sink} against {early_sink})")
 
     with open(args.report, "w") as report:
@@ -130,7 +132,8 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         sys.exit(f"check_clock_tree.py: {len(faults)} faults")
-    print("check_clock_tree.py: insertion and skew within the limits")
+    kept = f", {args.margin:g} ns inside each" if args.margin else ""
+    print(f"check_clock_tree.py: insertion and skew within the limits{kept}")
 
 
 if __name__ == "__main__":

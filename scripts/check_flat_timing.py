@@ -64,9 +64,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slack", nargs="+", required=True, help="one result file for each mode and corner")
     parser.add_argument("--core-period", type=float, required=True, help="clk_core's period in func mode, in ns")
+    parser.add_argument("--setup-margin", type=float, default=0.0, help="ns that setup slack keeps above zero")
+    parser.add_argument("--hold-margin", type=float, default=0.0, help="ns that hold slack keeps above zero")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
+    floors = {"setup": args.setup_margin, "hold": args.hold_margin, "recovery": 0.0, "removal": 0.0}
     faults = []
     lines = []
     for path in args.slack:
@@ -94,10 +97,12 @@ def main():
                 if (group, kind) not in slacks:
                     faults.append(f"{mode} {corner}: no {kind} path found in {group}")
         for (group, kind), (slack, start, end) in sorted(slacks.items()):
-            state = "ok" if slack >= 0 else "FAIL"
+            floor = floors[kind]
+            state = "ok" if slack >= floor else "FAIL"
             lines.append(f"{mode:5} {corner:4} {group:20} {kind:8} {slack:9.3f}  {state:4}  {start} -> {end}")
-            if slack < 0:
-                faults.append(f"{mode} {corner}: {kind} slack {slack:.3f} ns in {group}, {start} -> {end}")
+            if slack < floor:
+                faults.append(f"{mode} {corner}: {kind} slack {slack:.3f} ns under {floor:g} ns in {group}, "
+                              f"{start} -> {end}")
 
     with open(args.report, "w") as report:
         report.write("\n".join(lines + [f"FAIL {fault}" for fault in faults]) + "\n")
@@ -106,7 +111,11 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         sys.exit(f"check_flat_timing.py: {len(faults)} faults")
-    print("check_flat_timing.py: no negative slack across the hierarchy")
+    if args.setup_margin or args.hold_margin:
+        print(f"check_flat_timing.py: setup at least {args.setup_margin:g} ns and hold at least "
+              f"{args.hold_margin:g} ns across the hierarchy, no negative recovery or removal slack")
+    else:
+        print("check_flat_timing.py: no negative slack across the hierarchy")
 
 
 if __name__ == "__main__":

@@ -91,8 +91,9 @@ export ROUTE_ADJUST_METAL3 = 0.2
 # close to the front end's launch at 5.1 ns, because every nanosecond below it comes off the
 # event inputs' 3.8 ns. The 0.5 ns left covers the spread of the leaves and the derates under
 # the cap of 5.1 ns, which an aim of 4.7 ns missed by 3 ps on the sign-off extraction. clk_rd is
-# delayed so that its latest register stays under the readout neighbour's 2.7 ns on the
-# sign-off extraction, which reads about 0.15 ns over the flow's mean at this aim.
+# delayed to a mean of 2.33 ns, so that its latest register stays 50 ps under the readout
+# neighbour's 2.7 ns (the margin for a later metal-only change). The sign-off extraction read
+# the latest register 0.30 ns over the flow's mean at the former aim of 2.40 ns (2.698 ns).
 export BUS_CLOCK_PORT = hclk
 export READ_CLOCK_PORT = clk_rd
 export CLOCK_ROOT_CELL = sg13g2_buf_16
@@ -101,7 +102,7 @@ export CLOCK_DELAY_CELL = sg13g2_buf_2
 export CLOCK_TRUNK_SEGMENT = 600
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export CLOCK_LEAF_LATENCY = 4.6
-export READ_CLOCK_LATENCY = 2.40
+export READ_CLOCK_LATENCY = 2.33
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.1
 export CTS_MAX_SLEW = 0.1

@@ -74,7 +74,9 @@
       "+test=stream",
       "+test=ahb",
       "+test=control",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=restart_irq",
+      "+test=restart_resets +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,7 +74,9 @@
       "+period_ns=7.5 +test=stream",
       "+period_ns=7.5 +test=ahb",
       "+period_ns=7.5 +test=control",
-      "+period_ns=7.5 +test=sweep"
+      "+period_ns=7.5 +test=sweep",
+      "+period_ns=7.5 +test=restart_irq",
+      "+period_ns=7.5 +test=restart_resets +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

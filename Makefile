@@ -13,7 +13,6 @@ include tools/sim.mk
 include signoff.mk
 include tests/rtl_checks.mk
 include handoff.mk
-include eco/restart_done/eco.mk
 
 .PHONY: all cases bench grade-designs check-grade-designs quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff \
         signoff-top-extra-drc doc-images record clean
@@ -32,23 +31,13 @@ bench:
 grade_design = $(PYTHON) -B scripts/grade_design.py --design $(2) --limits signoff/$(1)_150.limits.toml \
                  --clock $(3) --output designs/$(1)_150.json $(4)
 
-# The ECO top's design file names the patched copy of the sources and the bench's new runs.
-eco_design = $(PYTHON) -B scripts/eco_design.py --design design.json --source build/eco/restart_done \
-               --plusargs eco/restart_done/plusargs.txt --output designs/ccr_top_eco1.json $(1)
-
 grade-designs:
 	$(call grade_design,ccr_top,design.json,clk_core)
 	$(call grade_design,ccr_quadrant,designs/ccr_quadrant.json,gclk)
-	$(call eco_design)
-	$(PYTHON) -B scripts/grade_design.py --design designs/ccr_top_eco1.json --limits signoff/ccr_top_150.limits.toml \
-	  --clock clk_core --output designs/ccr_top_eco1_150.json
 
 check-grade-designs:
 	$(call grade_design,ccr_top,design.json,clk_core,--check)
 	$(call grade_design,ccr_quadrant,designs/ccr_quadrant.json,gclk,--check)
-	$(call eco_design,--check)
-	$(PYTHON) -B scripts/grade_design.py --design designs/ccr_top_eco1.json --limits signoff/ccr_top_150.limits.toml \
-	  --clock clk_core --output designs/ccr_top_eco1_150.json --check
 
 # LAYOUT
 quadrant:
@@ -82,8 +71,7 @@ doc-images:
 SIGNOFF_FLAGS ?= -j 12
 SIGNOFF_QUADRANT_RUNS = ccr_quadrant ccr_quadrant_150
 SIGNOFF_TOP_RUNS = ccr_top ccr_top_150
-SIGNOFF_ECO1_RUNS = ccr_top_eco1 ccr_top_eco1_150
-SIGNOFF_RUNS = $(SIGNOFF_QUADRANT_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_ECO1_RUNS)
+SIGNOFF_RUNS = $(SIGNOFF_QUADRANT_RUNS) $(SIGNOFF_TOP_RUNS)
 
 signoff-run-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
@@ -96,18 +84,16 @@ signoff-quadrant: quadrant
 signoff-top: top signoff-quadrant
 	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%)
 
-# In make signoff the released design is built and compared with release 1.2, and the ECO of
-# release 1.3 is made on its top. The two quadrant runs then go side by side on half the threads
-# each, the released and the ECO top one at a time, and the own checks of both tops at both
-# grades two at a time.
+# In make signoff the two quadrant runs go side by side on half the threads each, then the two
+# tops one at a time, then the own checks of both grades side by side.
 SIGNOFF_PAIR_FLAGS ?= -j 6
 
-signoff: top eco1
+signoff: top
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 -k $(SIGNOFF_QUADRANT_RUNS:%=signoff-run-%) SIGNOFF_FLAGS="$(SIGNOFF_PAIR_FLAGS)" \
 	  || status=1; \
-	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%) $(SIGNOFF_ECO1_RUNS:%=signoff-run-%) || status=1; \
-	$(MAKE) --no-print-directory -j2 -k $(GRADES:%=own-checks-%) $(GRADES:%=own-checks-eco1-%) || status=1; \
+	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%) || status=1; \
+	$(MAKE) --no-print-directory -j2 -k $(GRADES:%=own-checks-%) || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules on the top's GDS, which sign-off leaves out above 10,000 cells.

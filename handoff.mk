@@ -14,9 +14,8 @@ HANDOFF_PVT_fast = fast_1p32V_m40C
 HANDOFF_SRAM_PVT_slow = slow_1p08V_125C
 HANDOFF_SRAM_PVT_typ = typ_1p20V_25C
 HANDOFF_SRAM_PVT_fast = fast_1p32V_m55C
-HANDOFF_TOP_RUN ?= ccr_top
 HANDOFF_SIGNOFF = $(foreach grade,$(GRADES),build/signoff/ccr_quadrant$(GRADE_SUFFIX_$(grade))/report.json \
-                    build/signoff/$(HANDOFF_TOP_RUN)$(GRADE_SUFFIX_$(grade))/report.json)
+                    build/signoff/ccr_top$(GRADE_SUFFIX_$(grade))/report.json)
 
 # CONSTRAINTS OF EACH GRADE
 # Each mode's SDC with clk_core's period written in, so that it reads the same without
@@ -162,19 +161,6 @@ handoff-ccr_quadrant: $(call handoff_sdc_files,ccr_quadrant)
 handoff-ccr_top: $(TOP_VIEW_DIR)/ccr_top.lef $(VIEW_TIMING_REPORT) $(call handoff_sdc_files,ccr_top)
 	$(call handoff_level,ccr_top)
 
-handoff: handoff-ccr_quadrant handoff-ccr_top handoff-eco1
+handoff: handoff-ccr_quadrant handoff-ccr_top
 
 .PHONY: handoff-ccr_quadrant handoff-ccr_top
-
-# RELEASE 1.3
-# The ECO top's views, beside release 1.2's quadrant, in a folder of their own. The top's LEF
-# must equal release 1.2's, since the change keeps every pin and the outline.
-ECO1_HANDOFF_DIR = build/handoff_eco1
-ECO1_HANDOFF = HANDOFF_DIR=$(ECO1_HANDOFF_DIR) HANDOFF_TOP_RUN=ccr_top_eco1 TOP_BUILD=build/eco1/ccr_top \
-               SIGNOFF_TOP=build/signoff/ccr_top_eco1
-
-handoff-eco1:
-	$(MAKE) --no-print-directory handoff-ccr_quadrant handoff-ccr_top $(ECO1_HANDOFF)
-	$(PYTHON) -B scripts/check_rebuild.py --sums eco/restart_done/release_1_2_top_lef.sha256
-
-.PHONY: handoff-eco1

@@ -24,9 +24,8 @@ QUADRANT_VIEWS ?= build/ccr_quadrant/views
 SIGNOFF_QUADRANT ?= build/signoff/ccr_quadrant
 SIGNOFF_TOP ?= build/signoff/ccr_top
 CORE_PERIOD ?= 7.5
-# The top's build folder and design file: the ECO top's checks name their own.
+# Another build of the top can be checked by naming its folder.
 TOP_BUILD ?= build/ccr_top
-TOP_DESIGN ?= design.json
 
 # A session is made again when the period differs from that of its last run
 $(CHECK_DIR)/core_period: FORCE
@@ -316,10 +315,10 @@ check-scan-shift: $(SHIFT_DIR)/files.f $(SHIFT_DIR)/chains.hex
 # tree, so it takes the cells from Liberty as the scan check does.
 XCHECK_DIR = $(CHECK_DIR)/xcheck
 XCHECK_ARGS ?=
-XCHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
+XCHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_CELLS = $(CHECK_SRAM_MODELS) -v $(CHECK_CELLS_DIR)/verilog/sg13g2_udp.v -v $(CHECK_CELLS_DIR)/verilog/sg13g2_stdcell.v
 
-$(XCHECK_DIR)/rtl.f: $(TOP_DESIGN) tests/ccr_xcheck_tb.sv
+$(XCHECK_DIR)/rtl.f: design.json tests/ccr_xcheck_tb.sv
 	@mkdir -p $(@D)
 	@printf '%s\n' +define+FUNCTIONAL $(XCHECK_CELLS) $(XCHECK_RTL) tests/ccr_xcheck_tb.sv > $@
 
@@ -394,10 +393,4 @@ own-checks-133 own-checks-150: own-checks-%:
 	  CHECK_DIR=build/checks$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
 	  SIGNOFF_TOP=build/signoff/ccr_top$(GRADE_SUFFIX_$*)
 
-# and on the ECO top, with release 1.2's quadrant
-own-checks-eco1-133 own-checks-eco1-150: own-checks-eco1-%:
-	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final CORE_PERIOD=$(GRADE_PERIOD_$*) \
-	  CHECK_DIR=build/checks_eco1$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
-	  SIGNOFF_TOP=build/signoff/ccr_top_eco1$(GRADE_SUFFIX_$*) TOP_BUILD=build/eco1/ccr_top TOP_DESIGN=designs/ccr_top_eco1.json
-
-.PHONY: own-checks own-checks-133 own-checks-150 own-checks-eco1-133 own-checks-eco1-150 $(OWN_CHECKS) FORCE
+.PHONY: own-checks own-checks-133 own-checks-150 $(OWN_CHECKS) FORCE

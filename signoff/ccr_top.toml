@@ -22,7 +22,7 @@ gds = "build/ccr_quadrant/final/ccr_quadrant.gds"
 lib = { slow = "build/ccr_quadrant/views/ccr_quadrant_slow.lib", typical = "build/ccr_quadrant/views/ccr_quadrant_typ.lib", fast = "build/ccr_quadrant/views/ccr_quadrant_fast.lib" }
 report = "build/signoff/ccr_quadrant/report.json"
 
-# The released top
+# FILES
 [files]
 synth = "build/ccr_top/synth/ccr_top.v"
 def = "build/ccr_top/final/ccr_top.def"

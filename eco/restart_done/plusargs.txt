@@ -1,2 +1,0 @@
-+test=restart_irq
-+test=restart_resets +verilator+rand+reset+2

@@ -398,20 +398,16 @@ with one new one. Top mutant 0 is now set aside by the sign-off command.
   between reads is never seen. A forced bit on the data path itself, with the read enable
   kept, failed every run of the testbench when it was made by hand (x5).
 
-Release 1.3 patched testbench
------------------------------
+Restart-done runs
+-----------------
 
-Release 1.3 adds RESTART_DONE (IRQ_STATUS[2], IRQ_ENABLE[2]) as a patch set, so the testbench
-above stays as released and the patch in eco/restart_done adds to it (tb.patch, with the model
-and generator in model.patch and the cases in cases.patch). The ECO top's design file
-(designs/ccr_top_eco1.json) runs the nine released runs and two new ones on the patched RTL,
-each with ``+cases`` naming the patched copy's cases, because the bench runs from the project's
-root. No released expected file changes. scripts/eco_design.py writes that design file from
-design.json and eco/restart_done/plusargs.txt (make grade-designs), and make
-check-grade-designs, which CI runs, was seen to fail when a run was added to the list of new
-runs without writing the file again. The patched model has a class of its own for
-IRQ_STATUS, IRQ_ENABLE and irq, one call per hclk cycle, whose four new self-tests follow the
-rows of the interface notes' table (Restart done), and the generator plays each new schedule
+RESTART_DONE (IRQ_STATUS[2], IRQ_ENABLE[2]) came in release 1.3 with two runs of its own,
++test=restart_irq and +test=restart_resets. Release 1.3 kept them in a patch that make applied
+to a copy of the testbench. Since then the RTL, model, testbench and cases hold the change, and
+the two runs stand in design.json with the nine above, reading their cases from tests/cases
+like the rest. No expected file of the nine changed. The model has a class of its own for
+IRQ_STATUS, IRQ_ENABLE and irq, one call per hclk cycle, whose four self-tests follow the rows
+of the interface notes' table (Restart done), and the generator plays each new schedule
 through it.
 
 A set bit can only be judged against the snapshot that set it, so the new runs read
@@ -448,16 +444,16 @@ quadrant back in RUN, and wrong when clear 24 hclk cycles after STATUS showed on
        each reset ends gets the released outcome: ERROR in exactly two cycles after por_n alone,
        wait states and then OKAY after hresetn.
 
-Both new runs fail on the released RTL, at step 20 with ``read 0x020 gave 0x00000000,
-expected 0x00000004``, and the nine released runs pass on the patched RTL with the patched
-bench. Twenty-three mutants of the new logic made by hand (the previous RUN flags' enable,
+Both runs fail on release 1.2's RTL, at step 20 with ``read 0x020 gave 0x00000000,
+expected 0x00000004``, and the nine earlier runs pass on the RTL and testbench with
+RESTART_DONE. Twenty-three mutants of the new logic made by hand (the previous RUN flags' enable,
 reset and reset value, the set without them, inverted or for one quadrant, RUN decoded
 wrongly, the clear of bit 2 lost or taken from bit 1, the clear winning over the set, bit 2 of
 IRQ_ENABLE not written or not read, irq ignoring bit 2 or unmasked) were each caught. The
 check of the two-cycle ERROR after por_n alone also catches control mutant 91 of the released
 draw (hpor_rst_n stuck at 1 in the ERROR path), which the released bench let through.
 
-Not covered: the patched bench does not run on netlists outside the sign-off command's
+Not covered: the two runs do not run on netlists outside the sign-off command's
 gatesim item, two quadrants returning in one snapshot cannot be told apart from the pins, the
 exact snapshot that sets the bit is only bounded (24 hclk cycles), and the first access when
 both resets end together is left out, since which of them ends last is not defined there.
@@ -474,3 +470,11 @@ RTL (seeds 2 and 3) caught every mutant of the new logic that they drew. With se
 general draw caught 24 of 30, under the bar of 85%, where the released RTL with the released
 bench catches 25 of 30 of the same draw. The difference is mutant 0, which the sign-off command
 set aside there without a proof, and the draw is not the one that sign-off uses.
+
+With the change folded into the sources, the sign-off command's bench, coverage and mutants
+items on ccr_top (``--only lock,design,bench,coverage,mutants`` at commit 83b298c) passed all 11
+runs and covered 833 of 833 lines and 295 of 295 branches. The default draw caught 26 of 30
+general mutants (one proved equivalent) and 20 of 20 control mutants (one set aside), with the
+same two mutants in the interrupt logic caught and the same four survivors as in r14. make
+rtl-checks passed all 11 runs in Verilator on the same sources. The four-state simulator's
+runs (make sim) were not made on them.

@@ -111,20 +111,13 @@ One layout is signed off at the specification's 133 MHz and at the 150 MHz grade
      - 6.667
      - build/signoff/ccr_quadrant_150, build/signoff/ccr_top_150
      - build/checks_150
-   * - own-checks-eco1-133
-     - 7.5
-     - build/signoff/ccr_quadrant, build/signoff/ccr_top_eco1
-     - build/checks_eco1
-   * - own-checks-eco1-150
-     - 6.667
-     - build/signoff/ccr_quadrant_150, build/signoff/ccr_top_eco1_150
-     - build/checks_eco1_150
 
 Each runs ``make own-checks CHECK_LAYOUT=final`` with ``CORE_PERIOD``, ``CHECK_DIR``,
-``SIGNOFF_QUADRANT`` and ``SIGNOFF_TOP`` set as above. The checks of release 1.3's ECO top also
-set ``TOP_BUILD`` to build/eco1/ccr_top, where the ECO stage writes the top's database, DEF,
-GDS and netlists, and ``TOP_DESIGN`` to its design file, whose patched RTL the reset check
-simulates. ``CORE_PERIOD`` is 7.5 when it is not
+``SIGNOFF_QUADRANT`` and ``SIGNOFF_TOP`` set as above. ``TOP_BUILD`` names the top's build
+folder (build/ccr_top unless set). Release 1.3 ran the same checks on its ECO top too
+(own-checks-eco1-133 and own-checks-eco1-150), on the sign-off runs ccr_top_eco1 and
+ccr_top_eco1_150, with ``TOP_BUILD`` set to the ECO stage's folder and the reset check on the
+patched RTL. ``CORE_PERIOD`` is 7.5 when it is not
 given. The SDC files read the period from the Tcl variable CORE_PERIOD, as the sign-off modes
 set it. The flat sessions get it through ``FLAT_CORE_PERIOD`` and the clock slew sessions
 through ``SLEW_VARS``, which set it in Tcl before the SDC is read. The Tcl variable wins over
@@ -378,15 +371,16 @@ too short to judge and fails.
 Release 1.2 rebuilt
 -------------------
 
-Release 1.3 is an ECO on release 1.2's routed top, which make rebuilds from the locked RTL and
-the unchanged scripts. ``make check-release-1-2`` compares the rebuild with the SHA-256 sums of
-release 1.2 in eco/restart_done/release_1_2.sha256: the GDS, DEF and flow netlist of both
-levels and the quadrant's LEF and Liberty views. scripts/check_rebuild.py also reads the date
-records (BGNLIB, BGNSTR) of both GDS files and says whether they are zero. A GDS that differs
-only in them is hashed again with its dates zeroed and passes if that equals the release's,
-which holds dates of zero. Every other difference, a missing file or a line that it cannot
-read fails. The ECO stage waits for it. After make handoff, the same script holds the ECO
-top's LEF to release 1.2's (eco/restart_done/release_1_2_top_lef.sha256).
+Release 1.3 was an ECO on release 1.2's routed top, which its make rebuilt from the locked RTL
+and the unchanged scripts. Before the ECO stage, release 1.3 ran ``make check-release-1-2``,
+which compared the rebuild with the SHA-256 sums of release 1.2: the GDS, DEF and flow netlist of
+both levels and the quadrant's LEF and Liberty views. Its script also read the date records
+(BGNLIB, BGNSTR) of both GDS files and said whether they were zero. A GDS that differed only
+in them was hashed again with its dates zeroed and passed if that equalled the release's, which
+holds dates of zero. Every other difference, a missing file or a line that it could not read
+failed. After make handoff, the same script held the ECO top's LEF to release 1.2's. The check
+and its sums left main with the rest of the ECO once RESTART_DONE was folded into the sources,
+and they stand at commit 6e24245 (release notes, Rebuilding release 1.3).
 
 Cell accounting
 ---------------
@@ -519,9 +513,9 @@ check_flat_timing.py failed with ``--core-period 7.5`` on the flat sessions of r
 ``CHECK_DIR``, ``make check-flat-timing CORE_PERIOD=7.5`` ran all four flat sessions again,
 while check-clock-tree and check-clock-slew at 6.667 ns ran no session.
 
-check_rebuild.py was seen failing on a copy of release run r13's top GDS with one byte near
-its end changed, and passing a copy with a year written into its first BGNLIB record as equal
-once its dates are zeroed. The two copies were made by hand in a scratch folder and are not
+Release 1.3's rebuild check was seen failing on a copy of release run r13's top GDS with one
+byte near its end changed, and passing a copy with a year written into its first BGNLIB record
+as equal once its dates are zeroed. The two copies were made by hand in a scratch folder and are not
 kept, because each is 60 MB.
 
 check-ties was seen failing on two copies of the quadrant's final DEF of trial a11, made by

@@ -26,7 +26,7 @@ What changed
   rebuilt 1.2 top and the ECO's own goals. Each top configuration now names its own files and
   power workload. make signoff runs six configurations and the own checks of both tops at both
   periods, and make handoff adds the ECO top's views in build/handoff_eco1.
-* Testbench: two new runs on the patched RTL (testbench notes, Release 1.3 patched testbench).
+* Testbench: two new runs on the patched RTL (testbench notes, Restart-done runs).
   The reset check of the own checks also reads IRQ_STATUS and IRQ_ENABLE after each reset.
 * CI applies the patch set and runs lock, design and the patched bench of ccr_top_eco1.
 
@@ -66,6 +66,26 @@ workspace's run e7 made. The lock item is not applicable in a checkout outside t
 workspace, which holds the locked files. The kit's extra DRC rules were not run on the ECO
 top. Excerpts of the six reports are in the run record Release 1.3 sign-off, the change list
 and the figures before and after in the run record Release 1.3 ECO.
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+After release 1.3 the change was folded into the RTL, model, testbench and cases on main, and
+the patch set, the ECO stage, the rebuild check of release 1.2 and the ECO top's
+configurations were taken out. Release 1.3 is therefore rebuilt from a checkout of tag v1.3
+(commit 6e24245) with make signoff and make handoff, as its README gives them:
+
+.. code-block:: text
+
+   git checkout v1.3
+   make signoff
+   make handoff
+
+The lock item of that sign-off must be judged against the lock of its time, which held release
+1.2's RTL, testbench and cases, because release 1.3 left them unchanged. Today's lock holds
+release 1.3's RTL, testbench and cases, so it does not match the sources of that checkout.
+Outside the project's workspace the item is not applicable, as in release run r14. The rebuild
+has not been repeated since r14.
 
 Release 1.2
 -----------

@@ -62,8 +62,8 @@ ci: model bench rtl-checks ci-quadrant early-top
 # PICTURES
 # The flow leaves its pictures under build/; this copies the final layouts' into doc/img.
 doc-images:
-	$(FLOW) doc-image-final
-	$(TOP_FLOW) doc-image-final
+	$(FLOW) doc-image-final doc-image-spares
+	$(TOP_FLOW) doc-image-final doc-image-spares
 
 # SIGN-OFF
 # A sign-off run writes nothing outside build/, so the checkout stays clean for the hand-off.

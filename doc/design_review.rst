@@ -420,3 +420,81 @@ plan was changed on each finding below.
        and is part of the acceptance.
      - check-crosstalk on the ECO top (make own-checks-eco1-133 and own-checks-eco1-150) in
        the release run
+
+Seventh review
+--------------
+
+The seventh review read the requirements, the plan's section on release 1.4 (a base with spare
+cells), sign-off's notes on spares and metal-only changes, the flow's stage and check scripts,
+and a fresh build of release 1.3's layout. It found sound the utilization with the spares
+(about 53.3% routed against 54%), sign-off's structure, equivalence, constraint and crossing
+checks with tied and unobserved spares, the tie rules, room for clusters in the top's north
+band, fanout room on the parent clock nets, and clk_rd's insertion pulled 50 ps inside against
+its slack. The plan was changed on each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-17
+     - Spares inserted where the first plan put them break the flow's own stages. Before the
+       scan stitch, the stitch chains every sdfrbpq, spares included. After it, the unclocked-pin
+       gate reads 54 unclocked register pins a quadrant and fails, the next tie sharing moves
+       every tie load and stops on a dont_touch spare, the supply connection skips dont_touch
+       cells and leaves 648 supply pins open, repair splits a free cluster tie into one tie a
+       load, and the top's global route stage clears dont_touch on every cell.
+     - serious
+     - The spares go in after the tie sharing and before port buffering and repair. Supplies are
+       connected before dont_touch is set, cluster ties and tie nets are dont_touch, the top's
+       global route stage sets it again after its antenna repair, the scan swap and stitch skip
+       every spare_ instance, and the unclocked-pin gate runs again after the spares and
+       exempts exactly the clock pins of the spare flops whose inputs are all on spare tie nets.
+     - the quadrant flow in CI through placement, with the gate; the full flow of both levels
+       and the spare check on both final layouts in the release run
+   * - RV-18
+     - The own scan-shift check fails on every spare flop. It counts every sdf instance and fails
+       if any is on no chain, so the spares give "276 scan flops are on no chain".
+     - serious
+     - The chain tracing exempts exactly the spare_ flops whose clock and scan pins are on tie
+       nets, lists them, and still fails on any other unchained flop.
+     - check-scan-shift in the release run; its selftest, which fails on an untied spare flop
+   * - RV-19
+     - The 200 um reach cannot hold where the registers are. In the quadrant, 44 registers
+       (u_dump.dmp_data, cfg_win_q and others) sit in the nine south rows under the 156 south
+       pins, about 187 um from the nearest site beyond the pin field and about 310 um by the
+       route through the SRAM row's middle gap, which overflowed in release 1.3. At the top, the
+       estimator, controller and bus registers lie in the one overflow region, so a cluster
+       beside each and a cluster off the congestion contradict.
+     - moderate
+     - Reach is measured as a route would run around the macros, per region of a spare map
+       (plan, Spare map). Gate-only clusters go into the south rows where the pins are sparse,
+       and the top's clusters for the congested region sit at its south edge.
+     - the spare check on both final layouts, against each region's figure in the map
+   * - RV-20
+     - A spare flop hung on an existing leaf breaks the clock slew limit at the planned reach.
+       474 of 517 quadrant leaves are inv_2 with 6 or 7 loads. A flop 200 um away adds about
+       63 fF at the slow corner, which takes the far pin to about 0.23 ns against the clock-path
+       limit of 0.22 ns, and 26 leaves already drive eight loads.
+     - moderate
+     - Beyond about 100 um, or where the leaves are full, a metal-only change makes a new leaf
+       from the cluster's spare clock driver fed from a parent net with a free load. The base
+       keeps such a net within reach of every cluster and clock-path slew 20 ps inside its limit.
+     - the own clock slew check with its 20 ps margin in the release run; the spare check's
+       nearest parent net with room for each cluster
+   * - RV-21
+     - "At least as in release 1.3" is no target the flow aims at. The quadrant's last repair
+       stops at margins of 0.05 ns setup and 0.02 ns hold, and layout changes of this size moved
+       the quadrant's 150 MHz slack between +0.023 and +0.149 ns in release 1.2. A quadrant
+       landing at +0.06 and +0.022 ns meets every limit and fails the plan.
+     - moderate
+     - The margins are figures: setup at least +0.05 ns and hold at least +0.02 ns at both
+       grades, every level and flat, crosstalk-judged slack at least 0, clock insertion and skew
+       50 ps inside, clock-path slew 20 ps inside. The flow's own margins and the own checks'
+       criteria are set to them.
+     - check-signoff-margins, check-flat-timing, check-clock-tree, check-clock-slew and
+       check-crosstalk at both grades in the release run; the README's 1.4 table

@@ -106,7 +106,7 @@ $(RESULT)/equiv/pass: $(STAMPS)/equiv.hash
 	@touch $@
 
 # CONTINUOUS INTEGRATION
-ci-flow: gplace equiv check-floorplan ci-early
+ci-flow: gplace equiv check-floorplan ci-early place
 
 ci-early: $(GPLACE_DB)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULT)/gplace/$(DESIGN_NAME).def

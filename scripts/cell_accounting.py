@@ -18,6 +18,7 @@ GROUPS = [
     ("remap", "rebuilt logic, setup"),
     ("antenna", "antenna diodes"),
     ("tie", "tie cells"),
+    ("spare", "spare cells, their ties included"),
     ("other", "other"),
 ]
 PHYSICAL = [("fill", "fill"), ("decap", "decap"), ("tap", "tap")]
@@ -206,9 +207,11 @@ def repair_split(placed_path, final_path, instances):
     return steps, least, beyond, placed_loads
 
 
-# Antenna and tie cells go by their master, whichever step made them. Every other instance
-# falls in the first group that claims it.
+# Spare cells go by their name, and antenna and tie cells by their master, whichever step made
+# them. Every other instance falls in the first group that claims it.
 def group_of(name, master, synth, on_clock):
+    if name.startswith("spare_"):
+        return "spare"
     if ANTENNA.match(master):
         return "antenna"
     if TIE.match(master):

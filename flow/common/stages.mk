@@ -73,7 +73,7 @@ endef
 # ECO_INPUTS and GDS_INPUTS, and runs its own checks after a session in after_pdn, after_place,
 # after_cts and after_image.
 
-.PHONY: synth floorplan scan pdn gplace place cts route eco gds image doc-image-final run-tcl FORCE
+.PHONY: synth floorplan scan pdn gplace place cts route eco gds image doc-image-final doc-image-spares run-tcl FORCE
 FORCE:
 
 # SYNTHESIS
@@ -244,6 +244,22 @@ doc-image-final: $(FINAL_IMAGE)
 	@mkdir -p doc/img
 	convert $< -resize 640x -colors 16 -strip -define png:exclude-chunks=date,time \
 	  PNG8:doc/img/$(DESIGN_NAME).png
+
+# SPARE CLUSTERS
+# The final layout's macros and spare cells alone, so that the clusters show at the die's scale
+SPARE_IMAGE = $(RESULT)/final/$(DESIGN_NAME)_spares.png
+
+$(SPARE_IMAGE): $(FINAL_GDS) flow/scripts/spare_def.py flow/common/image.tcl
+	@$(PYTHON) flow/scripts/spare_def.py --def $(RESULT)/final/$(DESIGN_NAME).def --macros $(SRAM_MACRO) ccr_quadrant \
+	  --output $(RESULT)/final/$(DESIGN_NAME)_spares.def
+	@QT_QPA_PLATFORM=offscreen STAGE_DEF=$(RESULT)/final/$(DESIGN_NAME)_spares.def IMAGE=$@ IMAGE_WIDTH=1200 \
+	  openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/common/image.tcl > $(LOGS)/spare_image.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/spare_image.log; exit 1; }
+
+doc-image-spares: $(SPARE_IMAGE)
+	@mkdir -p doc/img
+	convert $< -resize 800x -colors 16 -strip -define png:exclude-chunks=date,time \
+	  PNG8:doc/img/$(DESIGN_NAME)_spares.png
 
 # A script of your own in the flow's setting, such as: make run-tcl TCL=x.tcl STAGE_IN_DB=$(PLACE_DB)
 run-tcl:

@@ -375,9 +375,32 @@ check-ties:
 	$(PYTHON) scripts/check_ties.py --def $(QUADRANT_DEF) --lef $(TIE_LEFS) --max-fanout 8
 	$(PYTHON) scripts/check_ties.py --def $(TOP_DEF) --lef $(TIE_LEFS) --max-fanout 8
 
+# SPARE CELLS
+# The clusters of each level against its spare map: their mix, ties and open outputs, the
+# distance around the macros from every register to a spare flop, and from the clock cell of
+# every full cluster to a parent clock net with room. Both levels run even when one fails.
+SPARE_MAP_ccr_quadrant ?= flow/ccr_quadrant/spare_map.txt
+SPARE_MAP_ccr_top ?= flow/ccr_top/spare_map.txt
+
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(PYTHON) scripts/check_spares.py --def $(QUADRANT_DEF) --lef $(TIE_LEFS) --map $(SPARE_MAP_ccr_quadrant) \
+	  --clock-cell sg13g2_inv_2 --domains gclk --report $(CHECK_DIR)/spares_ccr_quadrant.rpt || status=1; \
+	$(PYTHON) scripts/check_spares.py --def $(TOP_DEF) --lef $(TIE_LEFS) --map $(SPARE_MAP_ccr_top) \
+	  --clock-cell sg13g2_inv_4 --domains clk_core hclk clk_rd --report $(CHECK_DIR)/spares_ccr_top.rpt || status=1; \
+	exit $$status
+
+# The small case of tests/spares with clusters added, once good and once for each fault
+check-spares-selftest:
+	$(PYTHON) tests/spares/selftest.py spares --out $(CHECK_DIR)/spares_selftest \
+	  --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_SRAM_DIR)/lef/$(CHECK_SRAM).lef
+
+.PHONY: check-spares-selftest
+
 # ALL
 OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-crosstalk check-scan-shift check-reset-x check-tm2 check-channels \
-             check-quadrant-sources check-ties
+             check-quadrant-sources check-ties check-spares
 
 own-checks:
 	@status=0; failed=""; \

@@ -1,0 +1,92 @@
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+SCRIPTS = os.path.join(HERE, "..", "..", "scripts")
+
+# SPARE CHECK CASES
+# Each case adds clusters to spare_case.def on spare_case_map.txt, with its faults, and names
+# the message that the check must fail with (None: the check must pass).
+SPARE_CASES = [
+    {"name": "good", "expect": None},
+    {"name": "missing_gate", "add": ["--fault", "missing-gate"],
+     "expect": r"cluster c00 lacks nor1 \(sg13g2_nor2_1\)"},
+    {"name": "foreign_tie", "add": ["--fault", "foreign-tie"],
+     "expect": r"spare_c01_nand0/A is tied by spare_c00_tie\d+ of cluster c00"},
+    {"name": "output_on_net", "add": ["--fault", "output-on-net"],
+     "expect": r"spare_c00_buf/X drives net q_reg_s5 with \d+ other pins"},
+    {"name": "far_register", "add": ["--drop-region", "north"],
+     "expect": r"region north: \d+ registers beyond its reach of 500 um, the worst reg_n4 at"},
+    {"name": "parent_far", "map": lambda text: re.sub(r"(?m)^parent_reach .*$", "parent_reach 100", text),
+     "expect": r"cluster c01: the nearest parent net of gclk is clk_root_y at [\d.]+ um, beyond 100 um"},
+    {"name": "clock_cell", "clock": "sg13g2_inv_4",
+     "expect": r"register clocks are driven most often by sg13g2_inv_2, not by the clock cell sg13g2_inv_4"},
+    {"name": "map_line", "add": ["--fault", "map-line"], "expect": r"cannot read 'cluster 1 1'"},
+    {"name": "no_map", "map": None, "expect": r"spare map \S+ is missing"},
+]
+
+def run(command):
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return result.returncode, result.stdout
+
+
+def judge(case, code, output, passed):
+    if case["expect"] is None:
+        good = code == 0 and passed in output and re.search(case.get("show", ""), output)
+        verdict = "passes" if good else "should pass"
+    else:
+        found = re.search(case["expect"], output)
+        good = code != 0 and found
+        verdict = f"fails with '{found.group(0).strip()}'" if good else f"should fail with /{case['expect']}/"
+    print(f"{case['name']:14s} {verdict}")
+    if not good:
+        print("  " + "\n  ".join(output.strip().splitlines()[-15:]))
+    return bool(good)
+
+
+def spares(args):
+    results = []
+    for case in SPARE_CASES:
+        base = os.path.join(args.out, case["name"])
+        clock = case.get("clock", "sg13g2_inv_2")
+        code, output = run([sys.executable, os.path.join(HERE, "add_spares.py"), "--def", os.path.join(HERE, "spare_case.def"),
+                            "--lef", *args.lef, "--map", os.path.join(HERE, "spare_case_map.txt"), "--clock-cell", clock,
+                            "--out-def", base + ".def", "--out-map", base + "_map.txt", *case.get("add", [])])
+        if code != 0:
+            print(f"{case['name']:14s} the generator failed\n{output}")
+            results.append(False)
+            continue
+        map_file = base + "_map.txt"
+        if "map" in case:
+            text = open(map_file).read()
+            os.remove(map_file)
+            if case["map"] is not None:
+                with open(map_file, "w") as out:
+                    out.write(case["map"](text))
+        code, output = run([sys.executable, os.path.join(SCRIPTS, "check_spares.py"), "--def", base + ".def",
+                            "--lef", *args.lef, "--map", map_file, "--clock-cell", clock, "--domains", "gclk",
+                            "--report", base + ".rpt"])
+        results.append(judge(case, code, output, "spare check: PASS"))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Runs the spare check on its test cases")
+    parser.add_argument("check", choices=["spares"])
+    parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    if args.check == "spares" and not args.lef:
+        sys.exit("selftest.py: the spare cases need the cell and SRAM LEFs")
+    results = spares(args)
+    print(f"{args.check} self-test: {sum(results)} of {len(results)} cases as expected")
+    if not all(results):
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

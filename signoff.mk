@@ -310,6 +310,14 @@ check-scan-shift: $(SHIFT_DIR)/files.f $(SHIFT_DIR)/chains.hex
 	  status=$$?; grep -v ", 0 wrong$$" $(SHIFT_DIR)/shift.log | tail -n 25; \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SHIFT_DIR)/shift.log)" = "SHIFT PASS" ]
 
+# Spare flops whose clock and scan pins are tied stay off the chains. The netlists of
+# tests/spares hold a quadrant module twice and a top: tied spare flops must pass, an untied
+# spare flop and a stray flop must fail.
+check-scan-exempt-selftest:
+	$(PYTHON) tests/spares/selftest.py scan --out $(CHECK_DIR)/scan_exempt_selftest
+
+.PHONY: check-scan-exempt-selftest
+
 # UNKNOWN CONTROL OUTPUTS
 # A short run from power-on reset through one frame, its dump, a quadrant restart and a bus
 # reset, on the RTL, the synthesized netlists and the layout's. The layout's netlist has a clock

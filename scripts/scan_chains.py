@@ -2,12 +2,14 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "Z", "L_HI", "L_LO", "GCLK"}
+TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
+SPARE_TIED_PINS = ("CLK", "SCD", "SCE")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=]")
 
 
@@ -217,15 +219,23 @@ def flatten(modules, top):
 def trace(modules, top, scan_in, scan_out):
     nodes, cells = flatten(modules, top)
     loads = defaultdict(list)
-    scan_flops = set()
+    drivers = defaultdict(set)
+    scan_flops = {}
     for cell, name, pins in cells:
         if SCAN_FLOP.match(cell):
-            scan_flops.add(name)
+            scan_flops[name] = pins
         for pin, bits in pins.items():
             if pin not in OUTPUT_PINS:
                 for bit in bits:
                     if not bit.startswith("1'b"):
                         loads[nodes.find(bit)].append((cell, name, pin, pins))
+            else:
+                for bit in bits:
+                    drivers[nodes.find(bit)].add(cell)
+    for port, direction in modules[top].directions.items():
+        if direction != "output":
+            for bit in port_bits(modules[top], port):
+                drivers[nodes.find(bit)].add("port")
     outputs = {nodes.find(bit): index for index, bit in enumerate(reversed(port_bits(modules[top], scan_out)))}
 
     def next_elements(net, inverted):
@@ -276,7 +286,24 @@ def trace(modules, top, scan_in, scan_out):
             else:
                 fail(f"chain {index}: {name} has no output connected")
         chains.append((index, flops, parity, first, last))
-    return chains, scan_flops - visited
+
+    # UNCHAINED FLOPS
+    # A spare flop is left off the chains when its clock and scan pins sit on tie nets. A pin on
+    # a constant of the netlist or on a net with any other driver is not tied.
+    def tied(bits):
+        return len(bits) == 1 and drivers[nodes.find(bits[0])] and drivers[nodes.find(bits[0])] <= TIE_CELLS
+
+    spares, strays = [], []
+    for name in sorted(set(scan_flops) - visited):
+        if not name.rsplit("/", 1)[-1].startswith("spare_"):
+            strays.append((name, ""))
+            continue
+        untied = [pin for pin in SPARE_TIED_PINS if not tied(scan_flops[name].get(pin, []))]
+        if untied:
+            strays.append((name, f" (a spare flop, but {', '.join(untied)} not on a tie net)"))
+        else:
+            spares.append(name)
+    return chains, spares, strays
 
 
 def main():
@@ -292,7 +319,7 @@ def main():
     modules = read_netlists(args.netlist)
     if args.top not in modules:
         fail(f"no module {args.top} in {' '.join(args.netlist)}")
-    chains, unchained = trace(modules, args.top, args.scan_in, args.scan_out)
+    chains, spares, strays = trace(modules, args.top, args.scan_in, args.scan_out)
 
     # The testbench reads the length in bits 15:0 and the inversion in bit 16.
     with open(args.table, "w") as table:
@@ -301,14 +328,20 @@ def main():
     lines = [f"chain {index:2d}: {flops:5d} flops{' inverted' if inverted else ''}, {first} to {last}"
              for index, flops, inverted, first, last in chains]
     total = sum(chain[1] for chain in chains)
-    lines.append(f"{len(chains)} chains, {total} scan flops on them, {len(unchained)} scan flops on none")
-    lines += [f"not on a chain: {name}" for name in sorted(unchained)[:20]]
+    lines.append(f"{len(chains)} chains, {total} scan flops on them, {len(spares) + len(strays)} scan flops on none")
+    where = Counter(name.rsplit("/", 1)[0] if "/" in name else args.top for name in spares)
+    lines.append(f"spare flops, tied, on no chain: {len(spares)}"
+                 + (f" ({', '.join(f'{place} {count}' for place, count in sorted(where.items()))})" if spares else ""))
+    listed = [f"spare flop: {name}" for name in spares]
+    unchained = [f"not on a chain: {name}{reason}" for name, reason in strays[:20]]
     if args.report:
         with open(args.report, "w") as report:
-            report.write("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    if unchained:
-        fail(f"{len(unchained)} scan flops are on no chain")
+            report.write("\n".join(lines + listed + unchained) + "\n")
+    if len(spares) > 20:
+        listed = listed[:20] + [f"... and {len(spares) - 20} more spare flops, all in the report"]
+    print("\n".join(lines + listed + unchained))
+    if strays:
+        fail(f"{len(strays)} scan flops are on no chain")
 
 
 if __name__ == "__main__":

@@ -28,6 +28,14 @@ SPARE_CASES = [
     {"name": "no_map", "map": None, "expect": r"spare map \S+ is missing"},
 ]
 
+# SCAN EXEMPTION CASES
+SCAN_CASES = [
+    {"name": "scan_tied", "expect": None, "show": r"spare flops, tied, on no chain: 5 \(spare_scan 1, u_quad0 2, u_quad1 2\)"},
+    {"name": "scan_untied", "expect": r"not on a chain: spare_c00_flop0 \(a spare flop, but CLK not on a tie net\)"},
+    {"name": "scan_stray", "expect": r"not on a chain: u_quad0/r_loose\n"},
+]
+
+
 def run(command):
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     return result.returncode, result.stdout
@@ -73,16 +81,27 @@ def spares(args):
     return results
 
 
+def scan(args):
+    results = []
+    for case in SCAN_CASES:
+        base = os.path.join(args.out, case["name"])
+        code, output = run([sys.executable, os.path.join(SCRIPTS, "scan_chains.py"), "--netlist",
+                            os.path.join(HERE, case["name"] + ".v"), "--top", "spare_scan", "--table", base + ".hex",
+                            "--report", base + ".rpt"])
+        results.append(judge(case, code, output + "\n", "2 chains, 4 scan flops on them"))
+    return results
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Runs the spare check on its test cases")
-    parser.add_argument("check", choices=["spares"])
+    parser = argparse.ArgumentParser(description="Runs the spare check or the scan exemption on their test cases")
+    parser.add_argument("check", choices=["spares", "scan"])
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     if args.check == "spares" and not args.lef:
         sys.exit("selftest.py: the spare cases need the cell and SRAM LEFs")
-    results = spares(args)
+    results = spares(args) if args.check == "spares" else scan(args)
     print(f"{args.check} self-test: {sum(results)} of {len(results)} cases as expected")
     if not all(results):
         sys.exit(1)

@@ -386,17 +386,20 @@ check-ties:
 # SPARE CELLS
 # The clusters of each level against its spare map: their mix, ties and open outputs, the
 # distance around the macros from every register to a spare flop, and from the clock cell of
-# every full cluster to a parent clock net with room. Both levels run even when one fails.
+# every full cluster to a parent clock net with room. Both levels run even when one fails. The
+# placed layouts have no clock tree, so there the clock parts are left out and the verdict says so.
 SPARE_MAP_ccr_quadrant ?= flow/ccr_quadrant/spare_map.txt
 SPARE_MAP_ccr_top ?= flow/ccr_top/spare_map.txt
+SPARE_FLAGS = $(if $(filter placed,$(CHECK_LAYOUT)),--placed)
 
 check-spares:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	$(PYTHON) scripts/check_spares.py --def $(QUADRANT_DEF) --lef $(TIE_LEFS) --map $(SPARE_MAP_ccr_quadrant) \
-	  --clock-cell sg13g2_inv_2 --domains gclk --report $(CHECK_DIR)/spares_ccr_quadrant.rpt || status=1; \
+	  --clock-cell sg13g2_inv_2 --domains gclk $(SPARE_FLAGS) --report $(CHECK_DIR)/spares_ccr_quadrant.rpt || status=1; \
 	$(PYTHON) scripts/check_spares.py --def $(TOP_DEF) --lef $(TIE_LEFS) --map $(SPARE_MAP_ccr_top) \
-	  --clock-cell sg13g2_inv_4 --domains clk_core hclk clk_rd --report $(CHECK_DIR)/spares_ccr_top.rpt || status=1; \
+	  --clock-cell sg13g2_inv_4 --domains clk_core hclk clk_rd $(SPARE_FLAGS) --report $(CHECK_DIR)/spares_ccr_top.rpt \
+	  || status=1; \
 	exit $$status
 
 # The small case of tests/spares with clusters added, once good and once for each fault

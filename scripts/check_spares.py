@@ -520,27 +520,11 @@ class Check:
         self.report(f"registers: {len(self.flops)} (sg13g2_sdf*, sg13g2_df* and sg13g2_dl*, less {delay_cells} "
                     f"delay cells sg13g2_dlygate*)")
 
-        # CLOCK DRIVERS
         self.clock_net = {}
         for name in self.flops:
             pins = [pin for pin in REGISTER_CLOCK_PINS if (name, pin) in layout.net_of]
             if pins:
                 self.clock_net[name] = layout.net_of[(name, pins[0])]
-        drivers = collections.Counter()
-        for net in set(self.clock_net.values()):
-            for name, pin in layout.nets[net]:
-                if name == "PIN":
-                    drivers["a port"] += 1
-                elif layout.direction(name, pin) == "OUTPUT":
-                    drivers[components[name]["master"]] += 1
-        common = ", ".join(f"{master} ({count})" for master, count in drivers.most_common(3))
-        self.report(f"register clock drivers, most common first: {common or 'none'}; "
-                    f"clock cell {self.args.clock_cell}")
-        if not drivers:
-            self.faults.append("no register has a driven clock pin")
-        elif drivers.most_common(1)[0][0] != self.args.clock_cell:
-            self.faults.append(f"register clocks are driven most often by {drivers.most_common(1)[0][0]}, "
-                               f"not by the clock cell {self.args.clock_cell}")
 
     def reach(self):
         layout, components, step = self.layout, self.layout.components, self.args.raster
@@ -605,6 +589,24 @@ class Check:
             straight = min(abs(x - fx) + abs(y - fy) for fx, fy in self.spare_points.values())
             self.report(f"  {name} in {region['name']}: {distance[name]:.1f} um around the macros to {nearest[name]} "
                         f"(nearest flop {straight:.1f} um straight), margin {margin:.1f} um")
+
+    def clock_drivers(self):
+        layout = self.layout
+        drivers = collections.Counter()
+        for net in set(self.clock_net.values()):
+            for name, pin in layout.nets[net]:
+                if name == "PIN":
+                    drivers["a port"] += 1
+                elif layout.direction(name, pin) == "OUTPUT":
+                    drivers[layout.components[name]["master"]] += 1
+        common = ", ".join(f"{master} ({count})" for master, count in drivers.most_common(3))
+        self.report(f"register clock drivers, most common first: {common or 'none'}; "
+                    f"clock cell {self.args.clock_cell}")
+        if not drivers:
+            self.faults.append("no register has a driven clock pin")
+        elif drivers.most_common(1)[0][0] != self.args.clock_cell:
+            self.faults.append(f"register clocks are driven most often by {drivers.most_common(1)[0][0]}, "
+                               f"not by the clock cell {self.args.clock_cell}")
 
     def parents(self):
         layout, step = self.layout, self.args.raster
@@ -698,9 +700,10 @@ class Check:
                 print(f"  ... and {len(faults) - 20} more in {args.report}")
             fail(f"{len(faults)} faults in {args.def_file}")
         margin = f", least margin {self.margins[0][0]:.1f} um" if self.margins else ""
+        clocks = ("clock tree not judged on a placed layout" if args.placed else
+                  f"every full cluster within {self.map['parent_reach']:g} um of a parent clock net")
         print(f"spare check: PASS: {self.counts[0]} full and {self.counts[1]} gate-only clusters, "
-              f"{len(self.flops)} registers within their region's reach{margin}, every full cluster within "
-              f"{self.map['parent_reach']:g} um of a parent clock net")
+              f"{len(self.flops)} registers within their region's reach{margin}, {clocks}")
 
 
 def main():
@@ -711,6 +714,7 @@ def main():
     parser.add_argument("--clock-cell", required=True, help="the level's clock tree leaf driver")
     parser.add_argument("--domains", nargs="+", required=True, help="clock ports")
     parser.add_argument("--raster", type=float, default=2.0, help="um")
+    parser.add_argument("--placed", action="store_true", help="a layout without its clock tree")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -719,7 +723,11 @@ def main():
     check.clusters()
     check.registers()
     check.reach()
-    check.parents()
+    if args.placed:
+        check.report("placed layout: clock drivers and parent clock nets are not judged before the clock tree")
+    else:
+        check.clock_drivers()
+        check.parents()
     check.verdict()
 
 

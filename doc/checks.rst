@@ -66,6 +66,12 @@ unreadable line, a crash) fails too.
        pins lie on, in the quadrant's and the top's final DEF
      - 1 to 8 loads, one side of every row
      - check_ties.py
+   * - check-spares
+     - the spare clusters of each level against its spare map: their mix, ties and open outputs,
+       the path around the macros from every register to a spare flop, and from the clock cell of
+       every full cluster to a parent clock net with room
+     - the map's counts and reaches
+     - check_spares.py
 
 The limits are the specification's (Targets). The clock limits are typed once, in the
 ``CLOCK_INSERTION`` and ``CLOCK_SKEW`` variables of signoff.mk.
@@ -135,7 +141,8 @@ check_flat_timing.py fails when clk_core in a func session is not at ``CORE_PERI
 (``--core-period``) or has no period line.
 
 The checks that time nothing (scan shift, control outputs after reset, TopMetal2, channels,
-feed points and tie cells) read the same layout at both grades and give the same results.
+feed points, tie cells and spare cells) read the same layout at both grades and give the same
+results.
 They are run twice so that the outputs of each grade are complete on their own.
 
 Flat timing
@@ -363,6 +370,40 @@ latch-based clock gate, which the conversion leaves out. The kit's own cell mode
 flop's output in the same step as its clock edge, so a flop behind a longer branch of a
 zero-delay clock tree can take its neighbour's new value.
 
+Spare flops stay off the chains. A scan flop whose instance name begins with ``spare_`` (after
+its hierarchy) and whose CLK, SCD and SCE are on tie nets, nets that only sg13g2_tielo or
+sg13g2_tiehi outputs drive, is listed apart in the report ("spare flops, tied, on no chain" with
+the count in each quadrant copy and at the top, then the names). Any other flop on no chain
+fails the check, and so does a spare flop with an untied clock or scan pin. The quadrant's
+netlist is one module used four times, so each of its spare flops is listed once a copy.
+``make check-scan-exempt-selftest`` traces three small netlists in tests/spares, each with a
+quadrant module used twice and a top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - netlist
+     - what it holds
+     - result
+   * - scan_tied.v
+     - two tied spare flops in the quadrant module and one at the top
+     - passes, 5 spare flops listed
+   * - scan_untied.v
+     - the top's spare flop clocked from the clk port
+     - fails, spare_c00_flop0 with CLK not on a tie net
+   * - scan_stray.v
+     - a flop with tied pins and no spare name in the quadrant module
+     - fails in both copies
+
+The testbench reads only the length and inversion of each of the 20 chains from the trace's
+table, and compares scan_out alone. A spare flop is on no chain, its output is open and its
+clock and reset are tied low, so it holds 0 and reaches no scan_out. We added three full
+clusters to the quadrant module and two to the top of the sign-off netlists of release run r14
+(28 spare flops in the flat design) and ran ``make check-scan-shift`` with ``LAYOUT_NETLISTS``
+set to the two copies. The trace wrote the same chains.hex as r14 and listed the 28 flops, and
+the shift run gave SHIFT PASS with none of the 64 bits wrong on any chain.
+
 Control outputs after reset
 ---------------------------
 
@@ -463,6 +504,233 @@ south and north of a row of blocks (blocks that overlap in height form one row, 
 pin counts on the side of the edge it lies on). At the top the quadrants form one row and the
 FIFO SRAMs another.
 
+Spare cells
+-----------
+
+From release 1.4 on, the spare stage places clusters of spare cells in both levels and writes
+each level's spare map (flow/ccr_quadrant/spare_map.txt and flow/ccr_top/spare_map.txt).
+check_spares.py reads a level's DEF with the LEFs of its cells and blocks, and the map.
+``make check-spares`` runs it on the quadrant and on the top, takes ``QUADRANT_DEF``, ``TOP_DEF``
+and the LEFs as check-ties does, and writes a report for each level to
+build/checks/spares_LEVEL.rpt. ``SPARE_MAP_ccr_quadrant`` and ``SPARE_MAP_ccr_top`` name other
+maps. A run takes about 2 s on the quadrant and 5 s on the top.
+
+Conventions
+~~~~~~~~~~~
+
+A cluster has an id, ``c<NN>`` for a full cluster and ``g<NN>`` for a gate-only one, with two
+digits or more. Every spare instance is named ``spare_<id>_<role>``, and every net that only
+spares use is named ``spare_<id>_<something>``. A full cluster holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - role
+     - master
+     - inputs
+   * - inv0, inv1
+     - sg13g2_inv_1
+     - 1 each
+   * - nand0, nand1
+     - sg13g2_nand2_1
+     - 2 each
+   * - nor0, nor1
+     - sg13g2_nor2_1
+     - 2 each
+   * - a21oi
+     - sg13g2_a21oi_1
+     - 3
+   * - o21ai
+     - sg13g2_o21ai_1
+     - 3
+   * - mux
+     - sg13g2_mux2_1
+     - 3
+   * - xor
+     - sg13g2_xor2_1
+     - 2
+   * - buf
+     - sg13g2_buf_2
+     - 1
+   * - flop0, flop1
+     - sg13g2_sdfrbpq_1
+     - 5 each (CLK, D, SCD, SCE, RESET_B)
+   * - clock
+     - the level's clock tree leaf driver, sg13g2_inv_2 in the quadrant and sg13g2_inv_4 at the top
+     - 1
+   * - tie0, tie1, ...
+     - sg13g2_tielo, one for each 8 inputs
+     -
+
+A gate-only cluster has neither flops nor clock cell. A full cluster thus has 33 inputs and 5 tie
+cells, a gate-only one 22 inputs and 3 tie cells. Every input of a spare is on a tie net of its
+own cluster, every output of a gate, flop or clock cell is open, and no net joins a spare pin to
+any other pin, so no spare is on a clock, reset, scan or functional net.
+
+Spare map
+~~~~~~~~~
+
+Coordinates are in um in the level's own die, and '#' starts a comment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - line
+     - meaning
+   * - pitch <um>
+     - the clusters' pitch, reported but not judged
+   * - region <name> <full|gates|none> <x0> <y0> <x1> <y1> <reach_um>
+     - a box, the clusters it takes (full and gate-only, gate-only, none) and the reach of its
+       registers
+   * - exclude <x0> <y0> <x1> <y1>
+     - a box in which no spare cell may stand
+   * - parent_reach <um>
+     - the longest path from a full cluster's clock cell to a parent clock net
+   * - clusters <full_count> <gate_count>
+     - the number of clusters of each kind
+
+A register belongs to the first region in file order whose box holds the centre of its cell,
+and a cluster to the first that holds the mean of its cells' centres. A line that cannot be read,
+a box with no area, a second pitch, parent_reach or clusters line, and a map without one of
+them or without a region fail the check.
+
+What is judged
+~~~~~~~~~~~~~~
+
+* The number of full and gate-only clusters equals the map's, and each cluster holds exactly its
+  mix with the masters above and as many tie cells as its inputs need.
+* Every spare input is on a net that exactly one tie cell of its own cluster drives. Every output
+  of a spare gate, flop or clock cell has no net, or a net with no other pin. No net joins a spare
+  pin with a pin of another cell or a port. A tie net has 1 to 8 loads, all in its cluster, and a
+  net of spares alone carries its cluster's id in its name.
+* A full cluster lies in a full region, a gate-only one in a full or gates region, and none in a
+  region of kind none. No spare cell's centre lies in an exclude box.
+* Every register lies in a region, and its path to the nearest spare flop is at most the
+  region's reach. The registers are the standard cells sg13g2_sdf*, sg13g2_df* and sg13g2_dl*
+  other than spares, less the delay cells sg13g2_dlygate*, which share the latches' prefix.
+* The master that drives most register clock nets is the level's clock cell (``--clock-cell``).
+* For every full cluster and every clock domain with a register within the cluster's region
+  reach of its flops, the path from the cluster's clock cell to the nearest pin of a parent
+  clock net of that domain is at most parent_reach.
+
+Paths are Manhattan paths around the macro bodies (the SRAMs, and at the top the four
+quadrants), found by a breadth-first search on a raster of 2 um. They run from cell centre to
+cell centre, and to the pins of the parent nets. Each end can be off by up to one raster step,
+and a point inside a macro, such as a block pin, moves to the nearest free raster cell within
+20 um. For each region the report gives its clusters and registers, the worst path with its
+register, and the reach. The five registers with the least margin follow, each with its
+distance straight to the nearest spare flop beside the path around the macros.
+
+The clock domains are gclk in the quadrant and clk_core, hclk and clk_rd at the top. Each is
+walked forward from its port through buffers, inverters, clock gates and muxes. The test clock
+muxes of hclk and clk_rd take clk_core on A1, and where two domains meet at a mux only the one
+on A0 goes on, so clk_core stops at u_hclk_mux.u_mux and u_clk_rd_mux.u_mux. A parent clock net
+is a net of the domain's walk that is marked USE CLOCK, is driven by a buffer, inverter, clock
+gate or mux, feeds at least one more such cell, and has fewer than 8 loads. A net driven from a
+port is not a parent, because its load belongs to the chip. The top's nets from the quadrant
+clock gates to their buffers (``_00836_`` to ``_00839_``) are marked USE SIGNAL in the DEF, so
+they are left out, and the report says how many walked nets it left out this way. The quadrants'
+own trees lie inside the blocks, so at the top only the top's nets count.
+
+With ``CHECK_LAYOUT=placed`` the check reads the placed DEFs, which have no clock tree yet. It
+then leaves out the clock drivers and the parent nets, and the report and the verdict say so.
+
+Test cases
+~~~~~~~~~~
+
+``make check-spares-selftest`` adds clusters to tests/spares/spare_case.def with
+tests/spares/add_spares.py, on the map spare_case_map.txt. The case is 1000 by 400 um, with one
+SRAM across the middle, a gclk tree of one root and four leaf inverters, and 13 registers north
+and south of the SRAM. The target writes a good case and one case for each fault to
+build/checks/spares_selftest, and passes when the check passes the good case and fails each
+other case with its message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - case
+     - change
+     - message
+   * - good
+     - 4 full and 4 gate-only clusters, a pitch of 250 um
+     - passes
+   * - missing_gate
+     - c00 without nor1
+     - cluster c00 lacks nor1 (sg13g2_nor2_1)
+   * - foreign_tie
+     - spare_c01_nand0/A on a tie net of c00
+     - spare_c01_nand0/A is tied by spare_c00_tie4 of cluster c00
+   * - output_on_net
+     - spare_c00_buf/X on the functional net q_reg_s5
+     - spare_c00_buf/X drives net q_reg_s5 with 3 other pins
+   * - far_register
+     - no cluster north of the SRAM
+     - region north: 5 registers beyond its reach of 500 um, the worst reg_n4 at 698.0 um
+   * - parent_far
+     - parent_reach of 100 um
+     - cluster c01: the nearest parent net of gclk is clk_root_y at 142.0 um, beyond 100 um
+   * - clock_cell
+     - clock cell sg13g2_inv_4 on a tree of sg13g2_inv_2
+     - register clocks are driven most often by sg13g2_inv_2, not by the clock cell sg13g2_inv_4
+   * - map_line
+     - a line "cluster 1 1" in the map
+     - cannot read 'cluster 1 1'
+   * - no_map
+     - no map
+     - spare map ... is missing
+
+In far_register, reg_n4 is 290 um straight from the nearest spare flop and 698 um around the
+SRAM. The target needs only Python with numpy and the kit's LEFs, so CI can run it.
+
+Runs
+~~~~
+
+Before the spare stage existed, we ran the check on the final DEFs of release run r14 (the
+released top, without the ECO) with clusters that add_spares.py placed on the trial maps
+tests/spares/trial_ccr_quadrant_map.txt and trial_ccr_top_map.txt. Both levels passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - level
+     - clusters
+     - worst path against reach
+     - farthest parent net
+   * - ccr_quadrant
+     - 19 full, 17 gate-only
+     - channel 198 of 250 um, logic 244 of 250 um, SRAM rows 584 of 600 um
+     - gclk 88 um, 110 parent nets with room
+   * - ccr_top
+     - 35 full, 37 gate-only
+     - strip 346 of 400 um, north edge 1,938 of 2,100 um
+     - clk_core 302 um, hclk and clk_rd 312 um (parent_reach 350 um)
+
+The same quadrant with a gate missing, a foreign tie and a spare output on a functional net
+(net2412) failed with the messages of the small cases, and the top with no cluster failed on
+both counts and on "no spare flop to reach". On r14's top the eight reset synchronizer flops of
+the quadrants (u_rst_q0 to u_rst_q3) stand on the north edge, 1,938 um around the quadrants
+from the nearest flop in the south strip. The spare map of release 1.4 gives them clusters of
+their own.
+
+The first release 1.4 quadrant with spares fails the check on two points in its final DEF, and
+on the second in its placed DEF. Its 28 full and 6 gate-only clusters match its map, their mix,
+158 tie nets of 6 to 8 loads and open outputs are clean, and every full cluster is within 124 um
+of a parent net (parent_reach 200 um).
+
+* Register clocks are driven most often by sg13g2_inv_4 (379 drivers, against 41 of
+  sg13g2_inv_2), while the clusters' clock cell is sg13g2_inv_2. The tree or the clock cell of
+  the quadrant must change. The placed DEF has no tree, so this point is not judged there.
+* 19 registers under the lower SRAM row (regions south_west and south_east) are up to 590 um
+  around the SRAMs from a spare flop, against a reach of 350 um. The worst,
+  u_zone1.u_hist.read_2[15], is 210 um straight from one. The gate-only clusters there have no
+  flop.
+
+The top with spares has not been checked yet.
+
 Run records
 -----------
 
@@ -558,3 +826,6 @@ Limits of the checks
 * The clock walk stops with an error at a cell that is not a buffer, inverter, clock gate or mux,
   and at a clock that leaves a hierarchical instance. Neither is in the design.
 * The scan check flushes the chains. It does not test capture or the scan enable's timing.
+* The spare check judges the conventions, the counts and the paths of the spare map. It does not
+  judge whether the spare cells are legally placed and powered, which the sign-off command's DRC
+  and LVS cover, and its paths go around macro bodies only, not around routing blockages.

@@ -319,6 +319,14 @@ check-scan-shift: $(SHIFT_DIR)/files.f $(SHIFT_DIR)/chains.hex
 	  status=$$?; grep -v ", 0 wrong$$" $(SHIFT_DIR)/shift.log | tail -n 25; \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SHIFT_DIR)/shift.log)" = "SHIFT PASS" ]
 
+# Spare flops whose clock and scan pins are tied stay off the chains. The netlists of
+# tests/spares hold a quadrant module twice and a top: tied spare flops must pass, an untied
+# spare flop and a stray flop must fail.
+check-scan-exempt-selftest:
+	$(PYTHON) tests/spares/selftest.py scan --out $(CHECK_DIR)/scan_exempt_selftest
+
+.PHONY: check-scan-exempt-selftest
+
 # UNKNOWN CONTROL OUTPUTS
 # A short run from power-on reset through one frame, its dump, a quadrant restart and a bus
 # reset, on the RTL, the synthesized netlists and the layout's. The layout's netlist has a clock
@@ -384,6 +392,32 @@ check-ties:
 	$(PYTHON) scripts/check_ties.py --def $(QUADRANT_DEF) --lef $(TIE_LEFS) --max-fanout 8
 	$(PYTHON) scripts/check_ties.py --def $(TOP_DEF) --lef $(TIE_LEFS) --max-fanout 8
 
+# SPARE CELLS
+# The clusters of each level against its spare map: their mix, ties and open outputs, the
+# distance around the macros from every register to a spare flop, and from the clock cell of
+# every full cluster to a parent clock net with room. Both levels run even when one fails. The
+# placed layouts have no clock tree, so there the clock parts are left out and the verdict says so.
+SPARE_MAP_ccr_quadrant ?= flow/ccr_quadrant/spare_map.txt
+SPARE_MAP_ccr_top ?= flow/ccr_top/spare_map.txt
+SPARE_FLAGS = $(if $(filter placed,$(CHECK_LAYOUT)),--placed)
+
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(PYTHON) scripts/check_spares.py --def $(QUADRANT_DEF) --lef $(TIE_LEFS) --map $(SPARE_MAP_ccr_quadrant) \
+	  --domains gclk $(SPARE_FLAGS) --report $(CHECK_DIR)/spares_ccr_quadrant.rpt || status=1; \
+	$(PYTHON) scripts/check_spares.py --def $(TOP_DEF) --lef $(TIE_LEFS) --map $(SPARE_MAP_ccr_top) \
+	  --domains clk_core hclk clk_rd $(SPARE_FLAGS) --report $(CHECK_DIR)/spares_ccr_top.rpt \
+	  || status=1; \
+	exit $$status
+
+# The small case of tests/spares with clusters added, once good and once for each fault
+check-spares-selftest:
+	$(PYTHON) tests/spares/selftest.py spares --out $(CHECK_DIR)/spares_selftest \
+	  --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_SRAM_DIR)/lef/$(CHECK_SRAM).lef
+
+.PHONY: check-spares-selftest
+
 # SIGN-OFF MARGINS
 # The worst setup and hold slack of every mode and corner in each level's sign-off run, against
 # the margins above. The selftest reads a report whose shift hold at the fast corner is 12 ps.
@@ -400,7 +434,7 @@ check-signoff-margins-selftest:
 
 # ALL
 OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-crosstalk check-scan-shift check-reset-x check-tm2 check-channels \
-             check-quadrant-sources check-ties check-signoff-margins
+             check-quadrant-sources check-ties check-spares check-signoff-margins
 
 own-checks:
 	@status=0; failed=""; \

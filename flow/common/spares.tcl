@@ -12,6 +12,7 @@ set site_width 0.48
 set map_regions {}
 set map_excludes {}
 set map_pitch 0
+set clock_cell ""
 set map_file [open $::env(SPARE_MAP)]
 foreach line [split [read $map_file] "\n"] {
   set line [string trim [regsub {#.*} $line ""]]
@@ -20,6 +21,7 @@ foreach line [split [read $map_file] "\n"] {
   }
   switch -- [lindex $line 0] {
     pitch { set map_pitch [lindex $line 1] }
+    clock_cell { set clock_cell [lindex $line 1] }
     region { lappend map_regions [lrange $line 1 end] }
     exclude { lappend map_excludes [lrange $line 1 end] }
     parent_reach - clusters { }
@@ -27,8 +29,8 @@ foreach line [split [read $map_file] "\n"] {
   }
 }
 close $map_file
-if {$map_pitch <= 0 || [llength $map_regions] == 0} {
-  error "spare map $::env(SPARE_MAP) gives no pitch or no region"
+if {$map_pitch <= 0 || [llength $map_regions] == 0 || $clock_cell eq ""} {
+  error "spare map $::env(SPARE_MAP) gives no pitch, region or clock cell"
 }
 
 # CLUSTER MIX
@@ -38,7 +40,7 @@ set gate_mix {
   nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
   mux sg13g2_mux2_1 xor sg13g2_xor2_1 buf sg13g2_buf_2
 }
-set full_mix [concat $gate_mix [list flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 clock $::env(SPARE_CLOCK_CELL)]]
+set full_mix [concat $gate_mix [list flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 clock $clock_cell]]
 
 proc spare_inputs {mix} {
   set count 0

@@ -432,6 +432,14 @@ check-signoff-margins-selftest:
 	@grep -q "hold slack 0.012 ns in shift_fast_1p32V_m40C, under" build/selftest/signoff_margins.log
 	@echo "check-signoff-margins: fails on a hold slack of 12 ps as it must"
 
+# SELFTESTS
+# Each own check that release 1.4 added or changed, on its bad inputs, as CI runs them
+OWN_CHECK_SELFTESTS = check-spares-selftest check-scan-exempt-selftest check-signoff-margins-selftest
+
+own-check-selftests: $(OWN_CHECK_SELFTESTS)
+
+.PHONY: own-check-selftests
+
 # ALL
 OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-crosstalk check-scan-shift check-reset-x check-tm2 check-channels \
              check-quadrant-sources check-ties check-spares check-signoff-margins

@@ -604,7 +604,9 @@ What is judged
 * Every register lies in a region, and its path to the nearest spare flop is at most the
   region's reach. The registers are the standard cells sg13g2_sdf*, sg13g2_df* and sg13g2_dl*
   other than spares, less the delay cells sg13g2_dlygate*, which share the latches' prefix.
-* The master that drives most register clock nets is the level's clock cell (``--clock-cell``).
+* The level's clock cell, which the map names, drives at least one register clock net. The
+  tree builder sizes each leaf on its own and mixes inv_2 and inv_4 leaves, so the cell must be
+  one of the tree's leaf types, not the most common one. The report gives its share.
 * For every full cluster and every clock domain with a register within the cluster's region
   reach of its flops, the path from the cluster's clock cell to the nearest pin of a parent
   clock net of that domain is at most parent_reach.
@@ -668,7 +670,7 @@ other case with its message:
      - cluster c01: the nearest parent net of gclk is clk_root_y at 142.0 um, beyond 100 um
    * - clock_cell
      - clock cell sg13g2_inv_4 on a tree of sg13g2_inv_2
-     - register clocks are driven most often by sg13g2_inv_2, not by the clock cell sg13g2_inv_4
+     - no register clock is driven by the clock cell sg13g2_inv_4; most often by sg13g2_inv_2
    * - map_line
      - a line "cluster 1 1" in the map
      - cannot read 'cluster 1 1'

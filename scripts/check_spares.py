@@ -609,11 +609,17 @@ class Check:
         common = ", ".join(f"{master} ({count})" for master, count in drivers.most_common(3))
         self.report(f"register clock drivers, most common first: {common or 'none'}; "
                     f"clock cell {self.args.clock_cell}")
+        # The tree builder sizes each leaf on its own, so a tree may mix leaf inverters. The
+        # clock cell must be one of them, so that a new leaf made from it matches the tree.
         if not drivers:
             self.faults.append("no register has a driven clock pin")
-        elif drivers.most_common(1)[0][0] != self.args.clock_cell:
-            self.faults.append(f"register clocks are driven most often by {drivers.most_common(1)[0][0]}, "
-                               f"not by the clock cell {self.args.clock_cell}")
+        elif drivers[self.args.clock_cell] == 0:
+            self.faults.append(f"no register clock is driven by the clock cell {self.args.clock_cell}; "
+                               f"most often by {drivers.most_common(1)[0][0]}")
+        else:
+            share = 100.0 * drivers[self.args.clock_cell] / sum(drivers.values())
+            self.report(f"clock cell {self.args.clock_cell} drives {drivers[self.args.clock_cell]} register clock "
+                        f"nets ({share:.1f}%)")
 
     def parents(self):
         layout, step = self.layout, self.args.raster

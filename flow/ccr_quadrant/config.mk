@@ -56,7 +56,7 @@ export SCAN_ENABLE_PORT = scan_en
 export SYNC_FIRST_STAGE = *.meta*
 
 # SPARE CELLS
-# Clusters on the spare map's grid, placed after tie sharing.
+# Clusters on the spare map's grid, placed after tie sharing. They keep the SRAMs' halo.
 export SPARE_MAP = flow/ccr_quadrant/spare_map.txt
 export SPARE_TIE_CELL = sg13g2_tielo
 export SPARE_MACRO_CLEARANCE = 10

@@ -64,10 +64,11 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAIN_CLOCKS = 16 clk_core 17 clk_core 18 hclk 19 clk_rd
 
 # SPARE CELLS
-# Clusters on the spare map's grid, placed after tie sharing. The clearance keeps the clusters off the FIFO SRAMs' pin edges.
+# Clusters on the spare map's grid, placed after tie sharing. They keep the macros' own halo,
+# so that the congested region's south edge above the FIFO SRAM u_sram_hi takes clusters too.
 export SPARE_MAP = flow/ccr_top/spare_map.txt
 export SPARE_TIE_CELL = sg13g2_tielo
-export SPARE_MACRO_CLEARANCE = 10
+export SPARE_MACRO_CLEARANCE = 2
 
 # PLACEMENT
 export PLACE_DENSITY = 0.6

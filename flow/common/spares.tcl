@@ -142,6 +142,8 @@ proc find_place {point region_box width} {
 }
 
 # CLUSTERS
+# A cluster's cells stand side by side on free sites and are FIRM, so that legalization moves
+# the other cells around them and no spare drifts into an exclusion.
 proc make_cluster {id mix box} {
   set block [ord::get_db_block]
   lassign $box x0 y0 x1 y1
@@ -164,7 +166,7 @@ proc make_cluster {id mix box} {
     set row_y [ord::microns_to_dbu $y]
     $inst setOrient [expr {[dict exists $::row_orient $row_y] ? [dict get $::row_orient $row_y] : "R0"}]
     $inst setLocation [ord::microns_to_dbu $x] $row_y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     set x [expr {$x + $width}]
     lappend cells $inst
     foreach iterm [$inst getITerms] {

@@ -23,7 +23,7 @@ SPARE_CASES = [
     {"name": "parent_far", "map": lambda text: re.sub(r"(?m)^parent_reach .*$", "parent_reach 100", text),
      "expect": r"cluster c01: the nearest parent net of gclk is clk_root_y at [\d.]+ um, beyond 100 um"},
     {"name": "clock_cell", "clock": "sg13g2_inv_4",
-     "expect": r"register clocks are driven most often by sg13g2_inv_2, not by the clock cell sg13g2_inv_4"},
+     "expect": r"no register clock is driven by the clock cell sg13g2_inv_4; most often by sg13g2_inv_2"},
     {"name": "map_line", "add": ["--fault", "map-line"], "expect": r"cannot read 'cluster 1 1'"},
     {"name": "no_map", "map": None, "expect": r"spare map \S+ is missing"},
 ]

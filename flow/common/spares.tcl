@@ -54,16 +54,55 @@ proc spare_inputs {mix} {
   return $count
 }
 
-# Footprint: the cells side by side in two rows, ties included
-proc spare_footprint {mix} {
-  set width 0
-  foreach {role master} $mix {
-    set width [expr {$width + [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]}]
-  }
+# The cluster's cells with its ties, which follow the gates so that gates and ties fill one row
+# and the flops with the clock cell the other
+proc cluster_cells {mix} {
   set ties [expr {int(ceil([spare_inputs $mix] / double($::env(TIE_MAX_FANOUT))))}]
-  set tie_width [ord::dbu_to_microns [[[ord::get_db] findMaster $::env(SPARE_TIE_CELL)] getWidth]]
-  set width [expr {$width + $ties * $tie_width}]
-  return [expr {ceil($width / 2.0 / $::site_width + 2) * $::site_width}]
+  set cells {}
+  set placed_ties 0
+  foreach {role master} $mix {
+    if {!$placed_ties && [string match flop* $role]} {
+      for {set tie 0} {$tie < $ties} {incr tie} {
+        lappend cells tie$tie $::env(SPARE_TIE_CELL)
+      }
+      set placed_ties 1
+    }
+    lappend cells $role $master
+  }
+  if {!$placed_ties} {
+    for {set tie 0} {$tie < $ties} {incr tie} {
+      lappend cells tie$tie $::env(SPARE_TIE_CELL)
+    }
+  }
+  return $cells
+}
+
+# Cells packed left to right into rows of the narrowest width that takes them in two rows:
+# a list of role, master, offset and row, and the width
+proc pack {cells} {
+  set total 0
+  foreach {role master} $cells {
+    set total [expr {$total + [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]}]
+  }
+  set width [expr {ceil($total / 2.0 / $::site_width) * $::site_width}]
+  while 1 {
+    set places {}
+    set x 0.0
+    set row 0
+    foreach {role master} $cells {
+      set cell_width [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]
+      if {$x + $cell_width > $width + 1e-6} {
+        set x 0.0
+        incr row
+      }
+      lappend places [list $role $master $x $row]
+      set x [expr {$x + $cell_width}]
+    }
+    if {$row < 2} {
+      return [list $places $width]
+    }
+    set width [expr {$width + $::site_width}]
+  }
 }
 
 # OBSTACLES
@@ -144,30 +183,18 @@ proc find_place {point region_box width} {
 # CLUSTERS
 # A cluster's cells stand side by side on free sites and are FIRM, so that legalization moves
 # the other cells around them and no spare drifts into an exclusion.
-proc make_cluster {id mix box} {
+proc make_cluster {id places box} {
   set block [ord::get_db_block]
-  lassign $box x0 y0 x1 y1
-  set x $x0
-  set y $y0
+  lassign $box x0 y0
   set cells {}
   set inputs {}
-  set ties [expr {int(ceil([spare_inputs $mix] / double($::env(TIE_MAX_FANOUT))))}]
-  for {set tie 0} {$tie < $ties} {incr tie} {
-    lappend mix tie$tie $::env(SPARE_TIE_CELL)
-  }
-  foreach {role master_name} $mix {
-    set master [[ord::get_db] findMaster $master_name]
-    set width [ord::dbu_to_microns [$master getWidth]]
-    if {$x + $width > $x1} {
-      set x $x0
-      set y [expr {$y + $::row_height}]
-    }
-    set inst [odb::dbInst_create $block $master spare_${id}_$role]
-    set row_y [ord::microns_to_dbu $y]
+  foreach place $places {
+    lassign $place role master_name offset row
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] spare_${id}_$role]
+    set row_y [ord::microns_to_dbu [expr {$y0 + $row * $::row_height}]]
     $inst setOrient [expr {[dict exists $::row_orient $row_y] ? [dict get $::row_orient $row_y] : "R0"}]
-    $inst setLocation [ord::microns_to_dbu $x] $row_y
+    $inst setLocation [ord::microns_to_dbu [expr {$x0 + $offset}]] $row_y
     $inst setPlacementStatus FIRM
-    set x [expr {$x + $width}]
     lappend cells $inst
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
@@ -207,8 +234,7 @@ foreach region $map_regions {
   if {$kind ni {full gates}} {
     error "spare map: region $name has kind $kind"
   }
-  set mix [expr {$kind eq "full" ? $full_mix : $gate_mix}]
-  set width [spare_footprint $mix]
+  lassign [pack [cluster_cells [expr {$kind eq "full" ? $full_mix : $gate_mix}]]] places width
   set columns [expr {max(1, round(double($x1 - $x0) / $map_pitch))}]
   set lines [expr {max(1, round(double($y1 - $y0) / $map_pitch))}]
   for {set line 0} {$line < $lines} {incr line} {
@@ -223,7 +249,7 @@ foreach region $map_regions {
       set number [expr {[dict get $clusters full] + [dict get $clusters gates]}]
       set id [format "%s%02d" [expr {$kind eq "full" ? "c" : "g"}] $number]
       dict incr clusters $kind
-      lassign [make_cluster $id $mix $box] cells nets
+      lassign [make_cluster $id $places $box] cells nets
       lappend spare_cells {*}$cells
       lappend spare_nets {*}$nets
       # clusters keep a row's height and some sites apart

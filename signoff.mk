@@ -432,13 +432,28 @@ check-signoff-margins-selftest:
 	@grep -q "hold slack 0.012 ns in shift_fast_1p32V_m40C, under" build/selftest/signoff_margins.log
 	@echo "check-signoff-margins: fails on a hold slack of 12 ps as it must"
 
+# UNCLOCKED-PIN GATE
+# The place stage's gate on tests/gate: the tied spare flops alone pass, and a register or a
+# spare flop off the stage's list of tied ones fails.
+gate_case = $(PYTHON) flow/scripts/check_reports.py --log tests/gate/$(1)/place.log --reports tests/gate/$(1) \
+              --setup-report check_setup_spares.rpt --tied-spares tests/gate/$(1)/spare_flops.rpt
+
+check-gate-selftest:
+	@mkdir -p build/selftest
+	@$(call gate_case,good) > build/selftest/gate_good.log 2>&1 || { cat build/selftest/gate_good.log; exit 1; }
+	@! $(call gate_case,stray) > build/selftest/gate_stray.log 2>&1
+	@grep -q 'unclocked u_dump.dmp_data\[14\]$$_DFF_PN0_/CLK' build/selftest/gate_stray.log
+	@! $(call gate_case,untied) > build/selftest/gate_untied.log 2>&1
+	@grep -q 'unclocked spare_c06_flop1/CLK' build/selftest/gate_untied.log
+	@echo "unclocked-pin gate: passes 2 tied spare flops, fails a stray register and an untied spare flop"
+
 # SELFTESTS
 # Each own check that release 1.4 added or changed, on its bad inputs, as CI runs them
-OWN_CHECK_SELFTESTS = check-spares-selftest check-scan-exempt-selftest check-signoff-margins-selftest
+OWN_CHECK_SELFTESTS = check-spares-selftest check-scan-exempt-selftest check-signoff-margins-selftest check-gate-selftest
 
 own-check-selftests: $(OWN_CHECK_SELFTESTS)
 
-.PHONY: own-check-selftests
+.PHONY: own-check-selftests check-gate-selftest
 
 # ALL
 OWN_CHECKS = check-flat-timing check-clock-tree check-clock-slew check-crosstalk check-scan-shift check-reset-x check-tm2 check-channels \

@@ -53,15 +53,21 @@ proc repair_hold {margin} {
 
 # ELECTRICAL REPAIR
 # Repair skips nets that case analysis holds constant, but sign-off holds their edges to the
-# data slew limit like any other net's. scan_mode's case analysis is therefore lifted while
-# repair runs, so that its nets to the root gates and the quadrants are buffered as well.
+# data slew limit like any other net's. The case analysis of scan_mode, and of scan_en where a
+# stage holds it (::SCAN_EN), is therefore lifted while repair runs, so that their nets are
+# buffered as well. Hold repair in shift mode once sized the scan_en port buffer down to
+# buf_1, and four loads added later read 0.70 ns at sign-off.
 proc repair_electrical {args} {
-  set port [get_ports -quiet scan_mode]
-  if {$port ne ""} {
-    unset_case_analysis $port
+  set held {}
+  foreach {name value} [list scan_mode 0 $::env(SCAN_ENABLE_PORT) [expr {[info exists ::SCAN_EN] ? $::SCAN_EN : ""}]] {
+    set port [get_ports -quiet $name]
+    if {$port ne "" && $value ne ""} {
+      unset_case_analysis $port
+      lappend held $port $value
+    }
   }
   repair_design {*}$args
-  if {$port ne ""} {
-    set_case_analysis 0 $port
+  foreach {port value} $held {
+    set_case_analysis $value $port
   }
 }

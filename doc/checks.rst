@@ -72,9 +72,45 @@ unreadable line, a crash) fails too.
        every full cluster to a parent clock net with room
      - the map's counts and reaches
      - check_spares.py
+   * - check-signoff-margins
+     - the worst setup and hold slack of every mode and corner in each level's sign-off run
+     - +0.05 ns setup, +0.02 ns hold
+     - check_signoff_margins.py
 
 The limits are the specification's (Targets). The clock limits are typed once, in the
 ``CLOCK_INSERTION`` and ``CLOCK_SKEW`` variables of signoff.mk.
+
+Since release 1.4 the checks also hold the margins that the base keeps for a later metal-only
+change (plan, Margins for a metal-only change). They are typed once, in the ``MARGIN_*``
+variables of signoff.mk: check-clock-tree takes 50 ps off every insertion and skew limit
+(``--margin``), check-clock-slew 20 ps off every clock-path limit (``--margin``),
+check-flat-timing asks +0.05 ns of setup and +0.02 ns of hold (``--setup-margin``,
+``--hold-margin``) and keeps recovery and removal at zero, and check-signoff-margins reads each
+level's report.json for the same setup and hold figures. check-signoff-margins fails on a run
+that did not pass, and its selftest (make check-signoff-margins-selftest) feeds it a report
+whose shift-mode hold at the fast corner is 12 ps and passes only if the check fails there.
+The margin options were seen failing on the layouts of development run s6 (runs, Release 1.4
+spare cells) with margins set past the figures: check-clock-tree with ``--margin 0.11`` gave
+"clk_rd: insertion 2.600 ns over 2.59 ns", check-clock-slew with ``--margin 0.05`` gave
+"clkbuf_leaf_199_gclk/A (gclk) slew 0.1058 ns over 0.1500 ns less 0.05 ns", and
+check-flat-timing with ``--hold-margin 0.06`` gave "hold slack 0.057 ns under 0.06 ns".
+
+make own-check-selftests runs the selftests of the checks that release 1.4 added or changed
+(check-spares, the scan exemption, check-signoff-margins and the unclocked-pin gate), and CI
+runs it.
+
+Unclocked-pin gate
+~~~~~~~~~~~~~~~~~~
+
+The flow stops after global placement, and again after the spare cells in the place stage,
+when the timer's check_setup reports anything (flow/scripts/check_reports.py). The spare
+flops' clock pins are tied, so the timer lists them as unclocked register pins. The place stage
+writes the clock pins of the spare flops whose every input is on a spare tie net
+(reports/spare_flops.rpt), and the gate exempts exactly those: the warning's count must equal
+the pins listed under it, every tied spare flop must be among them, and any other unclocked pin,
+a spare flop with one input off its ties included, still stops the flow. make check-gate-selftest feeds it the cases in tests/gate: two tied spare flops
+pass, and a register left unclocked (u_dump.dmp_data[14]) or a spare flop missing from the
+stage's list fails with "check_setup: unclocked" and the pin.
 
 Running
 -------

@@ -62,6 +62,48 @@ routed release 1.2 top (interface notes, Restart done). For the chip:
   (ccr_top_view_timing.rpt of r13 and r14). Every port budget is met with more than 8 ns to
   spare on the AHB outputs, and the ECO top's Liberty carries the new figures.
 
+Release 1.4
+-----------
+
+Release 1.4 is the next base. RESTART_DONE is in the RTL, and both levels are laid out again
+with spare cells, so that a later fix can be made in the metal layers only. For the chip:
+
+* No port, pin, pin order, outline, keep-out, supply pin, clock, mode or constraint changed.
+  The LEF pins and sizes of both levels are release 1.3's. Only the antenna figures of the
+  pins differ, because the wires behind them were routed again.
+* The function is release 1.3's, so software sees no change. The scan chains have the lengths
+  of release 1.3: 813 or 814 flops on each quadrant chain, and 643, 650, 892 and 388 flops on
+  the top's chains 16 to 19. Spare flops are on no chain.
+* Every view is new: GDS, DEF, netlists, SPEF and Liberty of both levels (make handoff into
+  build/handoff). The boundary timing against release 1.3 is
+  given below.
+
+Spare cells for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each quadrant holds 34 clusters (28 full, 6 gate-only) and the top 33 full ones, placed on the
+grid of each level's spare map (plan, Spare map). A full cluster has two inv_1, two nand2_1,
+two nor2_1, an a21oi_1, an o21ai_1, a mux2_1, an xor2_1, a buf_2, two sdfrbpq_1 and one inv_4
+clock driver, with five tielo cells. A gate-only cluster has the gates and three tielo cells.
+
+* Instances are named spare_<cluster>_<role>, for example spare_c12_nand0 or spare_c12_flop1,
+  and their tie nets spare_<cluster>_low<k>. The top's netlist carries the quadrants' spares
+  under each quadrant instance (u_quad0/spare_c12_nand0).
+* Every input is on a tie net of its own cluster and every output is open. A change takes an
+  input off its tie net and onto a signal, and connects an output. A tie net keeps at most 8
+  loads, so freeing an input never breaks the tie rules.
+* A spare flop is held in reset (RESET_B low), its clock and scan pins are tied low, and it is
+  on no chain. A change that uses one connects RESET_B to the domain's reset, CLK to a clock
+  net and, for test, SCD and SCE into a chain of the same clock.
+* Clock: within about 100 um of a leaf with a free load (fewer than 8), a spare flop may hang
+  on that leaf. Farther away, or where the leaves are full, the cluster's inv_4 becomes a new
+  leaf fed from a parent net of the domain with a free load. The own spare check lists, for
+  every full cluster, the nearest such parent net and its distance, at most 200 um in a
+  quadrant and 300 um at the top.
+* The layout keeps clock insertion and skew 50 ps inside their limits, clock-path slew 20 ps
+  inside, and setup and hold at least +0.05 and +0.02 ns at both grades (plan, Margins for a
+  metal-only change), as room for the load that a change adds.
+
 Every figure in the sections below is release 1.2's (run r13) unless it names release 1.3's
 run r14. The ECO top measured the same worst setup and hold slack as release 1.2 at both
 grades, the same clk_core and clk_rd insertion and skew, and hclk insertion and skew of

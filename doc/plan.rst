@@ -846,3 +846,235 @@ record, Release 1.3 ECO) and before the first sign-off of the ECO top.
 The hclk chain grows from 886 to 892 flops. hclk's insertion rises from 1.090 to 1.144 ns at
 the new leaf and its skew from 0.133 to 0.178 ns, within 0.6 ns. The whole design places
 106,856 cells, 63 more than release 1.2.
+
+Release 1.4: a base with spare cells
+------------------------------------
+
+Release 1.4 moves RESTART_DONE into the RTL and lays both levels out again with spare cells, so
+that a later fix can be made in the metal layers only. No function, port, clock, mode,
+constraint or limit changes.
+
+* rtl/, the reference model, tb/ and tests/cases are release 1.3's patch set folded in, and the
+  lock holds the same files. The top's bench has 11 runs, the two of release 1.3 included.
+* The ECO apparatus of release 1.3 left main. Release 1.3 builds from its own commit (release
+  notes, Rebuilding release 1.3), and the generic ECO procedures stay in
+  flow/common/eco_procedures.tcl for a later ECO.
+* Both levels' scan swap and stitch share their procedures (flow/common/scan_procedures.tcl),
+  which skip every spare_ instance.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster holds a small function and a register's worth of cells. Every input is on one of the
+cluster's own tie cells and every output is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - role
+     - cell
+     - count in a full cluster
+   * - inv0, inv1
+     - sg13g2_inv_1
+     - 2
+   * - nand0, nand1
+     - sg13g2_nand2_1
+     - 2
+   * - nor0, nor1
+     - sg13g2_nor2_1
+     - 2
+   * - a21oi, o21ai
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+   * - mux, xor, buf
+     - sg13g2_mux2_1, sg13g2_xor2_1, sg13g2_buf_2
+     - 1 each
+   * - flop0, flop1
+     - sg13g2_sdfrbpq_1
+     - 2
+   * - clock
+     - sg13g2_inv_4, the tree's stronger leaf inverter
+     - 1
+   * - tie0 to tie4
+     - sg13g2_tielo, at most 8 inputs each
+     - 5
+
+A full cluster is 19 cells and 274 um2 in two rows of about 37 um. A gate-only cluster has no
+flops and no clock cell, 14 cells and 122 um2. Instances are named spare_<cluster>_<role> and
+tie nets spare_<cluster>_low<k>, where the cluster is c<NN> for a full and g<NN> for a gate-only
+one. The flops' CLK, D, SCD, SCE and RESET_B are tied low, so a spare flop is held in reset, is
+no sink of any tree and is on no chain.
+
+The spare clock cell is inv_4. Each leaf of the quadrant's tree is sized on its own, so the
+tree mixes inv_2 leaves with inv_4 where a leaf needs more drive, and the top's leaves are
+mostly inv_4. An inv_4 can drive a new leaf of eight flops at a cluster's reach within the
+clock-path slew limit, where an inv_2 could not (design review, RV-20).
+
+The flow's stage
+~~~~~~~~~~~~~~~~
+
+flow/common/spares.tcl runs in the place stage of both levels, after tie sharing and before port
+buffering and repair:
+
+* For each region of kind full or gates in the level's spare map, it spreads an even grid of
+  points no farther apart than the pitch, and puts a cluster on the free two-row footprint
+  nearest each point, inside the region and the core, clear of the macros' halos, the
+  placement blockages and the map's exclusions. Everything is found by query.
+* The cells are created FIRM on their sites, so that legalization moves the other cells around
+  them and no spare drifts into an exclusion.
+* Supplies are connected before dont_touch is set, since the supply connection skips a
+  dont_touch cell. Spare gates, ties and tie nets are dont_touch. Spare flops stay free,
+  because a dont_touch flop stops the tree builder. The top's global route stage clears
+  dont_touch for its antenna repair and sets it on the spares again (flow/common/spare_protect.tcl).
+* The stage lists the clock pins of the spare flops whose every input is on a spare tie net.
+  The unclocked-pin gate runs again after the spares and exempts exactly those pins.
+
+Spare map
+~~~~~~~~~
+
+The map of each level (flow/ccr_quadrant/spare_map.txt, flow/ccr_top/spare_map.txt) gives the
+pitch of 210 um, the regions, the exclusions and each region's reach: the largest distance from
+a register in the region to the nearest spare flop, as a route runs around the macros. A
+register belongs to the first region that holds it. The exclusions are the gcells that
+overflowed in the release 1.3 routing. The reach figures were set from the layouts of this
+release's development runs, with a margin of a few um, and the own spare check holds every
+register to them.
+
+.. list-table:: ccr_quadrant (x and y in um)
+   :header-rows: 1
+   :widths: 16 12 30 12 30
+
+   * - region
+     - kind
+     - box
+     - reach
+     - clusters and registers
+   * - south_west, south_east
+     - gates
+     - x 40 to 640 and 880 to 1,480, y 3.8 to 27.8
+     - 600
+     - 3 gate-only clusters each, beside the south pin field (x 650 to 870)
+   * - south
+     - none
+     - the nine south rows
+     - 600
+     - the registers under the pin field
+   * - channel
+     - full
+     - y 174.8 to 275.9, between the SRAM rows
+     - 180
+     - 7 clusters
+   * - north
+     - full
+     - y 412.9 to 963.9
+     - 200
+     - 21 clusters, 7 by 3
+   * - lower_row, upper_row
+     - none
+     - the SRAM rows and their halos
+     - 260, 230
+     - none, the rows are kept free of cells
+
+The registers of the south rows reach a spare flop only around the lower SRAM row, through its
+side gaps or its middle gap. Gate-only clusters serve them for logic, and a change that needs a
+flop there routes up to 600 um. The quadrant's exclusion is the lower row's middle gap, which
+overflowed in release 1.3.
+
+.. list-table:: ccr_top (x and y in um)
+   :header-rows: 1
+   :widths: 16 12 30 12 30
+
+   * - region
+     - kind
+     - box
+     - reach
+     - clusters and registers
+   * - north0 to north3
+     - full
+     - 200 um of the north band above each quadrant's middle
+     - 120
+     - 1 cluster each, beside the quadrant's reset synchronizer
+   * - estimator
+     - none
+     - x 2,311 to 3,226, y 166.3 to 302.4, the congested region
+     - 260
+     - the estimator, controller and bus registers, served from the region's south edge
+   * - strip
+     - full
+     - the south strip
+     - 260
+     - 29 clusters along y 158.8, the two above u_sram_hi and the one at x 2,870 at the
+       congested region's south edge
+   * - north, channels
+     - none
+     - the rest of the north band, the channels between the quadrants
+     - 1,600, 1,000
+     - no register lies there
+
+The congested region and the column of gcells at x 3,082 to 3,103 um, both of which overflowed
+in release 1.3, are the top's exclusions. The top's clusters keep the macros' halo of 2 um, so
+that clusters fit between u_sram_hi and the congested region.
+
+Margins for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change adds load to clock and data nets that the base cannot repair again, so the
+base keeps room inside every limit. The flow aims at the figures below, and the own checks hold
+the layout to them at both grades (make own-checks-133 and own-checks-150).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 24 24
+
+   * - figure
+     - limit
+     - target
+     - the flow aims with
+     - judged by
+   * - clk_core insertion, pin to every sink
+     - 5.1 ns
+     - 5.05 ns
+     - CLOCK_LEAF_LATENCY 4.6 ns, leaves about 0.2 ns under the latest sink
+     - check-clock-tree --margin 0.05
+   * - clk_core skew
+     - 0.7 ns
+     - 0.65 ns
+     - CTS_MAX_SKEW 0.2 ns in the quadrant and 0.1 ns at the top
+     - check-clock-tree
+   * - clk_rd insertion
+     - 2.7 ns
+     - 2.65 ns
+     - READ_CLOCK_LATENCY 2.33 ns; the sign-off extraction reads the latest register about
+       0.3 ns over the mean, and 2.40 ns gave 2.698 ns in release 1.3
+     - check-clock-tree
+   * - hclk and clk_rd skew
+     - 0.6 ns
+     - 0.55 ns
+     - CTS_MAX_SKEW 0.1 ns at the top
+     - check-clock-tree
+   * - clock-path slew at every tree pin
+     - 0.22 ns slow, 0.15 ns typical and fast
+     - 20 ps inside
+     - CTS_MAX_SLEW at the registers, CTS_BUF_DISTANCE 300 um on the top's long branches
+     - check-clock-slew --margin 0.02
+   * - setup, sign-off of each level and flat, both grades
+     - 0
+     - +0.05 ns
+     - ECO_SETUP_MARGIN 0.05 ns in the quadrant and 0.1 ns at the top
+     - check-signoff-margins, check-flat-timing
+   * - hold, sign-off of each level and flat, both grades
+     - 0
+     - +0.02 ns
+     - HOLD_SLACK_MARGIN 0.1 ns, CROSSTALK_HOLD_MARGIN 0.02 ns in the quadrant and 0.05 ns at
+       the top
+     - check-signoff-margins, check-flat-timing
+   * - setup and hold less the router's crosstalk delta
+     - 0
+     - 0
+     - repair on global routes and in the ECO under the crosstalk terms
+     - check-crosstalk
+
+Only clk_rd needed a new aim: its latest register had been 2 ps inside the limit. Its output
+budgets follow the tree's mean arrival (constraints notes), so the earlier tree moves the
+readout outputs' valid window by the same 70 ps at both ends.

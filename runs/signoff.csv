@@ -2,94 +2,62 @@ name,figure,value
 ccr_quadrant,bench_dump_rd_cycles,2070
 ccr_quadrant,bench_restart_cycles,176
 ccr_quadrant,bench_updates_per_us,2140
-ccr_quadrant,cell_area_um2,379966
+ccr_quadrant,cell_area_um2,389122
 ccr_quadrant,core_area_um2,1.44828e+06
 ccr_quadrant,die_area_um2,1.46528e+06
 ccr_quadrant,excepted_endpoints,0
 ccr_quadrant,exceptions,4
-ccr_quadrant,hold_slack_ns,0.029704
+ccr_quadrant,hold_slack_ns,0.042674
 ccr_quadrant,period_ns,7.5
-ccr_quadrant,power_mw,31.1984
-ccr_quadrant,setup_slack_ns,0.9823
+ccr_quadrant,power_mw,31.5166
+ccr_quadrant,setup_slack_ns,1.02694
 ccr_quadrant,synth_cells,16928
 ccr_quadrant,timed_endpoints,20150
-ccr_quadrant,wire_length_um,1.10079e+06
+ccr_quadrant,wire_length_um,1.10997e+06
 ccr_quadrant_150,bench_dump_rd_cycles,2068
 ccr_quadrant_150,bench_restart_cycles,180
 ccr_quadrant_150,bench_updates_per_us,2407
-ccr_quadrant_150,cell_area_um2,379966
+ccr_quadrant_150,cell_area_um2,389122
 ccr_quadrant_150,core_area_um2,1.44828e+06
 ccr_quadrant_150,die_area_um2,1.46528e+06
 ccr_quadrant_150,excepted_endpoints,0
 ccr_quadrant_150,exceptions,4
-ccr_quadrant_150,hold_slack_ns,0.029704
+ccr_quadrant_150,hold_slack_ns,0.042674
 ccr_quadrant_150,period_ns,6.667
-ccr_quadrant_150,power_mw,35.1383
-ccr_quadrant_150,setup_slack_ns,0.149301
+ccr_quadrant_150,power_mw,35.4964
+ccr_quadrant_150,setup_slack_ns,0.193937
 ccr_quadrant_150,synth_cells,16928
 ccr_quadrant_150,timed_endpoints,20150
-ccr_quadrant_150,wire_length_um,1.10079e+06
+ccr_quadrant_150,wire_length_um,1.10997e+06
 ccr_top,bench_dump_rd_cycles,2070
 ccr_top,bench_restart_cycles,176
 ccr_top,bench_updates_per_us,2140
-ccr_top,cell_area_um2,336667
+ccr_top,cell_area_um2,336372
 ccr_top,core_area_um2,7.88416e+06
 ccr_top,die_area_um2,8.15783e+06
 ccr_top,excepted_endpoints,1068
 ccr_top,exceptions,16
-ccr_top,hold_slack_ns,0.075527
+ccr_top,hold_slack_ns,0.085746
 ccr_top,max_delays_ns,7.5
 ccr_top,period_ns,7.5
-ccr_top,power_mw,145.669
-ccr_top,setup_slack_ns,1.44762
-ccr_top,synth_cells,10769
-ccr_top,timed_endpoints,17128
-ccr_top,wire_length_um,1.88901e+06
+ccr_top,power_mw,146.815
+ccr_top,setup_slack_ns,1.50461
+ccr_top,synth_cells,10836
+ccr_top,timed_endpoints,17158
+ccr_top,wire_length_um,1.88073e+06
 ccr_top_150,bench_dump_rd_cycles,2068
 ccr_top_150,bench_restart_cycles,180
 ccr_top_150,bench_updates_per_us,2407
-ccr_top_150,cell_area_um2,336667
+ccr_top_150,cell_area_um2,336372
 ccr_top_150,core_area_um2,7.88416e+06
 ccr_top_150,die_area_um2,8.15783e+06
 ccr_top_150,excepted_endpoints,1068
 ccr_top_150,exceptions,16
-ccr_top_150,hold_slack_ns,0.075527
+ccr_top_150,hold_slack_ns,0.085746
 ccr_top_150,max_delays_ns,6.667
 ccr_top_150,period_ns,6.667
-ccr_top_150,power_mw,163.744
-ccr_top_150,setup_slack_ns,1.03112
-ccr_top_150,synth_cells,10769
-ccr_top_150,timed_endpoints,17128
-ccr_top_150,wire_length_um,1.88901e+06
-ccr_top_eco1,bench_dump_rd_cycles,2070
-ccr_top_eco1,bench_restart_cycles,176
-ccr_top_eco1,bench_updates_per_us,2140
-ccr_top_eco1,cell_area_um2,337602
-ccr_top_eco1,core_area_um2,7.88416e+06
-ccr_top_eco1,die_area_um2,8.15783e+06
-ccr_top_eco1,excepted_endpoints,1068
-ccr_top_eco1,exceptions,16
-ccr_top_eco1,hold_slack_ns,0.075527
-ccr_top_eco1,max_delays_ns,7.5
-ccr_top_eco1,period_ns,7.5
-ccr_top_eco1,power_mw,145.696
-ccr_top_eco1,setup_slack_ns,1.44751
-ccr_top_eco1,synth_cells,10824
-ccr_top_eco1,timed_endpoints,17158
-ccr_top_eco1,wire_length_um,1.89722e+06
-ccr_top_eco1_150,bench_dump_rd_cycles,2068
-ccr_top_eco1_150,bench_restart_cycles,180
-ccr_top_eco1_150,bench_updates_per_us,2407
-ccr_top_eco1_150,cell_area_um2,337602
-ccr_top_eco1_150,core_area_um2,7.88416e+06
-ccr_top_eco1_150,die_area_um2,8.15783e+06
-ccr_top_eco1_150,excepted_endpoints,1068
-ccr_top_eco1_150,exceptions,16
-ccr_top_eco1_150,hold_slack_ns,0.075527
-ccr_top_eco1_150,max_delays_ns,6.667
-ccr_top_eco1_150,period_ns,6.667
-ccr_top_eco1_150,power_mw,163.771
-ccr_top_eco1_150,setup_slack_ns,1.03101
-ccr_top_eco1_150,synth_cells,10824
-ccr_top_eco1_150,timed_endpoints,17158
-ccr_top_eco1_150,wire_length_um,1.89722e+06
+ccr_top_150,power_mw,165.021
+ccr_top_150,setup_slack_ns,1.06703
+ccr_top_150,synth_cells,10836
+ccr_top_150,timed_endpoints,17158
+ccr_top_150,wire_length_um,1.88073e+06

@@ -75,8 +75,54 @@ with spare cells, so that a later fix can be made in the metal layers only. For 
   of release 1.3: 813 or 814 flops on each quadrant chain, and 643, 650, 892 and 388 flops on
   the top's chains 16 to 19. Spare flops are on no chain.
 * Every view is new: GDS, DEF, netlists, SPEF and Liberty of both levels (make handoff into
-  build/handoff). The boundary timing against release 1.3 is
-  given below.
+  build/handoff, run r15). The SDC files of both modes at both grades are release 1.3's byte
+  for byte.
+* Boundary timing moved as the table gives it (ccr_top_view_timing.rpt of r14 and r15). The
+  AHB outputs are valid up to 0.58 ns later, because hclk's tree is longer (insertion
+  1.355 ns at the latest register against 1.144 ns) and the routes to the output buffers
+  changed. They keep 6.8 ns of the 9.5 ns that the slave has to hrdata. The readout's earliest
+  output moved 0.113 ns later and its latest 0.034 ns earlier, with clk_rd aimed 70 ps earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 18 18
+
+   * - corner
+     - group
+     - figure (ns)
+     - release 1.3 (r14)
+     - release 1.4 (r15)
+   * - slow
+     - events
+     - setup, hold
+     - -3.334, +4.250
+     - -3.352, +4.339
+   * - slow
+     - stream
+     - latest, earliest
+     - 4.698, 3.670
+     - 4.664, 3.783
+   * - slow
+     - ahb
+     - latest, earliest
+     - 2.093, 1.367
+     - 2.675, 1.655
+   * - fast
+     - events
+     - setup, hold
+     - -1.415, +1.851
+     - -1.428, +1.881
+   * - fast
+     - stream
+     - latest, earliest
+     - 1.958, 1.520
+     - 1.922, 1.565
+   * - fast
+     - ahb
+     - latest, earliest
+     - 0.829, 0.579
+     - 1.056, 0.704
+
 
 Spare cells for a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,7 +151,8 @@ clock driver, with five tielo cells. A gate-only cluster has the gates and three
   metal-only change), as room for the load that a change adds.
 
 Every figure in the sections below is release 1.2's (run r13) unless it names release 1.3's
-run r14. The ECO top measured the same worst setup and hold slack as release 1.2 at both
+run r14, and was not measured again for release 1.4. Release 1.4's figures are in the README's
+tables and the run record Release 1.4 sign-off (run r15). The ECO top measured the same worst setup and hold slack as release 1.2 at both
 grades, the same clk_core and clk_rd insertion and skew, and hclk insertion and skew of
 1.144 and 0.178 ns against 1.090 and 0.133 ns.
 

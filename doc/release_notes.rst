@@ -1,6 +1,61 @@
 Firebrick-CCR release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 22d28a7. It is the next base after release 1.3: RESTART_DONE is in the
+RTL, and both levels are laid out again with spare cells, so that a later fix can be made in
+the metal layers only. No function, port, clock, mode, constraint or limit changed, and every
+figure of release 1.3 is met at both grades with the margins that the plan sets for a
+metal-only change (plan, Release 1.4).
+
+What changed
+~~~~~~~~~~~~
+
+* Sources: release 1.3's patch set is folded into rtl/, the model, tb/ and tests/cases, and the
+  lock holds the same files. The bench has 11 runs in the design file. The patch set, the ECO
+  stage, the rebuild check of release 1.2 and the ECO top's configurations left main, and the
+  ECO's generic procedures stay in flow/common/eco_procedures.tcl.
+* Spare cells: a place stage inserts 34 clusters in each quadrant (28 full, 6 gate-only) and 33
+  full ones at the top, 616 and 627 cells, on each level's spare map. The clusters are FIRM,
+  tied and dont_touch where the flow needs it, and no spare is on a clock, reset or scan net.
+* Flow: the unclocked-pin gate runs again after the spares and exempts exactly the tied spare
+  flops. The scan swap and stitch of both levels share their procedures and skip the spares.
+  Electrical repair lifts scan_en's case analysis as it did scan_mode's. clk_rd is aimed at
+  2.33 ns instead of 2.40 ns.
+* Checks: a new spare check, a check of the sign-off margins, and margins in the clock tree,
+  clock slew and flat timing checks, twelve own checks in all. The scan-shift check exempts the
+  tied spare flops. Each new or changed check has a selftest on bad inputs, which CI runs.
+* CI runs the quadrant through placement, where the spares and the gate run.
+
+Release run
+~~~~~~~~~~~
+
+Run r15 built commit 22d28a7 from a clean checkout, with build/ linked to an empty folder, by
+``make signoff`` and then ``make handoff``, at eight threads for the flow, six for each of the
+two quadrant sign-off runs side by side and twelve for each top's. make signoff took 48 minutes
+(2,905 s) and ended with exit status 0, make handoff followed in 32 s, and the checkout stayed
+clean, so every manifest names commit 22d28a7 without "-dirty".
+
+.. code-block:: text
+
+   SIGNOFF PASS ccr_quadrant: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_quadrant_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_150: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   own checks: all 12 pass (7.5 ns)
+   own checks: all 12 pass (6.667 ns)
+
+The run was made without --record, so the record item compared every figure with
+runs/signoff.csv, which development run s6 wrote, and passed. r15's GDS of both levels equals
+s6's by sha256, and so does every sign-off figure. The lock item is not applicable in a
+checkout outside the project's workspace, which holds the locked files. The kit's extra DRC
+rules ran on s6's top GDS, the same file, with no marker. On the same commit CI (.ci/run in a
+fresh clone, HOME unset) passed 7 of 7 steps, and the four-state simulator (make sim) passed
+all 11 bench runs. Excerpts of the four reports are in the run record Release 1.4 sign-off, and
+the development runs s1 to s6 in the run record Release 1.4 spare cells.
+
 Release 1.3
 -----------
 

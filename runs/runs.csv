@@ -88,3 +88,12 @@ c1,both,candidate: make signoff and make handoff from a clean clone of fbc4cdb: 
 e7,ccr_top,ECO stage with an inverter of its own on hreadyout's complement register: 63 cells added; 111 nets; 140 rerouted; the same layout as r14,10824,,,1.448,0.000,0.076,,0,release_1_3_eco.rst
 r14,both,release 1.3: make signoff and make handoff from a clean checkout of 6e24245 without --record (64 min): release 1.2 rebuilt equal by sha256 (10 of 10); SIGNOFF PASS on ccr_quadrant; ccr_quadrant_150; ccr_top; ccr_top_150 and on ccr_top_eco1 and ccr_top_eco1_150 (63 cells added; none moved; 140 nets rerouted); own checks 10 of 10 on both tops at both periods; top LEF equal to release 1.2's; manifests at a clean commit,10824,,,1.031,0.000,0.076,,0,release_1_3_signoff.rst
 r14r,ccr_top,sign-off with --release of ccr_top_eco1 and ccr_top_eco1_150 on r14's build (SIGNOFF PASS on both; 31 items each),10824,,,1.031,0.000,0.076,,0,release_1_3_signoff.rst
+s1,ccr_quadrant,final: spare stage first run; 28 full and 6 gate-only clusters after the grid's integer division was fixed; sign-off PASS but the record; tree leaves mostly inv_4,16932,388592,53.42,0.28,0.0,0.04,28,0,release_1_4_spares.rst
+s1,ccr_top,final: 31 clusters; sign-off PASS but levels; spare check FAIL (two clusters legalized into the congested region; estimator registers 428 um from a spare flop),10832,335337,81.04,0.96,0.0,0.07,26,0,release_1_4_spares.rst
+s2,ccr_quadrant,final: spare clock cell inv_4; the tree's leaves back to mostly inv_2; spare check PASS,16932,388605,53.42,0.23,0.0,0.04,105,0,release_1_4_spares.rst
+s3,ccr_top,final: clusters FIRM and at the macros' halo; estimator reach 230 um; ties of three clusters in a third row inside the exclusion,10832,336312,81.05,0.95,0.0,0.07,22,0,release_1_4_spares.rst
+s4,ccr_quadrant,final: CTS_BUF_DISTANCE 200 um trial; 683 tree buffers and 18 levels; not adopted,16932,391854,53.64,0.27,0.0,0.03,65,0,release_1_4_spares.rst
+s5,ccr_top,final: clusters packed in two rows; spare checks PASS; sign-off FAIL electrical (scan_en port buffer at buf_1: 0.70 ns slew on 5 pins),10832,341574,81.11,1.06,0.0,0.06,16,0,release_1_4_spares.rst
+s6,ccr_quadrant,final: the candidate; sign-off PASS but the record at both grades; own checks all but the margins check on verdicts,16932,389122,53.46,0.19,0.0,0.04,36,0,release_1_4_spares.rst
+s6,ccr_top,final: scan_en's case analysis lifted for electrical repair; sign-off PASS but levels at both grades; extra DRC rules: 0 markers (862 rules),10832,336372,81.05,1.07,0.0,0.07,20,0,release_1_4_spares.rst
+r15,both,release 1.4: make signoff and make handoff from a clean checkout of 22d28a7 (49 min): SIGNOFF PASS on ccr_quadrant; ccr_quadrant_150; ccr_top and ccr_top_150; own checks 12 of 12 at both periods; GDS of both levels equal to s6's by sha256; LEF pins and sizes and SDCs as in release 1.3; manifests at a clean commit,10832,,,1.067,0.000,0.043,,0,release_1_4_signoff.rst

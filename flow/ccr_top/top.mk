@@ -33,6 +33,12 @@ FLOW_FILES += $(QUADRANT_VIEW_FILES)
 
 .PHONY: groute
 
+# SPARE PICTURE
+# The middle half of the south strip, where the logic and the congested region lie
+SPARE_IMAGE_WIDTH = 4000
+SPARE_DOC_CROP = 2000x250+1000+664
+SPARE_DOC_WIDTH = 1600
+
 # POWER GRID CHECKS
 define after_pdn
 	@$(PYTHON) flow/scripts/check_tm2.py --def $(RESULT)/pdn/$(DESIGN_NAME).def --lef $(SC_LEF) $(MACRO_LEF_FILES) \

@@ -246,20 +246,23 @@ doc-image-final: $(FINAL_IMAGE)
 	  PNG8:doc/img/$(DESIGN_NAME).png
 
 # SPARE CLUSTERS
-# The final layout's macros and spare cells alone, so that the clusters show at the die's scale
+# The final layout's macros and spare cells alone, so that the clusters show at the die's scale.
+# A long level is drawn wide and its copy in doc/img cut to SPARE_DOC_CROP.
 SPARE_IMAGE = $(RESULT)/final/$(DESIGN_NAME)_spares.png
+SPARE_IMAGE_WIDTH ?= 1200
+SPARE_DOC_WIDTH ?= 800
 
 $(SPARE_IMAGE): $(FINAL_GDS) flow/scripts/spare_def.py flow/common/image.tcl
 	@$(PYTHON) flow/scripts/spare_def.py --def $(RESULT)/final/$(DESIGN_NAME).def --macros $(SRAM_MACRO) ccr_quadrant \
 	  --output $(RESULT)/final/$(DESIGN_NAME)_spares.def
-	@QT_QPA_PLATFORM=offscreen STAGE_DEF=$(RESULT)/final/$(DESIGN_NAME)_spares.def IMAGE=$@ IMAGE_WIDTH=1200 \
+	@QT_QPA_PLATFORM=offscreen STAGE_DEF=$(RESULT)/final/$(DESIGN_NAME)_spares.def IMAGE=$@ IMAGE_WIDTH=$(SPARE_IMAGE_WIDTH) \
 	  openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/common/image.tcl > $(LOGS)/spare_image.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/spare_image.log; exit 1; }
 
 doc-image-spares: $(SPARE_IMAGE)
 	@mkdir -p doc/img
-	convert $< -resize 800x -colors 16 -strip -define png:exclude-chunks=date,time \
-	  PNG8:doc/img/$(DESIGN_NAME)_spares.png
+	convert $< $(if $(SPARE_DOC_CROP),-crop $(SPARE_DOC_CROP) +repage) -resize $(SPARE_DOC_WIDTH)x -colors 16 -strip \
+	  -define png:exclude-chunks=date,time PNG8:doc/img/$(DESIGN_NAME)_spares.png
 
 # A script of your own in the flow's setting, such as: make run-tcl TCL=x.tcl STAGE_IN_DB=$(PLACE_DB)
 run-tcl:

@@ -1012,6 +1012,11 @@ overflowed in release 1.3.
      - 1,600, 1,000
      - no register lies there
 
+In all, the quadrant's spares are 616 cells and 8,401 um2 (2.8% of its 21,974 placed cells),
+and the top's 627 cells and 9,041 um2 (2.9% of 21,947). The quadrant's utilization with the
+spares counted is 53.46% in release run r15, against the limit of 54%, and about 52.9% without
+them, so no row was added and both outlines are release 1.3's.
+
 The congested region and the column of gcells at x 3,082 to 3,103 um, both of which overflowed
 in release 1.3, are the top's exclusions. The top's clusters keep the macros' halo of 2 um, so
 that clusters fit between u_sram_hi and the congested region.

@@ -56,3 +56,36 @@ Runs
        the top's levels item, which reads the quadrant's verdict. The own checks passed at both
        periods but check-signoff-margins, which reads those verdicts, while the slack under it
        met the margins. make record then took s6's figures into runs/signoff.csv.
+
+Clusters of the release
+-----------------------
+
+Release run r15 repeated s6: both levels' GDS are equal by sha256. The pictures show the
+quadrant's clusters and the middle of the top's south strip, with the macros and the spare
+cells alone (make doc-images):
+
+.. image:: ../doc/img/ccr_quadrant_spares.png
+   :alt: The quadrant's 34 spare clusters
+
+.. image:: ../doc/img/ccr_top_spares.png
+   :alt: Spare clusters in the middle of the top's south strip
+
+The spare check of r15 reads, for each region, the worst register against the map's reach:
+
+.. code-block:: text
+
+   region         kind  clusters registers  worst um  reach um
+   south_west     gates        3        15     590.0     600.0
+   south_east     gates        3        13     528.0     600.0
+   south          none         0        16     324.0     600.0
+   channel        full         7       576     140.0     180.0
+   north          full        21      2634     190.0     200.0
+   north0..3      full       1 each    2 each   14.0     120.0
+   estimator      none         0       776     234.0     260.0
+   strip          full        29      1797     250.0     260.0
+
+The nearest parent clock net with a free load is at most 124 um from a quadrant cluster
+(gclk), and at the top 124 um (clk_core), 186 um (hclk) and 192 um (clk_rd).
+
+Not run: the extra DRC rules ran once, on s6's top GDS. The quadrant's spare picture shows
+cells only, not the tie nets.

@@ -761,7 +761,14 @@ of a parent net (parent_reach 200 um).
   u_zone1.u_hist.read_2[15], is 210 um straight from one. The gate-only clusters there have no
   flop.
 
-The top with spares has not been checked yet.
+Both points were settled in the flow and the map (run record, Release 1.4 spare cells): the
+clock cell must now be one of the tree's leaf types, and the south rows' reach is 600 um, as
+measured. In release run r15 the check passed on both levels at both periods:
+
+.. code-block:: text
+
+   spare check: PASS: 28 full and 6 gate-only clusters, 3254 registers within their region's reach, least margin 10.0 um, every full cluster within 200 um of a parent clock net
+   spare check: PASS: 33 full and 0 gate-only clusters, 2581 registers within their region's reach, least margin 10.0 um, every full cluster within 300 um of a parent clock net
 
 Run records
 -----------

@@ -1,0 +1,34 @@
+include = ["signoff/ccr_top.limits.toml", "signoff/ccr_top_common.toml", "signoff/ccr_top_eco2_common.toml"]
+design = "designs/ccr_top_eco2.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ccr_top.sdc"]
+vars = { SCAN_EN = "0", CORE_PERIOD = "7.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccr_top_shift.sdc"]
+vars = { SCAN_EN = "1", CORE_PERIOD = "7.5" }
+
+# QUADRANT
+# Release 1.4's quadrant, judged by this grade's quadrant run.
+[[macro]]
+name = "ccr_quadrant"
+lef = "build/ccr_quadrant/views/ccr_quadrant.lef"
+gds = "build/ccr_quadrant/final/ccr_quadrant.gds"
+lib = { slow = "build/ccr_quadrant/views/ccr_quadrant_slow.lib", typical = "build/ccr_quadrant/views/ccr_quadrant_typ.lib", fast = "build/ccr_quadrant/views/ccr_quadrant_fast.lib" }
+report = "build/signoff/ccr_quadrant/report.json"
+
+# The patched RTL synthesized whole, and the ECO top
+[files]
+synth = "build/eco2/ccr_top/synth/ccr_top.v"
+def = "build/eco2/ccr_top/final/ccr_top.def"
+gds = "build/eco2/ccr_top/final/ccr_top.gds"
+
+# POWER
+# The workload run, named as sign-off names it with the patched copy's cases
+[power]
+mode = "func"
+workload = "test=workload,cases=cases"

@@ -418,6 +418,27 @@ check-spares-selftest:
 
 .PHONY: check-spares-selftest
 
+# MASKS OF A METAL-ONLY CHANGE
+# The ECO top's GDS against the released top's, layer by layer: only Metal1 to Metal4 and Via1
+# to Via3 may change, and only in the top cell. The ECO's GDS has no default, so the rule fails
+# until MASK_ECO_GDS names it. The GDS cases of tests/masks are written by make_cases.py there.
+MASK_BASE_GDS ?= build/ccr_top/final/ccr_top.gds
+MASK_ALLOW = Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+mask_python = test -n "$(PYTHON_EXE)" || { echo "$@: PYTHON_EXE must name the Python with the klayout module"; exit 1; }
+
+check-masks:
+	@test -n "$(MASK_ECO_GDS)" || { echo "check-masks: MASK_ECO_GDS must name the ECO top's GDS"; exit 1; }
+	@$(mask_python)
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_masks.py --base $(MASK_BASE_GDS) --eco $(MASK_ECO_GDS) --top ccr_top \
+	  --allow $(MASK_ALLOW) --report $(CHECK_DIR)/masks.rpt
+
+check-masks-selftest:
+	@$(mask_python)
+	$(PYTHON_EXE) tests/masks/selftest.py --out $(CHECK_DIR)/masks_selftest
+
+.PHONY: check-masks check-masks-selftest
+
 # SIGN-OFF MARGINS
 # The worst setup and hold slack of every mode and corner in each level's sign-off run, against
 # the margins above. The selftest reads a report whose shift hold at the fast corner is 12 ps.
@@ -448,8 +469,9 @@ check-gate-selftest:
 	@echo "unclocked-pin gate: passes 2 tied spare flops, fails a stray register and an untied spare flop"
 
 # SELFTESTS
-# Each own check that release 1.4 added or changed, on its bad inputs, as CI runs them
-OWN_CHECK_SELFTESTS = check-spares-selftest check-scan-exempt-selftest check-signoff-margins-selftest check-gate-selftest
+# Each own check that release 1.4 or 1.5 added or changed, on its bad inputs, as CI runs them
+OWN_CHECK_SELFTESTS = check-spares-selftest check-scan-exempt-selftest check-signoff-margins-selftest check-gate-selftest \
+                      check-masks-selftest
 
 own-check-selftests: $(OWN_CHECK_SELFTESTS)
 

@@ -400,18 +400,28 @@ check-ties:
 SPARE_MAP_ccr_quadrant ?= flow/ccr_quadrant/spare_map.txt
 SPARE_MAP_ccr_top ?= flow/ccr_top/spare_map.txt
 SPARE_FLAGS = $(if $(filter placed,$(CHECK_LAYOUT)),--placed)
+# A metal-only change names the spares that it uses in a file, one name a line, and the released
+# DEF of the level (SPARE_USED_ccr_top, SPARE_BASE_ccr_top). Any other rewired spare fails, and
+# so does a spare that moved or changed its master.
+SPARE_USED_ccr_quadrant ?=
+SPARE_USED_ccr_top ?=
+SPARE_BASE_ccr_quadrant ?=
+SPARE_BASE_ccr_top ?=
+spare_change = $(if $(SPARE_USED_$(1)),--expect-used-file $(SPARE_USED_$(1))) $(if $(SPARE_BASE_$(1)),--base $(SPARE_BASE_$(1)))
 
 check-spares:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	$(PYTHON) scripts/check_spares.py --def $(QUADRANT_DEF) --lef $(TIE_LEFS) --map $(SPARE_MAP_ccr_quadrant) \
-	  --domains gclk $(SPARE_FLAGS) --report $(CHECK_DIR)/spares_ccr_quadrant.rpt || status=1; \
+	  --domains gclk $(SPARE_FLAGS) $(call spare_change,ccr_quadrant) --report $(CHECK_DIR)/spares_ccr_quadrant.rpt \
+	  || status=1; \
 	$(PYTHON) scripts/check_spares.py --def $(TOP_DEF) --lef $(TIE_LEFS) --map $(SPARE_MAP_ccr_top) \
-	  --domains clk_core hclk clk_rd $(SPARE_FLAGS) --report $(CHECK_DIR)/spares_ccr_top.rpt \
+	  --domains clk_core hclk clk_rd $(SPARE_FLAGS) $(call spare_change,ccr_top) --report $(CHECK_DIR)/spares_ccr_top.rpt \
 	  || status=1; \
 	exit $$status
 
-# The small case of tests/spares with clusters added, once good and once for each fault
+# The small case of tests/spares with clusters added, once good, once for each fault, and with
+# spares used as a change would use them
 check-spares-selftest:
 	$(PYTHON) tests/spares/selftest.py spares --out $(CHECK_DIR)/spares_selftest \
 	  --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_SRAM_DIR)/lef/$(CHECK_SRAM).lef

@@ -329,21 +329,25 @@ def check_mix(layout, clusters, clock_cell, faults):
             faults.append(f"cluster {cluster_id} has {len(ties)} tie cells for {inputs} inputs, not {needed}")
 
 
-def check_nets(layout, clusters, faults):
+def check_nets(layout, clusters, faults, exempt):
     owner = {}
     for cluster_id, roles in clusters.items():
         for role, name in roles.items():
             owner[name] = (cluster_id, role)
     tie_nets = collections.Counter()
+    # A tie whose loads all went to used spares is left with none
+    rewired_clusters = {owner[name][0] for name in exempt}
 
     # PINS OF EVERY SPARE
     for name, (cluster_id, role) in sorted(owner.items()):
+        if name in exempt:
+            continue
         tie = TIE_ROLE.match(role)
         for pin, direction in sorted(layout.signal_pins(layout.components[name]["master"]).items()):
             net = layout.net_of.get((name, pin))
             others = [other for other in layout.nets[net] if other != (name, pin)] if net else []
             if direction == "OUTPUT" and tie:
-                if not others:
+                if not others and cluster_id not in rewired_clusters:
                     faults.append(f"{name}/{pin} drives no load")
                 continue
             if direction == "OUTPUT":
@@ -364,14 +368,17 @@ def check_nets(layout, clusters, faults):
                 tie_nets[net] += 1
 
     # NETS THAT TOUCH A SPARE
+    # Nets of the used spares are the design's and are not judged here
     for net, pins in layout.nets.items():
-        spare_pins = [pin for pin in pins if pin[0] in owner]
+        spare_pins = [pin for pin in pins if pin[0] in owner and pin[0] not in exempt]
         if not spare_pins:
             continue
         strangers = [pin for pin in pins if pin[0] not in owner]
         if strangers:
             faults.append(f"net {net} joins spare pin {'/'.join(spare_pins[0])} with {len(strangers)} "
                           f"non-spare pins, such as {'/'.join(strangers[0])}")
+            continue
+        if any(pin[0] in exempt for pin in pins) and not any(TIE_ROLE.match(owner[inst][1]) for inst, _ in spare_pins):
             continue
         ids = {owner[inst][0] for inst, _ in spare_pins}
         match = SPARE_NET.match(net)
@@ -388,6 +395,51 @@ def check_nets(layout, clusters, faults):
             if len(ids) > 1:
                 faults.append(f"tie net {net} reaches clusters {', '.join(sorted(ids))}")
     return tie_nets
+
+
+# USED SPARES
+# A spare is used once the change has rewired it: an output that drives a pin, or an input on a
+# net that no spare tie drives. A tie is used when its net reaches a pin of the design. An
+# input left open or moved to another cluster's tie is a fault of its own, not a use.
+def find_used(layout, clusters):
+    owner = {name: role for roles in clusters.values() for role, name in roles.items()}
+
+    def tie_driven(net):
+        drivers = [pin for pin in layout.nets[net] if pin[0] != "PIN" and layout.direction(*pin) == "OUTPUT"]
+        return len(drivers) == 1 and drivers[0][0] in owner and TIE_ROLE.match(owner[drivers[0][0]])
+
+    used = set()
+    for name, role in owner.items():
+        for pin, direction in layout.signal_pins(layout.components[name]["master"]).items():
+            net = layout.net_of.get((name, pin))
+            if net is None:
+                continue
+            others = [other for other in layout.nets[net] if other != (name, pin)]
+            if TIE_ROLE.match(role):
+                rewired = any(other[0] not in owner for other in others)
+            elif direction == "OUTPUT":
+                rewired = bool(others)
+            else:
+                rewired = not tie_driven(net)
+            if rewired:
+                used.add(name)
+    return used
+
+
+def read_expected(args):
+    """The spares that the change means to use, or None when it names none."""
+    if args.expect_used is None and args.expect_used_file is None:
+        return None
+    names = list(args.expect_used or [])
+    if args.expect_used_file:
+        if not os.path.isfile(args.expect_used_file):
+            fail(f"{args.expect_used_file} is missing")
+        for line in open(args.expect_used_file):
+            names += line.split("#", 1)[0].split()
+    for name in names:
+        if not SPARE_INSTANCE.match(name):
+            fail(f"expected used spare {name} does not follow spare_<id>_<role>")
+    return set(names)
 
 
 # CLOCK DOMAINS
@@ -463,6 +515,7 @@ class Check:
         if args.clock_cell and args.clock_cell != self.map["clock_cell"]:
             fail(f"--clock-cell {args.clock_cell} differs from the map's {self.map['clock_cell']}")
         args.clock_cell = self.map["clock_cell"]
+        self.expected = read_expected(args)
         self.layout = Layout(read_layout(args.def_file), read_lef(args.lef))
         self.faults = []
         self.lines = []
@@ -494,9 +547,21 @@ class Check:
         self.report(f"clusters: {self.counts[0]} full and {self.counts[1]} gate-only, the map asks "
                     f"{self.map['clusters'][0]} and {self.map['clusters'][1]}; {len(self.spares)} spare cells")
         check_mix(layout, self.groups, self.args.clock_cell, faults)
-        loads = collections.Counter(check_nets(layout, self.groups, faults).values())
+
+        # USED SPARES
+        # Only the spares that the change means to use leave the tie, open-output and net rules.
+        # Any other rewired spare is judged as an unused one, so it fails with those rules' own
+        # messages as well.
+        self.used = find_used(layout, self.groups)
+        expected = self.expected if self.expected is not None else set()
+        self.exempt = self.used & expected
+        loads = collections.Counter(check_nets(layout, self.groups, faults, self.exempt).values())
         self.report(f"tie nets: {sum(loads.values())}, by load count "
                     f"{{{', '.join(f'{n}: {loads[n]}' for n in sorted(loads))}}}")
+        if self.expected is not None or self.used:
+            self.used_spares(expected)
+        if self.args.base:
+            self.released()
 
         # PLACES
         self.places = {}
@@ -514,18 +579,60 @@ class Check:
             if any(inside(box, *layout.centre(name)) for box in self.map["excludes"]):
                 faults.append(f"{name} lies in an excluded box")
 
+    def used_spares(self, expected):
+        layout, faults = self.layout, self.faults
+        self.report(f"used spares: {len(self.used)}, {len(self.exempt)} of them among the {len(expected)} "
+                    f"that the change names")
+        for name in sorted(self.used):
+            master = layout.components[name]["master"]
+            pins = " ".join(f"{pin}={layout.net_of.get((name, pin), '-')}"
+                            for pin in sorted(layout.signal_pins(master)))
+            self.report(f"  {name} {master} {pins}{'' if name in expected else '  NOT EXPECTED'}")
+            if name not in expected:
+                faults.append(f"{name} is used ({pins}), but the change does not name it")
+        for name in sorted(expected - self.used):
+            if name in self.spares:
+                faults.append(f"{name} is named as used, but its pins are wired as released")
+            else:
+                faults.append(f"{name} is named as used, but there is no such spare")
+
+    def released(self):
+        """Every spare of the released layout under its name, master and place."""
+        base = read_layout(self.args.base)["components"]
+        components = self.layout.components
+        spares = sorted(name for name in base if name.startswith("spare_"))
+        changed = 0
+        for name in spares:
+            kind = "used spare" if name in self.used else "spare"
+            old, new = base[name], components.get(name)
+            if new is None:
+                self.faults.append(f"{kind} {name} of the released layout is missing")
+            elif new["master"] != old["master"]:
+                self.faults.append(f"{kind} {name} is a {new['master']}, released as a {old['master']}")
+            elif (new["x"], new["y"], new["orient"]) != (old["x"], old["y"], old["orient"]):
+                self.faults.append(f"{kind} {name} is at ({new['x']:g}, {new['y']:g}) {new['orient']}, released at "
+                                   f"({old['x']:g}, {old['y']:g}) {old['orient']}")
+            else:
+                continue
+            changed += 1
+        for name in sorted(self.spares - set(spares)):
+            self.faults.append(f"spare {name} is not in the released layout")
+        self.report(f"released layout {self.args.base}: {len(spares)} spare cells, {changed} of them missing, "
+                    f"resized or moved")
+
     def registers(self):
         layout, components = self.layout, self.layout.components
         self.flops, delay_cells = [], 0
         for name, component in components.items():
-            if REGISTER.match(component["master"]) and name not in self.spares:
+            if REGISTER.match(component["master"]) and (name not in self.spares or name in self.used):
                 if DELAY_CELL.match(component["master"]):
                     delay_cells += 1
                 else:
                     self.flops.append(name)
         self.flops.sort()
+        used_flops = sum(1 for name in self.flops if name in self.used)
         self.report(f"registers: {len(self.flops)} (sg13g2_sdf*, sg13g2_df* and sg13g2_dl*, less {delay_cells} "
-                    f"delay cells sg13g2_dlygate*)")
+                    f"delay cells sg13g2_dlygate*){f', {used_flops} of them used spare flops' if used_flops else ''}")
 
         self.clock_net = {}
         for name in self.flops:
@@ -548,7 +655,7 @@ class Check:
         spare_flops = sorted(name for name in self.spares if REGISTER.match(components[name]["master"]))
         self.spare_points = {name: layout.centre(name) for name in spare_flops}
         self.spare_index = {name: self.index_of(name, *self.spare_points[name]) for name in spare_flops}
-        spare_flops = [name for name in spare_flops if self.spare_index[name] is not None]
+        spare_flops = [name for name in spare_flops if self.spare_index[name] is not None and name not in self.used]
         points = {name: layout.centre(name) for name in self.flops}
         self.flop_index = {name: self.index_of(name, *points[name]) for name in self.flops}
         distance, nearest = {}, {}
@@ -593,7 +700,8 @@ class Check:
             self.report("worst registers, by margin to their region's reach:")
         for margin, name, region in self.margins[:5]:
             x, y = points[name]
-            straight = min(abs(x - fx) + abs(y - fy) for fx, fy in self.spare_points.values())
+            straight = min(abs(x - point[0]) + abs(y - point[1])
+                           for flop, point in self.spare_points.items() if flop not in self.used)
             self.report(f"  {name} in {region['name']}: {distance[name]:.1f} um around the macros to {nearest[name]} "
                         f"(nearest flop {straight:.1f} um straight), margin {margin:.1f} um")
 
@@ -623,7 +731,8 @@ class Check:
 
     def parents(self):
         layout, step = self.layout, self.args.raster
-        domains, blocked = walk_domains(layout, self.args.domains, self.spares)
+        idle = self.spares - self.used
+        domains, blocked = walk_domains(layout, self.args.domains, idle)
         domain_of = collections.defaultdict(set)
         for port, nets in domains.items():
             for name, net in self.clock_net.items():
@@ -639,7 +748,7 @@ class Check:
         if unmarked:
             self.report(f"  {len(unmarked)} walked nets are not marked USE CLOCK and cannot be parents, "
                         f"such as {unmarked[0]}")
-        parents = {port: parent_nets(layout, nets, self.spares) for port, nets in domains.items()}
+        parents = {port: parent_nets(layout, nets, idle) for port, nets in domains.items()}
         self.report(f"parent clock nets with room (under {PARENT_FANOUT} loads): "
                     f"{', '.join(f'{port} {len(nets)}' for port, nets in parents.items())}; "
                     f"parent_reach {self.map['parent_reach']:g} um")
@@ -669,6 +778,9 @@ class Check:
         self.worst_parent = {}
         for cluster_id in self.full:
             region, roles = self.places[cluster_id], self.groups[cluster_id]
+            if roles.get("clock") in self.used:
+                self.report(f"{cluster_id:8s} {'-':14s} clock cell used by the change, not judged", echo=False)
+                continue
             sources = [self.spare_index[roles[role]] for role in FLOP_MIX
                        if role in roles and self.spare_index.get(roles[role]) is not None]
             if region is None or not sources or clock_cells.get(cluster_id) is None:
@@ -715,8 +827,10 @@ class Check:
         margin = f", least margin {self.margins[0][0]:.1f} um" if self.margins else ""
         clocks = ("clock tree not judged on a placed layout" if args.placed else
                   f"every full cluster within {self.map['parent_reach']:g} um of a parent clock net")
+        used = f", {len(self.used)} used spares as named" if self.expected is not None else ""
+        released = ", every spare in its released place" if args.base else ""
         print(f"spare check: PASS: {self.counts[0]} full and {self.counts[1]} gate-only clusters, "
-              f"{len(self.flops)} registers within their region's reach{margin}, {clocks}")
+              f"{len(self.flops)} registers within their region's reach{margin}, {clocks}{used}{released}")
 
 
 def main():
@@ -728,6 +842,9 @@ def main():
     parser.add_argument("--domains", nargs="+", required=True, help="clock ports")
     parser.add_argument("--raster", type=float, default=2.0, help="um")
     parser.add_argument("--placed", action="store_true", help="a layout without its clock tree")
+    parser.add_argument("--expect-used", nargs="*", metavar="NAME", help="spares that the change uses")
+    parser.add_argument("--expect-used-file", help="the same, one name a line")
+    parser.add_argument("--base", help="the released DEF, whose spares must keep their masters and places")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 

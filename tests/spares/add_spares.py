@@ -1,4 +1,5 @@
 import argparse
+import collections
 import math
 import os
 import re
@@ -29,6 +30,9 @@ def main():
     parser.add_argument("--out-map", required=True)
     parser.add_argument("--fault", choices=FAULTS, action="append", default=[])
     parser.add_argument("--drop-region", action="append", default=[], help="place no cluster in this region")
+    parser.add_argument("--use", action="append", default=[], metavar="NAME", help="wire this spare into the design")
+    parser.add_argument("--move", nargs=3, action="append", default=[], metavar=("NAME", "DX", "DY"), help="um")
+    parser.add_argument("--resize", nargs=2, action="append", default=[], metavar=("NAME", "MASTER"))
     args = parser.parse_args()
 
     cells = read_lef(args.lef)
@@ -108,8 +112,11 @@ def main():
             width = cells[master]["width"]
             if cursor_x + width > start_x + CLUSTER_WIDTH:
                 cursor_x, cursor_y = start_x, cursor_y + ROW
-            components.append(f"    - spare_{cluster_id}_{role} {master} + SOURCE DIST + PLACED "
-                              f"( {round(cursor_x * units)} {round(cursor_y * units)} ) N ;")
+            name = f"spare_{cluster_id}_{role}"
+            shift = next(([float(dx), float(dy)] for moved, dx, dy in args.move if moved == name), [0, 0])
+            master = next((new for resized, new in args.resize if resized == name), master)
+            components.append(f"    - {name} {master} + SOURCE DIST + PLACED "
+                              f"( {round((cursor_x + shift[0]) * units)} {round((cursor_y + shift[1]) * units)} ) N ;")
             cursor_x += width
         for k, (role, _) in enumerate(ties):
             net = f"spare_{cluster_id}_{role}"
@@ -123,6 +130,39 @@ def main():
             if moved in pins:
                 pins.remove(moved)
         tie_nets[[net for net in net_order if net.startswith("spare_c00_")][-1]].append(moved)
+    placed = {line.split()[1] for line in components}
+    for name in args.use + [move[0] for move in args.move] + [resize[0] for resize in args.resize]:
+        if name not in placed:
+            sys.exit(f"add_spares.py: no spare {name}")
+
+    # USED SPARES
+    # As a metal-only change would wire them: a flop's clock, data and reset on the design's nets
+    # with its scan pins left on the tie, a gate's first input on a register output, and the
+    # output of each taking over a register's scan input.
+    design_nets = {"CLK": "clk_leaf_sw_y", "D": "q_reg_s1", "RESET_B": "rst_n"}
+    joined, taken = collections.defaultdict(list), []
+    for number, name in enumerate(args.use):
+        master = next(line.split()[2] for line in components if line.split()[1] == name)
+        pins = {pin: info["direction"] for pin, info in cells[master]["pins"].items()
+                if info["use"] not in ("POWER", "GROUND")}
+        inputs = sorted(pin for pin, direction in pins.items() if direction == "INPUT")
+        output = next(pin for pin, direction in pins.items() if direction == "OUTPUT")
+        for pin in [pin for pin in inputs if pin in design_nets] if "CLK" in inputs else inputs[:1]:
+            for tie_pins in tie_nets.values():
+                if (name, pin) in tie_pins:
+                    tie_pins.remove((name, pin))
+            joined[design_nets.get(pin, "q_reg_s1")].append(f"( {name} {pin} )")
+        register = f"reg_s{2 + number}"
+        taken.append(f" ( {register} SCD )")
+        nets.append(f"    - eco_{name} ( {name} {output} ) ( {register} SCD ) + USE SIGNAL ;")
+    start = text.index("\nNETS ")
+    body = text[start:]
+    for pin in taken:
+        body = body.replace(pin, "", 1)
+    for net, pins in joined.items():
+        body = re.sub(rf"^(\s*-\s+{re.escape(net)}\s.*?)( \+ USE)",
+                      lambda match: f"{match.group(1)} {' '.join(pins)}{match.group(2)}", body, count=1, flags=re.M)
+    text = text[:start] + body
     for net in net_order:
         nets.append(f"    - {net} " + " ".join(f"( {inst} {pin} )" for inst, pin in tie_nets[net]) + " + USE SIGNAL ;")
     if "output-on-net" in args.fault:

@@ -28,6 +28,26 @@ SPARE_CASES = [
     {"name": "no_map", "map": None, "expect": r"spare map \S+ is missing"},
 ]
 
+# USED SPARES
+# A gate and a flop of c00 wired into the design, as a metal-only change would. base names the
+# case whose DEF stands for the released layout.
+USED = ["--use", "spare_c00_nor0", "--use", "spare_c00_flop0"]
+SPARE_CASES += [
+    {"name": "used", "add": USED, "named_file": ["spare_c00_nor0", "spare_c00_flop0"], "base": "good", "expect": None,
+     "show": r"used spares: 2, 2 of them among the 2 that the change names\n"
+             r"  spare_c00_flop0 sg13g2_sdfrbpq_1 CLK=clk_leaf_sw_y D=q_reg_s1 Q=eco_spare_c00_flop0 RESET_B=rst_n "
+             r"SCD=spare_c00_tie3 SCE=spare_c00_tie3\n"
+             r"  spare_c00_nor0 sg13g2_nor2_1 A=q_reg_s1 B=spare_c00_tie0 Y=eco_spare_c00_nor0\n"},
+    {"name": "used_unnamed", "add": USED, "named": ["spare_c00_nor0"],
+     "expect": r"spare_c00_flop0 is used \(CLK=clk_leaf_sw_y [^)]*\), but the change does not name it"},
+    {"name": "named_unused", "add": USED[:2], "named": ["spare_c00_nor0", "spare_c01_inv0"],
+     "expect": r"spare_c01_inv0 is named as used, but its pins are wired as released"},
+    {"name": "used_moved", "add": USED[:2] + ["--move", "spare_c00_nor0", "4.8", "0"], "named": ["spare_c00_nor0"],
+     "base": "good", "expect": r"used spare spare_c00_nor0 is at \([\d.]+, [\d.]+\) N, released at \([\d.]+, [\d.]+\) N"},
+    {"name": "used_resized", "add": USED[:2] + ["--resize", "spare_c00_nor0", "sg13g2_nor2_2"], "named": ["spare_c00_nor0"],
+     "base": "good", "expect": r"used spare spare_c00_nor0 is a sg13g2_nor2_2, released as a sg13g2_nor2_1"},
+]
+
 # SCAN EXEMPTION CASES
 SCAN_CASES = [
     {"name": "scan_tied", "expect": None, "show": r"spare flops, tied, on no chain: 5 \(spare_scan 1, u_quad0 2, u_quad1 2\)"},
@@ -74,9 +94,18 @@ def spares(args):
             if case["map"] is not None:
                 with open(map_file, "w") as out:
                     out.write(case["map"](text))
+        options = []
+        if "named" in case:
+            options += ["--expect-used", *case["named"]]
+        if "named_file" in case:
+            with open(base + "_used.txt", "w") as out:
+                out.write("\n".join(case["named_file"]) + "\n")
+            options += ["--expect-used-file", base + "_used.txt"]
+        if "base" in case:
+            options += ["--base", os.path.join(args.out, case["base"] + ".def")]
         code, output = run([sys.executable, os.path.join(SCRIPTS, "check_spares.py"), "--def", base + ".def",
                             "--lef", *args.lef, "--map", map_file, "--clock-cell", clock, "--domains", "gclk",
-                            "--report", base + ".rpt"])
+                            "--report", base + ".rpt", *options])
         results.append(judge(case, code, output, "spare check: PASS"))
     return results
 

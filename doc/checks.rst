@@ -69,7 +69,7 @@ unreadable line, a crash) fails too.
    * - check-spares
      - the spare clusters of each level against its spare map: their mix, ties and open outputs,
        the path around the macros from every register to a spare flop, and from the clock cell of
-       every full cluster to a parent clock net with room
+       every full cluster to a parent clock net with room; the spares that a change uses
      - the map's counts and reaches
      - check_spares.py
    * - check-signoff-margins
@@ -96,8 +96,8 @@ spare cells) with margins set past the figures: check-clock-tree with ``--margin
 check-flat-timing with ``--hold-margin 0.06`` gave "hold slack 0.057 ns under 0.06 ns".
 
 make own-check-selftests runs the selftests of the checks that release 1.4 added or changed
-(check-spares, the scan exemption, check-signoff-margins and the unclocked-pin gate), and CI
-runs it.
+(check-spares, the scan exemption, check-signoff-margins and the unclocked-pin gate) and of the
+mask check of release 1.5, and CI runs it.
 
 Unclocked-pin gate
 ~~~~~~~~~~~~~~~~~~
@@ -669,6 +669,63 @@ own trees lie inside the blocks, so at the top only the top's nets count.
 With ``CHECK_LAYOUT=placed`` the check reads the placed DEFs, which have no clock tree yet. It
 then leaves out the clock drivers and the parent nets, and the report and the verdict say so.
 
+Used spares
+~~~~~~~~~~~
+
+Release 1.5 wires some spares into the released top in its metal layers. The check finds the
+used spares itself. A gate, flop or clock cell is used when one of its outputs drives a pin, or
+one of its inputs is on a net that no spare tie drives. A tie cell is used when its net reaches
+a pin of the design. An input left open or moved to another cluster's tie is no use and fails as
+before.
+
+The change names the spares that it means to use, with ``--expect-used NAME ...`` or
+``--expect-used-file FILE`` (one name a line, '#' starts a comment), and gives the released DEF
+with ``--base``. ``make check-spares`` passes them on from ``SPARE_USED_ccr_top`` (a file) and
+``SPARE_BASE_ccr_top``, and the same for ccr_quadrant. Without these options the check runs as
+it did for release 1.4. With them, the rules apply as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - rule
+     - unused spares
+     - used spares that the change names
+   * - mix of each cluster and its tie cells
+     - counted over all cells of the cluster, used ones included
+     - as for unused spares
+   * - inputs on a tie of the own cluster, outputs open, no net shared with the design
+     - judged
+     - not judged
+   * - a tie cell drives at least one load
+     - judged, except in a cluster that holds a used spare
+     - not judged
+   * - path from every register to the nearest unused spare flop
+     - judged
+     - a used spare flop counts as a register
+   * - path from a full cluster's clock cell to a parent clock net with room
+     - judged
+     - left out for a cluster whose clock cell is used
+   * - master, place and orientation against ``--base``
+     - judged
+     - judged
+
+The clock walk then goes through the used spares, and only the unused ones are skipped. The
+check fails on a rewired spare that the change does not name, and such a spare also meets the
+rules of unused spares, so their own messages come with it. It fails on a named spare that is
+wired as released or does not exist, and with ``--base`` on a spare of the released layout that
+is missing, has another master, place or orientation, or on a spare that the released layout
+lacks. The report lists every used spare with its master and the net on each pin:
+
+.. code-block:: text
+
+   used spares: 2, 2 of them among the 2 that the change names
+     spare_c00_flop0 sg13g2_sdfrbpq_1 CLK=clk_leaf_sw_y D=q_reg_s1 Q=eco_spare_c00_flop0 RESET_B=rst_n SCD=spare_c00_tie3 SCE=spare_c00_tie3
+     spare_c00_nor0 sg13g2_nor2_1 A=q_reg_s1 B=spare_c00_tie0 Y=eco_spare_c00_nor0
+
+Without named spares, a released layout and a used spare, the report has no such lines, so a
+release 1.4 layout gives the same report as before.
+
 Test cases
 ~~~~~~~~~~
 
@@ -716,6 +773,38 @@ other case with its message:
 
 In far_register, reg_n4 is 290 um straight from the nearest spare flop and 698 um around the
 SRAM. The target needs only Python with numpy and the kit's LEFs, so CI can run it.
+
+Five more cases wire spares of c00 into the design with add_spares.py ``--use``, as a change
+would. The flop takes gclk's south-west leaf, q_reg_s1 and rst_n on CLK, D and RESET_B and
+keeps its scan pins on the tie. The gate takes q_reg_s1 on its first input. Each output takes
+over the scan input of a register. The good case stands for the released layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - case
+     - change, named spares and released layout
+     - message
+   * - used
+     - spare_c00_nor0 and spare_c00_flop0 used, both named in a file, ``--base`` good
+     - passes and lists both with their nets
+   * - used_unnamed
+     - both used, only spare_c00_nor0 named
+     - spare_c00_flop0 is used (CLK=clk_leaf_sw_y ...), but the change does not name it
+   * - named_unused
+     - spare_c00_nor0 used, spare_c01_inv0 named too
+     - spare_c01_inv0 is named as used, but its pins are wired as released
+   * - used_moved
+     - spare_c00_nor0 used and 4.8 um to the east, ``--base`` good
+     - used spare spare_c00_nor0 is at (136.32, 71.82) N, released at (131.52, 71.82) N
+   * - used_resized
+     - spare_c00_nor0 used as sg13g2_nor2_2, ``--base`` good
+     - used spare spare_c00_nor0 is a sg13g2_nor2_2, released as a sg13g2_nor2_1
+
+A case made by hand with add_spares.py and not kept used c01's clock cell and both its flops.
+The report left c01 out of the parent-net rule, and region south failed with 5 registers beyond
+its reach of 350 um (reg_s5 at 544 um), since its nearest unused flops were then farther away.
 
 Runs
 ~~~~
@@ -769,6 +858,156 @@ measured. In release run r15 the check passed on both levels at both periods:
 
    spare check: PASS: 28 full and 6 gate-only clusters, 3254 registers within their region's reach, least margin 10.0 um, every full cluster within 200 um of a parent clock net
    spare check: PASS: 33 full and 0 gate-only clusters, 2581 registers within their region's reach, least margin 10.0 um, every full cluster within 300 um of a parent clock net
+
+With the used spares added, we ran ``make check-spares CHECK_LAYOUT=final`` on the final DEFs of
+release run r15 (``QUADRANT_DEF``, ``TOP_DEF`` and ``QUADRANT_VIEWS`` set to that run's build
+folder), once with the script of commit 2ccb007 and once with the new one. Both reports and the
+output were the same byte for byte, the two PASS lines above included. With an empty list of
+named spares and each level's own DEF as ``--base`` (``SPARE_USED_*`` and ``SPARE_BASE_*``),
+both levels passed with "0 used spares as named, every spare in its released place" (616 spare
+cells in the quadrant, 627 at the top). No ECO layout of release 1.5 existed to run it on.
+
+Masks of a metal-only change
+----------------------------
+
+Release 1.5 changes release 1.4's top in its metal only. No cell is added, removed, resized or
+moved, and new wires and vias lie on Metal1 to Metal4 and Via1 to Via3. Metal5, TopMetal1,
+TopMetal2, their vias and every base layer up to Cont stay as released. check_masks.py holds
+the ECO top's GDS against the released one and fails where anything else changed.
+
+``make check-masks MASK_ECO_GDS=GDS`` runs it with the Python that has the klayout module
+(``PYTHON_EXE``) and writes build/checks/masks.rpt. ``MASK_BASE_GDS`` names the released GDS,
+build/ccr_top/final/ccr_top.gds unless set. ``MASK_ECO_GDS`` has no default, and the rule fails
+without it. The layers that may change are given on the command line (``MASK_ALLOW``) by the
+kit's names, which the script maps to the kit's GDS layer numbers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - allowed
+     - GDS layer
+   * - Metal1, Metal2, Metal3, Metal4
+     - 8, 10, 30, 50
+   * - Via1, Via2, Via3
+     - 19, 29, 49
+
+A layer is judged with all its datatypes (drawing, pin, text and the rest). The top GDS holds
+the quadrant's and the SRAMs' GDS merged in, 63 MB, so the compare follows the hierarchy:
+
+* Every cell below the top is hashed from its name, its shapes layer by layer and its
+  instances, each instance by its child's hash. A cell must be in both files with the same hash.
+  The merge adds $1 to a name that the top took first, so a cell that differs only in that suffix
+  counts as the same cell, and the report lists it. This happens when the top uses a via that
+  only the quadrant used before, such as ``VIA_Via1_s``.
+* The top's instances of cells (standard cells, SRAMs, quadrants) must be the same in both
+  files, cell by cell and placement by placement.
+* The GDS of the top is written from its DEF, which turns every via of the router into a leaf
+  cell named ``VIA_<via>``. Their instances in the top are wires, so they are judged with the top's
+  own shapes on every layer that the via cell draws on. A via cell that reaches a base layer
+  therefore fails on that layer.
+* On each layer the top's own shapes, texts and via instances are compared as lists. Where they
+  differ, both files are flattened to the top's shapes and vias and XORed within the boxes of the
+  shapes and vias that changed, since they are equal everywhere else. Merging the top's Metal2
+  and its vias in both files took 15 s, where the boxes take well under a second.
+
+A layer differs when its XOR has area or its texts differ. A layer whose shapes were written
+another way with the same geometry (a wire split in two, another net name in the shapes'
+properties) is listed apart and does not fail. The check fails when a layer other than the
+allowed ones differs in the top cell, when a cell below the top differs, is missing or is new,
+when an instance of a cell in the top is missing, new or moved, and when a file has another top
+cell. It also fails when it cannot run: a missing or unreadable file, no cell of the given name,
+database units that differ, or a layer name that it does not know.
+
+The report says what was compared and how. For each layer that differs it gives whether it may,
+the XOR area in um2 and its polygons, the top's shapes in both files, the shapes, vias and texts
+removed and added, and the box of the change in um. The layers with the same geometry and the
+layers that are equal follow.
+
+Test cases
+~~~~~~~~~~
+
+``make check-masks-selftest`` runs the check on the GDS cases in tests/masks and passes when
+each case gives its verdict and message. tests/masks/make_cases.py writes the cases with the
+klayout module, and the files are committed. The script writes no dates, so it writes the same
+bytes again. Each case is held against base.gds, a top with a small cell placed three times, a
+block that holds the cell twice and a via of its own, router vias, wires on Metal2, Metal3, Metal5
+and both top metals, and a Metal2 pin with its text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - case
+     - change
+     - result
+   * - same
+     - base.gds against itself
+     - passes, no layer differs
+   * - metal2_via2
+     - two Metal2 wires and a Via2 added in the top
+     - passes, Metal2 and Via2 differ
+   * - new_via
+     - a new via cell placed in the top, the block's own via renamed to ``VIA_Via1_s$1``
+     - passes, Metal1, Metal2 and Via1 differ, the rename is listed
+   * - metal5_added
+     - a Metal5 box added
+     - Metal5 67/0 differs in the top cell, 20.000 um2 of XOR
+   * - topmetal1_moved
+     - the TopMetal1 line moved by 2 um
+     - TopMetal1 126/0 differs in the top cell, 236.760 um2 of XOR
+   * - instance_moved
+     - one instance of case_cell moved by 0.48 um
+     - instance of case_cell at r0 15280,10000 is only in eco
+   * - child_shape
+     - the Metal1 shape of case_cell made longer
+     - cell case_cell differs: Metal1 8/0 1 shapes only in base, 1 only in eco
+   * - contact_via
+     - a via cell from Metal1 down to Activ placed in the top
+     - Activ 1/0 differs in the top cell
+   * - unreadable
+     - base.gds cut after its first half
+     - cannot read ... unreadable.gds
+   * - missing
+     - no file
+     - ... missing.gds is missing
+
+Runs
+~~~~
+
+We ran the check on the top GDS of release run r15 against itself, and on two copies of it made
+in a scratch folder and not kept. In both copies 200 Metal2 wires with a new Via1 via each were
+added, 50 Metal2 wires of the top were removed, and the quadrant's ``VIA_Via1_s`` was renamed to
+``VIA_Via1_s$1`` with a new ``VIA_Via1_s`` placed in the top. The second copy also has a Metal5 box.
+The times are for the whole run on one thread, with about 0.85 GB of memory. The run on r15's
+top against itself was ``make check-masks`` with both ``MASK_BASE_GDS`` and ``MASK_ECO_GDS`` set
+to that GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - eco GDS
+     - result
+     - time
+   * - r15's top itself
+     - PASS, no layer differs, with 478 cells below the top, 130,099 instances of cells and
+       209,093 via instances in the top, all equal
+     - 15 s
+   * - the copy with wires
+     - PASS, Metal1, Metal2 and Via1 differ (938.001 um2 of XOR on Metal2), and the rename is
+       listed
+     - 18 s
+   * - the copy with wires and Metal5
+     - FAIL, Metal5 67/0 differs in the top cell, 19.005 um2 of XOR in (1000.000 100.000) to
+       (1010.000 102.000)
+     - 16 s
+
+The first version hashed each cell's layers in the order of the file. The copies were written
+by KLayout with the layers in another order, and 257 cells below the top failed. The layers are
+now taken in order of number and datatype. With the XOR over the whole layer, the copy with
+wires took 39 s and gave the same XOR figures as the bounded XOR. No ECO GDS of release 1.5
+existed to run it on.
 
 Run records
 -----------
@@ -868,3 +1107,12 @@ Limits of the checks
 * The spare check judges the conventions, the counts and the paths of the spare map. It does not
   judge whether the spare cells are legally placed and powered, which the sign-off command's DRC
   and LVS cover, and its paths go around macro bodies only, not around routing blockages.
+* The spare check does not judge what a used spare does. Its logic and its nets are the
+  equivalence check's and LVS's, and its timing is the sign-off command's.
+* The mask check compares the GDS only. Whether the new wires are connected as meant, and are
+  DRC and LVS clean, is the sign-off command's. Shapes that change form without a change of
+  geometry pass on every layer, and the files' dates and library names are not compared.
+* The mask check knows a via cell by its name (``VIA_`` and no child cells) and its place directly
+  in the top. Such a cell with a base layer fails on that layer. A cell of another name placed
+  in the top is judged as a cell instance, so a change that adds its own via cells under other
+  names fails as a new instance.

@@ -905,7 +905,8 @@ the quadrant's and the SRAMs' GDS merged in, 63 MB, so the compare follows the h
 * The GDS of the top is written from its DEF, which turns every via of the router into a leaf
   cell named ``VIA_<via>``. Their instances in the top are wires, so they are judged with the top's
   own shapes on every layer that the via cell draws on. A via cell that reaches a base layer
-  therefore fails on that layer.
+  therefore fails on that layer. A via cell that a cell below the top places too is also
+  compared as a cell.
 * On each layer the top's own shapes, texts and via instances are compared as lists. Where they
   differ, both files are flattened to the top's shapes and vias and XORed within the boxes of the
   shapes and vias that changed, since they are equal everywhere else. Merging the top's Metal2
@@ -950,6 +951,9 @@ and both top metals, and a Metal2 pin with its text.
    * - new_via
      - a new via cell placed in the top, the block's own via renamed to ``VIA_Via1_s$1``
      - passes, Metal1, Metal2 and Via1 differ, the rename is listed
+   * - shared_via
+     - the block's own via placed in the top as well
+     - passes, Metal1, Metal2 and Via1 differ
    * - metal5_added
      - a Metal5 box added
      - Metal5 67/0 differs in the top cell, 20.000 um2 of XOR

@@ -80,8 +80,10 @@ class Side:
         self.names = {cell.cell_index(): cell.name for cell in layout.each_cell()}
         self.wiring = {index for index in self.top.each_child_cell()
                        if self.names[index].startswith(VIA_PREFIX) and layout.cell(index).child_cells() == 0}
+        # A via cell that another cell places too is also compared as a cell
+        top_only = {index for index in self.wiring if set(layout.cell(index).each_parent_cell()) == {top_index}}
         self.cells = {name: index for index, name in self.names.items()
-                      if index != top_index and index not in self.wiring}
+                      if index != top_index and index not in top_only}
         self.other_tops = sorted(cell.name for cell in layout.top_cells() if cell.cell_index() != top_index)
 
         # SIGNATURES

@@ -93,6 +93,11 @@ def new_via(layout):
     box(top, METAL2, 10.38, 12.9, 10.58, 14.0)
 
 
+def shared_via(layout):
+    # The block's own via placed in the top as well, as a merge that renames nothing leaves it
+    place(layout.cell("case_top"), layout.cell("VIA_Via1_s"), 10.48, 13.0)
+
+
 def metal5_added(layout):
     box(layout.cell("case_top"), METAL5, 5, 30, 25, 31)
 
@@ -127,7 +132,7 @@ def contact_via(layout):
     place(layout.cell("case_top"), contact, 25, 5)
 
 
-CASES = [metal2_via2, new_via, metal5_added, topmetal1_moved, instance_moved, child_shape, contact_via]
+CASES = [metal2_via2, new_via, shared_via, metal5_added, topmetal1_moved, instance_moved, child_shape, contact_via]
 
 
 def write(layout, path):

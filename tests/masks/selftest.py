@@ -18,6 +18,8 @@ CASES = [
     {"name": "new_via", "expect": None,
      "show": r"renamed by the merge: VIA_Via1_s is VIA_Via1_s\$1 in eco\n(.|\n)*\nMetal1 8/0 +yes .*\nMetal2 10/0 +yes "
              r".*\nVia1 19/0 +yes "},
+    {"name": "shared_via", "expect": None,
+     "show": r"3 equal, 0 equal under a merge's new name(.|\n)*\nMetal1 8/0 +yes .*\nMetal2 10/0 +yes .*\nVia1 19/0 +yes "},
     {"name": "metal5_added", "expect": r"Metal5 67/0 differs in the top cell, 20\.000 um2 of XOR in \(5\.000 30\.000\)"},
     {"name": "topmetal1_moved", "expect": r"TopMetal1 126/0 differs in the top cell, 236\.760 um2 of XOR in \(39\.000 0\.000\)"},
     {"name": "instance_moved", "expect": r"instance of case_cell at r0 15280,10000 is only in eco"},

@@ -14,8 +14,9 @@ HANDOFF_PVT_fast = fast_1p32V_m40C
 HANDOFF_SRAM_PVT_slow = slow_1p08V_125C
 HANDOFF_SRAM_PVT_typ = typ_1p20V_25C
 HANDOFF_SRAM_PVT_fast = fast_1p32V_m55C
+HANDOFF_TOP_RUN ?= ccr_top
 HANDOFF_SIGNOFF = $(foreach grade,$(GRADES),build/signoff/ccr_quadrant$(GRADE_SUFFIX_$(grade))/report.json \
-                    build/signoff/ccr_top$(GRADE_SUFFIX_$(grade))/report.json)
+                    build/signoff/$(HANDOFF_TOP_RUN)$(GRADE_SUFFIX_$(grade))/report.json)
 
 # CONSTRAINTS OF EACH GRADE
 # Each mode's SDC with clk_core's period written in, so that it reads the same without
@@ -134,7 +135,8 @@ HANDOFF_ITEMS_ccr_top = \
   signoff-top:$(SIGNOFF_TOP)/layout/final.v:ccr_top.v \
   signoff-top:$(SIGNOFF_TOP)/layout/final.pg.v:ccr_top_pg.v \
   $(call handoff_spef,signoff-top,$(SIGNOFF_TOP),ccr_top) \
-  $(call handoff_sdc,ccr_top,$(HANDOFF_SDC_ccr_top))
+  $(call handoff_sdc,ccr_top,$(HANDOFF_SDC_ccr_top)) \
+  $(HANDOFF_EXTRA_ccr_top)
 
 # The top's views read the quadrant's, which must be those that the top's sign-off judged, and
 # each grade's constraints are written from the SDC files that sign-off read.
@@ -161,6 +163,28 @@ handoff-ccr_quadrant: $(call handoff_sdc_files,ccr_quadrant)
 handoff-ccr_top: $(TOP_VIEW_DIR)/ccr_top.lef $(VIEW_TIMING_REPORT) $(call handoff_sdc_files,ccr_top)
 	$(call handoff_level,ccr_top)
 
-handoff: handoff-ccr_quadrant handoff-ccr_top
+# Release 1.4's top views as rebuilt must be those of the release.
+handoff: handoff-ccr_quadrant handoff-ccr_top handoff-eco2
+	$(PYTHON) -B scripts/check_rebuild.py --sums eco/partial_flags/release_1_4_top_views.sha256
 
 .PHONY: handoff-ccr_quadrant handoff-ccr_top
+
+# RELEASE 1.5
+# The ECO top's views, beside release 1.4's quadrant, in a folder of their own, with the list of
+# changed masks and the change lists. The top's LEF must equal release 1.4's, since the change
+# keeps every pin and the outline.
+ECO2_HANDOFF_DIR = build/handoff_eco2
+ECO2_HANDOFF = HANDOFF_DIR=$(ECO2_HANDOFF_DIR) HANDOFF_TOP_RUN=ccr_top_eco2 TOP_BUILD=build/eco2/ccr_top \
+               SIGNOFF_TOP=build/signoff/ccr_top_eco2 \
+               HANDOFF_EXTRA_ccr_top="own-checks-eco2-133:build/checks_eco2/masks.rpt:ccr_top_masks.rpt \
+                 eco2:build/eco2/ccr_top/reports/eco_changes.tsv:ccr_top_changes.tsv \
+                 eco2:build/eco2/ccr_top/reports/eco_nets.tsv:ccr_top_nets.tsv \
+                 eco2:build/eco2/ccr_top/reports/eco_spares.txt:ccr_top_spares.txt"
+
+handoff-eco2:
+	$(MAKE) --no-print-directory handoff-ccr_quadrant handoff-ccr_top $(ECO2_HANDOFF)
+	@sed 's|build/handoff/views/ccr_top.lef|$(ECO2_HANDOFF_DIR)/views/ccr_top.lef|;t;d' \
+	  eco/partial_flags/release_1_4_top_views.sha256 > $(ECO2_HANDOFF_DIR)/release_1_4_top_lef.sha256
+	$(PYTHON) -B scripts/check_rebuild.py --sums $(ECO2_HANDOFF_DIR)/release_1_4_top_lef.sha256
+
+.PHONY: handoff-eco2

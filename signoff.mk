@@ -24,8 +24,9 @@ QUADRANT_VIEWS ?= build/ccr_quadrant/views
 SIGNOFF_QUADRANT ?= build/signoff/ccr_quadrant
 SIGNOFF_TOP ?= build/signoff/ccr_top
 CORE_PERIOD ?= 7.5
-# Another build of the top can be checked by naming its folder.
+# Another build of the top can be checked by naming its folder and design file.
 TOP_BUILD ?= build/ccr_top
+TOP_DESIGN ?= design.json
 
 # A session is made again when the period differs from that of its last run
 $(CHECK_DIR)/core_period: FORCE
@@ -333,10 +334,10 @@ check-scan-exempt-selftest:
 # tree, so it takes the cells from Liberty as the scan check does.
 XCHECK_DIR = $(CHECK_DIR)/xcheck
 XCHECK_ARGS ?=
-XCHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
 XCHECK_CELLS = $(CHECK_SRAM_MODELS) -v $(CHECK_CELLS_DIR)/verilog/sg13g2_udp.v -v $(CHECK_CELLS_DIR)/verilog/sg13g2_stdcell.v
 
-$(XCHECK_DIR)/rtl.f: design.json tests/ccr_xcheck_tb.sv
+$(XCHECK_DIR)/rtl.f: $(TOP_DESIGN) tests/ccr_xcheck_tb.sv
 	@mkdir -p $(@D)
 	@printf '%s\n' +define+FUNCTIONAL $(XCHECK_CELLS) $(XCHECK_RTL) tests/ccr_xcheck_tb.sv > $@
 
@@ -506,4 +507,16 @@ own-checks-133 own-checks-150: own-checks-%:
 	  CHECK_DIR=build/checks$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
 	  SIGNOFF_TOP=build/signoff/ccr_top$(GRADE_SUFFIX_$*)
 
-.PHONY: check-signoff-margins check-signoff-margins-selftest own-checks own-checks-133 own-checks-150 $(OWN_CHECKS) FORCE
+# and on the ECO top, with release 1.4's quadrant, its masks against release 1.4's top and its
+# used spares named by the ECO stage's change list
+ECO2_OWN_CHECKS = $(OWN_CHECKS) check-masks
+
+own-checks-eco2-133 own-checks-eco2-150: own-checks-eco2-%:
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final CORE_PERIOD=$(GRADE_PERIOD_$*) \
+	  CHECK_DIR=build/checks_eco2$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
+	  SIGNOFF_TOP=build/signoff/ccr_top_eco2$(GRADE_SUFFIX_$*) TOP_BUILD=build/eco2/ccr_top \
+	  TOP_DESIGN=designs/ccr_top_eco2.json OWN_CHECKS="$(ECO2_OWN_CHECKS)" MASK_ECO_GDS=build/eco2/ccr_top/final/ccr_top.gds \
+	  SPARE_USED_ccr_top=build/eco2/ccr_top/reports/eco_spares.txt SPARE_BASE_ccr_top=build/ccr_top/final/ccr_top.def
+
+.PHONY: check-signoff-margins check-signoff-margins-selftest own-checks own-checks-133 own-checks-150 own-checks-eco2-133 \
+        own-checks-eco2-150 $(OWN_CHECKS) check-masks FORCE

@@ -114,12 +114,20 @@ proc hook {inst pin net} {
   }
   $inst setDoNotTouch false
   $iterm connect $net
+  if {[string match spare_* [$inst getName]]} {
+    dict set ::used_spares [$inst getName] 1
+  }
   puts $::changes "[$inst getName]\t[[$inst getMaster] getName]\t[join [location $inst] \t]\t$pin\t$old_name\t[$net getName]"
 }
 
+set used_spares [dict create]
 global_route -start_incremental
 source $::env(ECO_EDITS)
 close $changes
+set out [open $reports/eco_spares.txt w]
+puts $out [join [lsort [dict keys $used_spares]] \n]
+close $out
+puts "eco: [dict size $used_spares] spare cells used"
 
 # NETS OF THE CHANGE
 # A changed net whose wire lies within the ECO's layers is routed again whole, and so are new

@@ -85,6 +85,9 @@ set new_nets {}
 set tap_pins [dict create]
 set pins_before [dict create]
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   dict set pins_before [$net getName] [lmap iterm [$net getITerms] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]
@@ -139,6 +142,9 @@ set branched {}
 set nets_out [open $reports/eco_nets.tsv w]
 puts $nets_out "net\tkind\tbranch\ttap\tpins_added\tpins_removed"
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set name [$net getName]
   set after [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
   if {$net in $new_nets} {

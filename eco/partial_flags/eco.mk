@@ -100,5 +100,30 @@ $(ECO2_DONE): $(ECO2_RESULT)/stamps/eco.hash
 eco2-gds: $(ECO2_DONE)
 	$(TOP_FLOW) gds BUILD_DIR=$(ECO2_BUILD) -o $(ECO2_FINAL)/ccr_top.odb
 
+# PICTURES OF THE CHANGE
+# The wires that the change added (coloured by metal) and removed (grey) over the cell outlines,
+# in two windows along the south strip: the bus, ID and controller side, and the readout side.
+ECO2_IMAGE_WEST = $(ECO2_FINAL)/ccr_top_change_west.png
+ECO2_IMAGE_EAST = $(ECO2_FINAL)/ccr_top_change_east.png
+ECO2_WINDOW_WEST = 2140 100 3120 320
+ECO2_WINDOW_EAST = 3050 100 4210 320
+
+$(ECO2_FINAL)/ccr_top_change_%.png: $(ECO2_DONE) flow/scripts/change_image.py
+	@$(MAKE) --no-print-directory eco2-gds
+	@$(PYTHON_EXE) -B flow/scripts/change_image.py --base build/ccr_top/final/ccr_top.gds --gds $(ECO2_FINAL)/ccr_top.gds \
+	  --top ccr_top --window $(ECO2_WINDOW_$(shell echo $* | tr a-z A-Z)) --output $@
+
+eco2-image: $(ECO2_IMAGE_WEST) $(ECO2_IMAGE_EAST)
+
+# Copied into doc/img as the other pictures are
+eco2-doc-images: eco2-image
+	@mkdir -p doc/img
+	for side in west east; do \
+	  convert $(ECO2_FINAL)/ccr_top_change_$$side.png -resize 1000x -colors 16 -strip -define png:exclude-chunks=date,time \
+	    PNG8:doc/img/ccr_top_eco2_$$side.png; \
+	done
+
+.PHONY: eco2-image eco2-doc-images
+
 # ALL OF THE ECO
-eco2: eco2-synth eco2-gds
+eco2: eco2-synth eco2-gds eco2-image

@@ -498,3 +498,87 @@ its slack. The plan was changed on each finding below.
        criteria are set to them.
      - check-signoff-margins, check-flat-timing, check-clock-tree, check-clock-slew and
        check-crosstalk at both grades in the release run; the README's 1.4 table
+
+Eighth review
+-------------
+
+The eighth review read the requirements, the plan's section on release 1.5 (partial-frame flags
+and the metal revision as a metal-only ECO of the top), sign-off's notes on metal-only changes
+and frozen layouts, the released RTL, testbench and records, and the final layout of a clean
+rebuild of release 1.4. It found sound that the next frame cannot start before the status beat
+is written, so a flag held from the frame cannot be overwritten; that overrun waits, a cleared
+ENABLE and stops in the gap do not reach quad_outside; free loads on the clk_core reset tree and
+on scan_en within 85 um of the clusters by the readout; logic taps without Metal5 for frame_end
+and quad_outside; Metal3 room across the release 1.3 overflow column; antenna ratios with layer
+hops up to Metal4; frozen placement and base layers with all four cell goals at 0 and spare
+names kept; equivalence with renamed registers; and the ID change under each reset. The plan was
+changed on each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-22
+     - A restart after the frame's end streams a zeroed histogram with no flag. A RESTART of
+       u_quad3 100 cycles after the frame's end reaches RUN about 240 cycles after it, and its
+       CLEAR zeroes the histogram before quadrant 3's slot opens about 1,730 cycles after the
+       frame's end. The slot streams 512 zero beats with NOT_READ clear, and a PARTIAL taken at
+       the frame's end is clear too. A STOP in the last accumulating cycle is also missing from
+       quad_outside at the frame's end, since it ORs run_q, which is one cycle late.
+     - serious
+     - PARTIAL covers every cycle from the one before the frame's start until the quadrant's
+       slot opens, and NOT_READ covers the slot. The interface notes (Readout stream) state the
+       cycle boundaries, and the model follows them.
+     - the patched testbench's partial-frame run: restarts of each quadrant either side of the
+       frame's end, 13 and 300 cycles after it, 150 cycles before its slot and either side of the
+       slot's opening, with PARTIAL compared exactly with the model on every status beat
+   * - RV-23
+     - The testbench patch cannot only add. The locked bench fails every status beat whose bits
+       [63:21] are not zero, and the workload run restarts quadrants mid-frame, so PARTIAL fails
+       it. It also checks ID against 0x0CC2_0001 in three places. The NOT_READ flags are checked
+       by class rules, not bit for bit.
+     - serious
+     - The patch replaces exactly two checks (zero from [63:25], and ID 0x0CC2_0002), each with
+       its reason, compares PARTIAL exactly on every beat and keeps the NOT_READ rules. The
+       locked bench is run once on the patched RTL to show that only those two checks fail.
+     - that run's log in the run record (Release 1.5 ECO), then the patched bench's runs
+   * - RV-24
+     - The new flops' clock tap breaks the layer limit. 147 clk_core leaves in the south strip
+       carry 8 loads, three have one free load, and one of them lies within 100 um of a cluster.
+       Most new flops therefore need a cluster's inv_4 on a parent net, and the parent nets carry
+       Metal5 and Via4 under the tree's non-default rule (clknet_5_27 has 125 um of Metal5 and
+       10 Via4 cuts). Destroying and rerouting a touched net changes Metal5 and Via4, so the mask
+       check and the held layers fail and the parent's delay moves.
+     - serious
+     - A net with wire above Metal4 may only gain pins, keeps its wire, and is joined by a branch
+       from one of its pins routed in Metal1 to Metal4. The ECO stage holds every other net as
+       fixed metal while it routes.
+     - the mask check, the frozen layer items and the own clock insertion, skew and slew checks
+       on the ECO top
+   * - RV-25
+     - Only one entry point keeps the dump data path free of a new gate, and it needs the hold
+       chain. wr_data[21]/D is driven by a nand2 fed by u_quad0's dump data over a Metal5
+       repeater chain, so OR-ing PARTIAL into D puts a gate on the path that has +0.023 ns
+       crosstalk-judged slack at 150 MHz. Behind wr_data the FIFO SRAM's data pins need about
+       0.37 ns of hold at the fast corner, which the released paths meet with delay cells
+       (0.358 ns). A mux at A_DIN would leave the new flops' paths about 0.18 ns short.
+     - moderate
+     - The mux sits between wr_data[21+q]/Q and the head of each bit's hold-delay chain,
+       selected by a flop that marks the status word.
+     - flat hold at the fast corner in both modes and setup at 150 MHz on those ends, in the
+       ECO's sign-off and own flat timing
+   * - RV-26
+     - Nothing was committed to compare the rebuilt base against. The records held only a
+       16-digit prefix of the top GDS's sha256, and no DEF, netlist, view or quadrant checksum
+       of release 1.4.
+     - moderate
+     - The full sha256 of both levels' GDS, DEF, final netlists and views were taken from a
+       clean rebuild of 22d28a7 whose top GDS equals the recorded prefix, and committed
+       (eco/partial_flags/release_1_4.sha256). The ECO's make rule checks the rebuild against
+       them before its stage runs, and the hand-off checks the top's views.
+     - check-release-1-4 in make signoff; the hand-off's check of the top views

@@ -238,12 +238,50 @@ go in the order quadrant 0 to 3, then zone pair (zones 0 and 1 of the quadrant, 
    * - [63:48]
      - bin 2w+1 of the odd zone
 
-The status beat holds the frame number in [15:0], a flag for each quadrant whose data was
-not read in [19:16] (quadrant q at bit 16+q), this dump's overrun in [20] and zeros above.
+The status beat holds these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - [15:0]
+     - frame number
+   * - [19:16]
+     - NOT_READ, quadrant q at bit 16+q
+   * - [20]
+     - this dump's overrun
+   * - [24:21]
+     - PARTIAL, quadrant q at bit 21+q (release 1.5; zero in releases 1.0 to 1.4)
+   * - [63:25]
+     - zero
+
 A quadrant that is not in RUN when its 512-beat slot starts, or that leaves RUN during the
-slot, sends zero data for the rest of the slot and has its flag set. The length of a dump
-is always 2,049 beats. Each histogram word is cleared once it has been read, so the next
+slot, sends zero data for the rest of the slot and has its NOT_READ flag set. The length of a
+dump is always 2,049 beats. Each histogram word is cleared once it has been read, so the next
 frame starts from zero.
+
+PARTIAL marks a histogram that misses counts of its frame before its slot opens. We count in
+clk_core cycles. F is the cycle in which the frame sequencer starts the frame, so
+ccr_ctrl's accumulating register reads 1 from F+1. S_q is the cycle in which quadrant q's
+slot opens: the first cycle of the frame's dump in which the readout is busy (dump_busy) and
+its beat counter has reached 512·q, which for quadrant 0 is the cycle after dump_start.
+PARTIAL[q] is 1 when the state of quadrant q (QUAD_STATE) is other than RUN in at least one
+cycle t with F-1 <= t <= S_q-1. Cycle F-1 counts because the state in it gates the frame's
+first accumulating cycle, since ccr_ctrl registers RUN one cycle late into cfg_acc and
+quad_outside. So:
+
+* a STOP or RESTART anywhere from the frame's start, its last accumulating cycle included,
+  to the cycle before the slot opens sets PARTIAL;
+* a RESTART after the frame's end whose CLEAR zeroes the histogram before the slot opens sets
+  PARTIAL (up to about 1,600 cycles after the frame's end for quadrant 3);
+* a STOP or RESTART that begins at or after S_q does not set it, and NOT_READ covers the slot
+  by its own rule from S_q on;
+* the next frame's states never reach this beat, since the next frame starts only after the
+  beat has been written.
+
+PARTIAL and NOT_READ together flag every slot whose data misses counts of its frame. Neither
+depends on EST_EN or the estimator.
 
 The stream follows the valid/ready rule: a beat moves on a clk_rd edge where rdo_valid and
 rdo_ready are both 1, and rdo_data and rdo_last hold while rdo_valid is 1 and rdo_ready is
@@ -282,7 +320,7 @@ registers and reach the clk_core side only when COMMIT is written.
    * - 0x000
      - ID
      - RO
-     - 0x0CC2_0001
+     - 0x0CC2_0002 (release 1.5; releases 1.0 to 1.4 read 0x0CC2_0001)
    * - 0x004
      - CTRL
      - RW, committed

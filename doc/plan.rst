@@ -1345,3 +1345,77 @@ r15: beyond the least trees, 727 buffers serve nets of at most 8 loads and 187 s
      - +25,856 (+31.9%)
      - +28,843 (+35.6%)
 
+
+Release 1.5: partial-frame flags and metal revision, a metal-only ECO of the top
+--------------------------------------------------------------------------------
+
+Release 1.5 adds PARTIAL to the status beat and moves ID to 0x0CC2_0002 (interface notes,
+Readout stream and Registers). A host can then tell a histogram that covers only part of its
+frame from a full one. It is made as a metal-only change of the released top: every cell and
+every base layer stays as released, spare cells of release 1.4 take the new logic, and the new
+wires lie on Metal1 to Metal4. The quadrant is not touched, and no port, clock, mode, crossing,
+constraint or limit changes.
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - where
+     - field
+     - change
+   * - status beat
+     - [24:21] PARTIAL
+     - quadrant q at bit 21+q, 1 when quadrant q was outside RUN in any cycle from the one
+       before the frame's start until its slot opens
+   * - ID (0x000)
+     - value
+     - 0x0CC2_0002
+
+The patched RTL holds a flag register for each quadrant in ccr_readout. It follows
+quad_outside | ~quad_run_q | ~quad_run while the quadrant's slot is not open (dump_busy and a
+beat count below 512·q) and holds from the slot's opening to the end of the dump. quad_outside
+covers the frame up to two cycles back, because it ORs run_q, and the two other terms cover the
+last two cycles, so the flag at the slot's opening covers exactly cycles F-1 to S_q-1. A
+register that marks the status word in wr_data (tag5.status, one cycle later) selects the flags
+in a mux between wr_data[24:21] and the FIFO (RV-25), so the dump data path into wr_data gains
+no gate and each flag still passes its bit's hold-delay chain to the SRAM.
+
+Method
+~~~~~~
+
+* rtl/, tb/, tests/cases and the model stay as released. The change is the patch set in
+  eco/partial_flags, applied to a copy under build/.
+* make rebuilds release 1.4 from the committed RTL and scripts, and its GDS, DEF, netlists and
+  views must equal the release's checksums (RV-26). These were taken from a clean rebuild of
+  22d28a7, whose top GDS (sha256 6e092517736e4b8a...) and every other file equal release run
+  r15's.
+* The ECO stage edits the rebuilt routed top: spare inputs leave their tie nets, spare outputs
+  are connected, and the nets that the change touches are rewired. The edit list is written by
+  hand and proved equal to the patched RTL synthesized whole by sign-off's equivalence check.
+* Only the changed nets are routed, on Metal2 to Metal4, while every other net is held as fixed
+  metal. A released net with wire above Metal4 only gains pins and keeps its wire, and a branch
+  from one of its pins joins the new pins (RV-24). The clock taps are such branches.
+* The new registers are spare sdfrbpq flops of clk_core. Their reset comes from a net of the
+  clk_core reset tree with a free load, their clock from a leaf with a free load or the
+  cluster's inv_4 made a new leaf on a parent net with room, and they join the clk_core scan
+  chain beside a chain flop in place, so the chain lengths change and the scan ports do not.
+
+Layers and goals
+~~~~~~~~~~~~~~~~
+
+The base layers (everything up to Cont) cannot change, since no cell moves. Metal5, TopMetal1,
+TopMetal2, Via4, TopVia1 and TopVia2 are held by the route (every net with wire there keeps it)
+and judged by sign-off's frozen layers and by the mask check, which compares the GDS with
+release 1.4's layer by layer.
+
+The sign-off configurations ccr_top_eco2 (133 MHz) and ccr_top_eco2_150 (150 MHz) take the
+same locked limits as ccr_top and ccr_top_150, release 1.4's quadrant runs, and a frozen table
+whose start is the rebuilt 1.4 top, with ports, pins, pin order, outline, placement and base
+layers kept and the layers above Metal4 held. The ECO's own goals are cells added, removed,
+resized and moved all 0, and nets rerouted at most the change's net list. In the first ECO
+that list held 128 nets: 43 new nets, 28 released nets that gain or lose a pin and lie within
+Metal1 to Metal4, the 45 tie nets of the nine clusters that the change uses, and 12 released
+nets with wire above Metal4 that gain a branch.

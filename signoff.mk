@@ -24,8 +24,9 @@ QUADRANT_VIEWS ?= build/ccr_quadrant/views
 SIGNOFF_QUADRANT ?= build/signoff/ccr_quadrant
 SIGNOFF_TOP ?= build/signoff/ccr_top
 CORE_PERIOD ?= 7.5
-# Another build of the top can be checked by naming its folder.
+# Another build of the top can be checked by naming its folder and design file.
 TOP_BUILD ?= build/ccr_top
+TOP_DESIGN ?= design.json
 
 # A session is made again when the period differs from that of its last run
 $(CHECK_DIR)/core_period: FORCE
@@ -333,10 +334,10 @@ check-scan-exempt-selftest:
 # tree, so it takes the cells from Liberty as the scan check does.
 XCHECK_DIR = $(CHECK_DIR)/xcheck
 XCHECK_ARGS ?=
-XCHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
 XCHECK_CELLS = $(CHECK_SRAM_MODELS) -v $(CHECK_CELLS_DIR)/verilog/sg13g2_udp.v -v $(CHECK_CELLS_DIR)/verilog/sg13g2_stdcell.v
 
-$(XCHECK_DIR)/rtl.f: design.json tests/ccr_xcheck_tb.sv
+$(XCHECK_DIR)/rtl.f: $(TOP_DESIGN) tests/ccr_xcheck_tb.sv
 	@mkdir -p $(@D)
 	@printf '%s\n' +define+FUNCTIONAL $(XCHECK_CELLS) $(XCHECK_RTL) tests/ccr_xcheck_tb.sv > $@
 
@@ -400,23 +401,54 @@ check-ties:
 SPARE_MAP_ccr_quadrant ?= flow/ccr_quadrant/spare_map.txt
 SPARE_MAP_ccr_top ?= flow/ccr_top/spare_map.txt
 SPARE_FLAGS = $(if $(filter placed,$(CHECK_LAYOUT)),--placed)
+# A metal-only change names the spares that it uses in a file, one name a line, and the released
+# DEF of the level (SPARE_USED_ccr_top, SPARE_BASE_ccr_top). Any other rewired spare fails, and
+# so does a spare that moved or changed its master.
+SPARE_USED_ccr_quadrant ?=
+SPARE_USED_ccr_top ?=
+SPARE_BASE_ccr_quadrant ?=
+SPARE_BASE_ccr_top ?=
+spare_change = $(if $(SPARE_USED_$(1)),--expect-used-file $(SPARE_USED_$(1))) $(if $(SPARE_BASE_$(1)),--base $(SPARE_BASE_$(1)))
 
 check-spares:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	$(PYTHON) scripts/check_spares.py --def $(QUADRANT_DEF) --lef $(TIE_LEFS) --map $(SPARE_MAP_ccr_quadrant) \
-	  --domains gclk $(SPARE_FLAGS) --report $(CHECK_DIR)/spares_ccr_quadrant.rpt || status=1; \
+	  --domains gclk $(SPARE_FLAGS) $(call spare_change,ccr_quadrant) --report $(CHECK_DIR)/spares_ccr_quadrant.rpt \
+	  || status=1; \
 	$(PYTHON) scripts/check_spares.py --def $(TOP_DEF) --lef $(TIE_LEFS) --map $(SPARE_MAP_ccr_top) \
-	  --domains clk_core hclk clk_rd $(SPARE_FLAGS) --report $(CHECK_DIR)/spares_ccr_top.rpt \
+	  --domains clk_core hclk clk_rd $(SPARE_FLAGS) $(call spare_change,ccr_top) --report $(CHECK_DIR)/spares_ccr_top.rpt \
 	  || status=1; \
 	exit $$status
 
-# The small case of tests/spares with clusters added, once good and once for each fault
+# The small case of tests/spares with clusters added, once good, once for each fault, and with
+# spares used as a change would use them
 check-spares-selftest:
 	$(PYTHON) tests/spares/selftest.py spares --out $(CHECK_DIR)/spares_selftest \
 	  --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_SRAM_DIR)/lef/$(CHECK_SRAM).lef
 
 .PHONY: check-spares-selftest
+
+# MASKS OF A METAL-ONLY CHANGE
+# The ECO top's GDS against the released top's, layer by layer: only Metal1 to Metal4 and Via1
+# to Via3 may change, and only in the top cell. The ECO's GDS has no default, so the rule fails
+# until MASK_ECO_GDS names it. The GDS cases of tests/masks are written by make_cases.py there.
+MASK_BASE_GDS ?= build/ccr_top/final/ccr_top.gds
+MASK_ALLOW = Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+mask_python = test -n "$(PYTHON_EXE)" || { echo "$@: PYTHON_EXE must name the Python with the klayout module"; exit 1; }
+
+check-masks:
+	@test -n "$(MASK_ECO_GDS)" || { echo "check-masks: MASK_ECO_GDS must name the ECO top's GDS"; exit 1; }
+	@$(mask_python)
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_masks.py --base $(MASK_BASE_GDS) --eco $(MASK_ECO_GDS) --top ccr_top \
+	  --allow $(MASK_ALLOW) --report $(CHECK_DIR)/masks.rpt
+
+check-masks-selftest:
+	@$(mask_python)
+	$(PYTHON_EXE) tests/masks/selftest.py --out $(CHECK_DIR)/masks_selftest
+
+.PHONY: check-masks check-masks-selftest
 
 # SIGN-OFF MARGINS
 # The worst setup and hold slack of every mode and corner in each level's sign-off run, against
@@ -448,8 +480,9 @@ check-gate-selftest:
 	@echo "unclocked-pin gate: passes 2 tied spare flops, fails a stray register and an untied spare flop"
 
 # SELFTESTS
-# Each own check that release 1.4 added or changed, on its bad inputs, as CI runs them
-OWN_CHECK_SELFTESTS = check-spares-selftest check-scan-exempt-selftest check-signoff-margins-selftest check-gate-selftest
+# Each own check that release 1.4 or 1.5 added or changed, on its bad inputs, as CI runs them
+OWN_CHECK_SELFTESTS = check-spares-selftest check-scan-exempt-selftest check-signoff-margins-selftest check-gate-selftest \
+                      check-masks-selftest
 
 own-check-selftests: $(OWN_CHECK_SELFTESTS)
 
@@ -474,4 +507,16 @@ own-checks-133 own-checks-150: own-checks-%:
 	  CHECK_DIR=build/checks$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
 	  SIGNOFF_TOP=build/signoff/ccr_top$(GRADE_SUFFIX_$*)
 
-.PHONY: check-signoff-margins check-signoff-margins-selftest own-checks own-checks-133 own-checks-150 $(OWN_CHECKS) FORCE
+# and on the ECO top, with release 1.4's quadrant, its masks against release 1.4's top and its
+# used spares named by the ECO stage's change list
+ECO2_OWN_CHECKS = $(OWN_CHECKS) check-masks
+
+own-checks-eco2-133 own-checks-eco2-150: own-checks-eco2-%:
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final CORE_PERIOD=$(GRADE_PERIOD_$*) \
+	  CHECK_DIR=build/checks_eco2$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
+	  SIGNOFF_TOP=build/signoff/ccr_top_eco2$(GRADE_SUFFIX_$*) TOP_BUILD=build/eco2/ccr_top \
+	  TOP_DESIGN=designs/ccr_top_eco2.json OWN_CHECKS="$(ECO2_OWN_CHECKS)" MASK_ECO_GDS=build/eco2/ccr_top/final/ccr_top.gds \
+	  SPARE_USED_ccr_top=build/eco2/ccr_top/reports/eco_spares.txt SPARE_BASE_ccr_top=build/ccr_top/final/ccr_top.def
+
+.PHONY: check-signoff-margins check-signoff-margins-selftest own-checks own-checks-133 own-checks-150 own-checks-eco2-133 \
+        own-checks-eco2-150 $(OWN_CHECKS) check-masks FORCE

@@ -404,15 +404,25 @@
  )
  
  MASK32 = 0xFFFFFFFF
-@@ -90,11 +91,23 @@
+@@ -63,6 +64,7 @@
+ OP_HEADER = 0x0F
+ OP_STOP_CLEAR = 0x10
+ OP_RESTART_DONE = 0x11
++OP_EDGE = 0x12         # PARTIAL of a frame's quadrant as its next QCMD write decides it
+ 
+ # RESTART_DONE OPERATIONS
+ RD_COMMAND = 1        # QCMD with RESTART_DONE watched until the quadrants are through it
+@@ -90,11 +92,25 @@
  PREFIX = 6       # flag set, beats equal the model up to a cut and zero after it
  PROBE = 7        # flag clear, the probe zone counts from its first cycle in RUN, the rest zero
  
 +# FRAME WORD: [15:0] number, [16] overrun, [17] aborted by por_n, [18] figure frame, 3 bits of
-+# class a quadrant from [20], [47:32] accumulating cycles, [49:48] probe zone, [53:50] PARTIAL
-+# and [57:54] the quadrants whose PARTIAL the pins do not fix
++# class a quadrant from [20], [47:32] accumulating cycles, [49:48] probe zone, [53:50] PARTIAL,
++# [57:54] the quadrants whose PARTIAL the bounds leave open and [61:58] those of them that an
++# edge operation decides
 +PARTIAL_SHIFT = 50
 +OPEN_SHIFT = 54
++EDGE_SHIFT = 58
 +
  # BENCH TIMING, in clk_core cycles
  COMMIT_DEADLINE = 30      # a commit write must have ended by then
@@ -428,12 +438,13 @@
  STATUS_CYCLES = 64        # status read after frame end, for the keep rule
  DUMP_DONE = 2900          # a dump with ready held high has ended by then
  FIFO_AHEAD = (250, 262)   # beats the dump engine can be ahead of the stream
-@@ -186,6 +199,26 @@
+@@ -186,6 +202,27 @@
      end: int = None           # None while a stop is open
      certain_start: int = 0
      certain_end: int = None
 +    leave: tuple = None       # first cycle outside RUN, earliest and latest, where known closer
 +    back: tuple = None        # first cycle back in RUN, likewise
++    command: int = None       # step of the one timed QCMD that gives both
 +
 +    @property
 +    def leave_bounds(self):
@@ -455,7 +466,7 @@
  
  
  @dataclasses.dataclass
-@@ -361,6 +394,11 @@
+@@ -361,6 +398,11 @@
          accumulating = False
          dump_done = DumpTracker(self, number, [(op.step, op.arg, op.data)
                                                 for op in ops if op.code == OP_READY])
@@ -467,7 +478,7 @@
  
          records = [Op(0, OP_EPOCH, number, epoch.seed)]
          by_step = {}
-@@ -401,19 +439,35 @@
+@@ -401,22 +443,37 @@
                  code_steps.append(step)
              valid, time = source.step(step)
              run = [self._running(windows[quadrant], step) for quadrant in range(4)]
@@ -503,12 +514,23 @@
 +            partial.append((surely.flags, maybe.flags))
          self._check_commits(number, idle_commits, running_commits, code_steps, frame_starts)
          self._check_windows(number, windows, frame_starts, frame_ends, model, frames)
-         records.sort(key=lambda op: op.step)
-@@ -437,9 +491,12 @@
+-        records.sort(key=lambda op: op.step)
+ 
+         por_step = last.step if last.code == OP_POR else None
+         for index, frame in enumerate(frames):
+@@ -437,12 +494,25 @@
              for quadrant, kind in enumerate(classes):
                  word |= kind << (20 + 3 * quadrant)
              word |= min(accumulation, 0xFFFF) << 32
 +            sure_flags, maybe_flags = partial[index]
++            for quadrant in range(4):
++                if (sure_flags ^ maybe_flags) >> quadrant & 1:
++                    edge = self._edge(windows[quadrant], start, dump_done.slot_bounds(end, quadrant))
++                    if edge is not None:
++                        command, outcomes = edge
++                        records.append(Op(command, OP_EDGE, len(self.frames),
++                                          quadrant | outcomes << 8))
++                        word |= 1 << (EDGE_SHIFT + quadrant)
 +            word |= sure_flags << PARTIAL_SHIFT | (sure_flags ^ maybe_flags) << OPEN_SHIFT
              global_index = len(self.frames)
              self.frames.append(word)
@@ -518,7 +540,12 @@
              for beat, value in enumerate(frame.beats[:BEATS - 1]):
                  if value and classes[beat // 512] in (EXACT, PREFIX):
                      self.expected[global_index * BEATS + beat] = value
-@@ -491,7 +548,8 @@
++        # an edge's operation goes ahead of the QCMD of its step
++        records.sort(key=lambda op: (op.step, op.code != OP_EDGE))
+         self.records.extend(records)
+         self.steps += last.step + 600
+         epoch.model = model
+@@ -491,7 +561,8 @@
                          idle_commits.append(step)
                      model.commit(config)
              elif addr == QCMD:
@@ -528,7 +555,7 @@
              elif addr in shadow:
                  shadow[addr] = value
  
-@@ -512,7 +570,10 @@
+@@ -512,7 +583,10 @@
          )
  
      @staticmethod
@@ -540,10 +567,11 @@
          for quadrant in range(4):
              bits = value >> (2 * quadrant) & 3
              if not bits:
-@@ -522,22 +583,34 @@
+@@ -522,22 +596,37 @@
                  end = run_by - 1 if run_by else step + length
                  if open_windows:
                      window = open_windows[-1]
++                    window.command = None
 +                    if window.end is None:
 +                        # a restart of a stopped quadrant starts afresh
 +                        window.back = back
@@ -557,14 +585,16 @@
                  else:
                      windows[quadrant].append(Window(step, end, step + RESTART_CERTAIN[0],
 -                                                    step + RESTART_CERTAIN[1]))
-+                                                    step + RESTART_CERTAIN[1], leave, back))
++                                                    step + RESTART_CERTAIN[1], leave, back,
++                                                    step if timed else None))
              elif open_windows:
                  open_windows[-1].end = None
                  open_windows[-1].certain_end = None
++                open_windows[-1].command = None
              else:
 -                windows[quadrant].append(Window(step, None, step + RESTART_CERTAIN[0], None))
 +                windows[quadrant].append(Window(step, None, step + RESTART_CERTAIN[0], None,
-+                                                leave))
++                                                leave, None, step if timed else None))
  
      @staticmethod
 -    def _running(windows, step):
@@ -579,7 +609,42 @@
                  return False
          return True
  
-@@ -663,10 +736,13 @@
+@@ -602,6 +691,34 @@
+                              f"one restart 300 to 450 cycles before its end")
+ 
+     @staticmethod
++    def _edge(windows, start, slot):
++        """For a quadrant whose PARTIAL the pins leave open, the one timed QCMD that decides it
++        and PARTIAL for each cycle in COMMAND_LEAVE at which it may leave RUN, or None where
++        more than that is open. The bench learns the cycle from the end of the QCMD write."""
++        sure = [w for w in windows if any(w.outside(step, True) for step in range(start, slot[0]))]
++        maybe = [w for w in windows if any(w.outside(step, False) for step in range(start, slot[1]))]
++        deciding = [w for w in maybe if w not in sure]
++        if sure or len(deciding) != 1 or deciding[0].command is None:
++            return None
++        window = deciding[0]
++        outcomes = 0
++        for index, delay in enumerate(range(COMMAND_LEAVE[0], COMMAND_LEAVE[1] + 1)):
++            leave = window.command + delay
++            back = leave + RESTART_OUT if window.end is not None else None
++            found = set()
++            for opening in slot:
++                flags = PartialFlags()
++                for step in range(start, opening + 1):
++                    out = leave <= step and (back is None or step < back)
++                    flags.step((not out,) * 4, start=step == start,
++                               opening=[0] if step == opening else [])
++                found.add(flags.flags & 1)
++            if len(found) != 1:
++                return None
++            outcomes |= found.pop() << index
++        return window.command, outcomes
++
++    @staticmethod
+     def _slot(end, quadrant):
+         early = end + 16 + max(0, 512 * quadrant - 300) * CORE_PER_RD
+         late = end + 100 + 512 * quadrant * CORE_PER_RD
+@@ -663,10 +780,13 @@
                   ANY: "any", NOFLAG: "noflag", PREFIX: "prefix", PROBE: "probe"}
          rows = [f"{self.name}: {len(self.records)} ops, {len(self.frames)} frames, "
                  f"about {self.steps} clk_core cycles"]
@@ -595,7 +660,7 @@
          return "\n".join(rows)
  
  
-@@ -848,6 +924,18 @@
+@@ -848,6 +968,18 @@
          raise ValueError(f"{self.case.name}: epoch {self.epoch} the dump of the frame ending at "
                           f"{end} may end at {step}, too near a decision of the model")
  
@@ -614,7 +679,7 @@
      def _estimate(self, end):
          before = [change for change in self.changes if change[0] <= end]
          after = [change for change in self.changes if change[0] > end]
-@@ -1462,7 +1550,7 @@
+@@ -1462,7 +1594,7 @@
      case = stream()
      case.build()
      epoch = case.epochs[0]
@@ -623,7 +688,7 @@
      after = epoch.frame_starts[late[1] + 1]
      return stream(stutter_end=after + 20)
  
-@@ -1592,6 +1680,120 @@
+@@ -1592,6 +1724,120 @@
      return case
  
  
@@ -744,7 +809,7 @@
  CASES = {
      "workload": workload_case,
      "resets_s1": lambda: resets(1),
-@@ -1604,6 +1806,7 @@
+@@ -1604,6 +1850,7 @@
      "ahb": ahb,
      "restart_irq": restart_irq,
      "restart_resets": restart_resets,

@@ -1,29 +1,84 @@
 --- a/tb/ccr_tb.sv
 +++ b/tb/ccr_tb.sv
-@@ -764,6 +764,8 @@
+@@ -274,6 +274,7 @@
+       end_rd_edge[i] = 0;
+       end_step[i] = 0;
+     end
++    clear_edges();
+     path = {case_dir, "/", case_name, "_sched.hex"};
+     $readmemh(path, sched);
+     path = {case_dir, "/", case_name, "_frames.hex"};
+@@ -696,6 +697,9 @@
+     case (code)
+       OP_WRITE: begin
+         ahb_write(record[75:64], record[31:0]);
++        if (record[75:64] == REG_QCMD) begin
++          decide_edges(record[127:96], ahb_done_step);
++        end
+         deadline = record[63:32];
+         if (deadline != 0 && step - record_step > int'(deadline)) begin
+           fail($sformatf("write of 0x%03h for step %0d ended at step %0d, after its deadline",
+@@ -706,8 +710,10 @@
+                           $sformatf("read for step %0d", record_step));
+       OP_QCMD: begin
+         ahb_write(REG_QCMD, {24'd0, record[7:0]});
++        decide_edges(record[127:96], ahb_done_step);
+         wait_quadrants(record[7:0], ahb_done_edge, ahb_done_step);
+       end
++      OP_EDGE: edges_waiting.push_back(record);
+       OP_WRITE2: begin
+         // The first is sent no earlier than three hclk cycles after its capture, and its
+         // acknowledge then crosses back, so the second waits at least four cycles.
+@@ -746,6 +752,9 @@
+ 
+   task automatic finish_run();
+     longint limit;
++    if (edges_waiting.size() > 0) begin
++      fail($sformatf("edge of step %0d with no QCMD of its step", edges_waiting[0][127:96]));
++    end
+     limit = core_edges + 8000;
+     while (dump_index < frame_total && core_edges < limit) begin
+       @(posedge clk_core);
+@@ -764,6 +773,8 @@
      if (restart_worst >= 0) begin
        $display("FIGURE restart_cycles %0d", restart_worst);
      end
-+    $display("PARTIAL compared for %0d quadrants of status beats, %0d left open", partial_checked,
-+             partial_open);
++    $display("PARTIAL compared for %0d quadrants of status beats, %0d by their QCMD's cycle, %0d left open",
++             partial_checked, partial_decided, partial_open);
      if (errors > 0) begin
        $display("BENCH FAIL: %0d errors in %s", errors, case_name);
        $error("bench failed");
 --- a/tb/ccr_tb_defs.svh
 +++ b/tb/ccr_tb_defs.svh
-@@ -45,6 +45,11 @@
+@@ -17,6 +17,7 @@
+ localparam logic [7:0] OP_HEADER       = 8'h0F;
+ localparam logic [7:0] OP_STOP_CLEAR   = 8'h10;
+ localparam logic [7:0] OP_RESTART_DONE = 8'h11;
++localparam logic [7:0] OP_EDGE         = 8'h12;
+ 
+ // RESTART_DONE OPERATIONS
+ localparam int RD_COMMAND      = 1;
+@@ -45,6 +46,19 @@
  localparam int CLASS_PREFIX      = 6;
  localparam int CLASS_PROBE       = 7;
  
 +// FRAME WORD FIELDS
 +localparam int PARTIAL_SHIFT = 50;   // [53:50] PARTIAL expected
-+localparam int OPEN_SHIFT    = 54;   // [57:54] PARTIAL not fixed by the pins
++localparam int OPEN_SHIFT    = 54;   // [57:54] PARTIAL left open by the bounds of the cases
++localparam int EDGE_SHIFT    = 58;   // [61:58] and of those, decided by an edge operation
 +localparam int PARTIAL_BIT   = 21;   // status beat [24:21]
++
++// A QCMD write takes its quadrants out of RUN 18 cycles after the step at its end, the 157 to
++// the first cycle in RUN that the control run's probes show at this hclk phase, less 139 out
++// of RUN. The cases allow 22 to 24 cycles from the step of the operation.
++localparam int LEAVE_AFTER_WRITE = 18;
++localparam int EDGE_LEAVE_FIRST  = 22;
++localparam int EDGE_LEAVE_LAST   = 24;
 +
  // REGISTERS
  localparam logic [11:0] REG_ID         = 12'h000;
  localparam logic [11:0] REG_CTRL       = 12'h004;
-@@ -59,7 +64,9 @@
+@@ -59,7 +73,9 @@
  localparam logic [11:0] REG_ZONE_CFG   = 12'h040;
  localparam logic [11:0] REG_ZONE_ACT   = 12'h0C0;
  
@@ -36,22 +91,67 @@
  localparam int DATA_BEATS    = 2048;
 --- a/tb/ccr_tb_sink.svh
 +++ b/tb/ccr_tb_sink.svh
-@@ -86,6 +86,29 @@
+@@ -86,6 +86,74 @@
    end
  endfunction
  
-+// PARTIAL against the model. A quadrant whose PARTIAL hangs on the exact cycle of a command or
-+// of a later slot's opening, which the pins do not fix, is left to the checks inside the RTL.
-+int partial_checked = 0;
-+int partial_open = 0;
++// PARTIAL against the model. Where it hangs on the exact cycle in which a QCMD takes the
++// quadrant out of RUN, the model's value for each possible cycle comes with the QCMD as an edge
++// operation, and the end of the write picks one. Where it hangs on the opening of slot 2 or 3,
++// which the pins do not show, it is left to the checks inside the RTL.
++int         partial_checked = 0;
++int         partial_decided = 0;
++int         partial_open = 0;
++logic [3:0] edge_known [FRAME_DEPTH];
++logic [3:0] edge_value [FRAME_DEPTH];
++logic [127:0] edges_waiting [$];   // edge operations ahead of their QCMD
++
++function automatic void clear_edges();
++  for (int i = 0; i < FRAME_DEPTH; i++) begin
++    edge_known[i] = 4'd0;
++    edge_value[i] = 4'd0;
++  end
++endfunction
++
++// after the QCMD write of the edges' step
++function automatic void decide_edges(input logic [31:0] record_step, input int write_step);
++  logic [127:0] record;
++  int           frame;
++  int           quadrant;
++  int           leave;
++  while (edges_waiting.size() > 0 && edges_waiting[0][127:96] == record_step) begin
++    record = edges_waiting.pop_front();
++    frame = int'(record[87:64]);
++    quadrant = int'(record[1:0]);
++    leave = write_step + LEAVE_AFTER_WRITE - int'(record_step);
++    if (leave < EDGE_LEAVE_FIRST || leave > EDGE_LEAVE_LAST || frame >= FRAME_DEPTH) begin
++      fail($sformatf("QCMD of step %0d takes u_quad%0d out of RUN %0d cycles after it, outside the %0d to %0d of the cases",
++                     record_step, quadrant, leave, EDGE_LEAVE_FIRST, EDGE_LEAVE_LAST));
++    end else begin
++      edge_known[frame][quadrant] = 1'b1;
++      edge_value[frame][quadrant] = record[8 + leave - EDGE_LEAVE_FIRST];
++    end
++  end
++endfunction
 +
 +function automatic void check_partial(input int frame, input logic [3:0] partial);
 +  logic [3:0] want;
 +  logic [3:0] open;
++  logic [3:0] decided;
 +  want = frame_info[frame][PARTIAL_SHIFT +: 4];
 +  open = frame_info[frame][OPEN_SHIFT +: 4];
++  decided = frame_info[frame][EDGE_SHIFT +: 4];
 +  for (int q = 0; q < 4; q++) begin
-+    if (open[q]) begin
++    if (decided[q] && !edge_known[frame][q]) begin
++      fail($sformatf("frame %0d: u_quad%0d PARTIAL waits for an edge operation that never ran",
++                     frame, q));
++    end else if (open[q] && edge_known[frame][q]) begin
++      partial_decided++;
++      if (partial[q] !== edge_value[frame][q]) begin
++        fail($sformatf("frame %0d: u_quad%0d PARTIAL %b, expected %b for its QCMD's cycle",
++                       frame, q, partial[q], edge_value[frame][q]));
++      end
++    end else if (open[q]) begin
 +      partial_open++;
 +    end else begin
 +      partial_checked++;
@@ -66,7 +166,7 @@
  function automatic void take_beat(input logic [63:0] data, input logic last);
    int          quadrant;
    int          kind;
-@@ -157,9 +180,12 @@
+@@ -157,9 +225,12 @@
      fail($sformatf("frame %0d: status beat overrun %0b, expected %0b", dump_index, data[20],
                     frame_info[dump_index][16]));
    end

@@ -9,7 +9,7 @@ ECO2_SOURCE = build/eco/partial_flags
 ECO2_BUILD = build/eco2
 ECO2_RESULT = $(ECO2_BUILD)/ccr_top
 ECO2_FINAL = $(ECO2_RESULT)/final
-ECO2_PATCHES = $(addprefix $(ECO2_DIR)/,rtl.patch)
+ECO2_PATCHES = $(addprefix $(ECO2_DIR)/,rtl.patch model.patch tb.patch cases.patch)
 ECO2_START_DB = build/ccr_top/final/ccr_top.odb
 ECO2_START_DEF = build/ccr_top/final/ccr_top.def
 ECO2_RTL = $(addprefix $(ECO2_SOURCE)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))

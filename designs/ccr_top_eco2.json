@@ -1,0 +1,101 @@
+{
+  "top": "ccr_top",
+  "files": [
+    "build/eco/partial_flags/rtl/ccr_sync.sv",
+    "build/eco/partial_flags/rtl/ccr_rst_sync.sv",
+    "build/eco/partial_flags/rtl/ccr_clk_gate.sv",
+    "build/eco/partial_flags/rtl/ccr_clk_mux.sv",
+    "build/eco/partial_flags/rtl/ccr_sram_2p.sv",
+    "build/eco/partial_flags/rtl/ccr_cdc_hold.sv",
+    "build/eco/partial_flags/rtl/ccr_coinc.sv",
+    "build/eco/partial_flags/rtl/ccr_upd_queue.sv",
+    "build/eco/partial_flags/rtl/ccr_hist.sv",
+    "build/eco/partial_flags/rtl/ccr_zone_stats.sv",
+    "build/eco/partial_flags/rtl/ccr_zone.sv",
+    "build/eco/partial_flags/rtl/ccr_quad_clear.sv",
+    "build/eco/partial_flags/rtl/ccr_quad_dump.sv",
+    "build/eco/partial_flags/rtl/ccr_quadrant.sv",
+    "build/eco/partial_flags/rtl/ccr_ahb_slave.sv",
+    "build/eco/partial_flags/rtl/ccr_ctrl.sv",
+    "build/eco/partial_flags/rtl/ccr_rate_est.sv",
+    "build/eco/partial_flags/rtl/ccr_fifo_dc.sv",
+    "build/eco/partial_flags/rtl/ccr_readout.sv",
+    "build/eco/partial_flags/rtl/ccr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "clk_rd",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "por_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ccr_tb",
+    "files": [
+      "build/eco/partial_flags/tb/ccr_tb.sv"
+    ],
+    "inc": [
+      "build/eco/partial_flags/tb"
+    ],
+    "data": [
+      "build/eco/partial_flags/tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +cases=build/eco/partial_flags/tests/cases",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +cases=build/eco/partial_flags/tests/cases",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +cases=build/eco/partial_flags/tests/cases",
+      "+test=review +cases=build/eco/partial_flags/tests/cases",
+      "+test=limits +cases=build/eco/partial_flags/tests/cases",
+      "+test=stream +cases=build/eco/partial_flags/tests/cases",
+      "+test=ahb +cases=build/eco/partial_flags/tests/cases",
+      "+test=control +cases=build/eco/partial_flags/tests/cases",
+      "+test=sweep +cases=build/eco/partial_flags/tests/cases",
+      "+test=restart_irq +cases=build/eco/partial_flags/tests/cases",
+      "+test=restart_resets +verilator+rand+reset+2 +cases=build/eco/partial_flags/tests/cases",
+      "+test=partial +cases=build/eco/partial_flags/tests/cases"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/partial_flags/model/ccr_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "ccr_quadrant"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ccr_top.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

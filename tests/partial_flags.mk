@@ -107,3 +107,14 @@ eco2-rtl-checks-selftest: $(ECO2_RTL_DIR)/obj/bench
 	  echo "rtl-checks selftest: expected the 16 missing edges alone, got:"; echo "$$failures"; exit 1; \
 	fi
 	@echo "rtl-checks selftest: PASS"
+
+# HAND-MADE FAULTS
+# Each fault of tests/partial_mutants.txt in a copy of the patched sources, with every run of the
+# design file and the checks inside the RTL. A fault must fail where the list says. About two
+# minutes a fault.
+ECO2_FAULTS_DIR = $(ECO2_CHECKS_DIR)/faults
+
+.PHONY: eco2-hand-mutants
+eco2-hand-mutants: $(ECO2_SOURCE)/rtl/ccr_top.sv
+	python3 -B tests/partial_mutants.py --faults tests/partial_mutants.txt --source $(ECO2_SOURCE) \
+	  --design $(ECO2_DESIGN) --out $(abspath $(ECO2_FAULTS_DIR)) --threads $(ECO2_THREADS) $(FAULTS)

@@ -478,3 +478,383 @@ general mutants (one proved equivalent) and 20 of 20 control mutants (one set as
 same two mutants in the interrupt logic caught and the same four survivors as in r14. make
 rtl-checks passed all 11 runs in Verilator on the same sources, and the four-state simulator
 (make sim) passed all 11 on release 1.4's commit 22d28a7.
+
+Release 1.5 partial flags
+-------------------------
+
+Release 1.5 sets PARTIAL in the status beat, bit 21+q for quadrant q, and ID reads 0x0CC2_0002.
+rtl/, tb/, tests/cases and the model stay as release 1.4 has them, and the change is a patch
+set in eco/partial_flags that ``make eco2-source`` applies in build/eco/partial_flags
+(rtl.patch, then model.patch, tb.patch and cases.patch). The ECO top's design file
+(designs/ccr_top_eco2.json, from ``make grade-designs``) runs the eleven released runs and
++test=partial on the patched bench and cases.
+
+PARTIAL[q] is set when quadrant q is outside RUN in any clk_core cycle from the one before the
+sequencer's frame_start to the one before its slot opens. Slot q opens in the first dump cycle
+with dump_busy set and the readout's beat counter at 512q or more. In the steps of the event
+pins this span starts with the frame's first accumulating step, and slot 0 opens 15 steps after
+the first gap step. The not-read flags keep their rules.
+
+Replaced checks
+~~~~~~~~~~~~~~~
+
+The patched bench keeps every check of the locked one but these two, each with its reason
+beside it in the code:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 24 28
+
+   * - check
+     - locked bench
+     - patched bench
+     - reason
+   * - status beat upper bits
+     - [63:21] zero
+     - [63:25] zero
+     - [24:21] carry PARTIAL
+   * - ID
+     - 0x0CC2_0001, after each reset, in the register check and after a write to ID
+     - 0x0CC2_0002 in the same three reads
+     - the release's ID
+
+The locked bench and cases were run once on the patched RTL (``make -f tests/partial_flags.mk
+eco2-locked-bench`` after ``make eco2-source``, at the merge of main's 4d053b9). Only the two
+replaced checks fail. The locked bench stops a run at its 20th error, so the two resets runs and
+the sweep were judged only up to there:
+
+.. code-block:: text
+
+   run                                              upper bits   ID  other
+   +test=workload                                            4    1      0
+   +test=resets +seed=1 +verilator+rand+reset+2              2   18      0 stopped at 20 errors
+   +test=resets +seed=2 +verilator+rand+reset+2              2   18      0 stopped at 20 errors
+   +test=review                                              4    1      0
+   +test=limits                                              0    1      0
+   +test=stream                                              0    2      0
+   +test=ahb                                                 0    6      0
+   +test=control                                             4    1      0
+   +test=sweep                                              19    1      0 stopped at 20 errors
+   +test=restart_irq                                         1    1      0
+   +test=restart_resets +verilator+rand+reset+2              1    4      0
+   locked bench: only the two replaced checks fail
+
+The judge of these logs (tests/locked_failures.py) has a selftest on four sets of logs, which
+``make -f tests/partial_flags.mk eco2-locked-selftest`` runs. It accepts the replaced checks
+failing alone, and refuses another failure, a run with no closing line and logs in which a
+replaced check never fails (the released RTL's).
+
+Expected PARTIAL
+~~~~~~~~~~~~~~~~
+
+The model steps PARTIAL with the rest of the frame (PartialFlags, one step a cycle). It opens
+slot 0 by itself and takes the later slots' openings from its caller, because they hang on the
+FIFO and the stream. Eight self-tests cover both edges of the span, a restart whose CLEAR ends
+before its slot, the next frame, the overrun's wait, EST_EN and a random check against the rule,
+and one of them runs the others on six wrong models (the opening cycle counted, the first step
+missed, a flag cleared at its opening, one flag for all quadrants, slot 0 a cycle early or late),
+each of which must fail them.
+
+The pins do not show the cycle in which a command takes a quadrant out of RUN, nor when slots 2
+and 3 open, so the generator works with bounds:
+
+* A QCMD write from a free bus takes its quadrants out of RUN 22 to 24 cycles after the step of
+  its operation, by the phase of hclk, and a restart has them back in RUN 139 cycles later
+  (STOP 2, RESET 7, CLEAR 130). Merged restarts, a STOP in CLEAR and the hresetn and
+  restart-done operations keep the classes' wider windows.
+* Slot 0 opens 15 steps after the frame end and slot 1 512 steps later while the stream keeps
+  up. The later slots get bounds from the generator's model of the stream with 4 steps of
+  margin.
+* PARTIAL is stepped twice, with each quadrant outside RUN only where it surely is and the slots
+  opening early, and outside wherever it may be with the slots late. Where the two agree the
+  frame word carries the value ([53:50]). Where they differ the quadrant is open ([57:54]).
+* For an open quadrant that a single timed QCMD decides, the generator writes an edge operation
+  ahead of that QCMD with the model's PARTIAL for each of the 22 to 24 cycles, and marks it in
+  [61:58]. The bench picks the value from the step at the end of the write, after which the
+  quadrant leaves RUN 18 cycles later at the default hclk phase (157 to RUN in the control run's
+  probes, less 139). An edge outside 22 to 24 cycles, or one whose QCMD never runs, fails the run.
+
+The bounds and the 15 and 512 steps were measured on release 1.4's RTL, with a scratch wrapper
+that logged the controller's state, frame_start, dump_busy and the beat counter. On those logs
+the generator's fixed values agreed with the rule in every frame of the eleven released runs.
+The new values change only the frame words of the eight runs with a flag set and, in the sweep,
+add the edge operations of its two open frames. No other schedule and no expected beat of a
+released run changes.
+
+Checks inside the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The patch also adds PARTIAL to tests/ccr_rtl_tb.sv. The model cannot run inside a simulation,
+so the wrapper evaluates the same rule on the RTL's own quad_run, u_ctrl.frame_start, dump_busy
+and u_readout.beat, which gives it every slot's opening as the readout sees it, and compares
+every status beat at the pins exactly. The partial run
+must reach both sides of every edge in every quadrant, and a side it misses fails the run.
+``make -f tests/partial_flags.mk eco2-rtl-checks`` runs all twelve runs of the ECO design file
+this way. ``eco2-rtl-checks-selftest`` plays the partial run on the workload's schedule, which
+misses all 16 edges and must fail on exactly those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, partial run
+     - u_quad0
+     - u_quad1
+     - u_quad2
+     - u_quad3
+   * - left RUN a cycle before its slot opened (set)
+     - 2
+     - 2
+     - 2
+     - 2
+   * - left RUN in the cycle its slot opened (clear)
+     - 2
+     - 2
+     - 2
+     - 2
+   * - back in RUN a cycle before frame_start (clear)
+     - 2
+     - 1
+     - 2
+     - 1
+   * - back in RUN at frame_start (set)
+     - 1
+     - 2
+     - 1
+     - 2
+
+How far the pins fix PARTIAL, from the same runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - quadrant flags
+     - fixed by the bounds
+     - decided by their QCMD
+     - open at the pins
+   * - +test=partial
+     - 128
+     - 88
+     - 28
+     - 12
+   * - +test=sweep
+     - 604
+     - 602
+     - 2
+     - 0
+   * - the other ten
+     - 244
+     - 244
+     - 0
+     - 0
+
+The twelve open flags in the partial run are the aims at the openings of slots 2 and 3.
+
+The partial run
+~~~~~~~~~~~~~~~
+
++test=partial has 29 frames of 4 codes of 61 cycles with a gap of 49 codes, then three frames
+with codes of 256 cycles for the overrun. The period of the first is 1 modulo 8 cycles, so
+commands aimed at one edge land on both sides of it over the frames. Each command is aimed at
+the cycle in which its quadrant leaves RUN, or returns to RUN for the start edges, and its QCMD
+operation is placed 23 cycles earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - PARTIAL of its frame
+   * - restart of each quadrant leaving RUN 2 cycles before and after the frame end and 13
+       cycles after it
+     - set, u_quad0 included, whose slot opens 15 cycles after the end
+   * - restart of each quadrant leaving RUN 300 cycles after the frame end
+     - clear for u_quad0, whose slot has opened, and set for the others, whose CLEAR ends
+       before their slots open (release 1.4 sent zeros with no flag there)
+   * - restart 150 cycles before each quadrant's slot opens
+     - set
+   * - restarts aimed at the cycle before and the cycle of each slot's opening, three frames
+       each
+     - set before, clear from the opening on, and the not-read flag set either way
+   * - restart after each slot has closed
+     - clear in this frame and the next
+   * - restarts aimed to return to RUN in the cycle before and the cycle of frame_start, two
+       frames each
+     - clear and set for the new frame
+   * - restart of u_quad1 and u_quad3 spanning a frame start
+     - set for the new frame only
+   * - STOP of u_quad1 in the frame's first accumulating cycle, of u_quad2 in its last
+     - set, and not-read set
+   * - u_quad3 stopped for a whole frame
+     - set, and not-read set
+   * - u_quad1 and u_quad2 restarted in one write 300 cycles after the frame end
+     - set for both
+   * - ENABLE cleared mid-frame with u_quad2 restarted 13 cycles after its end
+     - set, and the next frame, enabled again from idle, clear
+   * - a dump stalled past the gap, u_quad0 stopped and restarted in the wait after its slot
+       closed
+     - clear for both frames
+   * - ID read
+     - 0x0CC2_0002
+
+The run takes about 110,000 clk_core cycles, 2 s in Verilator and 3 s in the four-state
+simulator. It runs with the default +seed only, because the 18 cycles from the end of a QCMD
+write hold for that hclk phase.
+
+Seen failing
+~~~~~~~~~~~~
+
+* The patched bench on release 1.4's RTL fails every run on the ID read, and every run with a
+  flag set also on PARTIAL, at the pins and inside the RTL (for example ``frame 0: u_quad3
+  PARTIAL 0, expected 1`` and ``frame 0: PARTIAL 0000 at the pins, 1000 inside the RTL`` in
+  +test=restart_irq).
+* Twelve faults made by hand in the patched RTL (tests/partial_mutants.txt), each built and run
+  on all twelve runs with the checks inside the RTL by ``make -f tests/partial_flags.mk
+  eco2-hand-mutants``, which fails when a fault is not caught where the list says. A run counts
+  at the pins when the pin bench itself fails it. Before the edge operations the pins missed the
+  last cycle before the opening and slot 0 a cycle late, which only the checks inside the RTL
+  caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - fault
+     - runs failing at the pins
+     - runs failing inside the RTL
+     - caught
+   * - last cycle before the opening left out
+     - 1
+     - 1
+     - yes
+   * - cycle two before the opening left out
+     - 0
+     - 0
+     - no input can show it
+   * - all but the last two cycles left out
+     - 9
+     - 9
+     - yes
+   * - slot 1 opens at beat 1024
+     - 2
+     - 2
+     - yes
+   * - slot 2 opens at beat 1536
+     - 1
+     - 2
+     - yes
+   * - slot 3 opens at beat 2048
+     - 1
+     - 2
+     - yes
+   * - slot 0 opens a cycle late
+     - 2
+     - 2
+     - yes
+   * - PARTIAL put into the beat before the status beat
+     - 10
+     - 9
+     - yes
+   * - PARTIAL bits in reverse order
+     - 9
+     - 9
+     - yes
+   * - flags not held once their slot has opened
+     - 5
+     - 5
+     - yes
+   * - the controller's outside-RUN record not restarted at frame_start
+     - 12
+     - 12
+     - yes
+   * - ID 0x0CC2_0003
+     - 12
+     - 0
+     - yes
+
+The fault that leaves out the cycle two before the opening would need a quadrant outside RUN
+for that one cycle alone, and every span outside RUN lasts at least two cycles (STOP alone is
+two), so it changes no output.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ccr_top_eco2.toml --only lock,design,bench,coverage,mutants --out
+build/signoff/eco2_bench -j 4``, at this branch's commit 1c2d267 (main's 4d053b9 with the
+patches), passed all twelve runs and covered 842 of 842 lines and 299 of 299 branches of the
+patched RTL. The default draw caught 27 of 30 general mutants (one proved equivalent, top
+mutant 0 set aside) and 20 of 20 control mutants (one set aside). The three survivors are
+release 1.4's, top 12 (the root gate's test pin), 16 (u_rst_q1's output held released) and 28
+(a queue's valid flag never reset), listed with their reasons under Surviving mutants. No
+mutant of the default draw lies in the new logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - general
+     - control
+     - in the new logic
+   * - default
+     - 27 of 30
+     - 20 of 20
+     - none drawn
+   * - seed 2
+     - 26 of 30
+     - 19 of 20
+     - none drawn
+   * - seed 3
+     - 25 of 30, under the bar of 85%
+     - 19 of 20
+     - control 90, slot 2's opening stuck at 0 in the flags' hold, caught by +test=review
+
+The survivors of seeds 2 and 3 all lie outside the change: a zone's singles or drops counter
+enable stuck (seed 2 general 8, seed 3 general 10), a dump read bit held (seed 2, 10), a
+synchronizer clock or reset held (seed 2, 18; seed 3, 14 and 16), a threshold register without
+its reset (seed 2, 31), a tag of the slot-loss watch inverted (seed 3, 8), a bit of the rate
+table's choice stuck (seed 3, 25), the command crossing's data load inverted (seed 2 control
+108) and a histogram's dump clear without its reset (seed 3 control 94). This change gives them
+no better tests. Release 1.4's bench on release 1.4's RTL (``signoff run signoff/ccr_top.toml
+--only lock,design,mutants --seed N``) gives the seed 2 draw the same scores and survivors. With
+seed 3 it catches 24 of 30 and 19 of 20, with the same survivors and one more (u_quad3 zone 1's
+SRAM read enable stuck), which the patched RTL's draw sets aside as a change of unused reads.
+
+The four-state simulator passed all twelve runs (``make sim SIM_DESIGN=designs/ccr_top_eco2.json``,
+about 37 s with 4 threads), and ``make sim`` still passes release 1.4's eleven. The checks
+inside the RTL passed all twelve runs in Verilator, and both selftests passed. Sign-off's gate
+runs on the ECO netlists (gatesim) were not run here.
+
+150 MHz grade
+~~~~~~~~~~~~~
+
+In the grade's ECO design file (designs/ccr_top_eco2_150.json) every run but the workload
+runs at 7.5 ns, the partial run included. The workload passes at 6.667 ns with every flag
+fixed and with the checks inside the RTL. The partial run does not hold there, because its
+aims are written for 7.5 ns. Its QCMDs leave RUN 25 cycles after their step, outside the cases'
+22 to 24, and u_quad0's restart aimed 13 cycles after the end of frame 3 lands after slot 0
+opens (``frame 3: u_quad0 PARTIAL 0, expected 1``). ``signoff run signoff/ccr_top_eco2_150.toml
+--only lock,design,bench`` at commit 1c2d267 passed all twelve runs, with 2,407 updates per us
+and dumps of 2,068 clk_rd cycles from the workload.
+
+Weak points
+~~~~~~~~~~~
+
+* Sign-off's bench, its gate-level runs and its mutants see twelve flags of the partial run
+  only through the not-read flag and the data, not their PARTIAL. Those are the aims at slots 2
+  and 3, whose openings hang on the FIFO and are compared exactly only inside the RTL, in
+  Verilator on the RTL.
+* The bench's 18 cycles from the end of a QCMD write to the quadrant leaving RUN, and the
+  generator's 22 to 24 cycles, 139 cycles, 15 steps and 512 steps were measured on the RTL. A
+  design that moves them fails the pin check rather than passing it, and the checks inside the
+  RTL give the exact cause.
+* Which side of an edge a command lands on depends on the phase of hclk, so another +seed would
+  reach other sides and could miss one, which the checks inside the RTL then report. Four sides
+  of the start edge are reached once only (table above).
+* The locked bench stops at 20 errors in the two resets runs and the sweep, so its comparison on
+  the patched RTL covers only their first frames.
+* The model opens slots 1 to 3 only where its caller names them, and without them the watch runs
+  to the next frame start.
+* No run sets PARTIAL through an hresetn or restart-done operation near an edge, since those keep
+  the wider windows.
+* The seed 3 draw falls under the general bar, on survivors outside the change, as it does for
+  release 1.4's bench, and none of the extra draws' survivors has a new test.

@@ -10,39 +10,18 @@ diff -ruN a/rtl/ccr_ahb_slave.sv b/rtl/ccr_ahb_slave.sv
  
    localparam logic [1:0] PHASE_IDLE   = 2'd0;
    localparam logic [1:0] PHASE_ACCESS = 2'd1;
-diff -ruN a/rtl/ccr_ctrl.sv b/rtl/ccr_ctrl.sv
---- a/rtl/ccr_ctrl.sv
-+++ b/rtl/ccr_ctrl.sv
-@@ -39,6 +39,7 @@
-   output logic [31:0]  drop_thr,
-   output logic [127:0] zone_act,
-   output logic [3:0]   quad_outside,
-+  output logic [3:0]   quad_run_q,     // quad_run one cycle late
- 
-   output logic         accumulating,
-   output logic         overrun_flip
-@@ -299,6 +300,8 @@
-     end
-   end
- 
-+  assign quad_run_q = run_q;
-+
-   assign dump_start = drain == 4'd1;
-   assign est_start  = dump_start & est_en;
- 
 diff -ruN a/rtl/ccr_readout.sv b/rtl/ccr_readout.sv
 --- a/rtl/ccr_readout.sv
 +++ b/rtl/ccr_readout.sv
-@@ -11,6 +11,8 @@
+@@ -11,6 +11,7 @@
    output logic [15:0] frame_num,      // dumps completed
  
    input  logic [3:0]  quad_run,
-+  input  logic [3:0]  quad_run_q,     // quad_run one cycle late
 +  input  logic [3:0]  quad_outside,   // outside RUN since the frame's start, one cycle late
    output logic [3:0]  dmp_rd,
    output logic        dmp_pair,
    output logic [7:0]  dmp_addr,
-@@ -185,13 +187,45 @@
+@@ -185,13 +186,45 @@
      end
    end
  
@@ -69,7 +48,7 @@ diff -ruN a/rtl/ccr_readout.sv b/rtl/ccr_readout.sv
 +    end else begin
 +      for (int q = 0; q < 4; q++) begin
 +        if (!slot_opened[q]) begin
-+          partial[q] <= quad_outside[q] | ~quad_run_q[q] | ~quad_run[q];
++          partial[q] <= quad_outside[q] | ~quad_run[q];
 +        end
 +      end
 +      status_sel <= tag5.status;
@@ -92,29 +71,12 @@ diff -ruN a/rtl/ccr_readout.sv b/rtl/ccr_readout.sv
 diff -ruN a/rtl/ccr_top.sv b/rtl/ccr_top.sv
 --- a/rtl/ccr_top.sv
 +++ b/rtl/ccr_top.sv
-@@ -270,6 +270,7 @@
-   logic [31:0]  drop_thr;
-   logic [127:0] zone_act;
-   logic [3:0]   quad_outside;
-+  logic [3:0]   quad_run_q;
-   logic         accumulating;
-   logic         overrun_flip;
-   logic [15:0]  frame_num;
-@@ -304,6 +305,7 @@
-     .drop_thr      (drop_thr),
-     .zone_act      (zone_act),
-     .quad_outside  (quad_outside),
-+    .quad_run_q    (quad_run_q),
-     .accumulating  (accumulating),
-     .overrun_flip  (overrun_flip)
-   );
-@@ -356,7 +358,9 @@
+@@ -356,7 +356,8 @@
      .dump_busy  (dump_busy),
      .overrun    (overrun),
      .frame_num  (frame_num),
 -    .quad_run   (quad_run),
 +    .quad_run     (quad_run),
-+    .quad_run_q   (quad_run_q),
 +    .quad_outside (quad_outside),
      .dmp_rd     (dmp_rd),
      .dmp_pair   (dmp_pair),

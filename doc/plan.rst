@@ -1375,10 +1375,14 @@ Function
      - 0x0CC2_0002
 
 The patched RTL holds a flag register for each quadrant in ccr_readout. It follows
-quad_outside | ~quad_run_q | ~quad_run while the quadrant's slot is not open (dump_busy and a
-beat count below 512·q) and holds from the slot's opening to the end of the dump. quad_outside
-covers the frame up to two cycles back, because it ORs run_q, and the two other terms cover the
-last two cycles, so the flag at the slot's opening covers exactly cycles F-1 to S_q-1. A
+quad_outside | ~quad_run while the quadrant's slot is not open (dump_busy and a beat count
+below 512·q) and holds from the slot's opening to the end of the dump. quad_outside covers the
+frame up to two cycles back, because it ORs run_q, and ~quad_run covers the last cycle, so the
+flag at the slot's opening covers cycles F-1 to S_q-1 but for S_q-2. No quadrant leaves RUN
+for one cycle alone (STOP lasts until a RESTART, and a RESTART passes STOP, RESET and CLEAR),
+so a span outside RUN that holds S_q-2 also holds S_q-3 or S_q-1, and the flag equals the
+interface notes' rule in every frame. The first patch had a third term, ~quad_run_q, for that
+cycle, and the ECO dropped it for the wiring it cost. A
 register that marks the status word in wr_data (tag5.status, one cycle later) selects the flags
 in a mux between wr_data[24:21] and the FIFO (RV-25), so the dump data path into wr_data gains
 no gate and each flag still passes its bit's hold-delay chain to the SRAM.
@@ -1415,7 +1419,7 @@ The sign-off configurations ccr_top_eco2 (133 MHz) and ccr_top_eco2_150 (150 MHz
 same locked limits as ccr_top and ccr_top_150, release 1.4's quadrant runs, and a frozen table
 whose start is the rebuilt 1.4 top, with ports, pins, pin order, outline, placement and base
 layers kept and the layers above Metal4 held. The ECO's own goals are cells added, removed,
-resized and moved all 0, and nets rerouted at most the change's net list. In the first ECO
-that list held 128 nets: 43 new nets, 28 released nets that gain or lose a pin and lie within
-Metal1 to Metal4, the 45 tie nets of the nine clusters that the change uses, and 12 released
-nets with wire above Metal4 that gain a branch.
+resized and moved all 0, and nets rerouted at most the change's net list, which holds 126 nets:
+54 new nets, 31 released nets that gain or lose a pin and lie within Metal1 to Metal4, the 35
+tie nets of the seven clusters that the change uses, and 6 released nets with wire above
+Metal4 that gain a branch.

@@ -1419,7 +1419,7 @@ The sign-off configurations ccr_top_eco2 (133 MHz) and ccr_top_eco2_150 (150 MHz
 same locked limits as ccr_top and ccr_top_150, release 1.4's quadrant runs, and a frozen table
 whose start is the rebuilt 1.4 top, with ports, pins, pin order, outline, placement and base
 layers kept and the layers above Metal4 held. The ECO's own goals are cells added, removed,
-resized and moved all 0, and nets rerouted at most the change's net list, which holds 126 nets:
-54 new nets, 31 released nets that gain or lose a pin and lie within Metal1 to Metal4, the 35
+resized and moved all 0, and nets rerouted at most the change's net list, which holds 128 nets:
+54 new nets, 33 released nets that gain or lose a pin and lie within Metal1 to Metal4, the 35
 tie nets of the seven clusters that the change uses, and 6 released nets with wire above
 Metal4 that gain a branch.

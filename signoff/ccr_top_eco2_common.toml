@@ -8,9 +8,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
 
 # The ECO's own goals. No cell is added, removed, resized or moved. The nets that the change
-# routes are those of its net list (plan, Release 1.5): 54 new nets, 31 released nets that
+# routes are those of its net list (plan, Release 1.5): 54 new nets, 33 released nets that
 # gain or lose a pin and lie within Metal1 to Metal4, the 35 tie nets of the seven clusters
-# that it uses, and 6 released nets with wire above Metal4 that gain a branch, 126 in all.
+# that it uses, and 6 released nets with wire above Metal4 that gain a branch, 128 in all.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -29,4 +29,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 126
+max = 128

@@ -220,11 +220,15 @@ gate spare_c19_nor0 [list A $open_n(3) B $partial_net(3) Y $hold_term(3)]
 set next(3) [net eco_partial_next\[3\]]
 gate spare_c19_a21oi [list A1 $open_n(3) A2 $inside(3) B1 $hold_term(3) Y $next(3)]
 
-array set flag {0 spare_c17_flop0 1 spare_c19_flop0 2 spare_c20_flop0 3 spare_c19_flop1}
+# One flop a cluster, so that every cluster keeps a spare flop and the registers around it
+# keep their reach. Quadrant 1's flag sits at c18 and quadrant 2's at c21, each clocked by the
+# new leaf of the cluster whose mux feeds it.
+array set flag {0 spare_c17_flop0 1 spare_c18_flop0 2 spare_c21_flop0 3 spare_c19_flop1}
+array set flag_clock {0 c17 1 c19 2 c20 3 c19}
 foreach q {0 1 2 3} {
   set flop [inst $flag($q)]
   hook $flop Q $partial_net($q)
-  flop_pins $flop $next($q) $leaf([lindex [split $flag($q) _] 1])
+  flop_pins $flop $next($q) $leaf($flag_clock($q))
 }
 
 # STATUS WORD SELECT
@@ -317,8 +321,9 @@ gate spare_c22_mux [list S $select_c22 A0 $word(3) A1 $far(3) X $fifo(3)]
 # The FIFO's registers next to c20 are on the read clock's chain and reset, so c20's flops
 # join the chain of the wr_data registers beside them and take no reset net of u_fifo.
 scan_insert [list [inst spare_c17_flop0]] {u_ctrl.*}
-scan_insert [list [inst spare_c19_flop0] [inst spare_c19_flop1]] {u_ctrl.*}
-scan_insert [list [inst spare_c20_flop1] [inst spare_c20_flop0]] {u_readout.wr_data*}
+scan_insert [list [inst spare_c18_flop0]] {u_ctrl.*}
+scan_insert [list [inst spare_c19_flop1]] {u_ctrl.*}
+scan_insert [list [inst spare_c20_flop1] [inst spare_c21_flop0]] {u_readout.wr_data*}
 
 # ID (hclk)
 # The decode of read address 0 is _01132_, whose copy net7887 serves the read mux further

@@ -61,3 +61,35 @@ ccr_top_150,setup_slack_ns,1.06703
 ccr_top_150,synth_cells,10836
 ccr_top_150,timed_endpoints,17158
 ccr_top_150,wire_length_um,1.88073e+06
+ccr_top_eco2,bench_dump_rd_cycles,2070
+ccr_top_eco2,bench_restart_cycles,176
+ccr_top_eco2,bench_updates_per_us,2140
+ccr_top_eco2,cell_area_um2,336372
+ccr_top_eco2,core_area_um2,7.88416e+06
+ccr_top_eco2,die_area_um2,8.15783e+06
+ccr_top_eco2,excepted_endpoints,1068
+ccr_top_eco2,exceptions,16
+ccr_top_eco2,hold_slack_ns,0.089734
+ccr_top_eco2,max_delays_ns,7.5
+ccr_top_eco2,period_ns,7.5
+ccr_top_eco2,power_mw,146.885
+ccr_top_eco2,setup_slack_ns,1.5016
+ccr_top_eco2,synth_cells,10793
+ccr_top_eco2,timed_endpoints,17183
+ccr_top_eco2,wire_length_um,1.89215e+06
+ccr_top_eco2_150,bench_dump_rd_cycles,2068
+ccr_top_eco2_150,bench_restart_cycles,180
+ccr_top_eco2_150,bench_updates_per_us,2407
+ccr_top_eco2_150,cell_area_um2,336372
+ccr_top_eco2_150,core_area_um2,7.88416e+06
+ccr_top_eco2_150,die_area_um2,8.15783e+06
+ccr_top_eco2_150,excepted_endpoints,1068
+ccr_top_eco2_150,exceptions,16
+ccr_top_eco2_150,hold_slack_ns,0.089734
+ccr_top_eco2_150,max_delays_ns,6.667
+ccr_top_eco2_150,period_ns,6.667
+ccr_top_eco2_150,power_mw,165.1
+ccr_top_eco2_150,setup_slack_ns,1.06678
+ccr_top_eco2_150,synth_cells,10793
+ccr_top_eco2_150,timed_endpoints,17183
+ccr_top_eco2_150,wire_length_um,1.89215e+06

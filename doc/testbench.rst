@@ -708,12 +708,17 @@ Seen failing
   flag set also on PARTIAL, at the pins and inside the RTL (for example ``frame 0: u_quad3
   PARTIAL 0, expected 1`` and ``frame 0: PARTIAL 0000 at the pins, 1000 inside the RTL`` in
   +test=restart_irq).
-* Twelve faults made by hand in the patched RTL (tests/partial_mutants.txt), each built and run
-  on all twelve runs with the checks inside the RTL by ``make -f tests/partial_flags.mk
+* Faults made by hand in the patched RTL (tests/partial_mutants.txt), each built and run on all
+  twelve runs with the checks inside the RTL by ``make -f tests/partial_flags.mk
   eco2-hand-mutants``, which fails when a fault is not caught where the list says. A run counts
   at the pins when the pin bench itself fails it. Before the edge operations the pins missed the
   last cycle before the opening and slot 0 a cycle late, which only the checks inside the RTL
-  caught:
+  caught. The list first held twelve faults of the RTL patch's three-term flag,
+  quad_outside | ~quad_run_q | ~quad_run. The ECO's RTL patch takes quad_outside | ~quad_run
+  (plan, Release 1.5), which was that list's fault "cycle two before the opening left out": it
+  changed no output, since every span outside RUN lasts at least two cycles. The list now holds
+  the eleven others, written against the two-term form, and all eleven were caught where it
+  says on the final RTL patch (commit 89f1d8a's patch set):
 
 .. list-table::
    :header-rows: 1
@@ -727,11 +732,7 @@ Seen failing
      - 1
      - 1
      - yes
-   * - cycle two before the opening left out
-     - 0
-     - 0
-     - no input can show it
-   * - all but the last two cycles left out
+   * - all but the last cycle left out (the controller's record dropped)
      - 9
      - 9
      - yes
@@ -772,12 +773,14 @@ Seen failing
      - 0
      - yes
 
-The fault that leaves out the cycle two before the opening would need a quadrant outside RUN
-for that one cycle alone, and every span outside RUN lasts at least two cycles (STOP alone is
-two), so it changes no output.
-
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
+
+On the final RTL patch (the two-term flag, commit 89f1d8a), whole sign-off run e9 of
+ccr_top_eco2 passed all twelve runs, covered 842 of 842 lines and 299 of 299 branches, and
+caught 27 of 30 general mutants and 20 of 20 control mutants, with the same three survivors
+(top 12, 16 and 28). Its gate-level runs on the ECO netlist passed 24 of 24.
+
 
 ``signoff run signoff/ccr_top_eco2.toml --only lock,design,bench,coverage,mutants --out
 build/signoff/eco2_bench -j 4``, at this branch's commit 1c2d267 (main's 4d053b9 with the

@@ -124,6 +124,40 @@ with spare cells, so that a later fix can be made in the metal layers only. For 
      - 1.056, 0.704
 
 
+Release 1.5
+-----------
+
+Release 1.5 adds PARTIAL to the status beat ([24:21]) and moves ID to 0x0CC2_0002 (interface
+notes, Readout stream and Registers) by a metal-only ECO of the routed release 1.4 top. For the
+chip:
+
+* Masks: Metal1, Metal2, Metal3, Metal4, Via1, Via2 and Via3 change, and only in the top cell
+  (the mask check, ccr_top_masks.rpt in the hand-off). Every base layer, Metal5, TopMetal1,
+  TopMetal2, Via4, TopVia1 and TopVia2 are release 1.4's. Seven masks are to be ordered.
+* No cell is added, removed, resized or moved, and no port, pin, pin order, outline, keep-out,
+  supply pin, clock, mode or constraint changes. The top's LEF is release 1.4's byte for byte
+  (the hand-off checks it against release 1.4's checksum), and so are the SDC files of both
+  modes at both grades. The quadrant's GDS, LEF and views are release 1.4's.
+* Software: the status beat's bits [24:21] were always 0 and now carry PARTIAL, and ID reads
+  0x0CC2_0002. Nothing else that software sees changes.
+* The new views are the ECO top's: ccr_top.gds, ccr_top.def, the netlists, the SPEF and the
+  Liberty of each corner, collected by make handoff into build/handoff_eco2/ccr_top with
+  release 1.4's quadrant in build/handoff_eco2/ccr_quadrant, and the change lists
+  (ccr_top_changes.tsv, one line a rewired pin; ccr_top_nets.tsv, every net the change routed;
+  ccr_top_spares.txt, the spare cells used).
+* The top's scan chain 17 (scan_in[17] to scan_out[17]) holds 655 flops instead of 650. The
+  other chains keep their lengths, and the chip's scan patterns must take the new one.
+* Boundary timing: the change touches no port's path, and the tree of clk_core gains three
+  leaves on parent nets with room, so the port figures move by a few ps at most (below).
+
+The change uses 54 spare cells of clusters c16 to c22 in the south strip, one spare flop of
+each of c17 to c21, and the inv_4 of c17 to c22 (three as new clock leaves, the others as
+repeaters). Every cluster keeps a spare flop, and the spare check on the ECO top passes with
+every register within its region's reach of an unused spare flop. Clusters c19, c20 and c22
+have few gates left, and the parent nets clknet_5_11, 5_23 and 5_25 each have one free load
+less.
+
+
 Spare cells for a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -97,3 +97,11 @@ s5,ccr_top,final: clusters packed in two rows; spare checks PASS; sign-off FAIL 
 s6,ccr_quadrant,final: the candidate; sign-off PASS but the record at both grades; own checks all but the margins check on verdicts,16932,389122,53.46,0.19,0.0,0.04,36,0,release_1_4_spares.rst
 s6,ccr_top,final: scan_en's case analysis lifted for electrical repair; sign-off PASS but levels at both grades; extra DRC rules: 0 markers (862 rules),10832,336372,81.05,1.07,0.0,0.07,20,0,release_1_4_spares.rst
 r15,both,release 1.4: make signoff and make handoff from a clean checkout of 22d28a7 (49 min): SIGNOFF PASS on ccr_quadrant; ccr_quadrant_150; ccr_top and ccr_top_150; own checks 12 of 12 at both periods; GDS of both levels equal to s6's by sha256; LEF pins and sizes and SDCs as in release 1.3; manifests at a clean commit,10832,,,1.067,0.000,0.043,,0,release_1_4_signoff.rst
+rb,ccr_top,"rebuild of 22d28a7 (make top, then the top's views): every file of both levels equal to r15's by sha256, taken as the checksums of release 1.5's rebuild gate",10832,336372,81.05,1.07,0.0,0.09,,0,release_1_5_eco.rst
+e1,ccr_top,"ECO stage on rb, branch taps at the pin nearest the new pins: 24 taps without access point (DRT-0073), no route",10832,336372,81.05,,,,,not routed,release_1_5_eco.rst
+e4,ccr_top,"ECO stage, branch taps at the nets' drivers: 4 pins without access point, no route",10832,336372,81.05,,,,,not routed,release_1_5_eco.rst
+e5,ccr_top,"ECO stage, nets within Metal1 to Metal4 routed again whole: routed; 2 Metal2 spacing faults at taps after the splice",10832,336372,81.05,1.07,0.0,0.09,,2,release_1_5_eco.rst
+e6,ccr_top,"ECO stage, taps' vias kept in the held copy: router check 0 after the splice, wiring check 0 faults, no antenna violation",10832,336372,81.05,1.07,0.0,0.09,,0,release_1_5_eco.rst
+e7,ccr_top,"first full check of the e6 list (ccr_top_eco2 without the bench): FAIL electrical (105 slew pins, worst 1.75 ns; fanout 10 on beat[9] and beat[10]); mask check PASS",10806,336372,81.05,1.50,0.0,0.086,,0,release_1_5_eco.rst
+e8,ccr_top,"edit list reworked for slew and fanout: 0 electrical violations, equiv, rtl, structure, frozen PASS; own spare check FAIL (180 strip registers beyond reach)",10793,336372,81.05,1.07,0.0,0.09,,0,release_1_5_eco_slew.rst
+e9,ccr_top,"one spare flop a cluster (commit 89f1d8a): ccr_top_eco2 and _150 30 items PASS each but the record (no figures yet); own checks 13 of 14 at 7.5 ns (margins on that verdict); extra DRC 862 rules 0 markers; mask check PASS",10793,336372,81.05,1.502,0.0,0.090,,0,release_1_5_eco.rst

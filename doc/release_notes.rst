@@ -1,6 +1,46 @@
 Firebrick-CCR release notes
 ===========================
 
+Release 1.5 (candidate)
+-----------------------
+
+Release 1.5 adds PARTIAL, a flag for each quadrant in bits [24:21] of the status beat, and
+moves ID to 0x0CC2_0002, by a metal-only ECO of the routed release 1.4 top (plan, Release 1.5;
+interface notes, Readout stream). It is not released yet: the release run has not completed.
+
+What changed
+~~~~~~~~~~~~
+
+* Sources: rtl/, tb/, tests/cases and the model stay as release 1.4 has them. The change is the
+  patch set in eco/partial_flags, which make applies to a copy under build/. The ECO top's
+  design files name that copy and a twelfth bench run, +test=partial.
+* make signoff still builds release 1.4 first, from the locked RTL and the unchanged scripts,
+  and checks both levels' GDS, DEF, netlists and the quadrant's views against release 1.4's
+  checksums (make check-release-1-4) before the ECO stage runs. The hand-off checks the top's
+  views against them too.
+* ECO stage: edits on 54 spare cells of the top's south strip, routed on Metal2 to Metal4 with
+  every other net held as fixed metal, spliced into the released DEF. No cell is added,
+  removed, resized or moved. Masks Metal1 to Metal4 and Via1 to Via3 change.
+* Sign-off: ccr_top_eco2 and ccr_top_eco2_150 with the locked limits of ccr_top and
+  ccr_top_150, a frozen table on the rebuilt 1.4 top and the ECO's goals. make signoff runs six
+  configurations and the own checks of both tops at both periods.
+* Checks: a mask check against release 1.4's top GDS, and the spare check with the used spares
+  named; both have selftests in CI. CI also applies the patches and runs the patched bench.
+* Hand-off: make handoff collects the ECO top in build/handoff_eco2 with release 1.4's quadrant,
+  the mask report and the change lists, and checks the top's LEF against release 1.4's.
+
+Where it stands
+~~~~~~~~~~~~~~~
+
+Development run e9 (commit 89f1d8a) passed every item of ccr_top_eco2 and ccr_top_eco2_150 but
+the record, which had no figures for them, and those figures are now in runs/signoff.csv. The
+own checks at 7.5 ns passed but the margins check, which reads the sign-off verdict. The kit's
+extra DRC rules found no marker on the ECO top's GDS in 862 rules, and that GDS (sha256
+9087a717577416e6...) is the one that make builds from the later commits too. Release run r16,
+a clean checkout of 2d79e4e with the lock beside it, gave SIGNOFF PASS on ccr_quadrant and
+ccr_quadrant_150 with the lock item judged and passed, and its top runs had not finished when
+this was written.
+
 Release 1.4
 -----------
 

@@ -120,3 +120,41 @@ their region's reach, 54 used spares as named and every spare in its released pl
      - 
      - FAIL (reach)
      - PASS
+
+Development run e9
+------------------
+
+Commit 89f1d8a in a workspace whose base had passed the rebuild gate (10 of 10 files as
+released): ``make eco2``, then whole sign-off runs of both ECO configurations side by side, the
+own checks at 7.5 ns and the kit's extra DRC rules on the ECO top's GDS.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ccr_top_eco2 (not signed off): 30 passed; failed: record; not applicable: lock, rebuilt, faults
+   SIGNOFF FAIL ccr_top_eco2_150 (not signed off): 30 passed; failed: record; not applicable: lock, rebuilt, faults
+   frozen: ports, pins, pin_order, outline, placement, base_layers 0 changes; Metal5, TopMetal1, TopMetal2, Via4, TopVia1, TopVia2 0 changes
+   goals: cells added 0, removed 0, resized 0, moved 0; nets_rerouted 128 (at most 128)
+   mask check: PASS: 7 layers differ, all of them allowed; cells below the top and the top's instances are equal
+   spare check: PASS: 33 full and 0 gate-only clusters, 2586 registers within their region's reach, 54 used spares as named
+   own checks: FAIL in check-signoff-margins (FAIL ccr_top_eco2: verdict FAIL, not a pass)
+   extra DRC: ran 862 KLayout rules, drc_violations 0 (3,034 s)
+
+The record item had no figures of the two new configurations to compare with, so make record
+wrote them from e9's reports, and the four released configurations' rows stayed r15's. The
+margins check fails on any verdict but PASS. The own checks at 6.667 ns were not run in e9.
+Setup and hold at sign-off are +1.502 and +0.090 ns at 133 MHz and +1.067 and +0.090 ns at
+150 MHz, against release 1.4's +1.505, +1.067 and +0.086 ns. Clock-tree slew at the registers
+rose from 63 to 91 ps at the typical corner (limit 150 ps), from the leaves that reach a flop
+of the next cluster. Power is 146.88 and 165.10 mW (1.124 times).
+
+The changed wires, coloured by metal (Metal1 green, Metal2 blue, Metal3 red, Metal4 orange),
+over the cell outlines of the south strip, west and east of x 3,100 um:
+
+.. image:: ../doc/img/ccr_top_eco2_west.png
+   :alt: New wires of the ECO between x 2,140 and 3,120 um: the ID gates at c16 and the flags of quadrants 0 and 1
+
+.. image:: ../doc/img/ccr_top_eco2_east.png
+   :alt: New wires of the ECO between x 3,050 and 4,210 um: the slot decode, the flags of quadrants 2 and 3 and the status-word muxes by the FIFO
+
+What was not checked: the kit's stricter antenna deck was not run on the ECO top; the crosstalk
+check at 6.667 ns and the top's views against flat timing wait for the release run.

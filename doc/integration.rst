@@ -148,7 +148,8 @@ chip:
 * The top's scan chain 17 (scan_in[17] to scan_out[17]) holds 655 flops instead of 650. The
   other chains keep their lengths, and the chip's scan patterns must take the new one.
 * Boundary timing: the change touches no port's path, and the tree of clk_core gains three
-  leaves on parent nets with room, so the port figures move by a few ps at most (below).
+  leaves on parent nets with room. The ECO top's views give every port figure of release 1.4's
+  table to within 1 ps (ccr_top_view_timing.rpt of r16).
 
 The change uses 54 spare cells of clusters c16 to c22 in the south strip, one spare flop of
 each of c17 to c21, and the inv_4 of c17 to c22 (three as new clock leaves, the others as

@@ -29,17 +29,37 @@ What changed
 * Hand-off: make handoff collects the ECO top in build/handoff_eco2 with release 1.4's quadrant,
   the mask report and the change lists, and checks the top's LEF against release 1.4's.
 
-Where it stands
-~~~~~~~~~~~~~~~
+Release run
+~~~~~~~~~~~
 
-Development run e9 (commit 89f1d8a) passed every item of ccr_top_eco2 and ccr_top_eco2_150 but
-the record, which had no figures for them, and those figures are now in runs/signoff.csv. The
-own checks at 7.5 ns passed but the margins check, which reads the sign-off verdict. The kit's
-extra DRC rules found no marker on the ECO top's GDS in 862 rules, and that GDS (sha256
-9087a717577416e6...) is the one that make builds from the later commits too. Release run r16,
-a clean checkout of 2d79e4e with the lock beside it, gave SIGNOFF PASS on ccr_quadrant and
-ccr_quadrant_150 with the lock item judged and passed, and its top runs had not finished when
-this was written.
+Run r16 built commit 2d79e4e from a clean checkout beside the lock, with build/ linked to an
+empty folder, by ``make signoff`` and then ``make handoff``. make signoff ended with exit
+status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ccr_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_quadrant_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_eco2: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS ccr_top_eco2_150: 32 passed; not applicable: rebuilt, faults
+   own checks: all 12 pass (release 1.4's top, 7.5 and 6.667 ns)
+   own checks: all 13 pass (the ECO top, 7.5 and 6.667 ns)
+
+make handoff failed in its last step:
+
+.. code-block:: text
+
+   FAIL  build/handoff_eco2/views/ccr_top.lef: sha256 fea288ca68d92cb9, released d85e333731a04d86
+
+The ECO top's LEF has the same 1,868 PIN blocks and the same other text as release 1.4's, but
+lists VDD and VSS first, because the ECO's database is read back from its DEF. Release 1.4's
+rebuilt top views were then checked by hand against the release's checksums (4 of 4 equal).
+Release 1.5 is therefore not released. The ECO top's GDS equals development run e9's by sha256
+(9087a717577416e6...), on which the kit's extra DRC rules ran 862 rules with no marker. The
+top's views give the port figures of release 1.4 to within 1 ps. CI (.ci/run in a fresh clone,
+HOME unset) passed 8 of 8 steps on commit 17f2c8d, whose code is r16's.
 
 Release 1.4
 -----------

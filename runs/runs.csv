@@ -105,3 +105,4 @@ e6,ccr_top,"ECO stage, taps' vias kept in the held copy: router check 0 after th
 e7,ccr_top,"first full check of the e6 list (ccr_top_eco2 without the bench): FAIL electrical (105 slew pins, worst 1.75 ns; fanout 10 on beat[9] and beat[10]); mask check PASS",10806,336372,81.05,1.50,0.0,0.086,,0,release_1_5_eco.rst
 e8,ccr_top,"edit list reworked for slew and fanout: 0 electrical violations, equiv, rtl, structure, frozen PASS; own spare check FAIL (180 strip registers beyond reach)",10793,336372,81.05,1.07,0.0,0.09,,0,release_1_5_eco_slew.rst
 e9,ccr_top,"one spare flop a cluster (commit 89f1d8a): ccr_top_eco2 and _150 30 items PASS each but the record (no figures yet); own checks 13 of 14 at 7.5 ns (margins on that verdict); extra DRC 862 rules 0 markers; mask check PASS",10793,336372,81.05,1.502,0.0,0.090,,0,release_1_5_eco.rst
+r16,both,"release 1.5 run: make signoff from a clean checkout of 2d79e4e beside the lock: SIGNOFF PASS on all six configurations, own checks 12 and 13 of 12 and 13 at both periods; make handoff failed on the ECO top LEF (supply pins listed first)",10793,336372,81.05,1.067,0.0,0.090,,0,release_1_5_eco.rst

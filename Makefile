@@ -16,7 +16,7 @@ include handoff.mk
 include eco/partial_flags/eco.mk
 
 .PHONY: all cases bench grade-designs check-grade-designs quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff \
-        signoff-top-extra-drc doc-images record clean
+        signoff-top-extra-drc signoff-top-strict-antenna doc-images record clean
 
 all: model bench quadrant top
 
@@ -124,6 +124,74 @@ signoff-top-extra-drc:
 	@grep -q '^extra_rules = true' build/extra_drc/ccr_top_common.toml
 	@grep -q '"build/extra_drc/ccr_top_common.toml"' build/extra_drc/$(EXTRA_DRC_TOP).toml
 	signoff run build/extra_drc/$(EXTRA_DRC_TOP).toml --only drc -j 4 --out $(EXTRA_DRC_DIR)
+
+# STRICTER ANTENNA DECK
+# The kit's antenna deck takes a net as protected when a diode joins it through any layer, so a
+# diode that only a higher metal reaches also covers the lower layers' ratios. Sign-off does not
+# see the diodes that the quadrant's LEF hides either. The stricter copy, made here from the
+# kit's deck at run time, counts each layer's ratio with only the diodes that the layers up to
+# it join, at the limit without a diode (200). STRICT_ANTENNA_TOP=ccr_top_eco2 runs it on the
+# ECO top's GDS. About 25 minutes; each run first shows the check failing on a bad layout.
+KLAYOUT ?= klayout
+STRICT_ANTENNA_THREADS ?= 4
+STRICT_ANTENNA_TOP ?= ccr_top
+STRICT_ANTENNA_GDS_ccr_top = build/ccr_top/final/ccr_top.gds
+STRICT_ANTENNA_GDS_ccr_top_eco2 = build/eco2/ccr_top/final/ccr_top.gds
+STRICT_ANTENNA_DIR = build/strict_antenna/$(STRICT_ANTENNA_TOP)
+STRICT_ANTENNA_DECK = build/strict_antenna/strict.drc
+KIT_RULE_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_ANTENNA_METALS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+STRICT_ANTENNA_VIAS = Via1 Via2 Via3 Via4 TopVia1 TopVia2
+STRICT_ANTENNA_RULES = Ant.a Ant.c $(foreach m,$(STRICT_ANTENNA_METALS),Ant.b_$(m) Ant.e_$(m)) \
+                       $(foreach v,$(STRICT_ANTENNA_VIAS),Ant.d_$(v) Ant.f_$(v)) Ant.g Ant.h Ant.i
+STRICT_ANTENNA_LAYERS = activ_drw gatpoly_drw cont_drw metal1_drw metal2_drw metal3_drw metal4_drw metal5_drw \
+                        topmetal1_drw topmetal2_drw via1_drw via2_drw via3_drw via4_drw topvia1_drw topvia2_drw
+# $(1): GDS, $(2): top cell, $(3): folder, $(4): layers that must hold polygons
+define strict_antenna
+	@mkdir -p $(3)
+	$(KLAYOUT) -b -r $(STRICT_ANTENNA_DECK) -rd input=$(abspath $(1)) -rd topcell=$(2) -rd threads=$(STRICT_ANTENNA_THREADS) \
+	  -rd report=$(abspath $(3))/antenna.lyrdb > $(3)/antenna.log 2>&1 || { tail -n 20 $(3)/antenna.log; exit 1; }
+	$(PYTHON) -B scripts/check_antenna_markers.py --report $(3)/antenna.lyrdb --log $(3)/antenna.log \
+	  --layers $(4) --rules $(STRICT_ANTENNA_RULES) --output $(3)/antenna.rpt
+endef
+
+$(STRICT_ANTENNA_DECK): FORCE
+	@mkdir -p $(@D)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_RULE_DECKS)'|" $(KIT_RULE_DECKS)/antenna.drc > $@.tmp
+	@grep -q "put('has_diode', 0)" $@.tmp && grep -q '"d" => diode, var =>' $@.tmp \
+	  && grep -q "area(d) > 0.16 ? 0 : area(#{var})" $@.tmp && grep -q "^script_dir = '$(KIT_RULE_DECKS)'" $@.tmp \
+	  || { echo "strict antenna deck: the kit's deck no longer takes the edits"; exit 1; }
+	@mv $@.tmp $@
+
+# On two one-transistor layouts: a gate on a 1 um Metal1 pad passes, and one on a 100 um plate
+# must fail on Ant.b_Metal1.
+STRICT_ANTENNA_SELFTEST = build/selftest/strict_antenna
+
+check-strict-antenna-selftest: $(STRICT_ANTENNA_DECK)
+	@test -n "$(PYTHON_EXE)" || { echo "$@: PYTHON_EXE must name the Python with the klayout module"; exit 1; }
+	@rm -rf $(STRICT_ANTENNA_SELFTEST) && mkdir -p $(STRICT_ANTENNA_SELFTEST)
+	$(PYTHON_EXE) -B tests/antenna/make_cases.py --out $(STRICT_ANTENNA_SELFTEST)
+	$(call strict_antenna,$(STRICT_ANTENNA_SELFTEST)/good.gds,antenna_case,$(STRICT_ANTENNA_SELFTEST)/good,activ_drw gatpoly_drw cont_drw metal1_drw) \
+	  > /dev/null
+	@! $(PYTHON) -B scripts/check_antenna_markers.py --report $(STRICT_ANTENNA_SELFTEST)/good/antenna.lyrdb \
+	  --log $(STRICT_ANTENNA_SELFTEST)/good/antenna.log --layers metal2_drw --rules $(STRICT_ANTENNA_RULES) \
+	  --output $(STRICT_ANTENNA_SELFTEST)/good/no_metal2.rpt > /dev/null
+	@mkdir -p $(STRICT_ANTENNA_SELFTEST)/plate
+	@$(KLAYOUT) -b -r $(STRICT_ANTENNA_DECK) -rd input=$(abspath $(STRICT_ANTENNA_SELFTEST))/plate.gds -rd topcell=antenna_case \
+	  -rd threads=$(STRICT_ANTENNA_THREADS) -rd report=$(abspath $(STRICT_ANTENNA_SELFTEST))/plate/antenna.lyrdb \
+	  > $(STRICT_ANTENNA_SELFTEST)/plate/antenna.log 2>&1
+	@! $(PYTHON) -B scripts/check_antenna_markers.py --report $(STRICT_ANTENNA_SELFTEST)/plate/antenna.lyrdb \
+	  --log $(STRICT_ANTENNA_SELFTEST)/plate/antenna.log --layers activ_drw gatpoly_drw cont_drw metal1_drw \
+	  --rules $(STRICT_ANTENNA_RULES) --output $(STRICT_ANTENNA_SELFTEST)/plate/antenna.rpt > /dev/null
+	@grep -qx "FAIL Ant.b_Metal1: 1 markers" $(STRICT_ANTENNA_SELFTEST)/plate/antenna.rpt
+	@echo "strict antenna deck: passes a 1 um pad, fails a 100 um plate on Ant.b_Metal1 and a layout without Metal2"
+
+signoff-top-strict-antenna: check-strict-antenna-selftest
+	@test -f "$(STRICT_ANTENNA_GDS_$(STRICT_ANTENNA_TOP))" || { echo "$@: no GDS for $(STRICT_ANTENNA_TOP)"; exit 1; }
+	$(call strict_antenna,$(STRICT_ANTENNA_GDS_$(STRICT_ANTENNA_TOP)),ccr_top,$(STRICT_ANTENNA_DIR),$(STRICT_ANTENNA_LAYERS))
+
+.PHONY: check-strict-antenna-selftest signoff-top-strict-antenna
 
 record:
 	$(PYTHON) -B scripts/record_figures.py --report $(SIGNOFF_RUNS:%=build/signoff/%/report.json) \

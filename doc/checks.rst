@@ -1011,7 +1011,86 @@ The first version hashed each cell's layers in the order of the file. The copies
 by KLayout with the layers in another order, and 257 cells below the top failed. The layers are
 now taken in order of number and datatype. With the XOR over the whole layer, the copy with
 wires took 39 s and gave the same XOR figures as the bounded XOR. No ECO GDS of release 1.5
-existed to run it on.
+existed to run it on then. On the ECO top of release run r17 it passed at both periods with
+Metal1 to Metal4 and Via1 to Via3 differing in the top cell alone, in about 20 s (run record,
+Release 1.5 sign-off).
+
+Stricter antenna deck
+---------------------
+
+The sign-off command's antenna item reads the routed database, where the quadrant is an
+abstract without antenna figures, so the nets that cross the quadrant's edge are judged only in
+part. The kit's antenna deck reads the GDS flat, the quadrant's and SRAMs' cells included, but
+takes a net as protected, at a limit of 20,000, when a diode of more than 0.16 um2 joins it
+through any layer. A diode that only a higher metal reaches does not protect the gate while the
+lower metals are etched. The top puts a diode beside each of the 1,896 quadrant inputs and beside
+each of the 408 cells that quadrant outputs drive, and this check shows whether those and the
+flow's own repairs hold in the GDS.
+
+``make signoff-top-strict-antenna`` runs it on the released top's GDS
+(build/ccr_top/final/ccr_top.gds), and ``STRICT_ANTENNA_TOP=ccr_top_eco2`` on the ECO top's
+(build/eco2/ccr_top/final/ccr_top.gds); ``STRICT_ANTENNA_GDS_<top>`` names another file. The
+deck is made at run time in build/strict_antenna from the kit's antenna deck, with four edits:
+
+* the diode flag of each net is 0, so every ratio is held to the limit without a diode (200);
+* each layer's ratio is evaluated with the diodes that the layers up to it join, and is 0 where
+  those diodes reach more than 0.16 um2;
+* the deck's folder of included rule files points at the kit's.
+
+The rule fails when the kit's deck no longer takes one of the edits. The deck runs in the layout
+viewer's batch mode on four threads. scripts/check_antenna_markers.py then judges the run from
+the marker database and the log. It passes only when the log shows the deck's last rule (Ant.i)
+executed and a polygon count above 0 for each of the 16 layers from Activ to TopVia2, when the
+marker database parses and lists all 31 rule categories (Ant.a, Ant.c, Ant.b and Ant.e for each
+metal, Ant.d and Ant.f for each via, Ant.g to Ant.i), and when no category holds a marker. The
+report, build/strict_antenna/<top>/antenna.rpt, gives the polygon counts and the markers of
+each category. Nothing in the run is waived: a marker of any ratio fails it.
+
+Test cases
+~~~~~~~~~~
+
+``make check-strict-antenna-selftest`` runs first in every run of the rule.
+tests/antenna/make_cases.py writes two layouts of one transistor whose gate a contact joins to a
+Metal1 plate, with no diode on the net, into build/selftest/strict_antenna:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - case
+     - layout
+     - result
+   * - good
+     - a 1 x 1 um plate, a ratio of 5 over the 0.2 um2 gate
+     - passes, 31 categories, no marker
+   * - good, Metal2 asked for
+     - the same run, judged with Metal2 among the layers that must hold polygons
+     - fails: metal2_drw has no polygon
+   * - plate
+     - a 100 x 100 um plate, a ratio of 50,000
+     - fails: one marker in each of Ant.b_Metal1 to Ant.b_TopMetal2 (the ratios are
+       cumulative), 7 in all
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - GDS
+     - result
+     - time
+   * - release 1.4's top, from release run r17 (sha256 6e092517...)
+     - PASS: 31 categories, 0 markers; 5,701,029 Activ and 8,378,738 Metal1 polygons read
+     - 24 min, about 2.6 GB
+   * - the ECO top, from release run r17 (sha256 9087a717...)
+     - PASS: 31 categories, 0 markers
+     - 24 min, about 2.6 GB
+
+Both ran as ``make signoff-top-strict-antenna`` on commit b9bd442, with
+``STRICT_ANTENNA_GDS_<top>`` naming r17's files (run sa1 in the runs table). The same deck, run
+by hand on r16's GDS of both tops, which are the same files by sha256, gave the same result.
 
 Run records
 -----------

@@ -149,7 +149,7 @@ chip:
   other chains keep their lengths, and the chip's scan patterns must take the new one.
 * Boundary timing: the change touches no port's path, and the tree of clk_core gains three
   leaves on parent nets with room. The ECO top's views give every port figure of release 1.4's
-  table to within 1 ps (ccr_top_view_timing.rpt of r16).
+  table to within 1 ps (ccr_top_view_timing.rpt of release run r17).
 
 The change uses 54 spare cells of clusters c16 to c22 in the south strip, one spare flop of
 each of c17 to c21, and the inv_4 of c17 to c22 (three as new clock leaves, the others as
@@ -906,9 +906,12 @@ What was not checked
 * Neither level has metal fill, and DRC did not check density.
 * DRC and LVS take the kit's SRAM as a black box. At the top they also take the quadrant as a
   black box, which passed in its own run.
-* The kit's stricter antenna deck, which shows diodes that the quadrant's LEF hides, was not
-  run on the top's GDS. The top puts a diode beside each of the 1,896 quadrant inputs and
-  beside each of the 408 cells that quadrant outputs drive.
+* A stricter copy of the kit's antenna deck, which counts each layer with only the diodes that
+  the layers up to it join and reads the quadrant's cells in the GDS, ran on the GDS of release
+  1.4's top and of the ECO top from release run r17 (make signoff-top-strict-antenna, run
+  sa1): 31 rule categories, no marker on either (checks notes, Stricter antenna deck). The top
+  puts a diode beside each of the 1,896 quadrant inputs and beside each of the 408 cells that
+  quadrant outputs drive.
 * The IR drop of each level is fed from ideal sources (Power integrity), and the top counts
   each quadrant with the power of the quadrant's run at the same grade (31.20 mW at 133 MHz,
   35.14 mW at 150 MHz).

@@ -1,12 +1,13 @@
 Firebrick-CCR release notes
 ===========================
 
-Release 1.5 (candidate)
------------------------
+Release 1.5
+-----------
 
-Release 1.5 adds PARTIAL, a flag for each quadrant in bits [24:21] of the status beat, and
-moves ID to 0x0CC2_0002, by a metal-only ECO of the routed release 1.4 top (plan, Release 1.5;
-interface notes, Readout stream). It is not released yet: the release run has not completed.
+Release 1.5 is commit ff87092. It adds PARTIAL, a flag for each quadrant in bits [24:21] of
+the status beat, and moves ID to 0x0CC2_0002, by a metal-only ECO of the routed release 1.4
+top (plan, Release 1.5; interface notes, Readout stream). make signoff still builds release 1.4
+first, and the quadrant is release 1.4's.
 
 What changed
 ~~~~~~~~~~~~
@@ -25,15 +26,17 @@ What changed
   ccr_top_150, a frozen table on the rebuilt 1.4 top and the ECO's goals. make signoff runs six
   configurations and the own checks of both tops at both periods.
 * Checks: a mask check against release 1.4's top GDS, and the spare check with the used spares
-  named; both have selftests in CI. CI also applies the patches and runs the patched bench.
+  named; both have selftests in CI. CI also applies the patches, runs the patched bench and
+  runs the checks inside the patched RTL on all twelve runs. The stricter antenna deck runs on
+  either top's GDS (make signoff-top-strict-antenna), with a selftest of its own.
 * Hand-off: make handoff collects the ECO top in build/handoff_eco2 with release 1.4's quadrant,
   the mask report and the change lists, and checks the top's LEF against release 1.4's.
 
 Release run
 ~~~~~~~~~~~
 
-Run r16 built commit 2d79e4e from a clean checkout beside the lock, with build/ linked to an
-empty folder, by ``make signoff`` and then ``make handoff``. make signoff ended with exit
+Run r17 built commit ff87092 from a clean checkout beside the lock, with build/ linked to an
+empty folder, by ``make signoff`` (87 minutes) and then ``make handoff``. Both ended with exit
 status 0:
 
 .. code-block:: text
@@ -46,20 +49,30 @@ status 0:
    SIGNOFF PASS ccr_top_eco2_150: 32 passed; not applicable: rebuilt, faults
    own checks: all 12 pass (release 1.4's top, 7.5 and 6.667 ns)
    own checks: all 13 pass (the ECO top, 7.5 and 6.667 ns)
+   PASS  build/handoff_eco2/views/ccr_top.lef: sha256 d85e333731a04d86 as released
+   rebuild: 4 of 4 files as released (release 1.4's top views)
 
-make handoff failed in its last step:
+The rebuild of release 1.4 equalled its checksums in 10 of 10 files before the ECO stage, and
+all four hand-off manifests name ff87092 without "-dirty". Excerpts of the six reports are in
+the run record Release 1.5 sign-off. On r17's GDS of the ECO top, the kit's extra DRC rules
+(make signoff-top-extra-drc EXTRA_DRC_TOP=ccr_top_eco2, run r17x) ran 862 rules with no marker,
+and the stricter antenna deck (run sa1) found no marker on either top.
+
+The first release run, r16, built commit 2d79e4e the same way. Its make signoff passed with the
+same verdicts and figures, but make handoff failed in its last step:
 
 .. code-block:: text
 
    FAIL  build/handoff_eco2/views/ccr_top.lef: sha256 fea288ca68d92cb9, released d85e333731a04d86
 
-The ECO top's LEF has the same 1,868 PIN blocks and the same other text as release 1.4's, but
-lists VDD and VSS first, because the ECO's database is read back from its DEF. Release 1.4's
-rebuilt top views were then checked by hand against the release's checksums (4 of 4 equal).
-Release 1.5 is therefore not released. The ECO top's GDS equals development run e9's by sha256
-(9087a717577416e6...), on which the kit's extra DRC rules ran 862 rules with no marker. The
-top's views give the port figures of release 1.4 to within 1 ps. CI (.ci/run in a fresh clone,
-HOME unset) passed 8 of 8 steps on commit 17f2c8d, whose code is r16's.
+That LEF had the same 1,868 PIN blocks and the same other text as release 1.4's, but listed VDD
+and VSS first, because the ECO's database is read back from its DEF, which lists pins by name.
+The read-back now makes both supply pins again after the signal pins, with the same net, type,
+direction, status and shapes (commit 0a0d309). Tried on r16's ECO DEF, that gave release 1.4's
+LEF. r17's ECO DEF and GDS equal r16's by sha256, and so does every sign-off figure and every
+own-check report but the mask check's run time. CI (.ci/run in a fresh clone, HOME unset) passed
+9 of 9 steps on commit b9bd442, which holds the release's code, the new step for the checks
+inside the patched RTL and the stricter antenna deck's rules.
 
 Release 1.4
 -----------

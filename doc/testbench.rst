@@ -845,7 +845,8 @@ Weak points
 * Sign-off's bench, its gate-level runs and its mutants see twelve flags of the partial run
   only through the not-read flag and the data, not their PARTIAL. Those are the aims at slots 2
   and 3, whose openings hang on the FIFO and are compared exactly only inside the RTL, in
-  Verilator on the RTL.
+  Verilator on the RTL. CI runs those checks on all twelve runs, with their selftest
+  (``eco2-rtl-checks`` and ``eco2-rtl-checks-selftest``); sign-off does not.
 * The bench's 18 cycles from the end of a QCMD write to the quadrant leaving RUN, and the
   generator's 22 to 24 cycles, 139 cycles, 15 steps and 512 steps were measured on the RTL. A
   design that moves them fails the pin check rather than passing it, and the checks inside the

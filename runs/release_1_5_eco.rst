@@ -156,5 +156,6 @@ over the cell outlines of the south strip, west and east of x 3,100 um:
 .. image:: ../doc/img/ccr_top_eco2_east.png
    :alt: New wires of the ECO between x 3,050 and 4,210 um: the slot decode, the flags of quadrants 2 and 3 and the status-word muxes by the FIFO
 
-What was not checked: the kit's stricter antenna deck was not run on the ECO top; the crosstalk
-check at 6.667 ns and the top's views against flat timing wait for the release run.
+What was not checked here: the stricter antenna deck, the crosstalk check at 6.667 ns and the
+top's views against flat timing were left to the release run. Release run r17 and run sa1 then
+ran all three on the same layout (run record, Release 1.5 sign-off).

@@ -106,3 +106,7 @@ e7,ccr_top,"first full check of the e6 list (ccr_top_eco2 without the bench): FA
 e8,ccr_top,"edit list reworked for slew and fanout: 0 electrical violations, equiv, rtl, structure, frozen PASS; own spare check FAIL (180 strip registers beyond reach)",10793,336372,81.05,1.07,0.0,0.09,,0,release_1_5_eco_slew.rst
 e9,ccr_top,"one spare flop a cluster (commit 89f1d8a): ccr_top_eco2 and _150 30 items PASS each but the record (no figures yet); own checks 13 of 14 at 7.5 ns (margins on that verdict); extra DRC 862 rules 0 markers; mask check PASS",10793,336372,81.05,1.502,0.0,0.090,,0,release_1_5_eco.rst
 r16,both,"release 1.5 run: make signoff from a clean checkout of 2d79e4e beside the lock: SIGNOFF PASS on all six configurations, own checks 12 and 13 of 12 and 13 at both periods; make handoff failed on the ECO top LEF (supply pins listed first)",10793,336372,81.05,1.067,0.0,0.090,,0,release_1_5_eco.rst
+r17,both,"release 1.5: make signoff (87 min) and make handoff from a clean checkout of ff87092 beside the lock: release 1.4 rebuilt 10 of 10; SIGNOFF PASS on all six configurations; own checks 12 and 13 of 12 and 13 at both periods; the ECO top's LEF equal to release 1.4's; every figure, DEF and GDS equal to r16's",10793,336372,81.05,1.067,0.0,0.090,,0,release_1_5_signoff.rst
+sa1,ccr_top,"stricter antenna deck (make signoff-top-strict-antenna at b9bd442) on r17's GDS of release 1.4's top and of the ECO top: PASS on both; 31 rule categories; 0 markers; 24 min each; its selftest failed the 100 um plate as it must",10793,336372,81.05,,,,,0,release_1_5_signoff.rst
+r17x,ccr_top,the kit's extra DRC rules on r17's ECO top GDS with make signoff-top-extra-drc EXTRA_DRC_TOP=ccr_top_eco2 (PASS: 862 rules; no marker; 43 min on four threads),10793,336372,81.05,,,,,0,release_1_5_signoff.rst
+r17r,ccr_top,sign-off with --release of ccr_top_eco2 and ccr_top_eco2_150 on r17's build (SIGNOFF PASS on both; 32 items each),10793,336372,81.05,1.067,0.0,0.090,,0,release_1_5_signoff.rst

@@ -212,8 +212,14 @@ configurations were taken out. Release 1.3 is therefore rebuilt from a checkout 
 The lock item of that sign-off must be judged against the lock of its time, which held release
 1.2's RTL, testbench and cases, because release 1.3 left them unchanged. Today's lock holds
 release 1.3's RTL, testbench and cases, so it does not match the sources of that checkout.
-Outside the project's workspace the item is not applicable, as in release run r14. The rebuild
-has not been repeated since r14.
+Outside the project's workspace the item is not applicable, as in release run r14.
+
+Run v13r repeated the rebuild after release 1.5, from a clean clone checked out at 6e24245
+outside the workspace, with ``make signoff`` (72 minutes, exit 0) and ``make handoff`` (exit
+0). It gave r14's verdicts: release 1.2 rebuilt 10 of 10, SIGNOFF PASS on all six
+configurations with the lock not applicable, own checks 10 of 10 on both tops at both periods,
+the ECO top's LEF equal to release 1.2's (sha256 441f0917...), and manifests at 6e24245
+without "-dirty".
 
 Release 1.2
 -----------

@@ -110,3 +110,4 @@ r17,both,"release 1.5: make signoff (87 min) and make handoff from a clean check
 sa1,ccr_top,"stricter antenna deck (make signoff-top-strict-antenna at b9bd442) on r17's GDS of release 1.4's top and of the ECO top: PASS on both; 31 rule categories; 0 markers; 24 min each; its selftest failed the 100 um plate as it must",10793,336372,81.05,,,,,0,release_1_5_signoff.rst
 r17x,ccr_top,the kit's extra DRC rules on r17's ECO top GDS with make signoff-top-extra-drc EXTRA_DRC_TOP=ccr_top_eco2 (PASS: 862 rules; no marker; 43 min on four threads),10793,336372,81.05,,,,,0,release_1_5_signoff.rst
 r17r,ccr_top,sign-off with --release of ccr_top_eco2 and ccr_top_eco2_150 on r17's build (SIGNOFF PASS on both; 32 items each),10793,336372,81.05,1.067,0.0,0.090,,0,release_1_5_signoff.rst
+v13r,both,"release 1.3 rebuilt from a clean clone of 6e24245 outside the workspace with make signoff (72 min) and make handoff: release 1.2 rebuilt 10 of 10; SIGNOFF PASS on all six configurations (lock not applicable); own checks 10 of 10 on both tops at both periods; ECO top LEF equal to release 1.2's",10824,,,1.031,0.000,0.076,,0,release_1_3_signoff.rst

@@ -97,12 +97,12 @@ signoff-top: top signoff-quadrant
 	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%)
 
 # In make signoff release 1.4 is rebuilt and compared with its checksums, and the ECO of
-# release 1.5 is made on its top. The two quadrant runs then go side by side on half the
+# release 1.5 is made on its top and compared with release 1.5's checksums. The two quadrant runs then go side by side on half the
 # threads each, the released and the ECO top one at a time, and the own checks of both tops at
 # both grades two at a time.
 SIGNOFF_PAIR_FLAGS ?= -j 6
 
-signoff: top eco2
+signoff: top eco2 check-release-1-5
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 -k $(SIGNOFF_QUADRANT_RUNS:%=signoff-run-%) SIGNOFF_FLAGS="$(SIGNOFF_PAIR_FLAGS)" \
 	  || status=1; \

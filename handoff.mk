@@ -186,5 +186,6 @@ handoff-eco2:
 	@sed 's|build/handoff/views/ccr_top.lef|$(ECO2_HANDOFF_DIR)/views/ccr_top.lef|;t;d' \
 	  eco/partial_flags/release_1_4_top_views.sha256 > $(ECO2_HANDOFF_DIR)/release_1_4_top_lef.sha256
 	$(PYTHON) -B scripts/check_rebuild.py --sums $(ECO2_HANDOFF_DIR)/release_1_4_top_lef.sha256
+	$(PYTHON) -B scripts/check_rebuild.py --sums eco/release_1_5_top_views.sha256
 
 .PHONY: handoff-eco2

@@ -201,11 +201,11 @@ Rebuilding release 1.3
 After release 1.3 the change was folded into the RTL, model, testbench and cases on main, and
 the patch set, the ECO stage, the rebuild check of release 1.2 and the ECO top's
 configurations were taken out. Release 1.3 is therefore rebuilt from a checkout of its commit,
-6e24245 (tagged v1.3), with make signoff and make handoff, as its README gives them:
+6e24245, with make signoff and make handoff, as its README gives them:
 
 .. code-block:: text
 
-   git checkout 6e24245      # tag v1.3
+   git checkout 6e24245
    make signoff
    make handoff
 

@@ -14,7 +14,8 @@ tests/cases and model/ stay as release 1.4 has them. This folder holds the chang
      - contents
    * - rtl.patch
      - ccr_readout: the PARTIAL registers, the status-word select and the mux in front of the
-       FIFO; ccr_ctrl and ccr_top: quad_run_q out to the readout; ccr_ahb_slave: the ID value
+       FIFO; ccr_top: the controller's existing quad_outside fed to the readout (ccr_ctrl is
+       not changed); ccr_ahb_slave: the ID value
    * - model.patch
      - the reference model and the case generator
    * - tb.patch

@@ -127,3 +127,12 @@ eco2-doc-images: eco2-image
 
 # ALL OF THE ECO
 eco2: eco2-synth eco2-gds eco2-image
+
+# RELEASE 1.5 REBUILT
+# The ECO top's GDS, DEF and final netlist against release 1.5's checksums, taken from the
+# clean rebuild of its commit in release run r17 (eco/release_1_5.sha256). The hand-off compares
+# the ECO top's LEF and timing views (eco/release_1_5_top_views.sha256).
+check-release-1-5: eco2
+	$(PYTHON) -B scripts/check_rebuild.py --sums eco/release_1_5.sha256 --gds-dates $(ECO2_FINAL)/ccr_top.gds
+
+.PHONY: check-release-1-5

@@ -7,6 +7,7 @@ export NUM_CORES
 
 FLOW = $(MAKE) --no-print-directory -f tools/flow.mk -f flow/flow.mk DESIGN=ccr_quadrant
 TOP_FLOW = $(MAKE) --no-print-directory -f flow/ccr_top/top.mk
+TOP_2X2_FLOW = $(MAKE) --no-print-directory -f flow/ccr_top_2x2/top.mk
 
 include model/model.mk
 include tools/sim.mk
@@ -15,7 +16,7 @@ include tests/rtl_checks.mk
 include handoff.mk
 include eco/partial_flags/eco.mk
 
-.PHONY: all cases bench grade-designs check-grade-designs quadrant quadrant-placed top ci ci-quadrant early-top signoff signoff-quadrant signoff-top handoff \
+.PHONY: all cases bench grade-designs check-grade-designs quadrant quadrant-placed top top-2x2 ci ci-quadrant early-top early-top-2x2 signoff signoff-quadrant signoff-top handoff \
         signoff-top-extra-drc signoff-top-strict-antenna doc-images record clean
 
 all: model bench quadrant top
@@ -60,6 +61,11 @@ quadrant-placed:
 top: quadrant
 	$(TOP_FLOW) gds
 
+# Release 1.6: the derivative in a 2x2 outline, from the patched sources, around release 1.4's
+# quadrant (build/2x2/ccr_top)
+top-2x2: quadrant eco2-source
+	$(TOP_2X2_FLOW) gds
+
 # CONTINUOUS INTEGRATION
 ci-quadrant:
 	$(FLOW) ci-flow
@@ -68,13 +74,18 @@ early-top: quadrant-placed
 	$(TOP_FLOW) synth
 	signoff run signoff/ccr_top.toml --early build/ccr_top/synth/ccr_top.v --out build/signoff/ccr_top.early
 
-ci: model bench rtl-checks ci-quadrant early-top
+early-top-2x2: quadrant-placed eco2-source
+	$(TOP_2X2_FLOW) synth
+	signoff run signoff/ccr_top_2x2.toml --early build/2x2/ccr_top/synth/ccr_top.v --out build/signoff/ccr_top_2x2.early
+
+ci: model bench rtl-checks ci-quadrant early-top early-top-2x2
 
 # PICTURES
 # The flow leaves its pictures under build/; this copies the final layouts' into doc/img.
 doc-images:
 	$(FLOW) doc-image-final doc-image-spares
 	$(TOP_FLOW) doc-image-final doc-image-spares
+	$(TOP_2X2_FLOW) doc-image-2x2
 
 # SIGN-OFF
 # A sign-off run writes nothing outside build/, so the checkout stays clean for the hand-off.
@@ -83,7 +94,8 @@ SIGNOFF_FLAGS ?= -j 12
 SIGNOFF_QUADRANT_RUNS = ccr_quadrant ccr_quadrant_150
 SIGNOFF_TOP_RUNS = ccr_top ccr_top_150
 SIGNOFF_ECO2_RUNS = ccr_top_eco2 ccr_top_eco2_150
-SIGNOFF_RUNS = $(SIGNOFF_QUADRANT_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_ECO2_RUNS)
+SIGNOFF_2X2_RUNS = ccr_top_2x2 ccr_top_2x2_150
+SIGNOFF_RUNS = $(SIGNOFF_QUADRANT_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_ECO2_RUNS) $(SIGNOFF_2X2_RUNS)
 
 signoff-run-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
@@ -96,18 +108,22 @@ signoff-quadrant: quadrant
 signoff-top: top signoff-quadrant
 	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%)
 
-# In make signoff release 1.4 is rebuilt and compared with its checksums, and the ECO of
-# release 1.5 is made on its top and compared with release 1.5's checksums. The two quadrant runs then go side by side on half the
+# In make signoff release 1.4 is rebuilt and compared with its checksums, the ECO of release 1.5
+# is made on its top and compared with release 1.5's checksums, and the derivative of release
+# 1.6 is laid out. The two quadrant runs then go side by side on half the
 # threads each, the released and the ECO top one at a time, and the own checks of both tops at
-# both grades two at a time.
+# both grades two at a time. The derivative's two runs follow the ECO top's, and its own
+# checks those of the other tops.
 SIGNOFF_PAIR_FLAGS ?= -j 6
 
-signoff: top eco2 check-release-1-5
+signoff: top eco2 check-release-1-5 top-2x2
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 -k $(SIGNOFF_QUADRANT_RUNS:%=signoff-run-%) SIGNOFF_FLAGS="$(SIGNOFF_PAIR_FLAGS)" \
 	  || status=1; \
-	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%) $(SIGNOFF_ECO2_RUNS:%=signoff-run-%) || status=1; \
-	$(MAKE) --no-print-directory -j2 -k $(GRADES:%=own-checks-%) $(GRADES:%=own-checks-eco2-%) || status=1; \
+	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%) $(SIGNOFF_ECO2_RUNS:%=signoff-run-%) \
+	  $(SIGNOFF_2X2_RUNS:%=signoff-run-%) || status=1; \
+	$(MAKE) --no-print-directory -j2 -k $(GRADES:%=own-checks-%) $(GRADES:%=own-checks-eco2-%) $(GRADES:%=own-checks-2x2-%) \
+	  || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules on the top's GDS, which sign-off leaves out above 10,000 cells.

@@ -164,7 +164,7 @@ handoff-ccr_top: $(TOP_VIEW_DIR)/ccr_top.lef $(VIEW_TIMING_REPORT) $(call handof
 	$(call handoff_level,ccr_top)
 
 # Release 1.4's top views as rebuilt must be those of the release.
-handoff: handoff-ccr_quadrant handoff-ccr_top handoff-eco2
+handoff: handoff-ccr_quadrant handoff-ccr_top handoff-eco2 handoff-2x2
 	$(PYTHON) -B scripts/check_rebuild.py --sums eco/partial_flags/release_1_4_top_views.sha256
 
 .PHONY: handoff-ccr_quadrant handoff-ccr_top
@@ -189,3 +189,15 @@ handoff-eco2:
 	$(PYTHON) -B scripts/check_rebuild.py --sums eco/release_1_5_top_views.sha256
 
 .PHONY: handoff-eco2
+
+# RELEASE 1.6
+# The derivative's views, beside release 1.4's quadrant, in a folder of their own, with its
+# channel and quadrant supply-point reports.
+HANDOFF_2X2_DIR = build/handoff_2x2
+HANDOFF_2X2 = HANDOFF_DIR=$(HANDOFF_2X2_DIR) HANDOFF_TOP_RUN=ccr_top_2x2 TOP_BUILD=build/2x2/ccr_top \
+              SIGNOFF_TOP=build/signoff/ccr_top_2x2
+
+handoff-2x2:
+	$(MAKE) --no-print-directory handoff-ccr_quadrant handoff-ccr_top $(HANDOFF_2X2)
+
+.PHONY: handoff-2x2

@@ -479,10 +479,17 @@ check-gate-selftest:
 	@grep -q 'unclocked spare_c06_flop1/CLK' build/selftest/gate_untied.log
 	@echo "unclocked-pin gate: passes 2 tied spare flops, fails a stray register and an untied spare flop"
 
+# Two rows of quadrants (release 1.6): 30 um channels pass, a 50 um channel in the south row and
+# overlapping rows fail.
+check-channels-selftest:
+	$(PYTHON) -B tests/channels/selftest.py --out $(CHECK_DIR)/channels_selftest
+
+.PHONY: check-channels-selftest
+
 # SELFTESTS
-# Each own check that release 1.4 or 1.5 added or changed, on its bad inputs, as CI runs them
+# Each own check that release 1.4, 1.5 or 1.6 added or changed, on its bad inputs, as CI runs them
 OWN_CHECK_SELFTESTS = check-spares-selftest check-scan-exempt-selftest check-signoff-margins-selftest check-gate-selftest \
-                      check-masks-selftest
+                      check-masks-selftest check-channels-selftest
 
 own-check-selftests: $(OWN_CHECK_SELFTESTS)
 
@@ -518,5 +525,13 @@ own-checks-eco2-133 own-checks-eco2-150: own-checks-eco2-%:
 	  TOP_DESIGN=designs/ccr_top_eco2.json OWN_CHECKS="$(ECO2_OWN_CHECKS)" MASK_ECO_GDS=build/eco2/ccr_top/final/ccr_top.gds \
 	  SPARE_USED_ccr_top=build/eco2/ccr_top/reports/eco_spares.txt SPARE_BASE_ccr_top=build/ccr_top/final/ccr_top.def
 
+# and on the derivative of release 1.6, with release 1.4's quadrant, the patched sources and the
+# derivative's own spare map
+own-checks-2x2-133 own-checks-2x2-150: own-checks-2x2-%:
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final CORE_PERIOD=$(GRADE_PERIOD_$*) \
+	  CHECK_DIR=build/checks_2x2$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
+	  SIGNOFF_TOP=build/signoff/ccr_top_2x2$(GRADE_SUFFIX_$*) TOP_BUILD=build/2x2/ccr_top \
+	  TOP_DESIGN=designs/ccr_top_eco2.json SPARE_MAP_ccr_top=flow/ccr_top_2x2/spare_map.txt
+
 .PHONY: check-signoff-margins check-signoff-margins-selftest own-checks own-checks-133 own-checks-150 own-checks-eco2-133 \
-        own-checks-eco2-150 $(OWN_CHECKS) check-masks FORCE
+        own-checks-eco2-150 own-checks-2x2-133 own-checks-2x2-150 $(OWN_CHECKS) check-masks FORCE

@@ -500,3 +500,42 @@ Resets alone
   after it, so an hresetn assertion that cuts into a write never makes a command.
 * A quadrant reset (the RESET state of a restart) resets only that quadrant. The other
   quadrants' histograms and counts are unchanged.
+
+Physical form of the 2x2 derivative (release 1.6)
+-------------------------------------------------
+
+Release 1.6 is a second physical form of the same block, for a sensor of the family whose
+TDC front end is split into a north half (channels 0 to 63) and a south half (64 to 127), with
+the MCU fabric to the west and the readout neighbour to the east. Everything above this section
+holds for it unchanged: function, ports, registers, ID (0x0CC2_0002, as release 1.5), clocks,
+modes, resets and the interface budgets. Software cannot tell the two forms apart. This section
+takes the place of the requirements' Physical paragraph for the derivative only; every other
+target of the requirements holds for it, at both speed grades.
+
+* Outline: a near-square rectangle of 3,101.28 x 2,373.84 um (7,361,943 um2), under the
+  derivative's ceiling of 7,440,000 um2.
+* Partitions: the four quadrants, release 1.4's ccr_quadrant unchanged, in two rows of two.
+  u_quad0 (channels 0 to 31) and u_quad1 (32 to 63) form the north row, as laid out (R0), with
+  events, gclk and rst_n on their north edges. u_quad2 (64 to 95) and u_quad3 (96 to 127) form
+  the south row, mirrored about the x axis (MX), so that their events, gclk and rst_n face the
+  south edge and their dump, configuration, status, control and scan pins face north.
+* Channels: the space between the west and east quadrant of each row is a channel, at most
+  40 um wide (30.24 um in both rows).
+* Bands: 30.24 um along the north edge above the north row and along the south edge below the
+  south row, holding each row's root clock gates and gclk_q reset synchronizers.
+* Middle strip: the region between the two rows, 92 rows (347.76 um) deep, is the top's
+  placement region. It holds every shared unit (bus slave, controller, crossings, rate
+  estimator, readout), the two FIFO SRAMs, the hclk and clk_rd trees and the top's spare cells.
+  It lies between partitions one above the other, not side by side, and is no channel.
+* Pins: ev_valid and ev_time of channels 0 to 63 on the north edge above u_quad0 and u_quad1,
+  and of channels 64 to 127 on the south edge below u_quad2 and u_quad3, each in channel order
+  west to east, straight above or below the quadrant pin that they feed; clk_core and
+  ev_code_start at the north edge's centre; AHB-Lite, hclk, por_n, hresetn, irq, scan_mode,
+  scan_en and the scan pins of the west quadrants and of chains 16 and 18 on the west edge,
+  within the strip's height; rdo_*, clk_rd and the scan pins of the east quadrants and of
+  chains 17 and 19 on the east edge, within the strip's height.
+* Supply: TopMetal2 straps across the die carry the chip's supply, as in release 1.4. Over each
+  quadrant they land on its TopMetal1 supply pins at the points of release 1.4's top, in the
+  quadrant's own frame, in both rows.
+* Routing layers, clock limits and interface budgets as for release 1.4's top. The event
+  budget counts from the front end's insertion (5.1 ns) for both front-end halves.

@@ -47,19 +47,37 @@ if len(boxes) != args.count:
     sys.exit(f"check_channels.py: found {len(boxes)} {args.macro} instances, expected {args.count}")
 
 # CHANNELS
-# A channel is the gap between two neighbours in x whose spans in y overlap.
-boxes.sort(key=lambda box: box[1])
+# A channel is the gap between two neighbours in x whose spans in y overlap, so the quadrants are
+# taken row by row: one row in release 1.4's outline, two in the 2x2 derivative's. Quadrants of
+# different rows must not overlap.
+rows = []
+for box in sorted(boxes, key=lambda box: box[2]):
+    for row in rows:
+        if min(row[0][4], box[4]) - max(row[0][2], box[2]) > 0:
+            row.append(box)
+            break
+    else:
+        rows.append([box])
 faults = 0
-for west, east in zip(boxes, boxes[1:]):
-    gap = east[1] - west[3]
-    overlap = min(west[4], east[4]) - max(west[2], east[2])
-    state = "ok"
-    if overlap <= 0:
-        state = "not side by side"
-    elif gap <= 0:
-        state = "overlapping"
-    elif gap > args.max_width:
-        state = f"wider than {args.max_width:g} um"
-    faults += state != "ok"
-    print(f"channel {west[0]} to {east[0]}: {gap:.2f} um {state}")
+for lower, upper in zip(rows, rows[1:]):
+    if max(box[4] for box in lower) > min(box[2] for box in upper):
+        print(f"rows of {lower[0][0]} and {upper[0][0]} overlap")
+        faults += 1
+for row in rows:
+    row.sort(key=lambda box: box[1])
+    if len(row) < 2:
+        print(f"{row[0][0]} has no neighbour in its row")
+        continue
+    for west, east in zip(row, row[1:]):
+        gap = east[1] - west[3]
+        overlap = min(west[4], east[4]) - max(west[2], east[2])
+        state = "ok"
+        if overlap <= 0:
+            state = "not side by side"
+        elif gap <= 0:
+            state = "overlapping"
+        elif gap > args.max_width:
+            state = f"wider than {args.max_width:g} um"
+        faults += state != "ok"
+        print(f"channel {west[0]} to {east[0]}: {gap:.2f} um {state}")
 sys.exit(1 if faults else 0)

@@ -65,14 +65,16 @@ def main():
     vias = special_vias(def_text, args.via)
 
     # POINTS OF EACH INSTANCE
-    # Every copy must get the same points in its own frame, or one list cannot stand for all.
+    # Every copy must get the same points in its own frame, or one list cannot stand for all. A
+    # copy mirrored about the x axis (FS) is read back into the quadrant's frame.
     points = {}
     for name, (x0, y0, orient) in sorted(placed.items()):
-        if orient != "N":
-            sys.exit(f"quadrant_sources: {name} is placed {orient}; only N is handled")
+        if orient not in ("N", "FS"):
+            sys.exit(f"quadrant_sources: {name} is placed {orient}; only N and FS are handled")
         for net in NETS:
             inside = sorted(
-                (round((x - x0) / dbu, 3), round((y - y0) / dbu, 3))
+                (round((x - x0) / dbu, 3),
+                 round((y - y0) / dbu if orient == "N" else height - (y - y0) / dbu, 3))
                 for x, y in vias.get(net, [])
                 if x0 <= x <= x0 + width * dbu and y0 <= y <= y0 + height * dbu
             )

@@ -1,0 +1,2 @@
+# Release 1.4 top's stage script, unchanged for the derivative
+source flow/ccr_top/scan_swap.tcl

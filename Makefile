@@ -128,7 +128,8 @@ signoff: top eco2 check-release-1-5 top-2x2
 
 # The kit's extra DRC rules on the top's GDS, which sign-off leaves out above 10,000 cells.
 # They take hours on one core, so they run on their own, after a whole sign-off of the top.
-# EXTRA_DRC_TOP=ccr_top_eco2 runs them on the ECO top's GDS.
+# EXTRA_DRC_TOP=ccr_top_eco2 runs them on the ECO top's GDS, and EXTRA_DRC_TOP=ccr_top_2x2 on
+# the derivative's.
 EXTRA_DRC_TOP ?= ccr_top
 EXTRA_DRC_DIR = build/signoff/$(EXTRA_DRC_TOP)_extra_drc
 
@@ -147,12 +148,13 @@ signoff-top-extra-drc:
 # see the diodes that the quadrant's LEF hides either. The stricter copy, made here from the
 # kit's deck at run time, counts each layer's ratio with only the diodes that the layers up to
 # it join, at the limit without a diode (200). STRICT_ANTENNA_TOP=ccr_top_eco2 runs it on the
-# ECO top's GDS. About 25 minutes; each run first shows the check failing on a bad layout.
+# ECO top's GDS and STRICT_ANTENNA_TOP=ccr_top_2x2 on the derivative's. About 25 minutes; each run first shows the check failing on a bad layout.
 KLAYOUT ?= klayout
 STRICT_ANTENNA_THREADS ?= 4
 STRICT_ANTENNA_TOP ?= ccr_top
 STRICT_ANTENNA_GDS_ccr_top = build/ccr_top/final/ccr_top.gds
 STRICT_ANTENNA_GDS_ccr_top_eco2 = build/eco2/ccr_top/final/ccr_top.gds
+STRICT_ANTENNA_GDS_ccr_top_2x2 = build/2x2/ccr_top/final/ccr_top.gds
 STRICT_ANTENNA_DIR = build/strict_antenna/$(STRICT_ANTENNA_TOP)
 STRICT_ANTENNA_DECK = build/strict_antenna/strict.drc
 KIT_RULE_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks

@@ -582,3 +582,76 @@ changed on each finding below.
        (eco/partial_flags/release_1_4.sha256). The ECO's make rule checks the rebuild against
        them before its stage runs, and the hand-off checks the top's views.
      - check-release-1-4 in make signoff; the hand-off's check of the top views
+
+Ninth review
+------------
+
+The ninth review read the requirements, the plan's section on release 1.6 (the derivative in a
+2x2 outline), the proposed locked limits of ccr_top_2x2 and ccr_top_2x2_150, and the kit's SRAM
+views for their sizes. It found sound the outline and its area at 72 rows of strip and the 95
+rows that the ceiling allows, the pin counts of each edge and the channel width, ev_code_start
+at the slow corner (about 3.1 mm), the root-gate enables, the readout and bus budgets, and scan
+shift. The plan was changed on each finding below. Each row names the run or check that now
+covers it; the figures are in the run records (Release 1.6 floorplan, Release 1.6 sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-27
+     - A root in the north band leaves the top about 50 ps of clk_core balance. With the split
+       there, the south gates sit about 2.2 mm farther than the north ones; the north branches
+       are padded to match, about 4.0 ns of the leaves' 4.7 ns is unshared, and the derates add
+       about 0.40 ns of skew (release 1.4: 0.32 ns) against the 0.65 ns aim, with 0.2 ns used
+       inside the frozen quadrant.
+     - serious
+     - clk_core runs from the north edge's centre down the north channel to a split at the
+       strip's centre. The delay that brings the leaves near the cap sits on that shared line,
+       ahead of the root driver. Equal lines run up the north channel and down the south channel
+       to a tap over each channel in the bands, each tap midway between its row's two root gates;
+       the strip's sinks hang below a tap at the split. No branch is padded
+       (flow/ccr_top_2x2/clock_trunk.tcl).
+     - the own clock insertion and skew checks over all four quadrants, the strip and both bands
+       at both grades, and sign-off's clocks group, in the release run
+   * - RV-28
+     - The FIFO SRAMs fit nowhere the plan allowed, and the 72-row strip is no estimate. Side by
+       side they need 1,405.7 um, more than any clear span between the quadrants' strip-side pin
+       clusters; stacked they need 273.9 um before halos.
+     - serious
+     - The SRAMs are stacked, the lower mirrored and the upper R0, pins facing rows of FIFO
+       logic between them. Both arrangements went to global route: the stack at the east end
+       routed and the stack in the middle span overflowed by 917 tracks at the north channel's
+       mouth, with clk_rd, the readout outputs and the 150 MHz dump path met in both. The east
+       end is kept, and the strip is 92 rows deep, the least depth that routed without overflow
+       (85 rows with 17 um between the SRAMs overflowed by 4,582 tracks at the stack).
+     - the run record Release 1.6 floorplan; the own clock checks, sign-off's port budgets and
+       flat timing at 150 MHz in the release run
+   * - RV-29
+     - The derivative contradicts the requirements' Physical paragraph (a long rectangle, the
+       partitions along the north edge, a south strip), and read against "top channels at most
+       40 um" the strip between the rows fails, or the channel check is quietly redefined.
+     - serious
+     - The specification states the derivative's physical form in a section of its own
+       (interface notes, Physical form of the 2x2 derivative): the outline, the pin edges, and
+       the middle strip as the top's placement region, which lies between partitions one above
+       the other and is no channel. Every other target holds. The channel check takes the
+       quadrants row by row and measures the space between the two of each row.
+     - the specification's section; the README's list of what the derivative changes; the own
+       channel check in both rows and its selftest (a 50 um channel in the south row and
+       overlapping rows fail)
+   * - RV-30
+     - The reused quadrant's 1.5% IR share rests on release 1.4's supply points. In the
+       derivative the north row sits higher and the south row is mirrored, so the straps cross
+       each quadrant at other offsets unless the pattern is placed per row.
+     - minor
+     - The TopMetal2 straps come in three sets across the core: the south row's, mirrored (VDD
+       below VSS), the strip's, and the north row's, so that each quadrant's supply points in its
+       own frame are release 1.4's. No quadrant needed its drop run again.
+     - make check-quadrant-sources (each copy's 304 VDD and 320 VSS points equal to those in the
+       quadrant's sign-off configuration, mirrored copies read back into the quadrant's frame);
+       the top's IR item in sign-off

@@ -159,6 +159,100 @@ have few gates left, and the parent nets clknet_5_11, 5_23 and 5_25 each have on
 less.
 
 
+Release 1.6: the derivative in a 2x2 outline
+--------------------------------------------
+
+Release 1.6 is the same block in a near-square outline for the family's sensor whose front end
+is split into a north half (channels 0 to 63) and a south half (64 to 127), with the MCU fabric
+to the west and the readout neighbour to the east (interface notes, Physical form of the 2x2
+derivative). Function, ports, registers, ID (0x0CC2_0002), clocks, modes, resets, port budgets
+and constraints are release 1.5's; the SDC files of both modes at both grades are the same files.
+The quadrant is release 1.4's ccr_quadrant, GDS, LEF and views byte for byte, placed R0 in the
+north row and mirrored about the x axis (MX) in the south row. make handoff collects the
+derivative in build/handoff_2x2/ccr_top, beside release 1.4's quadrant in
+build/handoff_2x2/ccr_quadrant, with a manifest of each.
+
+Pin map
+~~~~~~~
+
+The block is 3,101.28 x 2,373.84 um (7,361,943 um2), origin at the lower left. Pins are 0.20 x
+0.72 um rectangles at the edge: on Metal2 and Metal4 on the north and south edges (at least
+0.96 um apart between neighbours on one layer), and on Metal3 and Metal5 on the west and east
+edges, alternating, 0.84 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - pins
+     - count
+     - edge
+     - position along the edge (um)
+   * - ev_valid, ev_time of channels 0 to 63
+     - 832
+     - north
+     - x 21.12 to 3,080.16, straight above the u_quad0 and u_quad1 pins that they feed, in
+       channel order
+   * - clk_core, ev_code_start
+     - 2
+     - north
+     - x 1,550.40 and 1,551.36 (Metal2), over the north channel
+   * - ev_valid, ev_time of channels 64 to 127
+     - 832
+     - south
+     - x 21.12 to 3,080.16, straight below the u_quad2 and u_quad3 pins that they feed, in
+       channel order (the mirrored row keeps each pin's x)
+   * - hclk, hresetn, the AHB-Lite slave, irq
+     - 89
+     - west
+     - y 1,152.90 to 1,226.82
+   * - por_n, scan_mode, scan_en
+     - 3
+     - west
+     - y 1,150.38 to 1,152.06
+   * - scan_in, scan_out of u_quad0, u_quad2 and chains 16 and 18
+     - 20
+     - west
+     - y 1,140.30 to 1,233.54, u_quad0's above the bus pins and the rest below
+   * - clk_rd, rdo_ready, rdo_valid, rdo_last, rdo_data
+     - 68
+     - east
+     - y 1,158.78 to 1,215.06, facing the rows between the FIFO SRAMs
+   * - scan_in, scan_out of u_quad1, u_quad3 and chains 17 and 19
+     - 20
+     - east
+     - y 1,148.70 to 1,221.78
+
+The LEF obstructs every layer from Metal1 to TopMetal2 over the whole outline, as release 1.4's
+does, so chip wires reach the pins from outside the edges.
+
+Clock entry and event budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_core enters at the north edge's centre and runs down the north channel to a split at the
+strip's centre, from which equal lines go up the north channel and down the south channel to
+each row's root gates (plan, Release 1.6). Both front-end halves therefore see one clk_core
+pin and one insertion: the event budget of each half is release 1.4's (input delay 3.4 ns
+maximum and 0.4 ns minimum after the front end's clk_core edge, whose insertion is 5.1 ns), the
+north half's pins on the north edge and the south half's on the south edge. The south half's
+events cross the south band only, as the north half's cross the north band. ev_code_start comes
+from the north edge's centre to all four quadrants and the controller, about 3.1 mm to the south
+row. hclk enters on the west edge and clk_rd on the east edge, each behind its test clock mux;
+in shift mode both trees hang on clk_core. The figures of the release run are in the README's
+1.6 table.
+
+Supply
+~~~~~~
+
+The supply pins VDD and VSS are the top's TopMetal2 straps across the whole width (0.36 to
+3,100.92 um), 10 um wide in pairs 6 um apart every 60 um, with the ring's lines. They come in
+three sets: over the south row and the south band, VDD first (the pair's lower strap) from
+y = 31.02 um (strap centres) in 17 pairs; over the strip, 6 pairs; over the north row and the
+north band, VSS first from y = 1,366.82 um in 17 pairs. Neighbouring sets keep at least 6 um
+(TM2.bR). Over each quadrant the straps land on its TopMetal1 supply pins at release 1.4's
+points in the quadrant's own frame (304 VDD and 320 VSS vias a copy), so the quadrant's
+signed-off IR share holds as it is (make check-quadrant-sources).
+
 Spare cells for a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1423,3 +1423,108 @@ resized and moved all 0, and nets rerouted at most the change's net list, which 
 54 new nets, 33 released nets that gain or lose a pin and lie within Metal1 to Metal4, the 35
 tie nets of the seven clusters that the change uses, and 6 released nets with wire above
 Metal4 that gain a branch.
+
+Release 1.6: a derivative in a 2x2 outline
+------------------------------------------
+
+Release 1.6 lays out release 1.5's function again, as a derivative for a sensor whose front end
+is split into north and south halves (interface notes, Physical form of the 2x2 derivative). The
+top netlist is the patched sources of release 1.5 synthesized whole (the same netlist as the ECO
+top's synthesis), the quadrant is release 1.4's, placed as a hard macro, and the top is laid out
+anew by the top's stages with the derivative's own floorplan, pin, macro, power grid and clock
+trunk scripts (flow/ccr_top_2x2). Releases 1.4 and 1.5 are untouched: their scripts did not
+change, and make signoff still rebuilds both and checks them against their checksums. Its
+sign-off configurations are ccr_top_2x2 and ccr_top_2x2_150.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - place (um, lower left corner)
+   * - die
+     - 3,101.28 x 2,373.84 = 7,361,943 um2 (ceiling 7,440,000 um2; release 1.4: 8,157,833)
+   * - core
+     - 15.36 in from the sides, 18.90 in from the top and bottom (release 1.4's margins); 618 rows
+   * - south band
+     - y 18.90 to 49.14, 8 rows
+   * - u_quad2, u_quad3
+     - (15.36, 49.14) and (1,565.76, 49.14), MX
+   * - middle strip
+     - y 1,013.04 to 1,360.80, 92 rows
+   * - u_quad0, u_quad1
+     - (15.36, 1,360.80) and (1,565.76, 1,360.80), R0
+   * - north band
+     - y 2,324.70 to 2,354.94, 8 rows
+   * - channels
+     - x 1,535.52 to 1,565.76 (30.24 um), in both rows
+   * - FIFO SRAMs
+     - u_readout.u_fifo.u_sram_hi.u_mem at (2,363.04, 1,024.38) MX and u_sram_lo at
+       (2,363.04, 1,212.49) R0; 51.14 um of rows between them, 3 rows to each quadrant row and
+       20 um to the core's east edge
+
+The width is two quadrants, the channel and release 1.4's side margins; the height is two
+quadrant rows (255 rows each), two bands, the strip and release 1.4's edge margins. The strip's
+depth came from global routing (run record, Release 1.6 floorplan): 85 rows, with 17 um between
+the SRAMs, overflowed by 4,582 tracks at the stack, where 545 nets had 323 tracks to cross;
+depths of 90 to 95 rows with about 44 to 62 um between them overflowed by 0 to 14 tracks, with
+the placement's noise; 92 rows is the least that reached no overflow. That is 2 rows over the
+plan's estimate of 80 to 90 and 3 under the 95 that the ceiling allows.
+
+The FIFO SRAMs are stacked at the strip's east end (arrangement A), by the readout pins and
+clk_rd. The stack in the middle span (arrangement B) overflowed by 917 tracks at the north
+channel's mouth, since it fills the span where the clock split, the channels' mouths and the
+shared units meet; clk_rd insertion, the readout outputs' budget and the 150 MHz dump path met
+with room in both arrangements. The stack overlaps u_quad1's and u_quad3's strip-side pin
+clusters (die x 2,226 to 2,426 um and their corner pins at 3,057 to 3,082 um); the 3 rows
+between the stack and each quadrant row carry those pins' wires west.
+
+Pins
+~~~~
+
+Events on the north and south edges straight over the quadrant pins that they feed, clk_core
+and ev_code_start at the north edge's centre, the bus, por_n and the west quadrants' scan pins on
+the west edge and the readout stream, clk_rd and the east quadrants' scan pins on the east edge,
+all within the strip's height (integration notes, Release 1.6). The readout pins face the rows
+between the FIFO SRAMs.
+
+Clock tree
+~~~~~~~~~~
+
+clk_core enters at the north edge's centre and runs down the north channel through two trunk
+buffers to a split at the strip's centre (RV-27). Ahead of the root driver at the split, a line
+of delay cells carries the delay that brings the quadrant leaves to the aim of 4.6 ns (24 cells),
+so every pair of sinks shares it. From the root, equal lines of one repeater each run up the
+north channel and down the south channel to a tap over each channel in the bands; each tap lies
+midway between its row's two root gates and drives both, so the four gates sit at the same wire
+length from the root, and no branch is padded. The strip's sinks hang below a tap at the split,
+behind a line that the balance sets against the quadrant leaves (10 stages). Each root gate has
+a driver beside it and its gclk_q synchronizers in the next row out, on a line balanced against
+its quadrant's leaves; the balance reads the leaf latency from the quadrant's slow view, as in
+release 1.4. The test clock muxes' inputs get a shift line each from the split, and clk_rd a
+line of delay cells beside its mux, whose length the balance sets to the aim of 2.33 ns. The
+figures of the release run are in the README's 1.6 table.
+
+Power grid
+~~~~~~~~~~
+
+As release 1.4's: TopMetal2 straps across the die as the supply pins, TopMetal1 straps over the
+strip, bands and channels with a pair down each channel, Metal5 straps over the FIFO SRAMs. The
+TopMetal2 straps come in three sets so that each quadrant's supply points in its own frame are
+release 1.4's in both rows (RV-30; integration notes, Supply). Instance grids per quadrant gave
+the right points but left the straps cut off at the quadrants' outer pins, which sign-off's grid
+check failed (run record, Release 1.6 floorplan).
+
+Spares
+~~~~~~
+
+30 full clusters (570 cells, 2.7% of the top's placed cells): one beside each root gate's
+synchronizers in each band, four in the rows between the FIFO SRAMs for the FIFO's registers,
+and a grid of 22 over the strip west of the stack, by the derivative's spare map
+(flow/ccr_top_2x2/spare_map.txt). The SRAMs and their clearances take none. A first map that
+kept clusters out of the whole stack left 28 clusters and the FIFO's registers between the SRAMs
+up to 890 um from a spare flop (run d3's own spare check), so the rows between them got clusters
+of their own.

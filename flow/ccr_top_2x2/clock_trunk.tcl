@@ -254,6 +254,9 @@ build_line clk_root_line $delay_cell 1 $shared_net [list [[$block findInst clk_r
 # From the split, equal lines run up the north channel and down the south channel to a tap in
 # each band, over the channel. Each tap lies midway between its row's two root gates, so all
 # four gates sit at the same wire length from the root, and no branch is padded to match another.
+# A tap drives about 1.6 mm of wire to its two gates, which a trunk buffer did with a 0.204 ns
+# edge at the north gates on the sign-off extraction (run d5, over the slow corner's 0.22 ns less
+# the 20 ps margin), so the taps are of the root driver's size.
 set ::row_offset [expr {2 * $row_height}]
 proc row_branch {side gates tap_y channel_x root_net start_y segment} {
   set gate_x [lmap gate $gates {expr {([[$gate getBBox] xMin] + [[$gate getBBox] xMax]) / 2}}]
@@ -264,7 +267,7 @@ proc row_branch {side gates tap_y channel_x root_net start_y segment} {
     set y [expr {$start_y + $stage * ($tap_y - $start_y) / ($repeaters + 1)}]
     set net [add_buffer clk_${side}_$stage $::env(CLOCK_TRUNK_CELL) $net [expr {$channel_x + $::row_offset}] $y]
   }
-  set net [add_buffer clk_${side}_tap $::env(CLOCK_TRUNK_CELL) $net $tap_x $tap_y]
+  set net [add_buffer clk_${side}_tap $::env(CLOCK_ROOT_CELL) $net $tap_x $tap_y]
   move_loads [lmap gate $gates {$gate findITerm CLK}] $net
   return $repeaters
 }
@@ -354,8 +357,11 @@ foreach gate $gates quadrant $quadrants {
 # clk_rd enters on the east edge. Its registers are brought near the readout neighbour's own
 # insertion by a line of delay cells between the port and the functional input of the test
 # clock mux, whose length the balance sets; in shift the mux takes clk_core and the line is out
-# of the path. Where the mux lies far from the port (FIFO SRAMs in the middle span), the line
-# starts at the port and steps towards the mux, so the wire from the east edge is its delay.
+# of the path. The line sits beside the mux, where each delay cell drives a short wire that the
+# placement estimate prices well (spread along 680 um from the port, run d3's latest register
+# read 0.38 ns over the flow's mean on the sign-off extraction). Only where the mux lies more
+# than two segments from the port (FIFO SRAMs in the middle span) does the line start at the
+# port and step towards the mux, so that the wire from the east edge is its delay.
 set rd_port [$block findBTerm $::env(READ_CLOCK_PORT)]
 set rd_port_net [$rd_port getNet]
 set rd_port_box [$rd_port getBBox]
@@ -366,7 +372,7 @@ set mux_y [expr {[$mux_box yMin] + $row_height * 3 / 2}]
 dict set ::clock_line_inputs clk_rd_line $rd_port_net
 dict set ::clock_line_loads clk_rd_line [list $rd_mux_input]
 set rd_reach [expr {[$rd_port_box xMin] - $mux_x}]
-if {$rd_reach > $segment} {
+if {$rd_reach > 2 * $segment} {
   build_line clk_rd_line $delay_cell 1 $rd_port_net [list $rd_mux_input] \
     [expr {[$rd_port_box xMin] - 4 * $row_height}] [expr {([$rd_port_box yMin] + [$rd_port_box yMax]) / 2}] \
     $mux_x $mux_y start

@@ -107,10 +107,9 @@ export ROUTE_ADJUST_METAL3 = 0.2
 # 0.155 ns at the typical corner, over the clock-path limit. The quadrant leaves aim at 4.6 ns,
 # close to the front end's launch at 5.1 ns, because every nanosecond below it comes off the
 # event inputs' 3.8 ns. The 0.5 ns left covers the spread of the leaves and the derates under
-# the cap of 5.1 ns, which an aim of 4.7 ns missed by 3 ps on the sign-off extraction. clk_rd is
-# delayed to a mean of 2.33 ns, so that its latest register stays 50 ps under the readout
-# neighbour's 2.7 ns (the margin for a later metal-only change). The sign-off extraction read
-# the latest register 0.30 ns over the flow's mean at the former aim of 2.40 ns (2.698 ns).
+# the cap of 5.1 ns, which an aim of 4.7 ns missed by 3 ps on release 1.4's sign-off extraction.
+# clk_rd is delayed to a mean that keeps its latest register 50 ps under the readout neighbour's
+# 2.7 ns (the margin for a later metal-only change).
 export BUS_CLOCK_PORT = hclk
 export READ_CLOCK_PORT = clk_rd
 export CLOCK_ROOT_CELL = sg13g2_buf_16
@@ -119,6 +118,8 @@ export CLOCK_DELAY_CELL = sg13g2_buf_2
 export CLOCK_TRUNK_SEGMENT = 600
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export CLOCK_LEAF_LATENCY = 4.6
+# Release 1.4's aim. A lower aim moves the readout outputs' launch ahead of the neighbour's
+# insertion, and hold repair then put delay cells on them (run d4 at 2.15 ns).
 export READ_CLOCK_LATENCY = 2.33
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.1

@@ -111,3 +111,17 @@ sa1,ccr_top,"stricter antenna deck (make signoff-top-strict-antenna at b9bd442) 
 r17x,ccr_top,the kit's extra DRC rules on r17's ECO top GDS with make signoff-top-extra-drc EXTRA_DRC_TOP=ccr_top_eco2 (PASS: 862 rules; no marker; 43 min on four threads),10793,336372,81.05,,,,,0,release_1_5_signoff.rst
 r17r,ccr_top,sign-off with --release of ccr_top_eco2 and ccr_top_eco2_150 on r17's build (SIGNOFF PASS on both; 32 items each),10793,336372,81.05,1.067,0.0,0.090,,0,release_1_5_signoff.rst
 v13r,both,"release 1.3 rebuilt from a clean clone of 6e24245 outside the workspace with make signoff (72 min) and make handoff: release 1.2 rebuilt 10 of 10; SIGNOFF PASS on all six configurations (lock not applicable); own checks 10 of 10 on both tops at both periods; ECO top LEF equal to release 1.2's",10824,,,1.031,0.000,0.076,,0,release_1_3_signoff.rst
+f1,ccr_top_2x2,"global route: strip of 85 rows, FIFO SRAMs stacked at the east end (A) 17.12 um apart: failed, 4,582 tracks over; 545 nets across the stack's gap on 323 tracks",10799,,,,,,4582,not routed,release_1_6_floorplan.rst
+f2,ccr_top_2x2,"placement: 85 rows, stack in the middle span (B): placement check failed, spare clusters in the 4-row clearances outside rows",10799,,,,,,,not routed,release_1_6_floorplan.rst
+f3,ccr_top_2x2,"global route: 95 rows, A, 62.48 um between the SRAMs: no overflow; clk_rd 2.317 ns after the tree",10799,324023,88.48,0.77,0.0,0.08,0,not routed,release_1_6_floorplan.rst
+f4,ccr_top_2x2,"global route: 95 rows, B: 917 tracks over at the north channel's mouth (168%)",10799,,,0.70,0.0,0.08,917,not routed,release_1_6_floorplan.rst
+f5,ccr_top_2x2,"global route: 90 rows, A: 5 tracks over the adjusted capacity, at the west mouth of the SRAMs' gap",10799,321902,89.17,0.71,0.0,0.09,5,not routed,release_1_6_floorplan.rst
+f6,ccr_top_2x2,"global route: 92 rows, A: no overflow",10799,321230,88.87,0.78,0.0,0.08,0,not routed,release_1_6_floorplan.rst
+f9,ccr_top_2x2,"global route: 91 rows, A, final power grid: 1 track over the adjusted capacity",10799,323693,89.05,0.50,0.0,0.08,1,not routed,release_1_6_floorplan.rst
+f10,ccr_top_2x2,"global route: 93 rows, A, final power grid: 14 tracks over the adjusted capacity",10799,326621,88.81,0.80,0.0,0.10,14,not routed,release_1_6_floorplan.rst
+d1,ccr_top_2x2,"routed at 95 rows with a TopMetal2 instance grid a quadrant: sign-off grid FAIL, the quadrants' supply pins cut off (run stopped after the bench)",10799,324213,88.49,0.72,0.0,0.08,0,0,release_1_6_floorplan.rst
+d2,ccr_top_2x2,"routed at 95 rows with three sets of TopMetal2 straps in the core grid: sign-off grid and IR PASS (drop 0.046%); supply points equal to release 1.4's",10799,326327,88.52,0.76,0.0,0.08,0,0,release_1_6_floorplan.rst
+d3,ccr_top_2x2,"routed at 92 rows: ccr_top_2x2 and _150 30 of 31 items (the record missing); own checks FAIL: clk_rd 2.746 ns over 2.65, 28 spare clusters with FIFO registers 890 um from a flop",10799,322074,88.89,0.75,0.0,0.07,1,0,release_1_6_signoff.rst
+d4,ccr_top_2x2,"clk_rd aim 2.15 ns: hold delay cells on the readout outputs, -0.37 ns at rdo_data[25] at global route; not signed off",10799,337228,89.10,-0.37,-0.37,0.09,0,0,release_1_6_signoff.rst
+d5,ccr_top_2x2,"clk_rd line beside its mux, clusters between the FIFO SRAMs: 30 of 31 items at both grades (the record); own checks FAIL in clock slew only, 0.204 ns at the north root gates",10799,335005,89.07,0.77,0.0,0.07,0,0,release_1_6_signoff.rst
+d6,ccr_top_2x2,"row taps of the root driver's size",10799,322031,88.89,0.88,0.0,0.08,1,0,release_1_6_signoff.rst

@@ -96,32 +96,32 @@ ccr_top_eco2_150,wire_length_um,1.89215e+06
 ccr_top_2x2,bench_dump_rd_cycles,2070
 ccr_top_2x2,bench_restart_cycles,176
 ccr_top_2x2,bench_updates_per_us,2140
-ccr_top_2x2,cell_area_um2,335005
+ccr_top_2x2,cell_area_um2,322031
 ccr_top_2x2,core_area_um2,7.17295e+06
 ccr_top_2x2,die_area_um2,7.36194e+06
 ccr_top_2x2,excepted_endpoints,1068
 ccr_top_2x2,exceptions,16
-ccr_top_2x2,hold_slack_ns,0.067012
+ccr_top_2x2,hold_slack_ns,0.081165
 ccr_top_2x2,max_delays_ns,7.5
 ccr_top_2x2,period_ns,7.5
-ccr_top_2x2,power_mw,146.847
-ccr_top_2x2,setup_slack_ns,1.18344
+ccr_top_2x2,power_mw,146.41
+ccr_top_2x2,setup_slack_ns,1.29324
 ccr_top_2x2,synth_cells,10793
 ccr_top_2x2,timed_endpoints,17183
-ccr_top_2x2,wire_length_um,1.45684e+06
+ccr_top_2x2,wire_length_um,1.46841e+06
 ccr_top_2x2_150,bench_dump_rd_cycles,2068
 ccr_top_2x2_150,bench_restart_cycles,180
 ccr_top_2x2_150,bench_updates_per_us,2407
-ccr_top_2x2_150,cell_area_um2,335005
+ccr_top_2x2_150,cell_area_um2,322031
 ccr_top_2x2_150,core_area_um2,7.17295e+06
 ccr_top_2x2_150,die_area_um2,7.36194e+06
 ccr_top_2x2_150,excepted_endpoints,1068
 ccr_top_2x2_150,exceptions,16
-ccr_top_2x2_150,hold_slack_ns,0.067012
+ccr_top_2x2_150,hold_slack_ns,0.081165
 ccr_top_2x2_150,max_delays_ns,6.667
 ccr_top_2x2_150,period_ns,6.667
-ccr_top_2x2_150,power_mw,165.064
-ccr_top_2x2_150,setup_slack_ns,0.766939
+ccr_top_2x2_150,power_mw,164.574
+ccr_top_2x2_150,setup_slack_ns,0.876739
 ccr_top_2x2_150,synth_cells,10793
 ccr_top_2x2_150,timed_endpoints,17183
-ccr_top_2x2_150,wire_length_um,1.45684e+06
+ccr_top_2x2_150,wire_length_um,1.46841e+06

@@ -524,6 +524,27 @@ which flow/scripts/quadrant_sources.py generates from the routed top's DEF. The 
 same script with ``--check`` and fails where the list differs from the top that was built, where
 the copies of the quadrant get different points, or where the DEF has no via over a copy.
 
+In the 2x2 derivative (release 1.6) the south row is mirrored about the x axis, placed FS in the
+DEF. The script reads a via over an FS copy back into the quadrant's own frame (its y measured
+down from the copy's north edge), so that the mirrored copies are held to the same list as the
+others; an orientation other than N and FS stops it. On the derivative's first power grid
+(before run d1), whose strap offsets had been taken as strap edges, the check failed with
+"u_quad2 gets other VDD points than the first copy", as it must; on the kept grid all four copies
+give the list's 304 VDD and 320 VSS points.
+
+Channels in rows
+----------------
+
+check_channels.py takes the quadrants of the top's DEF row by row: quadrants whose spans in y
+overlap form a row, rows must not overlap, and within a row the gap between neighbours in x is
+a channel, at most 40 um and more than 0. Release 1.4's top has one row of four; the 2x2
+derivative has two rows of two, so its two channels are measured, and the strip between the
+rows, which lies between partitions one above the other, is no channel (design review, RV-29).
+A quadrant alone in its row is printed. ``make check-channels-selftest`` writes three
+placements of four quadrants (tests/channels/selftest.py): two rows of two with 30 um channels
+must pass, a south row with a 50 um channel and two overlapping rows must fail; CI runs it with
+the other selftests.
+
 Shared tie cells
 ----------------
 

@@ -452,7 +452,7 @@ its slack. The plan was changed on each finding below.
      - The spares go in after the tie sharing and before port buffering and repair. Supplies are
        connected before dont_touch is set, cluster ties and tie nets are dont_touch, the top's
        global route stage sets it again after its antenna repair, the scan swap and stitch skip
-       every spare_ instance, and the unclocked-pin gate runs again after the spares and
+       every ``spare_`` instance, and the unclocked-pin gate runs again after the spares and
        exempts exactly the clock pins of the spare flops whose inputs are all on spare tie nets.
      - the quadrant flow in CI through placement, with the gate; the full flow of both levels
        and the spare check on both final layouts in the release run
@@ -460,7 +460,7 @@ its slack. The plan was changed on each finding below.
      - The own scan-shift check fails on every spare flop. It counts every sdf instance and fails
        if any is on no chain, so the spares give "276 scan flops are on no chain".
      - serious
-     - The chain tracing exempts exactly the spare_ flops whose clock and scan pins are on tie
+     - The chain tracing exempts exactly the ``spare_`` flops whose clock and scan pins are on tie
        nets, lists them, and still fails on any other unchained flop.
      - check-scan-shift in the release run; its selftest, which fails on an untied spare flop
    * - RV-19

@@ -860,7 +860,7 @@ constraint or limit changes.
   notes, Rebuilding release 1.3), and the generic ECO procedures stay in
   flow/common/eco_procedures.tcl for a later ECO.
 * Both levels' scan swap and stitch share their procedures (flow/common/scan_procedures.tcl),
-  which skip every spare_ instance.
+  which skip every ``spare_`` instance.
 
 Spare clusters
 ~~~~~~~~~~~~~~

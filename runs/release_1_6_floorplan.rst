@@ -1,5 +1,5 @@
 Release 1.6 floorplan: the 2x2 outline, the strip's depth and the FIFO SRAMs
-===========================================================================
+============================================================================
 
 The derivative's top was taken from the patched sources (synthesized whole; the netlist equals
 the ECO top's synthesis byte for byte) through the top's stages with its own floorplan, pin,

@@ -1501,12 +1501,16 @@ so every pair of sinks shares it. From the root, equal lines of one repeater eac
 north channel and down the south channel to a tap over each channel in the bands; each tap lies
 midway between its row's two root gates and drives both, so the four gates sit at the same wire
 length from the root, and no branch is padded. The strip's sinks hang below a tap at the split,
-behind a line that the balance sets against the quadrant leaves (10 stages). Each root gate has
+behind a line that the balance sets against the quadrant leaves (9 stages in the release
+layout). Each root gate has
 a driver beside it and its gclk_q synchronizers in the next row out, on a line balanced against
 its quadrant's leaves; the balance reads the leaf latency from the quadrant's slow view, as in
 release 1.4. The test clock muxes' inputs get a shift line each from the split, and clk_rd a
-line of delay cells beside its mux, whose length the balance sets to the aim of 2.33 ns. The
-figures of the release run are in the README's 1.6 table.
+line of delay cells beside its mux, whose length the balance sets to the aim of 2.33 ns (14
+cells). Each row's tap drives about 1.6 mm of wire to its two root gates, so it is of the root
+driver's size. In the release layout clk_core reaches 4.746 ns at the latest sink with 0.321 ns
+of skew over the four quadrants' leaves, the strip and both bands (release 1.4: 4.835 / 0.333 ns),
+and clk_rd 2.452 ns (own clock check, slow corner, sign-off extraction).
 
 Power grid
 ~~~~~~~~~~
@@ -1521,7 +1525,7 @@ check failed (run record, Release 1.6 floorplan).
 Spares
 ~~~~~~
 
-30 full clusters (570 cells, 2.7% of the top's placed cells): one beside each root gate's
+30 full clusters (570 cells, 2.8% of the top's 20,297 placed cells): one beside each root gate's
 synchronizers in each band, four in the rows between the FIFO SRAMs for the FIFO's registers,
 and a grid of 22 over the strip west of the stack, by the derivative's spare map
 (flow/ccr_top_2x2/spare_map.txt). The SRAMs and their clearances take none. A first map that

@@ -1,6 +1,68 @@
 Firebrick-CCR release notes
 ===========================
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 1ec0129. It is a derivative of release 1.5 in a near-square outline
+(ccr_top_2x2), for a sensor of the family whose TDC front end is split into north and south
+halves (plan, Release 1.6; interface notes, Physical form of the 2x2 derivative). Function,
+ports, registers, ID, clocks, modes, resets, budgets and constraints are release 1.5's; only the
+physical form changes. Releases 1.4 and 1.5 stay as released and are rebuilt by make signoff.
+
+What changed
+~~~~~~~~~~~~
+
+* Layout: a new top of 3,101.28 x 2,373.84 um (7,361,943 um2, 9.8% under release 1.4's), with
+  release 1.4's quadrant as a hard macro in two rows, the south row mirrored, a 92-row middle
+  strip with every shared unit and the FIFO SRAMs stacked at its east end, and 30 um channels.
+  The scripts are in flow/ccr_top_2x2; the other stage scripts are release 1.4's top's, unchanged.
+* Clock tree: clk_core runs from the north edge's centre down the channel to a split at the
+  strip's centre, which carries the shared delay; equal branches go to the two rows.
+* Power grid: three sets of TopMetal2 straps, so that each quadrant, mirrored or not, gets
+  release 1.4's supply points.
+* Sign-off: ccr_top_2x2 and ccr_top_2x2_150 with their locked limits (ccr_top's but for the
+  die-area ceiling of 7,440,000 um2), the patched sources and the bench's twelve runs. make
+  signoff runs them after the six released configurations, and the own checks of the
+  derivative at both periods after those of the other tops.
+* Release 1.5's ECO top is checked against full checksums of its GDS, DEF and final netlist
+  (make check-release-1-5, taken from release run r17) and at the hand-off against those of its
+  LEF and views.
+* Checks: the channel check takes the quadrants row by row (with a selftest), and the supply
+  point check reads mirrored quadrants. CI adds the derivative's synthesis and early constraint
+  run.
+* Hand-off: make handoff collects the derivative in build/handoff_2x2.
+* Fixes from the release 1.5 review: the patch set's file table names the modules rtl.patch
+  changes, and release 1.3 is named by its commit alone, since no tag is part of what lands.
+
+Release run
+~~~~~~~~~~~
+
+Run r18 built commit 1ec0129 from a clean checkout beside the lock, with build/ linked to an
+empty folder, by ``make signoff`` (102 minutes) and then ``make handoff``. Both ended with exit
+status 0, and the checkout stayed clean:
+
+.. code-block:: text
+
+   rebuild: 10 of 10 files as released (release 1.4)
+   rebuild: 3 of 3 files as released (release 1.5's ECO top: GDS, DEF, final netlist)
+   SIGNOFF PASS ccr_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_quadrant_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_eco2: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS ccr_top_eco2_150: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS ccr_top_2x2: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_2x2_150: 31 passed; not applicable: frozen, rebuilt, faults
+   own checks: all 12, 13 and 12 pass (release 1.4's top, the ECO top, the derivative; both periods)
+   rebuild: 4 of 4 files as released (release 1.4's top views)
+   rebuild: 1 of 1 and 4 of 4 files as released (the ECO top's LEF and views)
+   handoff.py: manifest of 21 files at commit 1ec0129f2d97479cd0f23e4fa472be301b662863
+
+The derivative's GDS and DEF equal those of run d6, on which the kit's extra DRC rules (862
+rules, run d6x) and the stricter antenna deck (run sa2) found no marker. Excerpts of the eight
+reports are in the run record Release 1.6 sign-off, and the figures in the README's 1.6 table.
+
 Release 1.5
 -----------
 

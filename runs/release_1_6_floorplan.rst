@@ -20,8 +20,8 @@ plus the strip. The locked ceiling of 7,440,000 um2 allows a strip of at most 95
 
 The south row was placed mirrored about the x axis (MX) with the placer's own place_macro; it
 took the orientation without a message, and so did the sign-off command's checks of placement,
-LEF and DEF, DRC and LVS in run d1 below. The quadrant's LEF gives no SYMMETRY; nothing here
-read that as a refusal, and R180 was not needed.
+macros, DRC and LVS in runs d3 to d6 and the release run (run record, Release 1.6 sign-off). The
+quadrant's LEF gives no SYMMETRY; nothing here read that as a refusal, and R180 was not needed.
 
 FIFO SRAM arrangements and the strip's depth
 --------------------------------------------

@@ -125,3 +125,6 @@ d3,ccr_top_2x2,"routed at 92 rows: ccr_top_2x2 and _150 30 of 31 items (the reco
 d4,ccr_top_2x2,"clk_rd aim 2.15 ns: hold delay cells on the readout outputs, -0.37 ns at rdo_data[25] at global route; not signed off",10799,337228,89.10,-0.37,-0.37,0.09,0,0,release_1_6_signoff.rst
 d5,ccr_top_2x2,"clk_rd line beside its mux, clusters between the FIFO SRAMs: 30 of 31 items at both grades (the record); own checks FAIL in clock slew only, 0.204 ns at the north root gates",10799,335005,89.07,0.77,0.0,0.07,0,0,release_1_6_signoff.rst
 d6,ccr_top_2x2,"row taps of the root driver's size",10799,322031,88.89,0.88,0.0,0.08,1,0,release_1_6_signoff.rst
+r18,all,"release 1.6: make signoff (102 min) and make handoff from a clean checkout of 1ec0129 beside the lock: release 1.4 rebuilt 10 of 10, release 1.5's ECO top 3 of 3 and its LEF and views at the hand-off; SIGNOFF PASS on all eight configurations; own checks 12, 13 and 12 of 12, 13 and 12 at both periods; the derivative's GDS and DEF equal to d6's; every figure equal to runs/signoff.csv",10793,322031,88.89,0.877,0.0,0.081,1,0,release_1_6_signoff.rst
+d6x,ccr_top_2x2,the kit's extra DRC rules on d6's GDS (equal to r18's) with make signoff-top-extra-drc EXTRA_DRC_TOP=ccr_top_2x2 (PASS: 862 rules; no marker; 984 s on four threads),10793,322031,88.89,,,,,0,release_1_6_signoff.rst
+sa2,ccr_top_2x2,stricter antenna deck (make signoff-top-strict-antenna STRICT_ANTENNA_TOP=ccr_top_2x2) on d6's GDS (equal to r18's): PASS; 31 categories; 0 markers; its selftest failed the 100 um plate as it must,10793,322031,88.89,,,,,0,release_1_6_signoff.rst

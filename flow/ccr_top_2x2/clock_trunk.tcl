@@ -1,5 +1,5 @@
 # CLOCK TRUNK OF THE DERIVATIVE IN A 2X2 OUTLINE (release 1.6)
-# The helpers below are those of release 1.4's top's trunk (flow/ccr_top/clock_trunk.tcl), copied
+# The procedures below are those of release 1.4's top's trunk (flow/ccr_top/clock_trunk.tcl), copied
 # so that the released script stays as it was.
 
 set block [ord::get_db_block]

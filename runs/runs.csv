@@ -128,3 +128,4 @@ d6,ccr_top_2x2,"row taps of the root driver's size",10799,322031,88.89,0.88,0.0,
 r18,all,"release 1.6: make signoff (102 min) and make handoff from a clean checkout of 1ec0129 beside the lock: release 1.4 rebuilt 10 of 10, release 1.5's ECO top 3 of 3 and its LEF and views at the hand-off; SIGNOFF PASS on all eight configurations; own checks 12, 13 and 12 of 12, 13 and 12 at both periods; the derivative's GDS and DEF equal to d6's; every figure equal to runs/signoff.csv",10793,322031,88.89,0.877,0.0,0.081,1,0,release_1_6_signoff.rst
 d6x,ccr_top_2x2,the kit's extra DRC rules on d6's GDS (equal to r18's) with make signoff-top-extra-drc EXTRA_DRC_TOP=ccr_top_2x2 (PASS: 862 rules; no marker; 984 s on four threads),10793,322031,88.89,,,,,0,release_1_6_signoff.rst
 sa2,ccr_top_2x2,stricter antenna deck (make signoff-top-strict-antenna STRICT_ANTENNA_TOP=ccr_top_2x2) on d6's GDS (equal to r18's): PASS; 31 categories; 0 markers; its selftest failed the 100 um plate as it must,10793,322031,88.89,,,,,0,release_1_6_signoff.rst
+r18r,ccr_top_2x2,sign-off with --release of ccr_top_2x2 and ccr_top_2x2_150 on r18's build (SIGNOFF PASS on both; 31 items each),10793,322031,88.89,0.877,0.0,0.081,,0,release_1_6_signoff.rst

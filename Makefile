@@ -15,6 +15,7 @@ include signoff.mk
 include tests/rtl_checks.mk
 include handoff.mk
 include eco/partial_flags/eco.mk
+include eco/reset_crossings/crossings.mk
 
 .PHONY: all cases bench grade-designs check-grade-designs quadrant quadrant-placed top top-2x2 ci ci-quadrant early-top early-top-2x2 signoff signoff-quadrant signoff-top handoff \
         signoff-top-extra-drc signoff-top-strict-antenna doc-images record clean
@@ -37,12 +38,19 @@ grade_design = $(PYTHON) -B scripts/grade_design.py --design $(2) --limits signo
 eco_design = $(PYTHON) -B scripts/eco_design.py --design design.json --source build/eco/partial_flags \
                --plusargs eco/partial_flags/plusargs.txt --output designs/ccr_top_eco2.json $(1)
 
+# Release 1.7's design file names the copy with the mend, and the same runs as release 1.5's.
+crossings_design = $(PYTHON) -B scripts/eco_design.py --design design.json --source build/eco/reset_crossings \
+                     --plusargs eco/partial_flags/plusargs.txt --output designs/ccr_top_crossings.json $(1)
+
 grade-designs:
 	$(call grade_design,ccr_top,design.json,clk_core)
 	$(call grade_design,ccr_quadrant,designs/ccr_quadrant.json,gclk)
 	$(call eco_design)
 	$(PYTHON) -B scripts/grade_design.py --design designs/ccr_top_eco2.json --limits signoff/ccr_top_150.limits.toml \
 	  --clock clk_core --output designs/ccr_top_eco2_150.json
+	$(call crossings_design)
+	$(PYTHON) -B scripts/grade_design.py --design designs/ccr_top_crossings.json --limits signoff/ccr_top_150.limits.toml \
+	  --clock clk_core --output designs/ccr_top_crossings_150.json
 
 check-grade-designs:
 	$(call grade_design,ccr_top,design.json,clk_core,--check)
@@ -50,6 +58,9 @@ check-grade-designs:
 	$(call eco_design,--check)
 	$(PYTHON) -B scripts/grade_design.py --design designs/ccr_top_eco2.json --limits signoff/ccr_top_150.limits.toml \
 	  --clock clk_core --output designs/ccr_top_eco2_150.json --check
+	$(call crossings_design,--check)
+	$(PYTHON) -B scripts/grade_design.py --design designs/ccr_top_crossings.json --limits signoff/ccr_top_150.limits.toml \
+	  --clock clk_core --output designs/ccr_top_crossings_150.json --check
 
 # LAYOUT
 quadrant:
@@ -58,23 +69,24 @@ quadrant:
 quadrant-placed:
 	$(FLOW) place views-place
 
-top: quadrant
+# Release 1.7's 1x4 top, from the patched sources, on the quadrant's views (build/ccr_top)
+top: quadrant crossings-source
 	$(TOP_FLOW) gds
 
-# Release 1.6: the derivative in a 2x2 outline, from the patched sources, around release 1.4's
-# quadrant (build/2x2/ccr_top)
-top-2x2: quadrant eco2-source
+# The derivative in a 2x2 outline, from the same sources, around release 1.4's quadrant
+# (build/2x2/ccr_top)
+top-2x2: quadrant crossings-source
 	$(TOP_2X2_FLOW) gds
 
 # CONTINUOUS INTEGRATION
 ci-quadrant:
 	$(FLOW) ci-flow
 
-early-top: quadrant-placed
+early-top: quadrant-placed crossings-source
 	$(TOP_FLOW) synth
 	signoff run signoff/ccr_top.toml --early build/ccr_top/synth/ccr_top.v --out build/signoff/ccr_top.early
 
-early-top-2x2: quadrant-placed eco2-source
+early-top-2x2: quadrant-placed crossings-source
 	$(TOP_2X2_FLOW) synth
 	signoff run signoff/ccr_top_2x2.toml --early build/2x2/ccr_top/synth/ccr_top.v --out build/signoff/ccr_top_2x2.early
 

@@ -1,5 +1,6 @@
 include = ["signoff/ccr_top_150.limits.toml", "signoff/ccr_top_common.toml"]
-design = "designs/ccr_top_150.json"
+# Release 1.7: the sources with release 1.5's and 1.7's patches, and the bench's twelve runs
+design = "designs/ccr_top_crossings_150.json"
 
 # MODES
 [[mode]]
@@ -31,4 +32,5 @@ gds = "build/ccr_top/final/ccr_top.gds"
 # POWER
 [power]
 mode = "func"
-workload = "test=workload"
+# The workload run, named as sign-off names it with the patched copy's cases
+workload = "test=workload,cases=cases"

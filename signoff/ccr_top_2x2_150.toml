@@ -1,7 +1,6 @@
 include = ["signoff/ccr_top_2x2_150.limits.toml", "signoff/ccr_top_common.toml"]
-# Release 1.6: release 1.5's function (the patched sources and the bench's twelve runs, as the
-# ECO top's design file names them) in the derivative's 2x2 outline.
-design = "designs/ccr_top_eco2_150.json"
+# The derivative: the same sources and bench as the 1x4 top, in the 2x2 outline
+design = "designs/ccr_top_crossings_150.json"
 
 # MODES
 [[mode]]

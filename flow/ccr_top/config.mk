@@ -1,6 +1,6 @@
 # DESIGN
 export DESIGN_NAME = ccr_top
-export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export RTL_FILES ?= $(PATCHED_RTL_FILES)
 export SDC_FILE ?= constraints/ccr_top.sdc
 # The layout is built to the 150 MHz grade (clk_core and the quadrant clock at 6.667 ns), and
 # signed off at that period and at the specification's 7.5 ns. The SDC reads CORE_PERIOD.

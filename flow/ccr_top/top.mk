@@ -1,6 +1,10 @@
 DESIGN = ccr_top
 LEVEL_MAKEFILE = flow/ccr_top/top.mk
 
+# PATCHED SOURCES
+# Release 1.7's sources, which make crossings-source writes, in the order of the design file.
+PATCHED_RTL_FILES := $(addprefix build/eco/reset_crossings/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
 # QUADRANT
 QUADRANT_VIEW_FILES = $(QUADRANT_LEF) $(QUADRANT_SLOW_LIB) $(QUADRANT_FAST_LIB)
 QUADRANT_GDS ?= build/ccr_quadrant/final/ccr_quadrant.gds
@@ -29,7 +33,7 @@ FINAL_IMAGE_SCRIPT = flow/ccr_top/final_image.tcl
 include flow/common/stages.mk
 include tools/flow.mk
 
-FLOW_FILES += $(QUADRANT_VIEW_FILES)
+FLOW_FILES += $(QUADRANT_VIEW_FILES) $(PATCHED_RTL_FILES)
 
 .PHONY: groute
 

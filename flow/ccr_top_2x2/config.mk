@@ -1,5 +1,5 @@
 # RELEASE 1.6: THE DERIVATIVE IN A 2X2 OUTLINE
-# The same top module as release 1.5's ECO top, built from the patched sources synthesized whole
+# The same top module as the 1x4 top, built from the patched sources synthesized whole
 # and laid out anew around release 1.4's quadrant, which is placed as a hard macro in two rows.
 # Settings that are not about the outline are release 1.4's top's.
 

@@ -6,8 +6,8 @@ LEVEL_MAKEFILE = flow/ccr_top_2x2/top.mk
 BUILD_DIR ?= build/2x2
 
 # PATCHED SOURCES
-# Release 1.5's sources, which make eco2-source writes, in the order of the design file.
-PATCHED_RTL_FILES := $(addprefix build/eco/partial_flags/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+# Release 1.7's sources, which make crossings-source writes, in the order of the design file.
+PATCHED_RTL_FILES := $(addprefix build/eco/reset_crossings/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # QUADRANT
 QUADRANT_VIEW_FILES = $(QUADRANT_LEF) $(QUADRANT_SLOW_LIB) $(QUADRANT_FAST_LIB)

@@ -846,7 +846,8 @@ Test
 scan_mode and scan_en are 0 in function. With scan_mode at 1 the root gates are forced on,
 every reset synchronizer output is held released, and the test clock muxes pass clk_core
 into the hclk and clk_rd trees, so every chain shifts on the clk_core pin. scan_en selects
-shift. The shift clock is 25 MHz (40 ns) at clk_core, and the longest chain takes
+shift. por_n and hresetn must be held high through shift and capture, because the slave's
+bus-state flops take hresetn directly and the synchronizers' own flops take por_n. The shift clock is 25 MHz (40 ns) at clk_core, and the longest chain takes
 886 x 40 ns = 35.4 us to load. The chains below were traced by the own scan shift check on
 r13 (chains.rpt). The RTL change of the dump path adds two flops to each quadrant and five to
 the top against release 1.1.

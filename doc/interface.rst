@@ -40,7 +40,9 @@ least two hclk cycles.
 
 In shift mode (scan_mode = 1) clk_core runs at 25 MHz, every quadrant clock is forced on,
 every reset synchronizer output is held deasserted, and clk_core also clocks the hclk and
-clk_rd registers, so that every scan chain shifts on the clk_core pin.
+clk_rd registers, so that every scan chain shifts on the clk_core pin. por_n and hresetn must
+be held high through shift and capture, because the slave's bus-state flops take hresetn
+directly and the synchronizers' own flops take por_n.
 
 Ports
 -----
@@ -195,7 +197,8 @@ With ENABLE set, the frame sequencer waits for a code start, and frame 0 begins 
 cycle. A frame accumulates for FRAME_CODES code periods: the cycle that carries the
 FRAME_CODES-th code start after the frame's first is the first cycle of the readout gap and
 is not accumulated. The gap lasts GAP_CODES code periods, and the next frame begins in the
-cycle that carries its last code start, if the dump of the frame before is complete. If it
+cycle that carries the GAP_CODES-th code start after the gap's first cycle, if the dump of the
+frame before is complete. If it
 is not (the stream stalled), the next frame begins at the first code start after the dump
 completes, and OVERRUN is set. An overrun is raised only when a next frame is due, so not
 after ENABLE has been cleared, and a commit that arrives during the wait takes effect at the
@@ -208,10 +211,11 @@ At the end of each frame the background-rate estimator reads each zone's singles
 and, with EST_EN set, chooses the W and k of that zone for the next frame: level L is the
 number of the three thresholds RATE_THR0 to RATE_THR2 that the singles count exceeds, and
 is 3 whenever the drops exceed DROP_THR; the zone then takes the W and k of RATE_LVL[L].
-A zone whose quadrant was outside RUN in any cycle from the frame's start to the end of
-the status read keeps its W and k, and its counts are not used. The status read starts
-with the dump, 16 cycles after the frame's end, and ends about 54 cycles after it. The
-estimator reads the zones' counters in turn over each quadrant's serial status bus.
+A zone whose quadrant was outside RUN in any cycle from F-1 (Readout stream) to the end of
+the status read keeps its W and k, and its counts are not used. Counted as F is, with E the
+cycle in which the frame sequencer ends the frame, the status read starts with the dump in
+cycle E+13 and takes the quadrants' states up to cycle E+48, so the window is F-1 to E+48.
+The estimator reads the zones' counters in turn over each quadrant's serial status bus.
 
 Readout stream
 --------------
@@ -284,8 +288,8 @@ PARTIAL and NOT_READ together flag every slot whose data misses counts of its fr
 depends on EST_EN or the estimator.
 
 The stream follows the valid/ready rule: a beat moves on a clk_rd edge where rdo_valid and
-rdo_ready are both 1, and rdo_data and rdo_last hold while rdo_valid is 1 and rdo_ready is
-0. With rdo_ready held at 1 the stream moves a beat every clk_rd cycle, and the last beat of
+rdo_ready are both 1, and rdo_valid, rdo_data and rdo_last hold while rdo_valid is 1 and
+rdo_ready is 0. With rdo_ready held at 1 the stream moves a beat every clk_rd cycle, and the last beat of
 a dump is accepted within 2,100 clk_rd cycles of the frame's end. rdo_valid is 0 while the
 clk_rd domain is in reset.
 
@@ -293,21 +297,24 @@ Quadrant control
 ----------------
 
 Each quadrant is in one of four states: RUN, STOP (clock off), RESET and CLEAR. After
-power-on reset every quadrant goes through RESET and CLEAR to RUN. A STOP command takes the
+power-on reset every quadrant goes through RESET and CLEAR to RUN within 270 clk_core cycles
+of por_n's release (139 cycles in this design). A STOP command takes the
 quadrant from any state to STOP, and it stays there until a RESTART, also when the STOP
 arrives during the RESET or CLEAR that follows power-on reset. A RESTART command takes it from any state through STOP,
 RESET and CLEAR to RUN, and a quadrant in RUN accepts events again within 270 clk_core
 cycles of the end of the AHB write that requested it. CLEAR zeroes the quadrant's four
 histograms. A stopped quadrant ignores events and is not read. A RESTART that arrives
 while an earlier restart of the same quadrant is still in STOP, RESET or CLEAR is merged
-with it and does not extend it, since the clear that follows serves both.
+with it and does not extend it, since the clear that follows serves both. The RESET and CLEAR
+after power-on reset count as such a restart.
 
 Registers
 ---------
 
 All registers are 32 bits wide, at word addresses. Transfers of another size get an ERROR
 response. Reads of unmapped addresses return 0 and writes to them or to read-only
-registers are ignored, both with OKAY. Fields marked "committed" are held in shadow
+registers are ignored, both with OKAY. QCMD and COMMIT read as 0. Reserved bits read as 0,
+and writes to them are ignored. Fields marked "committed" are held in shadow
 registers and reach the clk_core side only when COMMIT is written.
 
 .. list-table::
@@ -379,7 +386,12 @@ registers and reach the clk_core side only when COMMIT is written.
      - W and k in use in zone z, laid out as ZONE_CFG; a W of 0 reads as 1, and a k code of 3 reads as 3 and counts as k = 4
 
 STATUS, FRAME_NUM and ZONE_ACT are copied from the clk_core side continuously, so they lag
-it by up to about 12 hclk cycles. During a restart STATUS shows STOP for two cycles and
+it. A read whose address phase starts 8 hclk cycles plus 4 clk_core cycles or more after the
+clk_core edge that changes a value (190 ns at 133 MHz) shows the new value. Until the first
+copy after power-on reset has arrived they read the clk_core side's reset values: RESET in
+every quadrant, frame number 0, frame not accumulating, and W = 8 and k = 2 in every zone
+(ZONE_ACT reads 0x008). So from the first read that ends OKAY after por_n, STATUS shows each
+quadrant in RESET, then CLEAR, then RUN. During a restart STATUS shows STOP for two cycles and
 RESET for seven (four with the reset asserted and three for its release). FRAME_DONE is set
 when FRAME_NUM changes, and OVERRUN when the clk_core side reports an overrun. When a
 hardware set and a write of 1 to clear meet in one cycle, the set wins. irq is driven from
@@ -403,7 +415,7 @@ that it does not have to poll STATUS.
   snapshot that shows a quadrant in RUN after both resets are released sets RESTART_DONE,
   whichever reset is released last.
 * A restart keeps its quadrant out of RUN for over 0.9 us, and the snapshot lags the
-  clk_core side by about 12 hclk cycles, so every restart is seen. The testbench allows 24
+  clk_core side by at most 8 hclk cycles plus 4 clk_core cycles, so every restart is seen. The testbench allows 24
   hclk cycles from the STATUS read that first shows the quadrant back in RUN to the set. A STOP alone
   never sets the bit. Restarts that are merged into one set it once, and restarts of two
   quadrants whose returns are seen in one snapshot set it once.
@@ -442,11 +454,22 @@ Commands and commits
 
 A write of QCMD or COMMIT is captured at the end of its data phase, crosses to clk_core
 as one coded command with held data, and is acknowledged back. A second write of the same
-register while the first is not yet acknowledged gets wait states until it is, so commands
-to the quadrants take effect one at a time and in the order written, and the latest command
-wins. A QCMD write with both bits of a quadrant set is a RESTART. A committed configuration
-takes effect at the next frame start, or at once while no frame is running (ENABLE clear,
-or before frame 0). At a frame start that has both a committed configuration and the
+register while the first is not yet acknowledged gets wait states until it is, at most ten
+hclk cycles, so commands to the quadrants take effect one at a time and in the order
+written, and the latest command wins. No write is captured while one of the same register
+is staged or unacknowledged. A QCMD write with both bits of a quadrant set is a RESTART.
+
+A command reaches the clk_core side between 5 hclk cycles plus 2 clk_core cycles and 5 hclk
+cycles plus 4 clk_core cycles after the end of its write's data phase: five hclk cycles of
+staging, then the two-flop synchronizer. A committed configuration takes effect at the next
+frame start, or at once while no frame is running (ENABLE clear, or before frame 0). A frame
+start before that window uses the configuration from before the commit, and one after it the
+new one, always whole. A COMMIT write that ends 5 hclk cycles plus 5 clk_core cycles or more
+before the clk_core edge that takes the frame's code start from the pins (137.5 ns, about 18
+clk_core cycles at 133 MHz) is used by that frame, and one that ends 5 hclk cycles plus 3
+clk_core cycles or less before it (122.5 ns) is not. A commit during a frame or its gap takes
+effect whole at the code start where the next frame would begin, also when it clears ENABLE,
+and the finishing frame keeps its W, k and BIN_SHIFT. At a frame start that has both a committed configuration and the
 estimator's choice, the committed ZONE_CFG values are used for every zone, and the
 estimator chooses again at the end of that frame.
 
@@ -484,6 +507,13 @@ Where requests meet
      - hreadyout is 1; no transfer is taken
    * - por_n asserted while a transfer is in wait states
      - the transfer ends with ERROR and has no effect
+   * - por_n asserted in the last cycle of a data phase (hreadyout already 1)
+     - the transfer ends OKAY and has no effect
+   * - hresetn asserted while a second QCMD or COMMIT write waits for the first
+     - the first is sent with its own data if it was captured more than three hclk cycles
+       before hresetn fell, and the waiting write makes no command
+   * - reads of STATUS, FRAME_NUM or ZONE_ACT in the first hclk cycles after por_n
+     - the clk_core side's reset values until its first copy arrives (Registers)
    * - a QCMD write of all zeros, or a COMMIT write with bit 0 clear
      - the QCMD write crosses and changes nothing, and a COMMIT with bit 0 clear does nothing; both wait while an earlier one is in flight
 
@@ -496,8 +526,8 @@ Resets alone
   reset values) and irq. It does not reset the hclk ends of the crossings, so it makes no
   command or commit on the clk_core side, and it leaves the frame sequencer, the quadrants
   and the stream running with the configuration last committed. A command or commit
-  captured in the data phase is sent only if hresetn stays high for the three hclk cycles
-  after it, so an hresetn assertion that cuts into a write never makes a command.
+  captured in the data phase is sent if, and only if, hresetn stays high for the three hclk
+  cycles after it, so an hresetn assertion that cuts into a write never makes a command.
 * A quadrant reset (the RESET state of a restart) resets only that quadrant. The other
   quadrants' histograms and counts are unchanged.
 

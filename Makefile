@@ -26,7 +26,7 @@ all: model bench quadrant top
 cases:
 	$(PYTHON) -B tests/gen_cases.py
 
-bench:
+bench: crossings-source
 	signoff run signoff/ccr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # 150 MHZ GRADE DESIGN FILES
@@ -105,9 +105,8 @@ doc-images:
 SIGNOFF_FLAGS ?= -j 12
 SIGNOFF_QUADRANT_RUNS = ccr_quadrant ccr_quadrant_150
 SIGNOFF_TOP_RUNS = ccr_top ccr_top_150
-SIGNOFF_ECO2_RUNS = ccr_top_eco2 ccr_top_eco2_150
 SIGNOFF_2X2_RUNS = ccr_top_2x2 ccr_top_2x2_150
-SIGNOFF_RUNS = $(SIGNOFF_QUADRANT_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_ECO2_RUNS) $(SIGNOFF_2X2_RUNS)
+SIGNOFF_RUNS = $(SIGNOFF_QUADRANT_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_2X2_RUNS)
 
 signoff-run-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
@@ -120,22 +119,32 @@ signoff-quadrant: quadrant
 signoff-top: top signoff-quadrant
 	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%)
 
-# In make signoff release 1.4 is rebuilt and compared with its checksums, the ECO of release 1.5
-# is made on its top and compared with release 1.5's checksums, and the derivative of release
-# 1.6 is laid out. The two quadrant runs then go side by side on half the
-# threads each, the released and the ECO top one at a time, and the own checks of both tops at
-# both grades two at a time. The derivative's two runs follow the ECO top's, and its own
-# checks those of the other tops.
+# RELEASE 1.4'S QUADRANT
+# Both tops stand on release 1.4's quadrant, which make rebuilds from the locked RTL and compares
+# with the seven quadrant files of the release's checksums.
+check-release-1-4-quadrant: quadrant
+	@mkdir -p build/checks
+	@grep ' build/ccr_quadrant/' eco/partial_flags/release_1_4.sha256 > build/checks/release_1_4_quadrant.sha256
+	@test "$$(wc -l < build/checks/release_1_4_quadrant.sha256)" -eq 7 \
+	  || { echo "$@: expected the quadrant's seven files in release 1.4's checksums"; exit 1; }
+	$(PYTHON) -B scripts/check_rebuild.py --sums build/checks/release_1_4_quadrant.sha256 --gds-dates \
+	  build/ccr_quadrant/final/ccr_quadrant.gds
+
+.PHONY: check-release-1-4-quadrant
+
+# In make signoff release 1.4's quadrant is rebuilt and compared with its checksums, and both
+# tops of release 1.7 are laid out from the patched sources. The two quadrant runs then go side
+# by side on half the threads each, the tops' runs one at a time, and the own checks of both
+# tops at both grades two at a time.
 SIGNOFF_PAIR_FLAGS ?= -j 6
 
-signoff: top eco2 check-release-1-5 top-2x2
+signoff: check-release-1-4-quadrant top top-2x2
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 -k $(SIGNOFF_QUADRANT_RUNS:%=signoff-run-%) SIGNOFF_FLAGS="$(SIGNOFF_PAIR_FLAGS)" \
 	  || status=1; \
-	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%) $(SIGNOFF_ECO2_RUNS:%=signoff-run-%) \
-	  $(SIGNOFF_2X2_RUNS:%=signoff-run-%) || status=1; \
-	$(MAKE) --no-print-directory -j2 -k $(GRADES:%=own-checks-%) $(GRADES:%=own-checks-eco2-%) $(GRADES:%=own-checks-2x2-%) \
+	$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_TOP_RUNS:%=signoff-run-%) $(SIGNOFF_2X2_RUNS:%=signoff-run-%) \
 	  || status=1; \
+	$(MAKE) --no-print-directory -j2 -k $(GRADES:%=own-checks-%) $(GRADES:%=own-checks-2x2-%) || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules on the top's GDS, which sign-off leaves out above 10,000 cells.

@@ -163,9 +163,7 @@ handoff-ccr_quadrant: $(call handoff_sdc_files,ccr_quadrant)
 handoff-ccr_top: $(TOP_VIEW_DIR)/ccr_top.lef $(VIEW_TIMING_REPORT) $(call handoff_sdc_files,ccr_top)
 	$(call handoff_level,ccr_top)
 
-# Release 1.4's top views as rebuilt must be those of the release.
-handoff: handoff-ccr_quadrant handoff-ccr_top handoff-eco2 handoff-2x2
-	$(PYTHON) -B scripts/check_rebuild.py --sums eco/partial_flags/release_1_4_top_views.sha256
+handoff: handoff-ccr_quadrant handoff-ccr_top handoff-2x2
 
 .PHONY: handoff-ccr_quadrant handoff-ccr_top
 
@@ -190,9 +188,8 @@ handoff-eco2:
 
 .PHONY: handoff-eco2
 
-# RELEASE 1.6
-# The derivative's views, beside release 1.4's quadrant, in a folder of their own, with its
-# channel and quadrant supply-point reports.
+# THE DERIVATIVE
+# The derivative's views, beside release 1.4's quadrant, in a folder of their own.
 HANDOFF_2X2_DIR = build/handoff_2x2
 HANDOFF_2X2 = HANDOFF_DIR=$(HANDOFF_2X2_DIR) HANDOFF_TOP_RUN=ccr_top_2x2 TOP_BUILD=build/2x2/ccr_top \
               SIGNOFF_TOP=build/signoff/ccr_top_2x2

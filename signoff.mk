@@ -26,7 +26,7 @@ SIGNOFF_TOP ?= build/signoff/ccr_top
 CORE_PERIOD ?= 7.5
 # Another build of the top can be checked by naming its folder and design file.
 TOP_BUILD ?= build/ccr_top
-TOP_DESIGN ?= design.json
+TOP_DESIGN ?= designs/ccr_top_crossings.json
 
 # A session is made again when the period differs from that of its last run
 $(CHECK_DIR)/core_period: FORCE
@@ -525,13 +525,13 @@ own-checks-eco2-133 own-checks-eco2-150: own-checks-eco2-%:
 	  TOP_DESIGN=designs/ccr_top_eco2.json OWN_CHECKS="$(ECO2_OWN_CHECKS)" MASK_ECO_GDS=build/eco2/ccr_top/final/ccr_top.gds \
 	  SPARE_USED_ccr_top=build/eco2/ccr_top/reports/eco_spares.txt SPARE_BASE_ccr_top=build/ccr_top/final/ccr_top.def
 
-# and on the derivative of release 1.6, with release 1.4's quadrant, the patched sources and the
-# derivative's own spare map
+# and on the derivative, with release 1.4's quadrant, the patched sources and the derivative's
+# own spare map
 own-checks-2x2-133 own-checks-2x2-150: own-checks-2x2-%:
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final CORE_PERIOD=$(GRADE_PERIOD_$*) \
 	  CHECK_DIR=build/checks_2x2$(GRADE_SUFFIX_$*) SIGNOFF_QUADRANT=build/signoff/ccr_quadrant$(GRADE_SUFFIX_$*) \
 	  SIGNOFF_TOP=build/signoff/ccr_top_2x2$(GRADE_SUFFIX_$*) TOP_BUILD=build/2x2/ccr_top \
-	  TOP_DESIGN=designs/ccr_top_eco2.json SPARE_MAP_ccr_top=flow/ccr_top_2x2/spare_map.txt
+	  TOP_DESIGN=designs/ccr_top_crossings.json SPARE_MAP_ccr_top=flow/ccr_top_2x2/spare_map.txt
 
 .PHONY: check-signoff-margins check-signoff-margins-selftest own-checks own-checks-133 own-checks-150 own-checks-eco2-133 \
         own-checks-eco2-150 own-checks-2x2-133 own-checks-2x2-150 $(OWN_CHECKS) check-masks FORCE

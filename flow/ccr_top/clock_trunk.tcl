@@ -326,6 +326,14 @@ dict set ::clock_line_loads clk_rd_line [list $rd_mux_input]
 build_line clk_rd_line $delay_cell 1 $rd_port_net [list $rd_mux_input] \
   [expr {$mux_x + 2 * $row_height}] $mux_y [expr {$mux_x + 30 * $row_height}] $mux_y
 
+# Part of that delay sits behind the mux, in front of the builder's tree, so that the far FIFO
+# SRAM's own line from the mux output (cts.tcl) reaches it about when the tree reaches the
+# registers.
+set rd_mux_net [[$rd_mux findITerm X] getNet]
+set rd_tree_root [build_line clk_rd_tree_line $delay_cell $::env(READ_CLOCK_TREE_STAGES) $rd_mux_net \
+  [loads_of $rd_mux_net] [expr {$mux_x + 2 * $row_height}] [expr {$mux_y + 2 * $row_height}] \
+  [expr {$mux_x + 12 * $row_height}] [expr {$mux_y + 2 * $row_height}]]
+
 puts "clock trunk: [llength $::clock_trunk_cells] cells, south line of $south_stages stages, taps at\
   [join [lmap name {clk_west_tap clk_east_tap clk_south_tap} {
     set box [[$block findInst ${name}_buf] getBBox]

@@ -34,9 +34,11 @@ export MACRO_HALO = 2
 export SOUTH_PIN_PITCH = 0.96
 export PIN_LAYERS_SOUTH = Metal2 Metal4
 export TIE_SEPARATION = 2
-# Place shares the tie cells: at most 8 pins each (the library's fanout limit), along one edge
-# of one SRAM or inside one bin of 40 um.
-export TIE_MAX_FANOUT = 8
+# Place shares the tie cells: at most 7 pins each, along one edge of one SRAM or inside one bin
+# of 40 um. The router's antenna repair can add a diode to a tie net (to eight BIST pins of a
+# FIFO SRAM in one run), and the diode counts as a load, so seven keep the net within the
+# library's fanout limit of 8.
+export TIE_MAX_FANOUT = 7
 export TIE_BIN = 40
 
 # POWER GRID
@@ -102,9 +104,18 @@ export CLOCK_TRUNK_SEGMENT = 600
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export CLOCK_LEAF_LATENCY = 4.6
 export READ_CLOCK_LATENCY = 2.33
+# A FIFO SRAM with no clk_rd register within this reach of its clock pin gets a line of its own,
+# with segments of at most this length.
+export READ_CLOCK_SRAM_REACH = 300
+export READ_CLOCK_SRAM_SEGMENT = 900
+# Stages of clk_rd's delay behind the mux, ahead of the registers' tree
+export READ_CLOCK_TREE_STAGES = 2
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.1
 export CTS_MAX_SLEW = 0.1
+# A tree driver whose pins see more than this at the slow corner on the placement's estimate
+# is sized up, so that the clock-path limit of 0.15 ns at the typical corner keeps 20 ps in hand.
+export CTS_DRIVER_SLEW = 0.15
 # The builder bounds slew at the registers only. Its upper levels crossed the 2.8 mm strip in
 # one wire and reached 0.27 ns at the slow corner on the sign-off extraction, over the 0.22 ns
 # clock-path limit, so a tree wire is cut at 300 um.

@@ -42,35 +42,81 @@ repair_electrical -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REP
 crosstalk_repair_end
 
 # Cells that the repair left alone are locked, so that legalizing moves only new and resized
-# cells and the routes of the rest stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# cells and the routes of the rest stay valid. The nets of every changed cell are routed again.
+# Cells inside a box of {xmin ymin xmax ymax} (dbu) of free are left free to make room.
+proc route_changes {block before reports {free {}}} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set inside 0
+    foreach box $free {
+      lassign $box xmin ymin xmax ymax
+      if {$x >= $xmin && $x <= $xmax && $y >= $ymin && $y <= $ymax} {
+        set inside 1
+      }
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && !$inside
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [eco_touched_nets $block $before]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  check_antennas -report_file $reports/eco_antenna.rpt
 }
 
-# NETS TO ROUTE AGAIN
-set touched [eco_touched_nets $block $before]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+route_changes $block $before $reports
+
+# SECOND ROUND
+# The repair sees the wires of the nets that it makes only as estimates. Where a routed one
+# still breaks the slew or load limit (0.52 ns on a 0.5 ns limit in one run, on a net to a
+# buffer that the repair had put 110 um from a weak driver), a buffer is put right beside the
+# driver on the extracted wires, and only those nets are routed again. The cells around the
+# driver make room, since legalizing among locked cells took the buffer 90 um away. A repair of
+# the whole design at this point buffered other nets without regard to timing.
+extract_wires $::env(STAGE_OUT)_round.spef
+with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+set slow_nets {}
+foreach line [split $violators "\n"] {
+  if {[regexp {^\s*(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    dict set slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
   }
 }
-puts "eco: [llength $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# ROUTE
-repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco_antenna.rpt
+puts "eco: [dict size $slow_nets] nets over the slew or load limit on the routed wires"
+if {[dict size $slow_nets]} {
+  set before [eco_snapshot $block]
+  set room [ord::microns_to_dbu 10]
+  set free {}
+  global_route -start_incremental
+  foreach name [dict keys $slow_nets] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+      }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name eco_slew -net_name eco_slew \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lappend free [list [expr {$x - $room}] [expr {$y - $room}] [expr {$x + $room}] [expr {$y + $room}]]
+  }
+  route_changes $block $before $reports $free
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -22,7 +22,7 @@ STAGE_SCRIPT_DIR = flow/ccr_top
 PLAN_SCRIPT = flow/ccr_top/floorplan.py
 PIN_SCRIPT = flow/ccr_top/pins.py
 FLOORPLAN_INPUTS = flow/ccr_top/netlist.py flow/ccr_top/macros.tcl
-CTS_INPUTS = flow/ccr_top/clock_trunk.tcl flow/ccr_top/clock_balance.tcl flow/ccr_top/report_clocks.tcl
+CTS_INPUTS = flow/ccr_top/clock_trunk.tcl flow/ccr_top/clock_drivers.tcl flow/ccr_top/clock_balance.tcl flow/ccr_top/report_clocks.tcl
 GROUTE_DB = $(RESULT)/groute/$(DESIGN_NAME).odb
 ROUTE_IN_DB = $(GROUTE_DB)
 ROUTE_INPUTS = flow/ccr_top/scenes.tcl flow/ccr_top/report_clocks.tcl
@@ -52,7 +52,7 @@ endef
 
 # CLOCK TREE BALANCE
 define after_cts
-	@grep -h "^balance\|^quadrant leaves\|^clock trunk" $(LOGS)/cts.log
+	@grep -h "^balance\|^quadrant leaves\|^clock trunk\|^sram clock\|^tree drivers" $(LOGS)/cts.log
 endef
 
 # GLOBAL ROUTE WITH REPAIR AND ANTENNA CELLS

@@ -124,6 +124,9 @@ export READ_CLOCK_LATENCY = 2.33
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.1
 export CTS_MAX_SLEW = 0.1
+# A tree driver whose pins see more than this at the slow corner on the placement's estimate
+# is sized up, so that the clock-path limit of 0.15 ns at the typical corner keeps 20 ps in hand.
+export CTS_DRIVER_SLEW = 0.15
 # The builder bounds slew at the registers only. Its upper levels crossed the 2.8 mm strip in
 # one wire and reached 0.27 ns at the slow corner on the sign-off extraction, over the 0.22 ns
 # clock-path limit, so a tree wire is cut at 300 um.

@@ -16,6 +16,8 @@ set tree_roots [list clk_south_tap [[[$hclk_mux findITerm X] getNet] getName] [[
 clock_tree_synthesis -clk_nets $tree_roots -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 
+source flow/ccr_top/clock_drivers.tcl
+
 # BALANCE
 source flow/ccr_top/clock_balance.tcl
 detailed_placement

@@ -28,7 +28,7 @@ STAGE_SCRIPT_DIR = flow/ccr_top_2x2
 PLAN_SCRIPT = flow/ccr_top_2x2/floorplan.py
 PIN_SCRIPT = flow/ccr_top_2x2/pins.py
 FLOORPLAN_INPUTS = flow/ccr_top/netlist.py flow/ccr_top_2x2/macros.tcl
-CTS_INPUTS = flow/ccr_top_2x2/clock_trunk.tcl flow/ccr_top/clock_balance.tcl flow/ccr_top/report_clocks.tcl
+CTS_INPUTS = flow/ccr_top_2x2/clock_trunk.tcl flow/ccr_top/clock_drivers.tcl flow/ccr_top/clock_balance.tcl flow/ccr_top/report_clocks.tcl
 GROUTE_DB = $(RESULT)/groute/$(DESIGN_NAME).odb
 ROUTE_IN_DB = $(GROUTE_DB)
 ROUTE_INPUTS = flow/ccr_top/scenes.tcl flow/ccr_top/report_clocks.tcl
@@ -57,7 +57,7 @@ endef
 
 # CLOCK TREE BALANCE
 define after_cts
-	@grep -h "^balance\|^quadrant leaves\|^clock trunk" $(LOGS)/cts.log
+	@grep -h "^balance\|^quadrant leaves\|^clock trunk\|^tree drivers" $(LOGS)/cts.log
 endef
 
 # GLOBAL ROUTE WITH REPAIR AND ANTENNA CELLS

@@ -110,6 +110,9 @@ export READ_CLOCK_SRAM_REACH = 300
 export READ_CLOCK_SRAM_SEGMENT = 900
 # Stages of clk_rd's delay behind the mux, ahead of the registers' tree
 export READ_CLOCK_TREE_STAGES = 2
+# Registers clocked late for the estimator's compare, and by how many delay buffers
+export CLOCK_LATE_LOADS = u_rate_est.level*
+export CLOCK_LATE_STAGES = 2
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.1
 export CTS_MAX_SLEW = 0.1
@@ -136,6 +139,9 @@ export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN = 0.1
+# A last repair of setup under the crosstalk terms on the routed wires, with the late nets' new
+# spacing rules routed
+export ECO_CROSSTALK_ROUND = 1
 # Hold margin of the repairs under the router's crosstalk terms (global routes and ECO), whose
 # slack already holds what neighbours take. At 0.02 ns three shift-mode ends at the slow corner
 # came out 8 ps short in the crosstalk check (x5).

@@ -78,6 +78,29 @@ source flow/ccr_top/clock_drivers.tcl
 source flow/ccr_top/clock_balance.tcl
 detailed_placement
 
+# USEFUL SKEW
+# The estimator's compare of a singles count against the three thresholds is 36 cells deep, and
+# at 150 MHz it kept 1.0 ns on sign-off's extraction but lost 1.17 ns to the crosstalk delta
+# (run g7). Its capture registers (CLOCK_LATE_LOADS) are clocked CLOCK_LATE_STAGES delay buffers
+# after their leaf. What they launch has time to spare, and the repair mends the hold that the
+# delay costs on the paths into them.
+if {$::env(CLOCK_LATE_LOADS) ne ""} {
+  set late_pins {}
+  foreach inst [$block getInsts] {
+    if {[string match $::env(CLOCK_LATE_LOADS) [$inst getName]]} {
+      dict lappend late_pins [[[$inst findITerm CLK] getNet] getName] [format %s/CLK [$inst getName]]
+    }
+  }
+  dict for {net pins} $late_pins {
+    for {set stage 0} {$stage < $::env(CLOCK_LATE_STAGES)} {incr stage} {
+      insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $pins -buffer_name clk_late -net_name clk_late
+    }
+  }
+  puts "useful skew: [llength [concat {*}[dict values $late_pins]]] registers on [dict size $late_pins] leaves,\
+    $::env(CLOCK_LATE_STAGES) stages late"
+  detailed_placement
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets follow the tree's mean arrival at the slow corner.
 set ::clock_tree_built 1

@@ -118,6 +118,35 @@ if {[dict size $slow_nets]} {
   route_changes $block $before $reports $free
 }
 
+# CROSSTALK ROUND
+# Under the crosstalk terms the repair gives a late net a rule that keeps the next tracks free,
+# which only a new route makes real. Ends still short of the ECO's setup margin under those
+# terms on the extracted wires are repaired once more, and every net that took a rule or whose
+# cells changed is routed again.
+if {$::env(ECO_CROSSTALK_ROUND)} {
+  extract_wires $::env(STAGE_OUT)_crosstalk.spef
+  set rules {}
+  foreach net [$block getNets] {
+    dict set rules [$net getName] [$net getNonDefaultRule]
+  }
+  set before [eco_snapshot $block]
+  crosstalk_repair_begin
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  crosstalk_repair_end
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[dict exists $rules [$net getName]] && [dict get $rules [$net getName]] ne [$net getNonDefaultRule]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr spaced
+    }
+  }
+  puts "eco: $spaced nets took a spacing rule in the crosstalk round"
+  route_changes $block $before $reports
+}
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect

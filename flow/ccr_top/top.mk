@@ -52,7 +52,7 @@ endef
 
 # CLOCK TREE BALANCE
 define after_cts
-	@grep -h "^balance\|^quadrant leaves\|^clock trunk\|^sram clock\|^tree drivers" $(LOGS)/cts.log
+	@grep -h "^balance\|^quadrant leaves\|^clock trunk\|^sram clock\|^tree drivers\|^useful skew" $(LOGS)/cts.log
 endef
 
 # GLOBAL ROUTE WITH REPAIR AND ANTENNA CELLS

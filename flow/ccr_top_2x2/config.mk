@@ -127,6 +127,8 @@ export CTS_MAX_SLEW = 0.1
 # A tree driver whose pins see more than this at the slow corner on the placement's estimate
 # is sized up, so that the clock-path limit of 0.15 ns at the typical corner keeps 20 ps in hand.
 export CTS_DRIVER_SLEW = 0.15
+# No register of the derivative is clocked late for useful skew.
+export CLOCK_LATE_LOADS =
 # The builder bounds slew at the registers only. Its upper levels crossed the 2.8 mm strip in
 # one wire and reached 0.27 ns at the slow corner on the sign-off extraction, over the 0.22 ns
 # clock-path limit, so a tree wire is cut at 300 um.
@@ -147,6 +149,9 @@ export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN = 0.1
+# A last repair of setup under the crosstalk terms on the routed wires, with the late nets' new
+# spacing rules routed
+export ECO_CROSSTALK_ROUND = 0
 # Hold margin of the repairs under the router's crosstalk terms (global routes and ECO), whose
 # slack already holds what neighbours take. At 0.02 ns three shift-mode ends at the slow corner
 # came out 8 ps short in the crosstalk check (x5).

@@ -1532,3 +1532,105 @@ and a grid of 22 over the strip west of the stack, by the derivative's spare map
 kept clusters out of the whole stack left 28 clusters and the FIFO's registers between the SRAMs
 up to 890 um from a spare flop (run d3's own spare check), so the rows between them got clusters
 of their own.
+
+Release 1.7: reset crossings mended, both tops laid out anew
+-------------------------------------------------------------
+
+Release 1.7 mends two faults in the crossings between hclk and clk_core that releases 1.4 to
+1.6 carry (interface notes, Registers, Commands and commits and Where requests meet). STATUS,
+FRAME_NUM and ZONE_ACT read the clk_core side's reset values until the first copy arrives after
+por_n, and a QCMD or COMMIT write is captured only while no command of that register is staged
+or unacknowledged. No port, register, clock, mode, constraint or limit changes, and ID stays
+0x0CC2_0002.
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - where
+     - change
+   * - ccr_cdc_hold
+     - a parameter DST_RESET gives the destination register's reset value, '0 as before by
+       default
+   * - ccr_top, u_cdc_snapshot
+     - DST_RESET is the controller's reset image: every quadrant in RESET (2), frame number 0,
+       accumulating and overrun flip 0, every zone 0x08 (W = 8, k = 2)
+   * - ccr_ahb_slave
+     - qcmd_capture and commit_capture are gated by ~qcmd_pending and ~commit_pending, for both
+       the hold register's load and the staging
+
+A proper capture never happens while one of its register is pending, since the write waits for
+the acknowledge, so the gate changes nothing in operation. It removes the capture that hresetn
+could make while a write waits: hresetn sets hreadyout and clears phase_state, phase_write and
+phase_addr asynchronously, and a capture pulses if hreadyout reaches 1 before the three clear.
+
+Method
+~~~~~~
+
+* rtl/, tb/, tests/cases, the model and release 1.5's patch set stay as released, since they
+  rebuild the released layouts. The mend and its tests are the patch set in
+  eco/reset_crossings, applied after release 1.5's to a copy under build/.
+* The mend changes the reset value of 20 registers (four state bits and 16 W bits), which a
+  metal-only change can only make with two spare inverters and new wiring on each, and release
+  1.5's ECO left the spares near the crossings with few gates. Both tops are therefore laid out
+  anew from the patched sources synthesized whole: the 1x4 top by release 1.4's top stages
+  (build/ccr_top, sign-off configurations ccr_top and ccr_top_150) and the derivative by
+  release 1.6's (build/2x2, ccr_top_2x2 and ccr_top_2x2_150). The quadrant is release 1.4's,
+  and make checks its seven files against release 1.4's checksums.
+* Release 1.5's ECO stage and its sign-off configurations (ccr_top_eco2, ccr_top_eco2_150) are
+  no longer built. They stay in the tree and run at commit 1ec0129, as release 1.6 was
+  released.
+
+Changes to the 1x4 top's stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1x4 top keeps release 1.4's floorplan, pins, power grid, spare map and clock trunk. Laid
+out from the new netlist, three of its stages needed a change, each shown by a run (run record,
+Release 1.7 layout):
+
+* FIFO SRAM read clock. The builder gives macro clock pins a tree of their own, and its branch
+  to u_sram_hi, 1.0 mm from every clk_rd register, reached the pin at 2.811 ns, over the
+  2.65 ns that the margins allow. An SRAM whose clock pin has no clk_rd register within 300 um
+  now leaves the builder's tree and takes a line of trunk buffers from the clk_rd mux output,
+  one at each end and one for each 900 um between, and two of clk_rd's delay stages sit behind
+  the mux in front of the registers' tree (READ_CLOCK_TREE_STAGES), so that the line's 0.6 ns
+  fits in the tree's share. u_sram_lo, 23 um from a register, stays on the builder's tree.
+* Tree drivers. Drivers of the builder's trees whose pins see more than 0.15 ns at the slow
+  corner on the placement's estimate take the next size up before the lines are balanced
+  (flow/ccr_top/clock_drivers.tcl). The derivative needed it (11 drivers of its south tree at
+  inv_4 with seven leaves, 0.208 ns on sign-off's extraction), the 1x4 top has none.
+* Second ECO round. After the ECO's route, a net still over the slew or load limit on the
+  extracted wires gets a buffer beside its driver, with the cells around the driver free to
+  make room, and only those nets are routed again. The derivative had one such net (0.516 ns
+  against 0.5 ns, an a22oi_1 driving a buffer 110 um away between the FIFO SRAMs).
+* Tie groups. An antenna diode that the router put on a tie net of u_sram_hi's BIST pins gave
+  it nine loads, over the library's fanout limit of 8, so the 1x4 top groups ties by seven.
+* Useful skew. The estimator's compare of a singles count against the three thresholds is 36
+  cells deep. At 150 MHz it kept 1.0 ns of sign-off setup but lost 1.17 ns to the router's
+  crosstalk delta (-0.163 ns judged at u_rate_est.level[3][1]), and the ECO's repair took its
+  steps back as not worth their area. The 32 level registers are clocked two delay buffers
+  after their leaves (CLOCK_LATE_LOADS, CLOCK_LATE_STAGES). What they launch has time to spare,
+  their clock stays under the insertion limit with the margin, and the repair mends the hold
+  that the delay costs.
+* Crosstalk round. After the ECO's route, setup is repaired once more under the crosstalk terms
+  on the extracted wires (ECO_CROSSTALK_ROUND), and the changed nets and any net that took a
+  spacing rule are routed again. It sized up the status bus from u_quad3 into u_rate_est.data,
+  the worst end once the level registers were late.
+
+The derivative keeps release 1.6's floorplan, power grid, spare map and clock trunk, and takes
+the tree-driver sizing and the second ECO round. Its crosstalk-judged setup at 150 MHz is
+positive without useful skew or the crosstalk round, and both stay off there.
+
+Event hold
+~~~~~~~~~~
+
+The events' minimum input delay counts from the mean clock arrival at the top's clk_core
+registers, so the hold margin at the quadrants' event pins follows how close the south line
+lands to the quadrant leaves. In release 1.4 it landed 7 ps early, in release 1.7's 1x4 top
+38 ps early (half a stage of the line's buffer is about 50 ps), and the ECO's hold repair puts
+a delay cell on most event inputs: 1,412 hold buffers in the ECO against release 1.4's 507.
+The top holds 2,026 hold cells of 26,779 um2 against release 1.4's 1,192 of 13,461 um2, 3.7% of
+its cell area more. No finer balance of the line was tried.

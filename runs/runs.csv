@@ -129,3 +129,17 @@ r18,all,"release 1.6: make signoff (102 min) and make handoff from a clean check
 d6x,ccr_top_2x2,the kit's extra DRC rules on d6's GDS (equal to r18's) with make signoff-top-extra-drc EXTRA_DRC_TOP=ccr_top_2x2 (PASS: 862 rules; no marker; 984 s on four threads),10793,322031,88.89,,,,,0,release_1_6_signoff.rst
 sa2,ccr_top_2x2,stricter antenna deck (make signoff-top-strict-antenna STRICT_ANTENNA_TOP=ccr_top_2x2) on d6's GDS (equal to r18's): PASS; 31 categories; 0 markers; its selftest failed the 100 um plate as it must,10793,322031,88.89,,,,,0,release_1_6_signoff.rst
 r18r,ccr_top_2x2,sign-off with --release of ccr_top_2x2 and ccr_top_2x2_150 on r18's build (SIGNOFF PASS on both; 31 items each),10793,322031,88.89,0.877,0.0,0.081,,0,release_1_6_signoff.rst
+k1,ccr_top,"first 1x4 run from the patched sources: routed clean; ccr_top 30 of 31 items (the record); clk_rd 2.811 ns at u_sram_hi on the flow's extraction, over 2.65",10862,356397,81.30,1.0,0.0,0.08,15,0,release_1_7_layout.rst
+k2,ccr_top,"u_sram_hi's clk_rd pin joined to the nearest register leaf with room (1,070 um): 2.636 ns but 0.28 ns of slew at the pin",10856,350566,81.23,0.92,0.0,0.08,8,0,release_1_7_layout.rst
+k3,ccr_top,"u_sram_hi on a line of three buf_8 off the clk_rd mux: 2.791 ns, mux output slew 0.24 ns",10856,350281,81.23,0.9,0.0,0.08,6,0,release_1_7_layout.rst
+k4,ccr_top,"two buf_16, the last driving 837 um: 2.485 ns, 0.29 ns of slew at the pin",10856,364034,81.4,0.95,0.0,0.08,12,0,release_1_7_layout.rst
+k5,ccr_top,"both FIFO SRAMs off the builder's tree, three delay stages behind the mux: clk_rd skew 0.578 ns, shift line 0.281 ns over its aim",10856,353077,81.26,0.88,0.0,0.08,18,0,release_1_7_layout.rst
+k6,ccr_top,"only the far SRAM off the tree, two stages behind the mux: clk_rd 2.039 to 2.503 ns; ccr_top and _150 30 of 31 (the record); own checks FAIL in the tie check (a diode made nine loads on a BIST tie net)",10856,353471,81.27,0.93,0.0,0.09,11,0,release_1_7_layout.rst
+k7,ccr_top,"ties grouped by seven: both grades 30 of 31 (the record); own checks at 7.5 ns pass but the margins check on that verdict; at 6.667 ns the crosstalk check FAILs, -0.163 ns at u_rate_est.level[3][1]",10856,355818,81.3,0.88,0.0,0.08,14,0,release_1_7_layout.rst
+k8,ccr_top,"u_rate_est.level registers two delay buffers late, and a last setup repair under the crosstalk terms after the ECO's route: worst end +0.132 ns on the flow's extraction; both grades 30 of 31 (the record)",10856,348111,81.2,0.89,0.0,0.08,15,0,release_1_7_layout.rst
+m1,ccr_top_2x2,"derivative from the patched sources: ccr_top_2x2 FAIL in electrical, slew 0.5158 ns at wire8939/A (limit 0.5)",10856,320628,88.87,0.85,0.0,0.07,0,0,release_1_7_layout.rst
+m2,ccr_top_2x2,"second ECO round repairing the whole design on the extracted wires: slew 0.75 ns, setup 0.34 ns, fast hold -0.03 ns; dropped",10856,320770,88.87,0.34,0.0,-0.03,0,0,release_1_7_layout.rst
+m3,ccr_top_2x2,"a buffer at the driver of each net still over the limit: legalized 90 um away, 0.52 ns remains",10856,320643,88.87,0.85,0.0,0.07,0,0,release_1_7_layout.rst
+m4,ccr_top_2x2,"the cells within 10 um of the driver free to move: no slew miss; SIGNOFF PASS at both grades; own clock slew check FAIL, 0.208 ns at the south tree's leaves",10856,320643,88.87,0.85,0.0,0.07,0,0,release_1_7_layout.rst
+m5,ccr_top_2x2,tree drivers sized up at the ECO on the extracted wires: two new slew misses of 0.69 ns after the reroute; dropped,10856,321049,88.87,0.71,0.0,0.07,,0,release_1_7_layout.rst
+m6,ccr_top_2x2,tree drivers over 0.15 ns sized up at the tree stage (11): SIGNOFF PASS at both grades; own checks 12 of 12 at both periods,10856,319846,88.85,0.79,0.0,0.08,1,0,release_1_7_layout.rst

@@ -81,7 +81,7 @@ detailed_placement
 # USEFUL SKEW
 # The estimator's compare of a singles count against the three thresholds is 36 cells deep, and
 # at 150 MHz it kept 1.0 ns on sign-off's extraction but lost 1.17 ns to the crosstalk delta
-# (run g7). Its capture registers (CLOCK_LATE_LOADS) are clocked CLOCK_LATE_STAGES delay buffers
+# (run k7). Its capture registers (CLOCK_LATE_LOADS) are clocked CLOCK_LATE_STAGES delay buffers
 # after their leaf. What they launch has time to spare, and the repair mends the hold that the
 # delay costs on the paths into them.
 if {$::env(CLOCK_LATE_LOADS) ne ""} {

@@ -581,7 +581,9 @@ changed on each finding below.
        clean rebuild of 22d28a7 whose top GDS equals the recorded prefix, and committed
        (eco/partial_flags/release_1_4.sha256). The ECO's make rule checks the rebuild against
        them before its stage runs, and the hand-off checks the top's views.
-     - check-release-1-4 in make signoff; the hand-off's check of the top views
+     - check-release-1-4 in make signoff and the hand-off's check of the top views, up to commit
+       1ec0129; from release 1.7 on, check-release-1-4-quadrant in make signoff on the seven
+       quadrant files that both tops stand on
 
 Ninth review
 ------------

@@ -266,7 +266,7 @@ clock driver, with five tielo cells. A gate-only cluster has the gates and three
   under each quadrant instance (u_quad0/spare_c12_nand0).
 * Every input is on a tie net of its own cluster and every output is open. A change takes an
   input off its tie net and onto a signal, and connects an output. A tie net keeps at most 8
-  loads, so freeing an input never breaks the tie rules.
+  loads (7 at release 1.7's 1x4 top), so freeing an input never breaks the tie rules.
 * A spare flop is held in reset (RESET_B low), its clock and scan pins are tied low, and it is
   on no chain. A change that uses one connects RESET_B to the domain's reset, CLK to a clock
   net and, for test, SCD and SCE into a chain of the same clock.
@@ -278,6 +278,25 @@ clock driver, with five tielo cells. A gate-only cluster has the gates and three
 * The layout keeps clock insertion and skew 50 ps inside their limits, clock-path slew 20 ps
   inside, and setup and hold at least +0.05 and +0.02 ns at both grades (plan, Margins for a
   metal-only change), as room for the load that a change adds.
+
+Release 1.7: the reset crossings mended
+---------------------------------------
+
+Release 1.7 mends two faults in the crossings between hclk and clk_core, in both forms
+(interface notes, Registers and Commands and commits). After power-on reset STATUS, FRAME_NUM and
+ZONE_ACT read the clk_core side's reset values until the first copy arrives, so firmware that
+polls STATUS for RUN after power-on sees RESET and CLEAR first, and an hresetn assertion while a
+second QCMD or COMMIT write waits no longer replaces the command in flight. ID stays
+0x0CC2_0002, so firmware cannot tell release 1.7 from 1.5 or 1.6 by a register.
+
+Both tops are laid out anew from the mended sources on release 1.4's quadrant, which is
+unchanged. Outlines, pin places and names, supply straps, keep-outs, clocks, modes, port budgets
+and the SDC files are those of release 1.4's top and of release 1.6's derivative, so the chip's
+floorplan and constraints stay. GDS, DEF, netlists, SPEF and the tops' timing views are new and
+must be taken from build/handoff and build/handoff_2x2 of release run r19. The spare clusters
+are in the same places and all unused. At the 1x4 top the estimator's level registers are
+clocked two delay buffers late (plan, Release 1.7), which sets the top's clk_core insertion at
+4.941 ns at the slow corner, under the 5.1 ns that the front end's launch is balanced to.
 
 Every figure in the sections below is release 1.2's (run r13) unless it names release 1.3's
 run r14, and was not measured again for release 1.4. Release 1.4's figures are in the README's

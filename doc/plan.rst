@@ -1433,8 +1433,8 @@ top netlist is the patched sources of release 1.5 synthesized whole (the same ne
 top's synthesis), the quadrant is release 1.4's, placed as a hard macro, and the top is laid out
 anew by the top's stages with the derivative's own floorplan, pin, macro, power grid and clock
 trunk scripts (flow/ccr_top_2x2). Releases 1.4 and 1.5 are untouched: their scripts did not
-change, and make signoff still rebuilds both and checks them against their checksums. Its
-sign-off configurations are ccr_top_2x2 and ccr_top_2x2_150.
+change, and at release 1.6's commit make signoff still rebuilds both and checks them against
+their checksums. Its sign-off configurations are ccr_top_2x2 and ccr_top_2x2_150.
 
 Outline
 ~~~~~~~
@@ -1631,6 +1631,6 @@ The events' minimum input delay counts from the mean clock arrival at the top's 
 registers, so the hold margin at the quadrants' event pins follows how close the south line
 lands to the quadrant leaves. In release 1.4 it landed 7 ps early, in release 1.7's 1x4 top
 38 ps early (half a stage of the line's buffer is about 50 ps), and the ECO's hold repair puts
-a delay cell on most event inputs: 1,412 hold buffers in the ECO against release 1.4's 507.
-The top holds 2,026 hold cells of 26,779 um2 against release 1.4's 1,192 of 13,461 um2, 3.7% of
+a delay cell on most event inputs: 1,349 hold buffers in the ECO against release 1.4's 507.
+The top holds 1,911 hold cells of 22,517 um2 against release 1.4's 1,192 of 13,461 um2, 2.6% of
 its cell area more. No finer balance of the line was tried.

@@ -1,6 +1,55 @@
 Firebrick-CCR release notes
 ===========================
 
+Release 1.7
+-----------
+
+Release 1.7 is commit COMMIT. It mends two faults in the crossings between hclk and clk_core
+that releases 1.4 to 1.6 carry, in both physical forms (plan, Release 1.7; interface notes,
+Registers, Commands and commits and Where requests meet):
+
+* After power-on reset, STATUS, FRAME_NUM and ZONE_ACT read zeros until the first copy of the
+  clk_core side arrived: every quadrant in RUN and W = 0 in every zone, for the first reads
+  that ended OKAY. They now read the clk_core side's reset values until then, so STATUS shows
+  RESET, CLEAR and RUN in that order and ZONE_ACT reads 0x008.
+* hresetn asserted while a second QCMD or COMMIT write waited could, through skew in the
+  hresetn tree, load the waiting write over the command in flight. No write is now captured
+  while one of the same register is pending.
+
+Ports, registers, ID (0x0CC2_0002), clocks, modes, constraints and limits do not change.
+Software cannot tell release 1.7 from 1.5 or 1.6 by a register.
+
+What changed
+~~~~~~~~~~~~
+
+* Sources: the patch set eco/reset_crossings, applied after release 1.5's to a copy of rtl/,
+  tb/, tests and the model. rtl/, tb/, tests/cases and eco/partial_flags are unchanged.
+* Tests: the bench checks every read from the first OKAY after each power-on reset in every run
+  (no run added), a proof shows that no QCMD or COMMIT capture touches a pending command under
+  any order in which hresetn clears the bus state, and a simulation gives the hresetn skew case
+  its delays. Each fails on release 1.5's RTL (run record, Release 1.7 tests). CI runs them.
+* Layout: both tops are laid out anew from the patched sources synthesized whole, the 1x4 top
+  by release 1.4's stages and the derivative by release 1.6's, on release 1.4's quadrant (make
+  checks its seven files against release 1.4's checksums). Outlines, pins, power grids, spare
+  maps and clock trunks are as released. The stages gained the far FIFO SRAM's own clk_rd line,
+  tree-driver sizing by slew, a second ECO round for routed slew, tie groups of seven, useful
+  skew for the estimator's level registers and a last setup repair under the crosstalk terms
+  at the 1x4 top (plan, Release 1.7; run record, Release 1.7 layout).
+* Sign-off: ccr_top, ccr_top_150, ccr_top_2x2 and ccr_top_2x2_150 now judge the new tops, with
+  the patched sources' design files (designs/ccr_top_crossings.json and its 150 MHz copy).
+  Release 1.5's ECO stage, its configurations ccr_top_eco2 and ccr_top_eco2_150, its hand-off
+  and own checks stay in the tree and are not built; they run at commit 1ec0129.
+* Documents: the interface and integration notes give the outcomes and bounds that a reader had
+  to guess (the registers' lag, a command's window to the clk_core side and which frame a commit
+  makes, the most wait states, the power-on bound to RUN, the estimator's window, the held
+  rdo_valid, the reads of QCMD, COMMIT and reserved bits, por_n in a data phase's last cycle,
+  and por_n and hresetn held high through shift and capture).
+
+Release run
+~~~~~~~~~~~
+
+RELEASE_RUN_TEXT
+
 Release 1.6
 -----------
 

@@ -862,3 +862,25 @@ Weak points
   the wider windows.
 * The seed 3 draw falls under the general bar, on survivors outside the change, as it does for
   release 1.4's bench, and none of the extra draws' survivors has a new test.
+
+Release 1.7 power-on reads
+--------------------------
+
+Release 1.7's patch set (notes of the patch set, Reset crossings) adds reads after power-on
+reset to the patched bench. After every power-on reset of every run the bench reads back to
+back from the first hclk cycle, STATUS in every other read and ZONE_ACT[z] and FRAME_NUM in turn
+between. Reads that end in ERROR are allowed until the first OKAY. From then on each quadrant
+must show RESET, CLEAR and RUN in that order, never STOP, with bits [31:16] and the unused state
+bits 0, ZONE_ACT must read 0x008 and FRAME_NUM 0. When the first OKAY comes within 500 ns of the
+release, each quadrant must be seen in RESET or CLEAR before RUN.
+
+No run is added, since sign-off allows twelve. The reads fall in the 400 clk_core edges that the
+bench already waits after a reset, so every run keeps its timing and figures. The two resets
+runs check 20 more power-on resets each (por_n alone, two with hresetn), +test=ahb and
++test=stream one more each, and +test=restart_resets three more (both resets together, por_n
+alone, and hresetn released 2 us after por_n). In restart_resets the poll for the first OKAY
+reads STATUS instead of ID.
+
+The hresetn skew of the QCMD and COMMIT captures cannot be shown at the pins of a zero-delay
+simulation. It is covered by a proof and by a simulation that forces the skew inside the design,
+both outside the bench (run record, Release 1.7 tests).

@@ -50,7 +50,8 @@ How make applies it
   the GDS and the pictures of the change by the top's own rules.
 * ``make eco2-bench`` runs the patched model's tests and the patched bench on the patched RTL,
   as CI does.
-* ``make signoff`` and ``make handoff`` include all of it.
+* At commit 1ec0129, ``make signoff`` and ``make handoff`` include all of it. Later commits
+  build only ``make eco2-source``, as the base of release 1.7's patch set (Reset crossings).
 
 The ECO stage
 -------------

@@ -4,7 +4,7 @@ Firebrick-CCR release notes
 Release 1.7
 -----------
 
-Release 1.7 is commit COMMIT. It mends two faults in the crossings between hclk and clk_core
+Release 1.7 is commit ced48e1. It mends two faults in the crossings between hclk and clk_core
 that releases 1.4 to 1.6 carry, in both physical forms (plan, Release 1.7; interface notes,
 Registers, Commands and commits and Where requests meet):
 
@@ -48,7 +48,25 @@ What changed
 Release run
 ~~~~~~~~~~~
 
-RELEASE_RUN_TEXT
+Run r19 built commit ced48e1 from a clean checkout beside the lock, with build/ linked to an
+empty folder, by ``make signoff`` (45 minutes) and then ``make handoff``. Both ended with exit
+status 0, and the checkout stayed clean:
+
+.. code-block:: text
+
+   rebuild: 7 of 7 files as released (release 1.4's quadrant)
+   SIGNOFF PASS ccr_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_quadrant_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccr_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_2x2: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ccr_top_2x2_150: 31 passed; not applicable: frozen, rebuilt, faults
+   own checks: all 12 pass (both tops at both periods)
+   handoff.py: manifest of 21 files at commit ced48e1798e6b4cc063538ebb1cb4c71ab93dc9a
+
+Both tops' GDS and DEF equal those of runs k8 and m6. Excerpts of the reports, the LEF
+comparison with release 1.4's and the checks run on the GDS beside it are in the run record
+Release 1.7 sign-off, and the figures in the README's 1.7 table.
 
 Release 1.6
 -----------

@@ -143,3 +143,6 @@ m3,ccr_top_2x2,"a buffer at the driver of each net still over the limit: legaliz
 m4,ccr_top_2x2,"the cells within 10 um of the driver free to move: no slew miss; SIGNOFF PASS at both grades; own clock slew check FAIL, 0.208 ns at the south tree's leaves",10856,320643,88.87,0.85,0.0,0.07,0,0,release_1_7_layout.rst
 m5,ccr_top_2x2,tree drivers sized up at the ECO on the extracted wires: two new slew misses of 0.69 ns after the reroute; dropped,10856,321049,88.87,0.71,0.0,0.07,,0,release_1_7_layout.rst
 m6,ccr_top_2x2,tree drivers over 0.15 ns sized up at the tree stage (11): SIGNOFF PASS at both grades; own checks 12 of 12 at both periods,10856,319846,88.85,0.79,0.0,0.08,1,0,release_1_7_layout.rst
+r19,all,release 1.7: make signoff (45 min) and make handoff from a clean checkout of ced48e1 beside the lock: release 1.4's quadrant 7 of 7 files as released; SIGNOFF PASS on all six configurations; own checks 12 of 12 on both tops at both periods; both tops' GDS and DEF equal to k8's and m6's; every figure equal to runs/signoff.csv,10856,348111,81.2,0.897,0.0,0.08,15,0,release_1_7_signoff.rst
+sa3,ccr_top,stricter antenna deck (make signoff-top-strict-antenna) on k8's GDS (equal to r19's): PASS; 31 categories; 0 markers; its selftest failed the 100 um plate as it must,10856,348111,81.2,,,,,0,release_1_7_signoff.rst
+sa4,ccr_top_2x2,stricter antenna deck (STRICT_ANTENNA_TOP=ccr_top_2x2) on m6's GDS (equal to r19's): PASS; 31 categories; 0 markers,10856,319846,88.85,,,,,0,release_1_7_signoff.rst

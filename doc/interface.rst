@@ -213,8 +213,8 @@ number of the three thresholds RATE_THR0 to RATE_THR2 that the singles count exc
 is 3 whenever the drops exceed DROP_THR; the zone then takes the W and k of RATE_LVL[L].
 A zone whose quadrant was outside RUN in any cycle from F-1 (Readout stream) to the end of
 the status read keeps its W and k, and its counts are not used. Counted as F is, with E the
-cycle in which the frame sequencer ends the frame, the status read starts with the dump in
-cycle E+13 and takes the quadrants' states up to cycle E+48, so the window is F-1 to E+48.
+cycle in which the frame sequencer ends the frame, the status read begins in cycle E+13 and
+takes the quadrants' states up to cycle E+48, so the window is F-1 to E+48.
 The estimator reads the zones' counters in turn over each quadrant's serial status bus.
 
 Readout stream

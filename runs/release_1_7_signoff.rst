@@ -75,3 +75,17 @@ More checks on the release GDS
    * - sa4
      - the same on the derivative's GDS (STRICT_ANTENNA_TOP=ccr_top_2x2)
      - PASS, 0 markers in 31 categories
+   * - x7
+     - the kit's extra DRC rules on the derivative's GDS (make signoff-top-extra-drc
+       EXTRA_DRC_TOP=ccr_top_2x2, 4 threads)
+     - PASS: 862 rules, 0 markers, 685 s
+   * - x8
+     - the same on the 1x4 top's GDS (EXTRA_DRC_TOP=ccr_top)
+     - PASS: 862 rules, 0 markers, 1,462 s
+   * - r19r
+     - the sign-off command with --release on ccr_top, ccr_top_150, ccr_top_2x2 and
+       ccr_top_2x2_150, on r19's build
+     - SIGNOFF PASS on all four, 31 items each
+
+The stricter antenna deck ran on the GDS of runs k8 and m6 in the development checkout, the
+extra DRC rules and --release on r19's build. The GDS are the same files by sha256.

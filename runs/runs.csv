@@ -146,3 +146,6 @@ m6,ccr_top_2x2,tree drivers over 0.15 ns sized up at the tree stage (11): SIGNOF
 r19,all,release 1.7: make signoff (45 min) and make handoff from a clean checkout of ced48e1 beside the lock: release 1.4's quadrant 7 of 7 files as released; SIGNOFF PASS on all six configurations; own checks 12 of 12 on both tops at both periods; both tops' GDS and DEF equal to k8's and m6's; every figure equal to runs/signoff.csv,10856,348111,81.2,0.897,0.0,0.08,15,0,release_1_7_signoff.rst
 sa3,ccr_top,stricter antenna deck (make signoff-top-strict-antenna) on k8's GDS (equal to r19's): PASS; 31 categories; 0 markers; its selftest failed the 100 um plate as it must,10856,348111,81.2,,,,,0,release_1_7_signoff.rst
 sa4,ccr_top_2x2,stricter antenna deck (STRICT_ANTENNA_TOP=ccr_top_2x2) on m6's GDS (equal to r19's): PASS; 31 categories; 0 markers,10856,319846,88.85,,,,,0,release_1_7_signoff.rst
+x7,ccr_top_2x2,the kit's extra DRC rules on r19's GDS with make signoff-top-extra-drc EXTRA_DRC_TOP=ccr_top_2x2 (PASS: 862 rules; no marker; 685 s on four threads),10856,319846,88.85,,,,,0,release_1_7_signoff.rst
+x8,ccr_top,the kit's extra DRC rules on r19's GDS with make signoff-top-extra-drc (PASS: 862 rules; no marker; 1462 s on four threads),10856,348111,81.2,,,,,0,release_1_7_signoff.rst
+r19r,"ccr_top, ccr_top_2x2","sign-off with --release of ccr_top, ccr_top_150, ccr_top_2x2 and ccr_top_2x2_150 on r19's build (SIGNOFF PASS on all four; 31 items each)",10856,348111,81.2,0.897,0.0,0.08,,0,release_1_7_signoff.rst

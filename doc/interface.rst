@@ -469,9 +469,9 @@ before the clk_core edge that takes the frame's code start from the pins (137.5 
 clk_core cycles at 133 MHz) is used by that frame, and one that ends 5 hclk cycles plus 3
 clk_core cycles or less before it (122.5 ns) is not. A commit during a frame or its gap takes
 effect whole at the code start where the next frame would begin, also when it clears ENABLE,
-and the finishing frame keeps its W, k and BIN_SHIFT. At a frame start that has both a committed configuration and the
-estimator's choice, the committed ZONE_CFG values are used for every zone, and the
-estimator chooses again at the end of that frame.
+and the finishing frame keeps its W, k and BIN_SHIFT. At a frame start that has both a
+committed configuration and the estimator's choice, the committed ZONE_CFG values are used for
+every zone, and the estimator chooses again at the end of that frame.
 
 Where requests meet
 -------------------
